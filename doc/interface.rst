@@ -253,9 +253,9 @@ Registers
    * - 0x008
      - CONFIG
      - RW
-     - 11:0 tones_per_symbol, 19:16 lambda_shift, 27:24 smooth_shift
-     - 2048, see *Update arithmetic*
-     - A tone is in range when it is below tones_per_symbol. The set crosses to clk_core as one and takes effect at a symbol start.
+     - 11:0 tones_per_symbol, 19:16 lambda_shift, 26:24 smooth_shift
+     - 2048, 5, 4
+     - A tone is in range when it is below tones_per_symbol. lambda_shift is n and smooth_shift is m of *Update arithmetic*. A write whose lambda_shift lies outside 1 to 10 leaves that field unchanged. The set crosses to clk_core as one and takes effect at a symbol start.
    * - 0x00C
      - STATUS
      - RO

@@ -178,7 +178,7 @@ Interlock
 
 The sequencer keeps a shift register of the line and tone of every operation issued and not yet committed. A word, or a window access, whose line and tone match an entry waits until that entry commits. Other words do not pass it, so words of every line leave the input FIFO in arrival order.
 
-With D = ENGINE_DEPTH cycles from issue to commit, a line and tone can be updated at most once every D cycles. At the fastest input (one word every two clk_fft cycles, 28.306 ns) the same line and tone must therefore recur no more often than every D x 11.764 / 28.306 words, which is the minimum of active lines times tones per symbol given in *Update arithmetic*. Closer repeats back up the input FIFO, and once it is full, words take the bypass and are counted as overflow.
+With D = ENGINE_DEPTH = 21 cycles from issue to commit, the next operation on the same line and tone can issue in the first even slot after the commit, 22 core cycles (258.8 ns) after the previous one. At the fastest input (one word every two clk_fft cycles, 28.306 ns) the same line and tone must therefore recur no more often than every 22 x 11.764 / 28.306 = 9.14 words, so active lines times tones per symbol must be at least 10. Closer repeats back up the input FIFO, and once it is full, words take the bypass and are counted as overflow.
 
 Issue hold
 ----------
@@ -361,7 +361,7 @@ Signals between units, other than the engine's issue and commit groups (see *Upd
      - rfc_regs
      - own
      - status
-   * - cfg_req, cfg_tones_per_symbol[11:0], cfg_lambda_shift[3:0], cfg_smooth_shift[3:0]
+   * - cfg_req, cfg_tones_per_symbol[11:0], cfg_lambda_shift[3:0], cfg_smooth_shift[2:0]
      - rfc_regs
      - rfc_sequencer
      - apb, retained

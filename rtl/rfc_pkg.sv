@@ -22,6 +22,20 @@ package rfc_pkg;
   // state word enable bit
   localparam int STATE_ENABLE = 63;
 
+  // state word fields
+  localparam int STATE_W_I = 0;
+  localparam int STATE_W_Q = 16;
+  localparam int STATE_P_FRAC = 32;
+  localparam int STATE_P_EXP = 44;
+  localparam int STATE_S = 49;
+  localparam int WEIGHT_WIDTH = 16;
+  localparam int P_FRAC_WIDTH = 12;
+  localparam int P_EXP_WIDTH = 5;
+  localparam int S_WIDTH = 14;
+
+  // enable 0, weight 0, P = 1.0, S = 0
+  localparam logic [63:0] STATE_CLEARED = 64'h0;
+
   // operations through the engine
   typedef enum logic [1:0] {
     OP_TONE = 2'd0,
