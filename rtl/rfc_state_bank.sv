@@ -1,0 +1,49 @@
+module rfc_state_bank (
+  input  logic        gclk_core,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+
+  // read from the sequencer issue register, even cycles
+  input  logic        read_enable,
+  input  logic [10:0] read_address,
+
+  // write from the engine commit register, odd cycles
+  input  logic        write_enable,
+  input  logic [10:0] write_address,
+  input  logic [63:0] write_data,
+
+  // capture register
+  output logic [63:0] read_data
+);
+
+  logic        enable;
+  logic [10:0] address;
+  logic [63:0] sram_read_data;
+
+  // Reads and writes come in opposite slot phases, so the write address can take the port whenever its enable is high.
+  assign enable = read_enable | write_enable;
+  assign address = write_enable ? write_address : read_address;
+
+  rfc_sram_1p_2048x64 u_sram (
+    .clk          (gclk_core),
+    .scan_en      (scan_en),
+    .enable       (enable),
+    .write_enable (write_enable),
+    .address      (address),
+    .write_data   (write_data),
+    .read_data    (sram_read_data)
+  );
+
+  // capture at the pin edge
+  always_ff @(posedge gclk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= sram_read_data;
+    end
+  end
+
+  // one access per cycle
+  port_shared : assert property (@(posedge gclk_core) !(read_enable === 1'b1 && write_enable === 1'b1));
+
+endmodule

@@ -1,0 +1,117 @@
+// stands in for rfc_engine in the sequencer test: reads the bank in cycle 2, commits in cycle DEPTH
+// A tone in range writes its state word plus one, so a lost or doubled update shows in the bank.
+module engine_mock
+  import rfc_pkg::*;
+#(
+  parameter int DEPTH = ENGINE_DEPTH
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             issue_valid,
+  input  op_t              issue_op,
+  input  logic [1:0]       issue_line,
+  input  logic [10:0]      issue_tone,
+  input  logic [63:0]      issue_word,
+  input  logic             issue_in_range,
+  input  logic [3:0][63:0] bank_rdata,
+  input  logic [63:0]      win_wdata,
+  input  logic [3:0]       cfg_lambda_shift,
+  input  logic [2:0]       cfg_smooth_shift,
+  output logic             commit_valid,
+  output op_t              commit_op,
+  output logic [1:0]       commit_line,
+  output logic [10:0]      commit_tone,
+  output logic [3:0]       commit_bank_we,
+  output logic [63:0]      commit_bank_wdata,
+  output logic             commit_fifo_we,
+  output logic [63:0]      commit_fifo_wdata,
+  output logic             commit_pop,
+  output logic             engine_busy
+);
+
+  logic        stage_valid [1:DEPTH];
+  op_t         stage_op [1:DEPTH];
+  logic [1:0]  stage_line [1:DEPTH];
+  logic [10:0] stage_tone [1:DEPTH];
+  logic [63:0] stage_word [1:DEPTH];
+  logic        stage_range [1:DEPTH];
+  logic [63:0] stage_state [1:DEPTH];
+  logic [3:0]  held_lambda;
+  logic [2:0]  held_smooth;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 1; i <= DEPTH; i++) begin
+        stage_valid[i] <= 1'b0;
+      end
+    end else begin
+      stage_valid[1] <= issue_valid;
+      stage_op[1] <= issue_op;
+      stage_line[1] <= issue_line;
+      stage_tone[1] <= issue_tone;
+      stage_word[1] <= issue_word;
+      stage_range[1] <= issue_in_range;
+      for (int i = 2; i <= DEPTH; i++) begin
+        stage_valid[i] <= stage_valid[i-1];
+        stage_op[i] <= stage_op[i-1];
+        stage_line[i] <= stage_line[i-1];
+        stage_tone[i] <= stage_tone[i-1];
+        stage_word[i] <= stage_word[i-1];
+        stage_range[i] <= stage_range[i-1];
+        stage_state[i] <= stage_state[i-1];
+      end
+      stage_state[3] <= bank_rdata[stage_line[2]];
+    end
+  end
+
+  always_comb begin
+    commit_valid = stage_valid[DEPTH];
+    commit_op = stage_op[DEPTH];
+    commit_line = stage_line[DEPTH];
+    commit_tone = stage_tone[DEPTH];
+    commit_bank_we = 4'b0000;
+    commit_bank_wdata = 64'd0;
+    commit_fifo_we = 1'b0;
+    commit_pop = 1'b0;
+    commit_fifo_wdata = stage_word[DEPTH];
+    if (stage_valid[DEPTH]) begin
+      case (stage_op[DEPTH])
+        OP_TONE: begin
+          commit_fifo_we = 1'b1;
+          commit_pop = 1'b1;
+          if (stage_range[DEPTH]) begin
+            commit_bank_we = 4'b0001 << stage_line[DEPTH];
+            commit_bank_wdata = stage_state[DEPTH] + 64'd1;
+          end
+        end
+        OP_WINDOW_WRITE: begin
+          commit_bank_we = 4'b0001 << stage_line[DEPTH];
+          commit_bank_wdata = win_wdata;
+        end
+        OP_CLEAR: begin
+          commit_bank_we = 4'b1111;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    engine_busy = 1'b0;
+    for (int i = 1; i <= DEPTH; i++) begin
+      engine_busy = engine_busy | stage_valid[i];
+    end
+  end
+
+  // the configuration may change only while the engine is empty
+  always_ff @(posedge clk) begin
+    if (rst_n && (engine_busy || issue_valid)) begin
+      assert (cfg_lambda_shift == held_lambda && cfg_smooth_shift == held_smooth)
+        else $error("configuration changed with an operation in the engine");
+    end
+    held_lambda <= cfg_lambda_shift;
+    held_smooth <= cfg_smooth_shift;
+  end
+
+endmodule
