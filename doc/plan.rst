@@ -79,7 +79,7 @@ Clocks
      - tester, on all three clock pins, scan shift only
      - gates held open
 
-The functional clocks are mutually asynchronous. Each stoppable clock passes through one root gate (rfc_clock_gate around sg13g2_slgcp_1) beside its pin. The gate enable comes from a register on the ungated clock, so it changes only just after a rising edge, while the gate's latch is closed, and every gated pulse is a whole pulse of the source clock. The test enable of both gates is scan_en. The stop controllers, the reset synchronizers, the window responder and the engine-path state run on the ungated clocks. Everything else of clk_core and clk_fft runs on the gated clocks.
+The functional clocks are mutually asynchronous. Each stoppable clock passes through one root gate (rfc_clock_gate around sg13g2_slgcp_1) beside its pin. The gate enable comes from a register on the ungated clock, so it changes only just after a rising edge, while the gate's latch is closed, and every gated pulse is a whole pulse of the source clock. The test enable of both gates is scan_en. The stop controllers, the reset synchronizers, the window responder, core_accepting, the quiet report and the engine-path state run on the ungated clocks. Everything else of clk_core and clk_fft runs on the gated clocks.
 
 Resets
 ======
@@ -105,18 +105,21 @@ Every reset port is asserted asynchronously and released synchronously. Each dom
      - synchronizer, then one register
      - every other register of the domain
 
+The power-on reset of a domain is released just after the second edge of its clock after rst_por_n rises. The domain reset follows its port through a two-stage synchronizer and one register, both cleared by the power-on reset, so it is asserted just after the third edge after the port falls and released just after the third edge after the port rises. After rst_por_n rises, with the domain port high, the domain reset is released just after the fifth edge.
+
 The domain reset of every register is synchronized in assertion as well as release. Nearly every register of the block reaches a commit register, a FIFO write register, an SRAM pin or a port register within a few cycles, so a reset that cleared some of them between clock edges could let a commit or an SRAM access take a mixture of cleared and live values. With assertion at an edge, a reset clears every register of the domain in the same cycle, and a commit, an SRAM access or a port transfer happens whole or not at all. rst_por_n still clears every register at once without a clock, because the PLLs may not run at power-up.
 
 The retained registers are reset only by rst_por_n. They are:
 
-- both FIFOs' write pointers, commit pointers and their Gray copies, and the synchronizers that carry them,
-- the stop controllers, the root gate enables and the stop acknowledges,
-- the engine-path state,
+- both FIFOs' write pointers, read pointers and commit pointers, their Gray copies, and the synchronizers that carry them,
+- both stop controllers with their drain counters, the root gate enables, the stop acknowledges and the stop-pending flag,
+- core_accepting, the quiet report, the engine-path state and every synchronizer in rfc_clkrst,
 - the window responder and its read-data register,
 - the register bank's holding registers for the configuration set, the state window and the state clear, with their request flags,
-- the bypass and overflow counters.
+- the register bank's synchronizers of cfg_ack, clear_ack, win_ack and the overflow toggle, and the register that detects overflow toggle edges,
+- the bypass and overflow counters, their Gray copies and the overflow toggle.
 
-A domain reset therefore neither loses nor duplicates a word in a FIFO, never moves a clock gate, and never tears a value that another domain is sampling.
+A domain reset therefore neither loses nor duplicates a word in a FIFO, never moves a clock gate, and never tears a value that another domain is sampling. The acknowledge synchronizers of the register bank are retained because, cleared by an APB reset while their source stays high, they would make a busy handshake look idle, and a cleared overflow synchronizer would report a past overflow again. rst_por_n resets both gate enables to open and both acknowledges to 0, so an rst_por_n while the clocks run does not move a gate. An rst_por_n during a stop opens the gate at once, and the resulting short pulse is harmless because every register is being reset.
 
 Minimum lengths
 ---------------
@@ -142,83 +145,141 @@ While a domain is in reset no port of that domain accepts a transfer. tone_in wo
 Commit and replay
 =================
 
-A word commits in the cycle in which the engine's commit register is loaded. The commit register drives, from the same edge, the bank write, the output FIFO write, the output FIFO write pointer increment and the input FIFO commit pointer increment.
+A word commits in cycle ENGINE_DEPTH of the engine, while the commit register holds it. At the clock edge that ends that cycle the commit register writes the bank, writes the output FIFO, and advances the output FIFO write pointer and the input FIFO commit pointer. The output FIFO SRAM is written straight from the commit register, with the retained write pointer as its address and no register in between, so a core reset asserted at any edge lets all four happen or none of them.
 
-The input FIFO has a write pointer on clk_fft, and a read pointer and a commit pointer on clk_core. The read pointer moves when the sequencer pops a word. The commit pointer moves when a word commits. While the clk_core domain is in reset, the read pointer is loaded from the commit pointer in every cycle, so the sequencer restarts at the oldest word that has not committed and no update is made twice.
+The input FIFO has a write pointer on clk_fft, and a read pointer and a commit pointer on clk_core. A word for the FIFO passes from the input register to a write register, which writes the SRAM at the next edge. The write pointer and its Gray copy move at that same edge, so the pointer never runs ahead of the data. On the read side, words are fetched ahead into a two-entry head buffer whose first entry drives in_pop_data. A fetch is made while the words left in the buffer after this edge's pop, together with the reads in flight, number fewer than two. An SRAM read reaches in_pop_data one cycle after it is made, and the read side delivers one word every two core cycles, the sequencer's issue rate. The read pointer moves with each fetch, and the commit pointer moves at each gclk_core edge at which commit_pop is high. While the clk_core domain is in reset, the read pointer is loaded from the commit pointer at every gclk_core edge, so the sequencer restarts at the oldest word that has not committed and no update is made twice.
 
-The output FIFO has a write pointer on clk_core, and a read pointer and a commit pointer on clk_fft. The read pointer moves when the output stage fetches a word. The commit pointer moves at each clk_fft edge at which tone_out_valid, a register, is high with a FIFO word. While the clk_fft domain is in reset the read pointer is loaded from the commit pointer in every cycle, so delivery restarts at the first word not delivered and no word is sent twice. The only words that a clk_fft reset discards are those in the input register, the input FIFO write register and the bypass path. None of them has made an update.
+The output FIFO has a write pointer on clk_core, and a read pointer and a commit pointer on clk_fft. The read pointer moves when a word is fetched from the SRAM. A fetched word goes from the SRAM read data to the output stage in the cycle after the read, and into a skid register when a bypass word takes that cycle. A new fetch is made unless the skid register will be full and a read is in flight. One skid register is enough, because bypass words come at most every other cycle, so a FIFO word is never held back twice in a row. The commit pointer moves at each gclk_fft edge at which out_commit is high. out_commit is a register of the output stage that is set together with tone_out_valid when the word came from the FIFO, so both clear at the same edge and the pointer moves exactly once for every delivered FIFO word. While the clk_fft domain is in reset the read pointer is loaded from the commit pointer at every gclk_fft edge, so delivery restarts at the first word not delivered and no word is sent twice. The only words that a clk_fft reset discards are those in the input register, the input FIFO write register and the bypass register. None of them has made an update.
 
-Pointers cross as Gray codes through two-stage synchronizers. A FIFO is empty on its read side when the synchronized write pointer equals the read pointer, and full on its write side when the write pointer is 512 (input) or 256 (output) ahead of the synchronized commit pointer.
+Pointers cross as Gray codes through two-stage synchronizers. The read side of a FIFO has a word to fetch when the synchronized write pointer differs from the read pointer. The input FIFO is full on its write side when the write pointer is 512 ahead of the synchronized commit pointer. The word in the write register is not counted, because words arrive at most every other clk_fft cycle and the write register is therefore empty whenever the next word is placed. The output FIFO never fills, because the sequencer keeps room in it (see Output FIFO room). The stop controllers use four empty flags, each of which compares retained registers only, so every flag is valid during a domain reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Domain
+     - High when
+   * - in_empty_core
+     - clk_core
+     - the synchronized input write pointer equals the input commit pointer
+   * - out_empty_core
+     - clk_core
+     - the output write pointer equals the synchronized output commit pointer
+   * - in_empty_fft
+     - clk_fft
+     - the input write pointer equals the synchronized input commit pointer
+   * - out_empty_fft
+     - clk_fft
+     - the synchronized output write pointer equals the output commit pointer
 
 Engine path and bypass
 ======================
 
-The engine-path state is one register in rfc_clkrst on the ungated clk_fft, reset to closed by rst_por_n. It is open only when all of these hold, each through its own synchronizer:
+The engine-path state (path_open) is one register in rfc_clkrst on the ungated clk_fft, reset to closed by rst_por_n. At every clk_fft edge it is loaded with the condition that all of these hold, each through its own synchronizer:
 
-- the clk_core stop controller is running with no stop requested, and the clk_core domain is out of reset (the core-accepting level, made on the ungated clk_core),
+- core_accepting is high,
 - core_stop_req is low,
 - the force-bypass bit of CTRL is clear.
 
-The input stage reads the state for each word. A word goes into the input FIFO when the path is open and the FIFO is not full. Otherwise it takes the bypass path. A word that found the path open but the FIFO full increments the overflow counter and raises the overflow interrupt. Every word that takes the bypass increments the bypass counter. No word is dropped, except those that arrive while the clk_fft domain is in reset.
+core_accepting is a register on the ungated clk_core, reset to 0 by rst_por_n. The core wants the path while the clk_core stop controller is running, the synchronized core_stop_req is low and the clk_core domain is out of reset. core_accepting and the quiet report of the clk_fft side form a four-phase handshake. core_accepting rises only while the core wants the path and the synchronized quiet report is high, and it falls only while the core does not want the path and the synchronized quiet report is low. The clk_fft side therefore sees every level of core_accepting, and every quiet report that the core sees high was made after the clk_fft side had seen core_accepting low. A core reset that comes soon after core_accepting rose lowers it only once the quiet report has fallen and crossed back, and the path closes correspondingly later. Words that enter the input FIFO meanwhile wait there and none is lost.
 
-A bypass word leaves with corrected value d, estimate 0 and corrected flag 0. Engine-path words leave with corrected flag 1, including words whose tone is disabled or out of range.
+The quiet report is a register on the ungated clk_fft, reset to 0 by rst_por_n. It is high after two consecutive clk_fft edges at which the synchronized core_accepting is low, path_open is low and the input FIFO write register is empty. The last write pointer update is then at least two clk_fft cycles older than the report, which leaves margin for the delay of the pointer's crossing paths.
+
+The input stage decides for each word while the word is in its input register. The word goes into the input FIFO when path_open is high and the FIFO is not full. Otherwise it takes the bypass register. path_open does not depend on the FIFO being full. A word that found the path open but the FIFO full increments the overflow counter and toggles the overflow toggle, which raises the overflow interrupt. Every word that takes the bypass increments the bypass counter. Both counters are binary, with a Gray copy loaded at the same edge. No word is dropped, except those that arrive while the clk_fft domain is in reset.
+
+A bypass word leaves with corrected value d, estimate 0, its tone, line and symbol_start copied and corrected flag 0. Engine-path words leave with corrected flag 1, including words whose tone is disabled or out of range.
 
 Output order
 ------------
 
-Engine-path words leave in arrival order, and bypass words leave in arrival order. The output stage gives a waiting bypass word priority over a FIFO word, so a bypass word can leave ahead of engine-path words that arrived before it, but never after an engine-path word that arrived after it. tone_out can send a word in every clk_fft cycle, and bypass words arrive at most every other cycle, so the output FIFO drains at least every other cycle.
+Engine-path words leave in arrival order, and bypass words leave in arrival order. The output stage gives a waiting bypass word priority over a FIFO word (out_pop_ready is low while the bypass register is full), so a bypass word can leave ahead of engine-path words that arrived before it, but never after an engine-path word that arrived after it. tone_out can send a word in every clk_fft cycle, and bypass words arrive at most every other cycle, so the output FIFO drains at least every other cycle.
 
 The tone sequencer
 ==================
 
-The sequencer issues at most one operation every two core cycles, always in the same phase of a free-running slot toggle. An operation is a tone word, a state-window read, a state-window write or one step of the state clear. Issue registers the bank address and enable at the SRAM pins, so the state word is in the bank's capture register two cycles later. The engine's commit register is loaded ENGINE_DEPTH cycles after issue, and ENGINE_DEPTH is odd, so bank writes always fall in the other phase and never meet a read.
+The sequencer issues at most one operation every two core cycles, always in the same phase of a free-running slot toggle that the core domain reset clears. The operation is chosen in the cycle in which the toggle is high and loaded into the issue register at the edge that ends it, and the issue register holds it for exactly one cycle. An operation is a tone word, a state-window read, a state-window write or one step of the state clear. Issue registers the bank address and enable at the SRAM pins, so the state word is in the bank's capture register two cycles later. Tone words, whether in range or not, and window reads read the bank, and window writes and clear steps do not. The engine's commit register holds an operation ENGINE_DEPTH cycles after issue, and ENGINE_DEPTH is odd, so bank writes always fall in the other phase and never meet a read.
+
+The sequencer takes one word at a time from the input FIFO into its head register. in_pop_ready is high while the head register is empty, from the first cycle after the core reset. A head word that issues is replaced at the next edge and can issue in the next slot, so one issue every two cycles is sustained. A tone word issues in a slot only when all of these hold:
+
+- the core holds a valid configuration set and no set is due to be taken,
+- out_room_core is high,
+- issue hold is off or overridden by a stop,
+- no window access is waiting to issue,
+- no state clear is requested or in progress,
+- the word's line and tone match no entry of the in-flight table.
+
+Within a slot a clear step comes first, then a window access, then a tone word. An operation is in flight from its issue until it has written the bank, and a window read until its word is in the capture register.
 
 Interlock
 ---------
 
-The sequencer keeps a shift register of the line and tone of every operation issued and not yet committed. A word, or a window access, whose line and tone match an entry waits until that entry commits. Other words do not pass it, so words of every line leave the input FIFO in arrival order.
+The sequencer keeps a shift register of the line and tone of every operation that enters the engine, that is every tone word, in range or not, every window write and every clear step. An entry is kept for ENGINE_DEPTH - 1 cycles after the issue register, so it leaves the table when its operation is in the commit register. A word, or a window access, whose line and tone match an entry waits until that entry commits. A window read takes no entry, because it writes nothing, but it waits on a match like any other operation. Other words do not pass a waiting word, so words of every line leave the input FIFO in arrival order.
 
 With D = ENGINE_DEPTH = 21 cycles from issue to commit, the next operation on the same line and tone can issue in the first even slot after the commit, 22 core cycles (258.8 ns) after the previous one. At the fastest input (one word every two clk_fft cycles, 28.306 ns) the same line and tone must therefore recur no more often than every 22 x 11.764 / 28.306 = 9.14 words, so active lines times tones per symbol must be at least 10. Closer repeats back up the input FIFO, and once it is full, words take the bypass and are counted as overflow.
+
+Output FIFO room
+----------------
+
+out_room_core is a register of the output FIFO on clk_core, cleared by the core domain reset. It is high while more than 16 of the 256 entries are free, counted from the write pointer and the synchronized commit pointer. The sequencer issues no tone word while it is low. Window accesses and clear steps write nothing into the output FIFO and are not held, and a commit is never held. With the flag's own register, at most 12 tone words can have been issued and not yet written when it falls (ENGINE_DEPTH 21 and one issue every two cycles), so the output FIFO never holds more than 251 words. The gate is needed because the output FIFO can drain more slowly than the engine fills it, for example while bypass words take every other tone_out cycle, or while the clk_fft domain is held in reset with words waiting in the input FIFO. Tone words then wait in the input FIFO.
 
 Issue hold
 ----------
 
-The issue-hold bit of CTRL stops tone words from issuing. It does not stop window accesses or the state clear. It reaches clk_core through a synchronizer of its own, outside the configuration set, and it is ignored while core_stop_req or fft_stop_req is high, so a stop always drains.
+The issue-hold bit of CTRL stops tone words from issuing. It does not stop window accesses or the state clear. It reaches clk_core through a synchronizer of its own, outside the configuration set, and it is ignored while the stop-pending flag is high, so a stop always drains. The stop-pending flag is a retained register on the ungated clk_core, loaded with the synchronized core_stop_req or the synchronized fft_stop_req.
 
 Configuration set
 -----------------
 
-tones_per_symbol, lambda_shift and smooth_shift form the configuration set. The register bank copies them into holding registers and raises a request only when its handshake is idle, and it keeps them stable until the core acknowledges. The core takes a new set at the first symbol start at the head of the sequencer after the request, once the engine is empty, so every word in the engine sees one set. After a core reset the core has no valid set. It asks for one, takes the next request at once without waiting for a symbol start, and issues no tone word until then. An APB reset restores the registers' reset values, which then cross the same way. A request already sent finishes across an APB reset.
+tones_per_symbol, lambda_shift and smooth_shift form the configuration set. The register bank copies them from CONFIG into holding registers and raises cfg_req only when its handshake is idle, with cfg_req low and the synchronized cfg_ack low. It does so when CONFIG has been written since the last copy, or when the core reports through cfg_need that it holds no valid set. The holding registers stay stable until the acknowledge returns, and cfg_req falls when the register bank sees cfg_ack.
+
+A set is waiting in the core while the synchronized cfg_req is high and the core has not acknowledged it. A waiting set is due when a symbol-start word is at the head of the sequencer, or at once when the core holds no valid set. While a set is due nothing issues, neither tone words nor window accesses nor clear steps, and the set is loaded into the core once nothing is in flight. The symbol-start word then issues under the new set, so every operation in the engine sees one set. cfg_ack rises when the set is loaded and falls when the core sees cfg_req low. The core passes lambda_shift and smooth_shift to the engine as engine_lambda_shift and engine_smooth_shift and keeps tones_per_symbol for the range check at issue.
+
+After a core reset the core holds no valid set and raises cfg_need. The register bank then sends the current CONFIG values, the core takes them at once, and no tone word issues until then. An APB reset restores the registers' reset values and marks them for sending, so they cross the same way. A request already sent finishes across an APB reset.
 
 State window
 ------------
 
-An APB write to WINDOW_CMD starts one state read or state write. The register bank holds the command, line, tone and write data in retained registers and raises a request. The window responder in rfc_clkrst, on the ungated clk_core, answers every request. When the clk_core stop controller is not running, a stop is requested, or the clk_core domain is in reset, it answers at once with an error and the bank is not touched. Otherwise it passes the access to the sequencer and waits. The sequencer gives a window access priority over tone words, issues it once its line and tone are no longer in flight, and reports it done when a read's data is captured or a write commits. If the clk_core domain is reset while the access is held, the responder answers with an error, and a write may or may not have been made. The stop controller does not close the clk_core gate while the responder holds an access.
+An APB write to WINDOW_CMD starts one state read or state write. Once the previous window handshake has returned, the register bank copies the command, line, tone and write data into retained holding registers and raises win_req. The window responder in rfc_clkrst, on the ungated clk_core, answers every request. When it sees the synchronized request while idle, it answers at once with win_ack and win_err if the clk_core stop controller is not running, the synchronized core_stop_req is high, or the clk_core domain is in reset, and the bank is not touched. Otherwise it raises win_go, which passes the access to the sequencer.
+
+The sequencer gives a waiting window access priority over tone words. While it waits, no tone word issues, even one for another line and tone, so a stream of words for the window's line and tone cannot hold it off, and the wait is at most 22 core cycles after the state clear and the configuration set allow it. The access issues in a slot in which no state clear is requested or in progress, no configuration set is due and its line and tone match no in-flight entry. A read is done when its word is in the capture register, and the sequencer pulses win_done with the word in the following cycle. A write passes through the engine and writes the window write data at its commit, and win_done pulses in the cycle after the commit. On win_done the responder drops win_go and raises win_ack without error, and for a read it loads its read-data register, which changes at no other time.
+
+If the clk_core domain is reset while win_go is high, the responder drops win_go and answers with win_ack and win_err, and a write may or may not have been made, never partly. The responder clears win_ack and win_err when it sees win_req fall. The stop controller does not close the clk_core gate while win_go is high.
 
 State clear
 -----------
 
-The state clear writes the cleared state word to every tone of every line. The clear request is a retained register of the register bank, set by rst_por_n and by a write of 1 to CTRL.clear, so a clear always follows power-up. The sequencer starts the clear only when no operation is in flight, and blocks tone words and window accesses until it has written tone 2047. A core reset during a clear restarts it at tone 0, because the request stays set until the core acknowledges the finished clear. The clear takes 2048 issue slots (4096 core cycles).
+The state clear writes the cleared state word to every tone of every line. The clear request is a retained register of the register bank, set by rst_por_n and by a write of 1 to CTRL.clear while no clear handshake is busy, so a clear always follows power-up. The sequencer starts the clear when it sees the request and has not acknowledged it, no operation is in flight and no issued window access is still open. Each clear step writes one tone in all four banks, from tone 0 to tone 2047, one step in every slot, so the clear takes 2048 issue slots (4096 core cycles). A configuration set that falls due pauses the steps until it has been taken. clear_ack rises once the last step has committed and falls when the core sees the request fall, and the request falls when the register bank sees clear_ack.
+
+Tone words and window accesses are blocked from the time the sequencer sees the request until it sees the request fall, not only until the last step. A core reset during a clear restarts it at tone 0, because the request stays set until the register bank has seen the acknowledge, and a core reset after clear_ack rose but before the request fell can repeat the clear. Blocking until the request falls ensures that no update can be made in between and then wiped by the repeat. An issued window access that is still open delays the start of the clear, and a window access that has not issued waits for the clear to end. Words that arrive during a clear wait in the input FIFO, and once it is full they take the bypass and count as overflow.
 
 Clock stop
 ==========
 
+Each stop controller has three states, running, draining and stopped, on the ungated clock of its domain. It moves from running to draining when it sees its synchronized stop request, from draining back to running without an acknowledge if the request falls, and from stopped to running when it sees the request low. On the way into stopped the gate enable goes low and the acknowledge goes high at the same edge, which is the last gated pulse. On the way out the gate enable goes high and the acknowledge falls at the same edge.
+
 clk_core
 --------
 
-The power manager raises core_stop_req and waits for core_stop_ack. The stop controller on the ungated clk_core then closes the engine path and rejects new window accesses. It waits until the engine path is empty: the clk_fft side reports the path closed with no input FIFO write for two clk_fft cycles, and then for two core cycles the input FIFO is empty on the core side, the engine holds no operation, the output FIFO is empty as seen from clk_core, and no window access is held. It then closes the root gate and raises core_stop_ack. While the gate is closed the weights stay in the banks and words pass uncorrected. When core_stop_req falls the gate opens, core_stop_ack falls, and the engine path opens again once its synchronizers have seen the core accepting.
+The power manager raises core_stop_req and waits for core_stop_ack. Through its synchronizer on clk_fft the request closes the engine path. On clk_core it lowers core_accepting once the quiet report allows, and the window responder rejects new accesses. The engine path is drained when all of these hold:
+
+- core_accepting is low and the synchronized quiet report is high,
+- in_empty_core and out_empty_core are high,
+- the sequencer reports idle (seq_idle),
+- the window responder holds no access (win_go is low).
+
+When the engine path is drained at two consecutive clk_core edges while draining, the controller closes the root gate and raises core_stop_ack. While the gate is closed the weights stay in the banks and words pass uncorrected. When core_stop_req falls the gate opens, core_stop_ack falls, and the engine path opens again once core_accepting has risen and crossed.
 
 clk_fft
 -------
 
-The power manager raises fft_stop_req only after the receive engine has stopped sending. The stop controller on the ungated clk_fft waits until every accepted word has left on tone_out: the input register, the input FIFO write register and the bypass path are empty, both FIFOs are empty as seen from clk_fft, and tone_out_valid is low, for three consecutive clk_fft cycles. It then closes the root gate and raises fft_stop_ack. When fft_stop_req falls the gate opens and fft_stop_ack falls.
+The power manager raises fft_stop_req only after the receive engine has stopped sending. The clk_fft side is drained when the input register, the bypass register and the input FIFO write register are empty, in_empty_fft and out_empty_fft are high, and tone_out_valid is low. When the clk_fft side is drained at three consecutive clk_fft edges while draining, the controller closes the root gate and raises fft_stop_ack. The input commit pointer and the output write pointer move at the same commit edge but reach clk_fft through separate synchronizers, and the third edge covers one cycle of sampling skew between them. When fft_stop_req falls the gate opens and fft_stop_ack falls.
 
 Both stop controllers are retained. A domain reset during a stop leaves the gate closed and the acknowledge high, and the gate opens only when the request falls. A stop of one clock while the other is stopped finishes, because the engine-path state and both controllers run on ungated clocks and a stopped clk_fft has already delivered every word.
 
 Latency
 =======
 
-With the FIFOs not backed up, the latency from tone_in to tone_out is at most 600 ns. Each crossing counts one sampling period on top of its synchronizer.
+With the FIFOs not backed up, the latency from tone_in to tone_out is at most 600 ns. Each crossing counts one sampling period on top of its synchronizer. The bound holds outside a configuration change, a window access, a state clear and issue hold, each of which can hold a word at the head of the sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -235,15 +296,19 @@ With the FIFOs not backed up, the latency from tone_in to tone_out is at most 60
      - clk_core
      - 3
      - 35.3
-   * - issue slot wait
+   * - SRAM fetch, head buffer and pop
      - clk_core
-     - 2
-     - 23.5
-   * - FIFO read to commit, at most
+     - 4
+     - 47.1
+   * - pop to commit register, at most
      - clk_core
      - 28
      - 329.4
-   * - commit into clk_fft
+   * - output FIFO write and write pointer
+     - clk_core
+     - 1
+     - 11.8
+   * - write pointer into clk_fft
      - clk_fft
      - 3
      - 42.5
@@ -254,19 +319,19 @@ With the FIFOs not backed up, the latency from tone_in to tone_out is at most 60
    * - total
      -
      -
-     - 501.5
+     - 536.8
 
-The sequencer takes at most 28 - ENGINE_DEPTH core cycles from the FIFO read to issue.
+The total, from the exact periods, is 8 clk_fft cycles and 36 clk_core cycles, 536.8 ns, which leaves 63.2 ns of the 600 ns requirement. The first three rows add up to 110.7 ns, the largest delay from tone_in to the pop measured in simulation. The output FIFO write pointer moves one core cycle after the commit register is loaded, at the edge that writes the SRAM. Of the 28 core cycles from the pop to the commit register, ENGINE_DEPTH (21) are taken by the engine and at most 7 by the sequencer's head register and issue slot. A word that meets no interlock issues one or two cycles after its pop.
 
 Test
 ====
 
-Eight scan chains, each inside one clock domain and balanced within it, so no lockup latch is needed. No chain ends on a synchronizer's first stage. Both root gates are scan-enabled cells, opened by scan_en. In shift mode the reset synchronizer outputs are held inactive by scan_en, and SRAM enables are held off.
+Eight scan chains, each inside one clock domain and balanced within it, so no lockup latch is needed. No chain ends on a synchronizer's first stage. Both root gates are scan-enabled cells, opened by scan_en. In shift mode the reset synchronizer outputs are held inactive by scan_en, and SRAM enables are held off. The chains are stitched during placement, so in the RTL scan_in is unused and scan_out is 0.
 
 Unit connections
 ================
 
-Signals between units, other than the engine's issue and commit groups (see *Update arithmetic*), are listed below. A signal crosses into another domain only through rfc_sync at the receiver, or as data held stable under a synchronized request (qualified).
+Signals between units, other than the engine's issue and commit groups (see *Update arithmetic*), are listed below. A signal crosses into another domain only through rfc_sync at the receiver, or as data held stable under a synchronized request (qualified). The qualified signals are win_write, win_line, win_tone and win_wdata (under win_go, which the responder raises from its synchronized win_req), the configuration set (under the sequencer's synchronized cfg_req) and win_err and win_rdata (under the register bank's synchronized win_ack).
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +344,7 @@ Signals between units, other than the engine's issue and commit groups (see *Upd
    * - gclk_core, gclk_fft
      - rfc_clkrst
      - all
-     - 
+     -
      - gated clocks
    * - core_rst_n, fft_rst_n, apb_rst_n
      - rfc_clkrst
@@ -291,11 +356,51 @@ Signals between units, other than the engine's issue and commit groups (see *Upd
      - all
      - own
      - retained-register resets
-   * - in_pop_valid, in_pop_data[63:0], in_pop_ready
-     - rfc_fifo_in, rfc_sequencer
-     - 
+   * - scan_en
+     - port
+     - rfc_clkrst, rfc_fifo_in, rfc_fifo_out, rfc_state_bank
+     - scan
+     - opens the root gates, holds the internal resets inactive and the SRAM enables off
+   * - in_push_valid, in_push_data[63:0]
+     - rfc_input
+     - rfc_fifo_in
+     - fft
+     - word for the input FIFO write register
+   * - in_full_fft
+     - rfc_fifo_in
+     - rfc_input
+     - fft
+     - input write pointer 512 ahead of the synchronized commit pointer
+   * - bypass_valid, bypass_data[63:0]
+     - rfc_input
+     - rfc_output
+     - fft
+     - bypass register
+   * - input_busy_fft
+     - rfc_input
+     - rfc_clkrst
+     - fft
+     - input register or bypass register holds a word
+   * - in_write_busy_fft
+     - rfc_fifo_in
+     - rfc_clkrst
+     - fft
+     - input FIFO write register holds a word
+   * - in_empty_fft, out_empty_fft
+     - rfc_fifo_in, rfc_fifo_out
+     - rfc_clkrst
+     - fft
+     - FIFOs empty as seen from clk_fft
+   * - in_pop_valid, in_pop_data[63:0]
+     - rfc_fifo_in
+     - rfc_sequencer
      - core
-     - next input FIFO word, taken when valid and ready are both high
+     - next input FIFO word from the head buffer, taken when valid and ready are both high
+   * - in_pop_ready
+     - rfc_sequencer
+     - rfc_fifo_in
+     - core
+     - head register empty
    * - commit_pop
      - rfc_engine
      - rfc_fifo_in
@@ -310,31 +415,66 @@ Signals between units, other than the engine's issue and commit groups (see *Upd
      - rfc_fifo_in, rfc_fifo_out
      - rfc_clkrst
      - core
-     - input FIFO empty up to its commit pointer, output FIFO empty up to the synchronized fft commit pointer
+     - FIFOs empty as seen from clk_core
+   * - out_room_core
+     - rfc_fifo_out
+     - rfc_sequencer
+     - core
+     - register, more than 16 output FIFO entries free
+   * - out_pop_valid, out_pop_data[63:0]
+     - rfc_fifo_out
+     - rfc_output
+     - fft
+     - next output FIFO word, from the SRAM read data or the skid register, taken when valid and ready are both high
+   * - out_pop_ready
+     - rfc_output
+     - rfc_fifo_out
+     - fft
+     - no bypass word waiting
+   * - out_commit
+     - rfc_output
+     - rfc_fifo_out
+     - fft
+     - register, tone_out_valid is high with a FIFO word, commit pointer increment
+   * - tone_out_valid
+     - rfc_output
+     - rfc_clkrst
+     - fft
+     - port register, a word is being delivered
    * - seq_idle
      - rfc_sequencer
      - rfc_clkrst
      - core
-     - nothing issued or in the engine and no window access held
+     - register, nothing in flight, head register empty, no window access waiting or held, and no clear requested and unacknowledged or still running, low during the core reset and for at least two cycles after it
    * - stop_pending_core
      - rfc_clkrst
      - rfc_sequencer
-     - core
+     - core, retained
      - core_stop_req or fft_stop_req, synchronized, overrides issue hold
-   * - win_req, win_write
+   * - win_req
      - rfc_regs
      - rfc_clkrst
      - apb, retained
-     - window request level and direction
-   * - win_line[1:0], win_tone[10:0], win_wdata[63:0]
+     - window request level
+   * - win_write
+     - rfc_regs
+     - rfc_clkrst, rfc_sequencer
+     - apb, retained
+     - window direction, stable while win_req is high
+   * - win_line[1:0], win_tone[10:0]
      - rfc_regs
      - rfc_sequencer
      - apb, retained
-     - window address and write data, stable while win_req is high
+     - window address, stable while win_req is high
+   * - win_wdata[63:0]
+     - rfc_regs
+     - rfc_engine
+     - apb, retained
+     - window write data, stable while win_req is high
    * - win_go
      - rfc_clkrst
      - rfc_sequencer
-     - core
+     - core, retained
      - level, the responder passes an access
    * - win_done, win_done_rdata[63:0]
      - rfc_sequencer
@@ -359,7 +499,7 @@ Signals between units, other than the engine's issue and commit groups (see *Upd
    * - core_accepting, core_stop_ack, fft_stop_ack
      - rfc_clkrst
      - rfc_regs
-     - own
+     - own, retained
      - status
    * - cfg_req, cfg_tones_per_symbol[11:0], cfg_lambda_shift[3:0], cfg_smooth_shift[2:0]
      - rfc_regs
@@ -371,6 +511,11 @@ Signals between units, other than the engine's issue and commit groups (see *Upd
      - rfc_regs
      - core
      - set taken, and no valid set held (after a core reset)
+   * - engine_lambda_shift[3:0], engine_smooth_shift[2:0]
+     - rfc_sequencer
+     - rfc_engine
+     - core
+     - n and m of the set held by the core, to the engine's cfg_lambda_shift and cfg_smooth_shift
    * - issue_hold
      - rfc_regs
      - rfc_sequencer
