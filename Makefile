@@ -1,0 +1,138 @@
+TOP := gowanda_rfc
+.DEFAULT_GOAL := repair
+THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+export PDK_ROOT FLOW_HOME
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+# the flow platform's view where it has one, as sign-off reads them, else the PDK's
+kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT_REF)/$(3)/$(1)/$(2))
+SRAM_MASTERS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+
+# SCRATCH=1 builds the stand-in top under build/flow/scratch, sized by the planned cell area
+ifeq ($(SCRATCH),1)
+RTL_FILES := build/flow/scratch/rtl/scratch.sv
+SYNTH_DIR := build/flow/scratch/synth
+FLOW_DIR := build/flow/scratch/flow
+CELL_AREA ?= 620000
+else
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+endif
+
+include tools/tools.mk
+
+NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
+AREA_REPORT := $(SYNTH_DIR)/area.txt
+OUTLINE := $(if $(wildcard flow/outline.tcl),flow/outline.tcl,$(FLOW_DIR)/outline.tcl)
+LOGS := $(FLOW_DIR)/logs
+STAGE_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
+LAYOUT_ENV := FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_TOP=$(TOP) \
+	FLOW_NETLIST=$(NETLIST) FLOW_OUTLINE=$(OUTLINE)
+
+.PHONY: synth outline floorplan scan_swap pdn global_place scan_stitch detail_place repair \
+	ci-place early-def check-floorplan check-floorplan-bad equivalence place-report clean-flow FORCE
+
+FORCE:
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.hash: FORCE
+	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+
+$(NETLIST): $(SYNTH_DIR)/inputs.hash
+	@test -n "$(RTL_FILES)" || (echo "error: no RTL files (design.json)" >&2; exit 1)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR))
+	@cat $(AREA_REPORT)
+
+$(AREA_REPORT): $(NETLIST)
+
+# outline from the synthesized area
+outline: $(OUTLINE)
+
+$(FLOW_DIR)/outline.tcl: $(AREA_REPORT) flow/floorplan.py
+	mkdir -p $(FLOW_DIR)
+	$(PYTHON) flow/floorplan.py $(if $(CELL_AREA),--cell-area $(CELL_AREA),--area $(AREA_REPORT)) \
+		--tcl $@ --json $(FLOW_DIR)/outline.json
+
+# layout stages, each redone when the content of its inputs changes
+define stage
+$(FLOW_DIR)/$(1).inputs: FORCE $(2)
+	@$(PYTHON) flow/stamp.py $$@ flow/$(1).tcl $(STAGE_COMMON) $(2)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	mkdir -p $(LOGS)
+	$(LAYOUT_ENV) $$(call run_layout,flow/$(1).tcl,$(LOGS)/$(1).log)
+endef
+
+$(eval $(call stage,1_floorplan,$(NETLIST) $(OUTLINE)))
+$(eval $(call stage,2_scan_swap,$(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl))
+$(eval $(call stage,3_pdn,$(FLOW_DIR)/2_scan_swap.odb))
+$(eval $(call stage,4_global_place,$(FLOW_DIR)/3_pdn.odb))
+$(eval $(call stage,5_scan_stitch,$(FLOW_DIR)/4_global_place.odb $(FLOW_DIR)/synchronizers.txt flow/scan_stitch.tcl))
+$(eval $(call stage,6_detail_place,$(FLOW_DIR)/5_scan_stitch.odb))
+$(eval $(call stage,7_repair,$(FLOW_DIR)/6_detail_place.odb))
+
+$(FLOW_DIR)/synchronizers.txt: $(NETLIST) flow/synchronizers.py
+	mkdir -p $(FLOW_DIR)
+	$(PYTHON) flow/synchronizers.py $(NETLIST) > $@
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan_swap: $(FLOW_DIR)/2_scan_swap.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+global_place: $(FLOW_DIR)/4_global_place.odb
+scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
+detail_place: $(FLOW_DIR)/6_detail_place.odb
+repair: $(FLOW_DIR)/7_repair.odb
+
+# CI: the flow through global placement and scan stitch, its checks, and the placed DEF
+ci-place: $(FLOW_DIR)/placed.def check-floorplan check-floorplan-bad equivalence
+
+$(FLOW_DIR)/placed.checks: $(FLOW_DIR)/5_scan_stitch.odb flow/check_place.tcl
+	$(LAYOUT_ENV) FLOW_STAGE=5_scan_stitch $(call run_layout,flow/check_place.tcl,$(LOGS)/check_place.log)
+	touch $@
+
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.checks flow/export.tcl
+	$(LAYOUT_ENV) FLOW_STAGE=5_scan_stitch $(call run_layout,flow/export.tcl,$(LOGS)/export.log)
+
+early-def: $(FLOW_DIR)/placed.def
+
+check-floorplan: $(FLOW_DIR)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --outline $(basename $(OUTLINE)).json \
+		--chains $(FLOW_DIR)/scan_chains.json --synchronizers $(FLOW_DIR)/synchronizers.txt --settings flow/settings.tcl \
+		--lef $(call kit_view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+
+# the check must refuse a floorplan that breaks its rules
+BAD_FLOORPLAN := tests/cases/floorplan_bad
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/placed.def --outline $(BAD_FLOORPLAN)/outline.json \
+		--chains $(BAD_FLOORPLAN)/chains.json --synchronizers $(BAD_FLOORPLAN)/synchronizers.txt --settings flow/settings.tcl
+
+# equivalence of the placed, stitched netlist against the RTL
+EQUIV_DIR := $(FLOW_DIR)/equivalence
+equivalence: $(FLOW_DIR)/placed.def
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call reference,$(EQUIV_DIR)/in/reference.v)
+	$(PYTHON) flow/strip_port.py scan_out < $(FLOW_DIR)/placed.v > $(EQUIV_DIR)/in/netlist.v
+	$(call equivalence,$(EQUIV_DIR))
+
+# placement report: slack by unit, congestion at global route, a picture
+place-report: $(FLOW_DIR)/7_repair.odb flow/8_place_report.tcl
+	$(LAYOUT_ENV) $(call run_layout,flow/8_place_report.tcl,$(LOGS)/8_place_report.log)
+	PICTURE_DEF=$(FLOW_DIR)/7_repair.def PICTURE_PNG=$(FLOW_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.inputs $(FLOW_DIR)/logs

@@ -1,0 +1,135 @@
+source flow/common.tcl
+source $::env(FLOW_OUTLINE)
+
+read_lef $tech_lef
+read_lef $stdcell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_libraries
+read_verilog $::env(FLOW_NETLIST)
+link_design $::env(FLOW_TOP)
+read_constraints
+set_dont_use $dont_use_cells
+
+# outline
+initialize_floorplan -die_area $floorplan_die -core_area $floorplan_core -site $site
+
+# tracks on the cells' grid
+foreach layer $track_layers {
+    make_tracks $layer -x_pitch [lindex $track_pitch 0] -y_pitch [lindex $track_pitch 1] -x_offset 0 -y_offset 0
+}
+lassign $top_tracks layer offset pitch
+make_tracks $layer -x_pitch $pitch -y_pitch $pitch -x_offset $offset -y_offset $offset
+
+# macros, found by master and named by the unit that holds them
+set placed {}
+foreach inst [macro_insts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set role ""
+    foreach candidate [dict keys $floorplan_macros] {
+        if {[regexp "(^|\[./\])u_${candidate}(\[./\]|$)" $name]} {
+            set role $candidate
+        }
+    }
+    if {$role eq ""} {
+        error "macro $name ($master) has no place in the floorplan"
+    }
+    set slot [dict get $floorplan_macros $role]
+    if {[dict get $slot master] ne $master} {
+        error "macro $name is $master, the floorplan puts [dict get $slot master] at $role"
+    }
+    if {$role in $placed} {
+        error "two macros claim the place of $role"
+    }
+    lappend placed $role
+    place_macro -macro_name $name -location [list [dict get $slot x] [dict get $slot y]] \
+        -orientation [dict get $slot orient] -exact
+    $inst setPlacementStatus FIRM
+    puts "macro $role: $name $master at [dict get $slot x] [dict get $slot y] [dict get $slot orient]"
+}
+if {[llength $placed] != [dict size $floorplan_macros]} {
+    error "placed [llength $placed] of [dict size $floorplan_macros] macros"
+}
+
+# PLL keep-out at the south-east corner: no cell, wire, grid or pin
+create_blockage -region $floorplan_keepout
+foreach name $obstruction_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create [block] $layer {*}[box_dbu $floorplan_keepout]
+}
+
+# The pocket above the keep-out is kept nearly empty, since it lies beyond the clk_core trunk.
+create_blockage -region $floorplan_pocket -max_density $pocket_density
+
+# gaps between neighbouring macros take no cells
+set boxes [lmap inst [macro_insts] { $inst getBBox }]
+foreach first $boxes {
+    foreach second $boxes {
+        if {$first eq $second} continue
+        set x1 [$first xMax]
+        set x2 [$second xMin]
+        set low [expr {max([$first yMin], [$second yMin])}]
+        set high [expr {min([$first yMax], [$second yMax])}]
+        if {$x2 > $x1 && $x2 - $x1 < [microns $macro_gap_blockage] && $high > $low} {
+            set scale [[block] getDbUnitsPerMicron]
+            create_blockage -region [list [expr {double($x1) / $scale}] [expr {double($low) / $scale}] \
+                [expr {double($x2) / $scale}] [expr {double($high) / $scale}]]
+        }
+    }
+}
+
+# rows stop at the macro halos and at the keep-out
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set keepout [box_dbu $floorplan_keepout]
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > [lindex $keepout 0] && [$box yMin] < [lindex $keepout 3]} {
+        set site_width [[$row getSite] getWidth]
+        set origin [$row getOrigin]
+        set count [expr {([lindex $keepout 0] - [lindex $origin 0]) / $site_width}]
+        set name [$row getName]
+        set site_master [$row getSite]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        if {$count > 0} {
+            odb::dbRow_create [block] $name $site_master {*}$origin $orient HORIZONTAL $count $site_width
+        }
+    }
+}
+
+# pins: signals on the west and north edges only
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [[block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+set die_height [lindex $floorplan_die 3]
+set die_width [lindex $floorplan_die 2]
+foreach clock {clk_core clk_fft} {
+    set at [dict get $floorplan_pins $clock at]
+    set_io_pin_constraint -pin_names $clock -region left:[expr {$at - 2}]-[expr {$at + 2}]
+}
+dict with floorplan_pins tone_out {
+    set_io_pin_constraint -pin_names [port_names {tone_out_*}] -region left:$from-$to
+}
+dict with floorplan_pins tone_in {
+    set_io_pin_constraint -pin_names [port_names {tone_in_*}] -region left:$from-$to
+}
+dict with floorplan_pins north {
+    set north [port_names {clk_apb apb_* irq rst_* *_stop_* scan_*}]
+    set_io_pin_constraint -pin_names $north -region top:$from-$to
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -exclude bottom:* -exclude right:*
+
+save_stage 1_floorplan

@@ -1,0 +1,63 @@
+source flow/settings.tcl
+set results $::env(FLOW_RESULTS)
+set_thread_count $::env(FLOW_THREADS)
+
+proc read_libraries {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+# The func constraints with scan_en free, so that the shift paths on the functional clocks are
+# repaired too; sign-off holds scan_en by case analysis.
+proc read_constraints {} {
+    set ::flow_scan_free 1
+    read_sdc $::sdc_func
+    source $::rc_file
+}
+
+proc load_stage {name} {
+    read_libraries
+    read_db $::results/$name.odb
+    read_constraints
+}
+
+proc save_stage {name} {
+    write_db $::results/$name.odb
+    puts "stage done $name"
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc microns {value} {
+    return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc box_dbu {box} {
+    lmap value $box { microns $value }
+}
+
+proc macro_insts {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc port_net {name} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
