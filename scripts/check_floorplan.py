@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow settings to the floorplan and scan targets of gowanda_rfc."""
+
+import argparse
+import json
+import re
+import sys
+
+WEST_PORTS = ("clk_core", "clk_fft", "tone_in_", "tone_out_")
+NORTH_PORTS = ("clk_apb", "apb_", "irq", "rst_", "core_stop_", "fft_stop_", "scan_")
+SIGNAL_TOP = "Metal5"
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+UTILIZATION = (0.52, 0.54)
+PLACED_UTILIZATION = 0.75
+ASPECT = (1.48, 1.52)
+KEEPOUT_GAP = (40.0, 80.0)
+EDGE = 1.0
+FLUSH = 4.0
+
+
+class Def:
+    def __init__(self, path):
+        text = open(path).read()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        self.die = [int(v) / self.units for v in die.groups()]
+        self.components = {}
+        section = self.section(text, "COMPONENTS")
+        for match in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section, re.S):
+            name, master, rest = match.groups()
+            place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", rest)
+            self.components[name.replace("\\", "")] = {
+                "master": master,
+                "status": place.group(1) if place else "UNPLACED",
+                "x": int(place.group(2)) / self.units if place else None,
+                "y": int(place.group(3)) / self.units if place else None,
+                "orient": place.group(4) if place else None,
+            }
+        self.pins = []
+        section = self.section(text, "PINS")
+        for match in re.finditer(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*?);", section, re.S):
+            name, net, rest = match.groups()
+            use = re.search(r"\+\s+USE\s+(\w+)", rest)
+            for port in re.finditer(r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+                                    r".*?\+\s+(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest, re.S):
+                layer = port.group(1)
+                x = int(port.group(6)) / self.units
+                y = int(port.group(7)) / self.units
+                self.pins.append({"name": name.replace("\\", ""), "use": use.group(1) if use else "SIGNAL",
+                                  "layer": layer, "x": x, "y": y})
+        self.special = []
+        section = self.section(text, "SPECIALNETS")
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?((?:\(\s*[-\d*]+\s+[-\d*]+"
+                                 r"(?:\s+-?\d+)?\s*\)\s*)+)", section):
+            layer, width, points = match.group(1), int(match.group(2)) / self.units, match.group(3)
+            coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+            previous = None
+            for raw_x, raw_y in coordinates:
+                x = previous[0] if raw_x == "*" else int(raw_x) / self.units
+                y = previous[1] if raw_y == "*" else int(raw_y) / self.units
+                if previous is not None:
+                    across_x = width / 2 if previous[0] == x else 0.0
+                    across_y = width / 2 if previous[1] == y else 0.0
+                    self.special.append((layer, min(previous[0], x) - across_x, min(previous[1], y) - across_y,
+                                         max(previous[0], x) + across_x, max(previous[1], y) + across_y))
+                elif len(coordinates) == 1:
+                    self.special.append((layer, x, y, x, y))
+                previous = (x, y)
+        self.nets_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(Metal\d|TopMetal\d)\s",
+                                          self.section(text, "NETS") if "\nNETS " in text else ""))
+
+    @staticmethod
+    def section(text, name):
+        start = re.search(r"^%s\s+\d+\s*;" % name, text, re.M)
+        if not start:
+            return ""
+        end = text.index("END %s" % name, start.end())
+        return text[start.end():end]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def pin_side(orient):
+    """Side of the placed macro that its R0 bottom-edge pins face."""
+    return {"N": "south", "FN": "south", "S": "north", "FS": "north",
+            "W": "east", "FW": "west", "E": "west", "FE": "east"}[orient]
+
+
+def placed_box(component, size):
+    width, height = size
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def cell_sizes(path):
+    sizes = {}
+    master = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            master = words[1]
+        elif len(words) >= 4 and words[0] == "SIZE" and master:
+            sizes[master] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def check(args):
+    faults = []
+    design = Def(args.design)
+    outline = json.load(open(args.outline))
+    settings = read_settings(args.settings)
+    close = lambda a, b: abs(a - b) < 0.01
+    flush = lambda a, b: abs(a - b) < FLUSH
+
+    # outline and utilization
+    if not all(close(a, b) for a, b in zip(design.die, outline["die"])):
+        faults.append("die %s differs from the outline %s" % (design.die, outline["die"]))
+    width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    if not ASPECT[0] <= width / height <= ASPECT[1]:
+        faults.append("die is %.1f x %.1f um, not 3:2" % (width, height))
+    if not UTILIZATION[0] <= outline["utilization"] <= UTILIZATION[1]:
+        faults.append("starting utilization %.3f is off 0.53" % outline["utilization"])
+    if args.lef:
+        sizes_by_master = cell_sizes(args.lef)
+        macro_masters = {slot["master"] for slot in outline["macros"].values()}
+        area = sum(sizes_by_master.get(component["master"], 0.0) for component in design.components.values()
+                   if component["master"] not in macro_masters)
+        placed = area / outline["free_area_um2"]
+        print("placed cell area %.0f um2, %.3f of the free area" % (area, placed))
+        if placed > PLACED_UTILIZATION:
+            faults.append("placed cells fill %.3f of the free area, over %.2f" % (placed, PLACED_UTILIZATION))
+
+    # macros: slots, orientation, pin edges
+    sizes = {role: (slot["width"], slot["height"]) if slot["orient"] in ("R0", "MX") else
+             (slot["height"], slot["width"]) for role, slot in outline["macros"].items()}
+    boxes = {}
+    for role, slot in outline["macros"].items():
+        found = [name for name, component in design.components.items()
+                 if component["master"] == slot["master"] and re.search(r"(^|[./])u_%s([./]|$)" % role, name)]
+        if len(found) != 1:
+            faults.append("%d instances of %s for %s" % (len(found), slot["master"], role))
+            continue
+        component = design.components[found[0]]
+        if component["status"] not in ("FIXED", "FIRM", "COVER"):
+            faults.append("macro %s is %s" % (found[0], component["status"]))
+        boxes[role] = (placed_box(component, sizes[role]), pin_side(component["orient"]))
+    core = outline["core"]
+    keepout = outline["keepout"]
+    for role, (box, _) in boxes.items():
+        if box[0] < core[0] - 0.01 or box[1] < core[1] - 0.01 or box[2] > core[2] + 0.01 or box[3] > core[3] + 0.01:
+            faults.append("macro %s leaves the core" % role)
+        if overlaps(box, keepout):
+            faults.append("macro %s enters the keep-out" % role)
+        for other, (other_box, _) in boxes.items():
+            if other < role and overlaps(box, other_box):
+                faults.append("macros %s and %s overlap" % (role, other))
+    if len(boxes) == len(outline["macros"]):
+        for role in ("bank0", "bank1"):
+            box, side = boxes[role]
+            if side != "south" or not flush(box[3], core[3]):
+                faults.append("%s is not in the north row, flush north with pins south" % role)
+        if not flush(boxes["bank1"][0][2], core[2]):
+            faults.append("the north row is not flush east")
+        for role in ("bank2", "bank3"):
+            box, side = boxes[role]
+            if side != "north" or not flush(box[1], core[1]):
+                faults.append("%s is not in the south row, flush south with pins north" % role)
+        gap = keepout[0] - max(boxes["bank2"][0][2], boxes["bank3"][0][2])
+        if not KEEPOUT_GAP[0] <= gap <= KEEPOUT_GAP[1]:
+            faults.append("the south row ends %.1f um west of the keep-out" % gap)
+        (west_box, west_side), (east_box, east_side) = sorted(
+            (boxes["fifo_out_lo"], boxes["fifo_out_hi"]), key=lambda item: item[0][0])
+        if (west_side, east_side) != ("east", "west"):
+            faults.append("output FIFO pins face %s and %s, not each other" % (west_side, east_side))
+        if east_box[2] > min(boxes["bank2"][0][0], boxes["bank3"][0][0]) + 0.01:
+            faults.append("output FIFO pair is not west of the south row")
+        (low_box, low_side), (high_box, high_side) = sorted(
+            (boxes["fifo_in_lo"], boxes["fifo_in_hi"]), key=lambda item: item[0][1])
+        if (low_side, high_side) != ("north", "south"):
+            faults.append("input FIFO pins face %s and %s, not each other" % (low_side, high_side))
+        if low_box[1] < boxes["bank0"][0][1] - 0.01 or high_box[2] > boxes["bank0"][0][0] + 0.01:
+            faults.append("input FIFO pair is not in the north-west corner")
+        if high_box[3] > core[3] - 40.0:
+            faults.append("no north strip above the input FIFO pair")
+
+    # keep-out: no cell, pin or supply wire
+    for name, component in design.components.items():
+        if component["x"] is None or component["master"] in [s["master"] for s in outline["macros"].values()]:
+            continue
+        if keepout[0] < component["x"] < keepout[2] and keepout[1] <= component["y"] < keepout[3]:
+            faults.append("cell %s lies in the keep-out" % name)
+            break
+    for pin in design.pins:
+        if keepout[0] <= pin["x"] <= keepout[2] and keepout[1] <= pin["y"] <= keepout[3]:
+            faults.append("pin %s lies on the keep-out" % pin["name"])
+    for shape in design.special:
+        if overlaps(shape[1:], keepout):
+            faults.append("supply wire on %s crosses the keep-out" % shape[0])
+            break
+
+    # pin sides and layers
+    for pin in design.pins:
+        name, layer = pin["name"], pin["layer"]
+        if pin["use"] in ("POWER", "GROUND"):
+            if layer != "TopMetal1":
+                faults.append("supply pin %s on %s, not TopMetal1" % (name, layer))
+            continue
+        if LAYER_ORDER.index(layer) > LAYER_ORDER.index(SIGNAL_TOP):
+            faults.append("pin %s on %s, above %s" % (name, layer, SIGNAL_TOP))
+        west = pin["x"] - design.die[0] < EDGE
+        north = design.die[3] - pin["y"] < EDGE
+        if name.startswith(WEST_PORTS) and not west:
+            faults.append("pin %s is not on the west edge" % name)
+        elif name.startswith(NORTH_PORTS) and not name.startswith(WEST_PORTS) and not north:
+            faults.append("pin %s is not on the north edge" % name)
+        elif not name.startswith(WEST_PORTS + NORTH_PORTS):
+            faults.append("pin %s belongs to no edge" % name)
+
+    # routing layers
+    signal = settings.get("signal_layers", "")
+    if not signal.endswith(SIGNAL_TOP):
+        faults.append("signal layers %s do not end at %s" % (signal, SIGNAL_TOP))
+    used = {shape[0] for shape in design.special} | design.nets_layers | {pin["layer"] for pin in design.pins}
+    if "TopMetal2" in used:
+        faults.append("TopMetal2 is used")
+    if not {"Metal5", "TopMetal1"} <= {shape[0] for shape in design.special}:
+        faults.append("the grid lacks Metal5 or TopMetal1 straps")
+
+    # scan chains
+    if args.chains:
+        chains = json.load(open(args.chains))
+        synchronizers = [line.strip() for line in open(args.synchronizers)] if args.synchronizers else []
+        scan_flops = {name for name, component in design.components.items()
+                      if re.match(r"sg13g2_sdfrbpq?_\d", component["master"])}
+        seen = set()
+        lengths = {}
+        for index, chain in chains.items():
+            flops = [name.replace("\\", "") for name in chain["flops"]]
+            lengths.setdefault(chain["domain"], []).append(len(flops))
+            seen.update(flops)
+            if not flops:
+                faults.append("chain %s is empty" % index)
+                continue
+            last = flops[-1]
+            if any(last.startswith(path + "/") for path in synchronizers if path):
+                faults.append("chain %s ends on synchronizer flop %s" % (index, last))
+        if len(chains) != 8:
+            faults.append("%d scan chains, not 8" % len(chains))
+        if seen != scan_flops:
+            faults.append("%d scan flops outside the chains, %d chain entries that are no scan flop" %
+                          (len(scan_flops - seen), len(seen - scan_flops)))
+        for domain, counts in lengths.items():
+            if max(counts) - min(counts) > 1:
+                faults.append("chains of %s are not balanced: %s" % (domain, counts))
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="design", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains")
+    parser.add_argument("--synchronizers")
+    parser.add_argument("--lef", help="standard-cell LEF, for the placed utilization")
+    args = parser.parse_args()
+    try:
+        faults = check(args)
+    except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
+        print("error: the check could not run: %s" % error, file=sys.stderr)
+        return 2
+    for fault in faults:
+        print("fault: " + fault)
+    print("floorplan check: %s" % ("FAIL, %d faults" % len(faults) if faults else "pass"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
