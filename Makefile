@@ -97,15 +97,17 @@ scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
 detail_place: $(FLOW_DIR)/6_detail_place.odb
 repair: $(FLOW_DIR)/7_repair.odb
 
-# CI: the flow through global placement and scan stitch, its checks, and the placed DEF
+# CI: the flow through global placement, scan stitch and legalization, its checks, and the
+# placed DEF. The checks read the legal placement, since global placement leaves cells across
+# the edges of blockages.
 ci-place: $(FLOW_DIR)/placed.def check-floorplan check-floorplan-bad equivalence
 
-$(FLOW_DIR)/placed.checks: $(FLOW_DIR)/5_scan_stitch.odb flow/check_place.tcl
-	$(LAYOUT_ENV) FLOW_STAGE=5_scan_stitch $(call run_layout,flow/check_place.tcl,$(LOGS)/check_place.log)
+$(FLOW_DIR)/placed.checks: $(FLOW_DIR)/6_detail_place.odb flow/check_place.tcl
+	$(LAYOUT_ENV) FLOW_STAGE=6_detail_place $(call run_layout,flow/check_place.tcl,$(LOGS)/check_place.log)
 	touch $@
 
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.checks flow/export.tcl
-	$(LAYOUT_ENV) FLOW_STAGE=5_scan_stitch $(call run_layout,flow/export.tcl,$(LOGS)/export.log)
+	$(LAYOUT_ENV) FLOW_STAGE=6_detail_place $(call run_layout,flow/export.tcl,$(LOGS)/export.log)
 
 early-def: $(FLOW_DIR)/placed.def
 

@@ -3,7 +3,8 @@ Floorplan
 
 gowanda_rfc is one flat block in a 3:2 outline, wider than tall. Four state banks fill two
 rows along the north and south core edges, the engine lies in the central channel between
-them, and the crossing FIFOs stand on the west side next to the tone pins. The south-east die
+them, and the crossing FIFOs stand upright on the west side, with the tone pins between the
+two pairs. The south-east die
 corner is kept free for the sample-clock PLL. The outline is computed by ``flow/floorplan.py``
 from the area report of synthesis, and the layout scripts read its numbers.
 
@@ -43,8 +44,9 @@ The numbers follow the area report until RTL freeze, when ``flow/outline.tcl`` a
 Macros
 ------
 
-Every SRAM has all its pins on the bottom edge of its R0 view. The scripts find the macros by
-master and assign each to its place by the unit instance that holds it.
+Every SRAM has all its pins on the bottom edge of its R0 view, spread over the whole edge with
+the bits interleaved and the address and control pins near the middle. The scripts find the
+macros by master and assign each to its place by the unit instance that holds it.
 
 =============== ===================== ========== =========== ========================
 Instance        Master                Place      Orientation Pin edge faces
@@ -55,35 +57,91 @@ u_bank2         RM_IHPSG13_1P_2048x64 south row  MX          north, central chan
 u_bank3         RM_IHPSG13_1P_2048x64 south row  MX          north, central channel
 u_fifo_out_lo   RM_IHPSG13_2P_256x32  west strip R90         east, output channel
 u_fifo_out_hi   RM_IHPSG13_2P_256x32  west strip R270        west, output channel
-u_fifo_in_lo    RM_IHPSG13_2P_512x32  north-west MX          north, input channel
-u_fifo_in_hi    RM_IHPSG13_2P_512x32  north-west R0          south, input channel
+u_fifo_in_lo    RM_IHPSG13_2P_512x32  north-west R90         east, input channel
+u_fifo_in_hi    RM_IHPSG13_2P_512x32  north-west R270        west, input channel
 =============== ===================== ========== =========== ========================
 
-The north row is flush with the north and east core edges. The south row is flush with the
-south edge and ends about 50 um west of the keep-out. The banks of a row abut, as the 1569 um row
-width of the plan assumes. The output pair stands a quarter turn round west of the south row,
-and the channel between its pin edges opens north into the central channel. The input pair is
-flush west below a north strip, and its channel opens west to the tone_in pins and east to a
-column beside u_bank0 that leads down to the engine.
+The north row is flush with the north and east core edges and the banks of a row abut, as the
+1569 um row width of the plan assumes. The south row is flush with the south edge and ends
+9.84 um west of the keep-out, which is one macro halo and a few sites. The output pair stands
+a quarter turn round west of the south row, and the channel between its pin edges opens north
+into the central channel.
+
+The input pair also stands a quarter turn round, flush with the north core edge, the west FIFO
+flush with the west edge. Standing, each FIFO is 219.77 um wide and 685.49 um tall. West of the
+north row there are 708.0 um, of which the two FIFOs take 439.54 um. The rest is split into the
+input channel between their pin edges and a gap of 50.47 um (105 sites, rounded down) between
+the east FIFO and u_bank0. The input channel opens north to the north pins and south into the
+central channel, so the register bank, the controller and the FIFO read and write registers
+reach the engine without crossing a macro. The gap gives north-south wires a second way past
+the input pair. Metal5 is the only free layer over an SRAM and it runs east-west, so these two
+are the only north-south ways between the north edge and the central channel.
+
+Each bottom is snapped down to the row grid, 839.16 um, which leaves 2.47 um above the FIFOs
+and places them 60.48 um below the bottom of the north row. Between the input pair and the
+south row the central channel is 193.56 um high. West of the south row the output pair reaches
+721.73 um, so the west edge between the two pairs, the channel mouth, is 117.43 um long.
 
 ================================= ==========
 Region                            Size (um)
 ================================= ==========
-Central channel height            254.0
-Output channel width              48.8
-Input channel height              101.5
-North strip height                86.4
-Column east of the input pair     22.5
+Central channel height            254.04
+Central channel under the inputs  193.56
+Input channel width               217.99
+Gap east of the input pair        50.47
+Output channel width              89.59
+West edge between the pairs       117.43
 ================================= ==========
 
-Rows are cut 5 um around every macro, so no cell touches a macro edge. A placement blockage
-fills each gap under 30 um between two macros. The pocket above the keep-out, east of the
-south row, lies beyond the clk_core trunk and takes at most 20% cell density.
+The output channel follows from the south row. Each output FIFO has 64 data and 17 address and
+control pins on the channel, and all of them leave it to the north. At 48.8 um, with the south
+row 50 um from the keep-out, the channel and the west die margin beside it overflowed at
+global route. Moving the south row east to the halo's distance from the keep-out widens the
+channel to 89.6 um at no cost, since the column that it takes from was a dead end.
 
-Note that at this cell area the arrangement is narrow in two places: the output channel is
-under 50 um, and the column that carries the input FIFO read data to the engine is 22.5 um wide.
-The arrangement as first planned, with 9.6 um between the banks of a row, 60 um between the
-south row and the keep-out and a 60 um output channel, needs about 515,000 um\ :sup:`2` of cells.
+Rows are cut 5 um around every macro, so no cell touches a macro edge. A placement blockage
+fills each gap under 30 um between two macros.
+
+Regions
+-------
+
+The cell area of the placed design is held near two thirds of the free area in every region.
+``make place-report`` writes the measured figures to ``place.regions.txt``, and the runs record
+them.
+
+The column between the south row and the keep-out, below the top of the keep-out, is a hard
+placement blockage. Its only way out is north past the keep-out corner, and the cells that
+landed there in the first placement made the worst congestion of the die.
+
+The pocket above the keep-out, east of the south row and below the central channel, takes
+cells like any other region. A partial blockage there is read by global placement but taken as
+a hard one by detailed placement, which then moves every cell out of it. Without the pocket the
+placed cells would fill 0.79 of the remaining free area. The pocket then holds about 500
+clk_core registers, at most 300 um south of the channel floor, so the clk_core tree needs a
+branch into it.
+
+Root clock gates
+----------------
+
+The root gates of clk_core and clk_fft are fixed in the first row at the west core edge,
+beside their pins, before global placement. Each tree then starts at the channel mouth, and
+the enable registers are placed near their gates.
+
+Tie cells
+---------
+
+Constant inputs (the bit-mask, BIST and delay pins of the SRAMs, and the reset pins of
+registers without a reset) are tied by place after global placement. The loads of each tie
+net are grouped by 30 um squares, at most 8 to a group, and each group gets a tie cell at its
+centre. The new nets are kept from repair, so no buffer tree is built behind them.
+
+=============================== ============ ==============
+Structure                       Cells        Area (um2)
+=============================== ============ ==============
+One tie cell each, buffer tree  2 + 1,856    13,486
+One tie cell for every load     5,520        40,063
+Tie cell for each group         1,174        8,520
+=============================== ============ ==============
 
 PLL keep-out
 ------------
@@ -96,18 +154,25 @@ it.
 Pins
 ----
 
-Signal pins lie on the west and north edges only, on Metal3 at the west edge and Metal2 at the
-north edge. The east and south edges carry only the ends of the supply straps.
+Signal pins lie on the west and north edges only. At the west edge they use Metal3 and Metal5,
+and at the north edge Metal2. The east and south edges carry only the ends of the supply
+straps.
+
+The west edge takes 132 pins (tone_in and tone_out with their valids, clk_core and clk_fft),
+all in the channel mouth between the FIFO pairs. At two tracks apart on one layer the 117.43
+um mouth has 139 places, too few to leave room at the band ends, so the pins alternate between
+Metal3 and Metal5. The 115 north pins stand over the input channel, where a Metal2 pin has 206
+places at two tracks apart.
 
 ============ ================================== =================================
 Edge         Ports                              Band (um along the edge)
 ============ ================================== =================================
-West         tone_out_*                         above the output pair, below clk_core
-West         clk_core                           middle of the central channel mouth
-West         clk_fft                            top of the central channel mouth
-West         tone_in_*                          mouth of the input channel
-North        clk_apb, apb_*, irq, rst_*,        above the north strip, west of u_bank0
-             core_stop_*, fft_stop_*, scan_*
+West         tone_out_*                         722.73 to 778.94
+West         clk_core                           780.44
+West         clk_fft                            783.44
+West         tone_in_*                          784.94 to 838.16
+North        clk_apb, apb_*, irq, rst_*,        249.93 to 447.92, over the input
+             core_stop_*, fft_stop_*, scan_*    channel
 ============ ================================== =================================
 
 Routing and power grid
@@ -118,7 +183,7 @@ Metal5 follow the cell grid, 0.48 um across and 0.42 um up. TopMetal2 is left to
 
 The supply pins of the block are the TopMetal1 straps, 6 um wide at a 75.6 um pitch for each
 net pair, which reach the north and south die edges. The Metal1 rails join them through via
-stacks. Over the upright banks and input FIFOs a macro grid of 2.2 um Metal5 straps at a
-20.16 um pitch crosses their VDD!, VDDARRAY! and VSS! pins on Metal4 and joins TopMetal1. The
-output FIFOs stand turned, so their Metal4 pins lie across and join the TopMetal1 straps above
-them directly. The kit needs no tap cells.
+stacks. Over the banks a macro grid of 2.2 um Metal5 straps at a 20.16 um pitch crosses their
+VDD!, VDDARRAY! and VSS! pins on Metal4 and joins TopMetal1. The four FIFOs stand turned, so
+their Metal4 pins lie across and join the TopMetal1 straps above them directly, and Metal5
+over them stays free for signals. The kit needs no tap cells.

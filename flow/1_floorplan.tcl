@@ -60,8 +60,9 @@ foreach name $obstruction_layers {
     odb::dbObstruction_create [block] $layer {*}[box_dbu $floorplan_keepout]
 }
 
-# The pocket above the keep-out is kept nearly empty, since it lies beyond the clk_core trunk.
-create_blockage -region $floorplan_pocket -max_density $pocket_density
+# The column between the south row and the keep-out is a dead end whose only way out is
+# north past the keep-out corner, so it takes no cells.
+create_blockage -region $floorplan_column
 
 # gaps between neighbouring macros take no cells
 set boxes [lmap inst [macro_insts] { $inst getBBox }]
@@ -129,7 +130,7 @@ dict with floorplan_pins north {
     set north [port_names {clk_apb apb_* irq rst_* *_stop_* scan_*}]
     set_io_pin_constraint -pin_names $north -region top:$from-$to
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical \
     -exclude bottom:* -exclude right:*
 
 save_stage 1_floorplan

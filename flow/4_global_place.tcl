@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/ties.tcl
 load_stage 3_pdn
 
 set_routing_layers -signal $signal_layers
@@ -6,6 +7,41 @@ set_routing_layers -signal $signal_layers
 # buffers of synthesis go, so that repair buffers by place
 remove_buffers
 
+# The root clock gates stand fixed beside their clock pins on the west edge, so that each tree
+# starts at the edge and its enable register is placed near the gate.
+foreach port $root_clock_ports {
+    set bterm [[block] findBTerm $port]
+    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    set west [[[block] getCoreArea] xMin]
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $west && [$box yMin] <= $pin_y && $pin_y < [$box yMax]} {
+            set gate_row $row
+        }
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set box [$gate_row getBBox]
+            $inst setOrient [$gate_row getOrient]
+            $inst setLocation [expr {[$box xMin] + [microns $root_gate_offset]}] [$box yMin]
+            $inst setPlacementStatus FIRM
+            puts "root gate [$inst getName] beside $port"
+        }
+    }
+}
+
+# the tie nets are split by place below, so placement must not buffer them
+set ties [tie_nets $tie_ports]
+set_dont_touch $ties
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+
+# Tie cells by place, a few loads each, in place of one tie cell for each value with a buffer
+# tree across the die. The loads are SRAM bit-mask and BIST pins and the reset pins of flops
+# without a reset.
+unset_dont_touch $ties
+set count [group_ties $tie_ports $tie_span $tie_fanout]
+puts "ties: $count tie cells"
+global_connect
 
 save_stage 4_global_place

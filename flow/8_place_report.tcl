@@ -1,9 +1,11 @@
 source flow/common.tcl
 source flow/report.tcl
+source $::env(FLOW_OUTLINE)
 load_stage 7_repair
 
 estimate_parasitics -placement
 report_unit_paths $results/place.units.txt
+report_region_use $floorplan_regions $results/place.regions.txt
 
 # congestion as the router would meet it, without the clock nets that have no tree yet
 set_routing_layers -signal $signal_layers

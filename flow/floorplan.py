@@ -23,11 +23,13 @@ FIFO_OUT = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # gaps, in um
 BANK_GAP = 0.0
 MACRO_GAP = 4.8
-KEEPOUT_GAP = 50.4
-INPUT_CHANNEL = 100.8
+KEEPOUT_GAP = 9.6
+INPUT_BANK_GAP = 50.4
+MIN_INPUT_CHANNEL = 150.0
 MIN_OUTPUT_CHANNEL = 40.0
-MIN_NORTH_STRIP = 60.0
+MIN_WEST_MOUTH = 100.0
 PIN_CLEARANCE = 10.0
+EDGE_CLEARANCE = 1.0
 
 
 def lef_size(master):
@@ -49,10 +51,6 @@ def read_area(path):
 
 def snap_down(value, step):
     return math.floor(value / step + 1e-9) * step
-
-
-def snap_up(value, step):
-    return math.ceil(value / step - 1e-9) * step
 
 
 def solve_height(free_area, macro_area):
@@ -109,37 +107,52 @@ def plan(cell_area):
     put("fifo_out_hi", FIFO_OUT, out_hi_x, y0, "R270", out_h, out_w)
     output_channel = out_hi_x - (x0 + out_h)
 
-    # input pair in the north-west corner, pin edges facing across their channel
-    in_lo_y = north_y
-    in_hi_y = snap_up(in_lo_y + in_h + INPUT_CHANNEL - y0, ROW_HEIGHT) + y0
-    put("fifo_in_lo", FIFO_IN, x0, in_lo_y, "MX", in_w, in_h)
-    put("fifo_in_hi", FIFO_IN, x0, in_hi_y, "R0", in_w, in_h)
-    north_strip = y1 - (in_hi_y + in_h)
+    # input pair upright in the north-west, flush north, pin edges facing across a channel
+    # that opens north to the north pins and south into the central channel
+    in_y = snap_down(y1 - in_w - y0, ROW_HEIGHT) + y0
+    in_east_x = snap_down(bank0_x - INPUT_BANK_GAP - in_h, SITE_WIDTH)
+    put("fifo_in_lo", FIFO_IN, x0, in_y, "R90", in_h, in_w)
+    put("fifo_in_hi", FIFO_IN, in_east_x, in_y, "R270", in_h, in_w)
+    input_channel = in_east_x - (x0 + in_h)
+    west_mouth = in_y - (y0 + out_w)
 
     problems = []
     if bank2_x < x0 + 2 * out_h + MIN_OUTPUT_CHANNEL + MACRO_GAP:
         problems.append("output FIFO pair does not fit west of the south row")
-    if north_strip < MIN_NORTH_STRIP:
-        problems.append("north strip above the input FIFO pair is %.1f um" % north_strip)
-    if x0 + in_w + MACRO_GAP > bank0_x:
-        problems.append("input FIFO pair overlaps the north row")
+    if input_channel < MIN_INPUT_CHANNEL:
+        problems.append("input channel is %.1f um" % input_channel)
+    if west_mouth < MIN_WEST_MOUTH:
+        problems.append("west edge between the FIFO pairs is %.1f um" % west_mouth)
     if bank3_x + bank_w > keepout[0] or north_y < y0 + bank_h:
         problems.append("bank rows overlap each other or the keep-out")
 
-    # central channel and the pocket above the keep-out
+    # central channel, the column between the south row and the keep-out, and the pocket above
+    # the keep-out below the channel floor
     channel = [x0, y0 + bank_h, x1, north_y]
-    pocket = [bank3_x + bank_w + KEEPOUT_GAP, KEEPOUT, x1, north_y]
+    column = [bank3_x + bank_w, y0, keepout[0], keepout[3]]
+    pocket = [bank3_x + bank_w, keepout[3], x1, y0 + bank_h]
 
-    # pin bands on the west and north edges
-    mouth_low = y0 + out_w + PIN_CLEARANCE
-    mouth_high = in_lo_y - PIN_CLEARANCE
+    regions = {
+        "central_channel": channel,
+        "input_channel": [x0 + in_h, in_y, in_east_x, y1],
+        "input_bank_gap": [in_east_x + in_h, in_y, bank0_x, y1],
+        "output_channel": [x0 + out_h, y0, out_hi_x, y0 + out_w],
+        "pocket": pocket,
+        "column": column,
+    }
+
+    # pins: the tone streams and both clocks on the west edge between the FIFO pairs, the rest on
+    # the north edge over the input channel
+    mouth_low = y0 + out_w + EDGE_CLEARANCE
+    mouth_high = in_y - EDGE_CLEARANCE
     clock_core_y = round((mouth_low + mouth_high) / 2, 2)
     pins = {
+        "tone_out": {"edge": "left", "from": round(mouth_low, 2), "to": round(clock_core_y - 1.5, 2)},
         "clk_core": {"edge": "left", "at": clock_core_y},
-        "clk_fft": {"edge": "left", "at": round(mouth_high - 10.0, 2)},
-        "tone_out": {"edge": "left", "from": round(mouth_low, 2), "to": round(clock_core_y - PIN_CLEARANCE, 2)},
-        "tone_in": {"edge": "left", "from": round(in_lo_y + in_h + 5.0, 2), "to": round(in_hi_y - 5.0, 2)},
-        "north": {"edge": "top", "from": round(x0 + PIN_CLEARANCE, 2), "to": round(bank0_x - PIN_CLEARANCE, 2)},
+        "clk_fft": {"edge": "left", "at": round(clock_core_y + 3.0, 2)},
+        "tone_in": {"edge": "left", "from": round(clock_core_y + 4.5, 2), "to": round(mouth_high, 2)},
+        "north": {"edge": "top", "from": round(x0 + in_h + PIN_CLEARANCE, 2),
+                  "to": round(in_east_x - PIN_CLEARANCE, 2)},
     }
 
     return {
@@ -155,10 +168,13 @@ def plan(cell_area):
         "aspect": round(die_w / die_h, 4),
         "macros": macros,
         "channel": [round(v, 3) for v in channel],
+        "column": [round(v, 3) for v in column],
         "pocket": [round(v, 3) for v in pocket],
+        "regions": {name: [round(v, 3) for v in box] for name, box in regions.items()},
         "output_channel_um": round(output_channel, 2),
-        "input_channel_um": round(in_hi_y - in_lo_y - in_h, 2),
-        "north_strip_um": round(north_strip, 2),
+        "input_channel_um": round(input_channel, 2),
+        "input_bank_gap_um": round(bank0_x - in_east_x - in_h, 2),
+        "west_mouth_um": round(west_mouth, 2),
         "pins": pins,
         "problems": problems,
     }
@@ -186,7 +202,7 @@ def main():
     with open(args.json, "w") as out:
         json.dump(result, out, indent=2)
     with open(args.tcl, "w") as out:
-        for key in ("die", "core", "keepout", "channel", "pocket", "macros", "pins"):
+        for key in ("die", "core", "keepout", "channel", "column", "pocket", "regions", "macros", "pins"):
             out.write("set floorplan_%s %s\n" % (key, tcl_value(result[key])))
         out.write("set floorplan_utilization %s\n" % result["utilization"])
 

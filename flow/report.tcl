@@ -45,3 +45,44 @@ proc report_unit_paths {file} {
     }
     close $out
 }
+
+# Cell area over free area in each region of the floorplan, where the free area leaves out
+# macros and hard placement blockages. A cell counts where its origin lies.
+proc report_region_use {regions file} {
+    set scale [expr {double([[block] getDbUnitsPerMicron])}]
+    set taken {}
+    foreach inst [macro_insts] {
+        lappend taken [$inst getBBox]
+    }
+    foreach blockage [[block] getBlockages] {
+        if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
+            lappend taken [$blockage getBBox]
+        }
+    }
+    set out [open $file w]
+    puts $out [format "%-16s %10s %10s %11s" region free_um2 cells_um2 utilization]
+    foreach {name box} $regions {
+        lassign [box_dbu $box] x1 y1 x2 y2
+        set free [expr {double($x2 - $x1) * ($y2 - $y1)}]
+        foreach other $taken {
+            set width [expr {min($x2, [$other xMax]) - max($x1, [$other xMin])}]
+            set height [expr {min($y2, [$other yMax]) - max($y1, [$other yMin])}]
+            if {$width > 0 && $height > 0} {
+                set free [expr {$free - double($width) * $height}]
+            }
+        }
+        set area 0.0
+        foreach inst [[block] getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            lassign [$inst getLocation] x y
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+            }
+        }
+        set use [expr {$free > 0 ? $area / $free : 0.0}]
+        puts $out [format "%-16s %10.0f %10.0f %11.3f" $name [expr {$free / $scale / $scale}] \
+            [expr {$area / $scale / $scale}] $use]
+    }
+    close $out
+}

@@ -34,8 +34,7 @@ set track_pitch {0.48 0.42}
 set top_tracks {TopMetal1 1.46 2.28}
 set macro_halo 5.0
 set macro_gap_blockage 30.0
-set pocket_density 20
-set pin_layer_horizontal Metal3
+set pin_layers_horizontal {Metal3 Metal5}
 set pin_layer_vertical Metal2
 set obstruction_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
@@ -48,6 +47,11 @@ set sram_strap {width 2.2 pitch 20.16 offset 5.04}
 # placement
 set place_density 0.62
 set place_padding 1
+set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+set tie_span 30.0
+set root_clock_ports {clk_core clk_fft}
+set root_gate_offset 4.8
+set tie_fanout 8
 
 # scan
 set scan_chains 8

@@ -13,7 +13,8 @@ LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "T
 UTILIZATION = (0.52, 0.54)
 PLACED_UTILIZATION = 0.75
 ASPECT = (1.48, 1.52)
-KEEPOUT_GAP = (40.0, 80.0)
+KEEPOUT_GAP = (5.0, 20.0)
+MIN_INPUT_CHANNEL = 150.0
 EDGE = 1.0
 FLUSH = 4.0
 
@@ -177,7 +178,8 @@ def check(args):
             box, side = boxes[role]
             if side != "north" or not flush(box[1], core[1]):
                 faults.append("%s is not in the south row, flush south with pins north" % role)
-        gap = keepout[0] - max(boxes["bank2"][0][2], boxes["bank3"][0][2])
+        south_end = max(boxes["bank2"][0][2], boxes["bank3"][0][2])
+        gap = keepout[0] - south_end
         if not KEEPOUT_GAP[0] <= gap <= KEEPOUT_GAP[1]:
             faults.append("the south row ends %.1f um west of the keep-out" % gap)
         (west_box, west_side), (east_box, east_side) = sorted(
@@ -186,14 +188,31 @@ def check(args):
             faults.append("output FIFO pins face %s and %s, not each other" % (west_side, east_side))
         if east_box[2] > min(boxes["bank2"][0][0], boxes["bank3"][0][0]) + 0.01:
             faults.append("output FIFO pair is not west of the south row")
-        (low_box, low_side), (high_box, high_side) = sorted(
-            (boxes["fifo_in_lo"], boxes["fifo_in_hi"]), key=lambda item: item[0][1])
-        if (low_side, high_side) != ("north", "south"):
-            faults.append("input FIFO pins face %s and %s, not each other" % (low_side, high_side))
-        if low_box[1] < boxes["bank0"][0][1] - 0.01 or high_box[2] > boxes["bank0"][0][0] + 0.01:
-            faults.append("input FIFO pair is not in the north-west corner")
-        if high_box[3] > core[3] - 40.0:
-            faults.append("no north strip above the input FIFO pair")
+        (in_west_box, in_west_side), (in_east_box, in_east_side) = sorted(
+            (boxes["fifo_in_lo"], boxes["fifo_in_hi"]), key=lambda item: item[0][0])
+        if (in_west_side, in_east_side) != ("east", "west"):
+            faults.append("input FIFOs are not upright with pins facing each other (%s, %s)" %
+                          (in_west_side, in_east_side))
+        if not (flush(in_west_box[0], core[0]) and flush(in_west_box[3], core[3]) and flush(in_east_box[3], core[3])):
+            faults.append("input FIFO pair is not flush with the north-west core corner")
+        if in_east_box[2] > boxes["bank0"][0][0] + 0.01:
+            faults.append("input FIFO pair is not west of the north row")
+        if in_east_box[0] - in_west_box[2] < MIN_INPUT_CHANNEL:
+            faults.append("input channel is %.1f um wide" % (in_east_box[0] - in_west_box[2]))
+
+        # the tone pins and clocks between the FIFO pairs, the north pins over the input channel
+        mouth = (max(west_box[3], east_box[3]), min(in_west_box[1], in_east_box[1]))
+        north_band = (in_west_box[2], in_east_box[0])
+
+        # the column between the south row and the keep-out takes no cells
+        column = [south_end, core[1], keepout[0], keepout[3]]
+        macro_masters = [slot["master"] for slot in outline["macros"].values()]
+        for name, component in design.components.items():
+            if component["x"] is None or component["master"] in macro_masters:
+                continue
+            if column[0] <= component["x"] < column[2] and column[1] <= component["y"] < column[3]:
+                faults.append("cell %s lies in the column beside the keep-out" % name)
+                break
 
     # keep-out: no cell, pin or supply wire
     for name, component in design.components.items():
@@ -211,6 +230,9 @@ def check(args):
             break
 
     # pin sides and layers
+    if len(boxes) != len(outline["macros"]):
+        mouth = (design.die[1], design.die[3])
+        north_band = (design.die[0], design.die[2])
     for pin in design.pins:
         name, layer = pin["name"], pin["layer"]
         if pin["use"] in ("POWER", "GROUND"):
@@ -223,8 +245,13 @@ def check(args):
         north = design.die[3] - pin["y"] < EDGE
         if name.startswith(WEST_PORTS) and not west:
             faults.append("pin %s is not on the west edge" % name)
+        elif name.startswith(WEST_PORTS) and not mouth[0] < pin["y"] < mouth[1]:
+            faults.append("pin %s is not between the FIFO pairs" % name)
         elif name.startswith(NORTH_PORTS) and not name.startswith(WEST_PORTS) and not north:
             faults.append("pin %s is not on the north edge" % name)
+        elif name.startswith(NORTH_PORTS) and not name.startswith(WEST_PORTS) and \
+                not north_band[0] < pin["x"] < north_band[1]:
+            faults.append("pin %s is not over the input channel" % name)
         elif not name.startswith(WEST_PORTS + NORTH_PORTS):
             faults.append("pin %s belongs to no edge" % name)
 

@@ -4,16 +4,17 @@ BUSBITCHARS "[]" ;
 DESIGN gowanda_rfc ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2318880 1546020 ) ;
-COMPONENTS 12 ;
+COMPONENTS 13 ;
     - u_bank1.u_sram RM_IHPSG13_1P_2048x64_c2_bm_bist + FIXED ( 1513920 899640 ) FS ;
     - u_bank0.u_sram RM_IHPSG13_1P_2048x64_c2_bm_bist + FIXED ( 729120 899640 ) N ;
-    - u_bank3.u_sram RM_IHPSG13_1P_2048x64_c2_bm_bist + FIXED ( 1133760 18900 ) FS ;
-    - u_bank2.u_sram RM_IHPSG13_1P_2048x64_c2_bm_bist + FIXED ( 348960 18900 ) FS ;
+    - u_bank3.u_sram RM_IHPSG13_1P_2048x64_c2_bm_bist + FIXED ( 1174560 18900 ) FS ;
+    - u_bank2.u_sram RM_IHPSG13_1P_2048x64_c2_bm_bist + FIXED ( 389760 18900 ) FS ;
     - u_fifo_out_lo.u_sram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 20160 18900 ) W ;
-    - u_fifo_out_hi.u_sram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 206880 18900 ) E ;
-    - u_fifo_in_lo.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 20160 899640 ) FS ;
-    - u_fifo_in_hi.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 20160 1220940 ) N ;
+    - u_fifo_out_hi.u_sram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 247680 18900 ) E ;
+    - u_fifo_in_lo.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 20160 839160 ) W ;
+    - u_fifo_in_hi.u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 458880 839160 ) W ;
     - u_engine.stray sg13g2_inv_1 + PLACED ( 2068880 100000 ) N ;
+    - u_engine.corner sg13g2_inv_1 + PLACED ( 1960000 200000 ) N ;
     - u_engine.flop_a sg13g2_sdfrbpq_1 + PLACED ( 500000 700000 ) N ;
     - u_engine.flop_b sg13g2_sdfrbpq_1 + PLACED ( 510000 700000 ) N ;
     - u_engine.flop_c sg13g2_sdfrbpq_1 + PLACED ( 520000 700000 ) N ;

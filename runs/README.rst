@@ -1,0 +1,14 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Setup figures are for the slow
+corner at global route, with 5% OCV, 3% uncertainty, scan and clock gates. Hold is taken before
+the clock tree and is repaired after it. Area is the movable standard-cell area after repair.
+
+==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
+Run                                  State                 Stage reached  WNS (ns)   TNS (ns)   Hold (ns)  Overflow                     DRC   Area (um2)
+==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
+`0001 <0001-first-placement.rst>`_   commit c41ec10        global route   -0.487     -1.048     -0.674     11% of the die, 278% peak    n/a   584,843
+`0002 <0002-floorplan-rework.rst>`_  working tree on       global route   +1.49      0          -0.689     none (61 edges over the      n/a   567,203
+                                     c41ec10                                                               adjusted capacity)
+==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
