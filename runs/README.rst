@@ -11,4 +11,8 @@ Run                                  State                 Stage reached  WNS (n
 `0001 <0001-first-placement.rst>`_   commit c41ec10        global route   -0.487     -1.048     -0.674     11% of the die, 278% peak    n/a   584,843
 `0002 <0002-floorplan-rework.rst>`_  working tree on       global route   +1.49      0          -0.689     none (61 edges over the      n/a   567,203
                                      c41ec10                                                               adjusted capacity)
+`0003 <0003-first-route.rst>`_       working tree on       routed,        +1.474     0          -0.641     none (270 edges over the     0     625,601
+                                     c41ec10               sign-off                                        adjusted capacity)
+`0004 <0004-balanced-clocks.rst>`_   working tree on       routed,        +1.700     0          +0.052     none (55 edges over the      0     592,931
+                                     f03c893               sign-off                                        adjusted capacity)
 ==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============

@@ -1,0 +1,278 @@
+source flow/common.tcl
+source flow/route_settings.tcl
+source flow/corners.tcl
+source flow/report.tcl
+source $::env(FLOW_OUTLINE)
+load_corners 7_repair
+
+set_routing_layers -signal $signal_layers
+
+proc to_microns {value} {
+    return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [to_microns $x] [to_microns $y]]
+}
+
+proc port_xy {name} {
+    set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
+    return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc add_buffer {name master xy input} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    lassign $xy x y
+    $inst setLocation [microns $x] [microns $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create [block] ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    lappend ::clock_cells $name
+    return $output
+}
+
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set clock_cells {}
+set tree_nets {}
+set core_left [expr {[lindex $floorplan_core 0] + 2.0}]
+
+# root gates beside their clock pins, ungated registers on a buffer of their own
+set gated_nets {}
+foreach port {clk_core clk_fft} {
+    set net [port_net $port]
+    set gate ""
+    set free {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
+            set gate [$iterm getInst]
+        } else {
+            lappend free $iterm
+        }
+    }
+    if {$gate eq ""} {
+        error "no root gate on $port"
+    }
+    lassign [port_xy $port] pin_x pin_y
+    if {![$gate isFixed]} {
+        $gate setLocation [microns $core_left] [microns $pin_y]
+        $gate setPlacementStatus PLACED
+    }
+    puts "root gate [$gate getName] beside $port at [lmap v [$gate getLocation] { to_microns $v }]"
+    set free_net [add_buffer ${port}_free $tap_master [list [expr {$core_left + 8}] $pin_y] $net]
+    move_loads $free $free_net
+    lappend tree_nets [$free_net getName]
+    dict set gated_nets $port [[$gate findITerm GCLK] getNet]
+    dict set gate_xy $port [list [expr {$core_left + 4}] $pin_y]
+}
+
+# clk_fft and clk_apb: trees from the gate and from the pin
+lappend tree_nets [[dict get $gated_nets clk_fft] getName] clk_apb
+
+# clk_core trunk on the centre line of the central channel: a buffer beside the gate feeds the
+# middle, and the trunk splits in halves from there down to the leaves. It ends at the pocket
+# above the keep-out, whose registers the last leaf's tree reaches. Taken on to the east end,
+# the trunk added 0.26 ns of insertion delay and 0.09 ns of skew.
+set gated [dict get $gated_nets clk_core]
+set loads {}
+foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+    }
+}
+lassign $floorplan_channel trunk_left channel_bottom channel_right channel_top
+set trunk_y [expr {($channel_bottom + $channel_top) / 2}]
+set trunk_right [lindex $floorplan_pocket 0]
+set span [expr {$trunk_right - $trunk_left}]
+puts [format "clk_core trunk from %.1f to %.1f at y %.1f" $trunk_left $trunk_right $trunk_y]
+
+set root [add_buffer clk_core_trunk $trunk_master [dict get $gate_xy clk_core] $gated]
+set middle [expr {$trunk_left + $span / 2}]
+set root [add_buffer clk_core_trunk_feed $trunk_master [list [expr {($core_left + $middle) / 2}] $trunk_y] $root]
+set level [list [list $middle [add_buffer clk_core_trunk_0_0 $trunk_master [list $middle $trunk_y] $root]]]
+for {set depth 1} {$depth <= $trunk_levels} {incr depth} {
+    set next {}
+    set step [expr {$span / (2 ** ($depth + 1))}]
+    set index 0
+    foreach branch $level {
+        lassign $branch x net
+        foreach side {-1 1} {
+            set child_x [expr {$x + $side * $step}]
+            lappend next [list $child_x [add_buffer clk_core_trunk_${depth}_$index $trunk_master [list $child_x $trunk_y] $net]]
+            incr index
+        }
+    }
+    set level $next
+}
+set leaves $level
+
+# each load to the nearest leaf in x; every macro clock pin gets a tap buffer of its own straight
+# from the leaf, so that it is clocked ahead of the registers (macro inputs need hold)
+set leaf_loads {}
+foreach iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    set best 0
+    set best_gap 1e9
+    for {set i 0} {$i < [llength $leaves]} {incr i} {
+        set gap [expr {abs($x - [lindex $leaves $i 0])}]
+        if {$gap < $best_gap} {
+            set best $i
+            set best_gap $gap
+        }
+    }
+    dict lappend leaf_loads $best $iterm
+}
+dict for {i iterms} $leaf_loads {
+    set leaf_net [lindex $leaves $i 1]
+    set registers {}
+    foreach iterm $iterms {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set name clk_core_tap_[string map {. _ / _} [[$iterm getInst] getName]]
+            set tap [add_buffer $name $macro_tap_master [iterm_xy $iterm] $leaf_net]
+            move_loads [list $iterm] $tap
+            puts "macro tap $name: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        } else {
+            lappend registers $iterm
+        }
+    }
+    set tap [add_buffer clk_core_tap_$i $tap_master [centroid $registers] $leaf_net]
+    move_loads $registers $tap
+    lappend tree_nets [$tap getName]
+    puts "leaf $i at [format %.1f [lindex $leaves $i 0]]: [llength $registers] registers"
+}
+$gated setSigType CLOCK
+global_connect
+
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size \
+    -max_skew $tree_max_skew -apply_ndr none
+report_cts -out_file $results/9_cts.tree.txt
+
+# The trees below the taps, the ungated registers and the macro taps are built apart, so each is
+# padded with delay cells at its root up to the latest register tree of clk_core. The other clocks
+# are padded to the same latency, because scan shifts every domain on one clock and the ports are
+# timed from the mean arrival of all registers in that mode. Macro taps stay ahead by
+# macro_clock_lead, which the macros' input hold needs.
+proc is_tree_cell {inst} {
+    return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_tree_cell $inst]} {
+            lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
+        } else {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] drives nothing"
+}
+
+proc root_input {root} {
+    set master [[[block] findInst $root] getMaster]
+    return $root/[expr {[$master getName] eq $::clock_gate_master ? "CLK" : "A"}]
+}
+
+proc tree_latency {root clock} {
+    set head "($clock ^) r "
+    set latest 0.0
+    foreach name [tree_sinks [output_net [[block] findInst $root]]] {
+        with_output_to_variable text [list report_arrival -scene $::balance_corner -digits 6 [get_pins $name]]
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+            set latest [expr {max($latest, ($early + $late) / 2)}]
+        }
+    }
+    return $latest
+}
+
+proc balance_roots {clock registers macros floor} {
+    for {set round 0} {$round < $::balance_rounds} {incr round} {
+        estimate_parasitics -placement
+        set latency {}
+        foreach root [concat $registers $macros] {
+            dict set latency $root [tree_latency $root $clock]
+        }
+        set target [tcl::mathfunc::max $floor {*}[lmap root $registers { dict get $latency $root }]]
+        set added 0
+        foreach root [concat $registers $macros] {
+            set aim [expr {$root in $macros ? $target - $::macro_clock_lead : $target}]
+            set short [expr {$aim - [dict get $latency $root]}]
+            if {$short < $::balance_tolerance} continue
+            set master [lindex $::pad_masters end]
+            foreach {limit candidate} $::pad_steps {
+                if {$short < $limit} {
+                    set master $candidate
+                    break
+                }
+            }
+            lassign [[[block] findInst $root] getLocation] x y
+            insert_buffer -buffer_cell $master -load_pins [get_pins [root_input $root]] \
+                -location [list [to_microns $x] [to_microns $y]] -buffer_name ${root}_pad -net_name ${root}_padded
+            incr added
+        }
+        puts [format "balance %s round %d: target %.3f ns, %d pad cells" $clock $round $target $added]
+        if {!$added} break
+    }
+    return $target
+}
+
+set balance_corner slow
+set core_registers [lmap leaf [dict keys $leaf_loads] { string cat clk_core_tap_ $leaf }]
+set core_macros [lsearch -all -inline -glob $clock_cells clk_core_tap_u_*]
+set latency [balance_roots clk_core [concat $core_registers clk_core_free] $core_macros 0.0]
+
+set fft_gate [[[dict get $gated_nets clk_fft] getFirstOutput] getInst]
+balance_roots clk_fft [list clk_fft_free [$fft_gate getName]] {} $latency
+
+set apb_loads [[port_net clk_apb] getITerms]
+if {[llength $apb_loads] != 1} {
+    error "clk_apb has [llength $apb_loads] loads at its pin, not one tree root"
+}
+balance_roots clk_apb [list [[[lindex $apb_loads 0] getInst] getName]] {} $latency
+
+foreach name $clock_cells {
+    set_dont_touch [get_cells $name]
+}
+set_dont_touch [get_cells *_pad*]
+detailed_placement
+check_placement -verbose
+
+reload_constraints
+estimate_parasitics -placement
+report_stage 9_cts
+
+save_stage 9_cts

@@ -1,0 +1,79 @@
+# clock tree, routing, GDS and the sign-off views
+ROUTE_COMMON := flow/route_settings.tcl flow/corners.tcl flow/report.tcl
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+HANDOFF_DIR := build/handoff
+REPORT_DIR := $(FLOW_DIR)/reports
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: cts global_route route final views signoff-timing signoff-route clock-tree clock-tree-bad \
+	recovery-removal recovery-removal-bad utilization utilization-bad
+
+$(eval $(call stage,9_cts,$(FLOW_DIR)/7_repair.odb $(OUTLINE) $(ROUTE_COMMON)))
+$(eval $(call stage,10_cts_repair,$(FLOW_DIR)/9_cts.odb $(ROUTE_COMMON)))
+$(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts_repair.odb $(ROUTE_COMMON)))
+$(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.odb $(ROUTE_COMMON)))
+$(eval $(call stage,13_final,$(FLOW_DIR)/12_detail_route.odb $(ROUTE_COMMON)))
+
+cts: $(FLOW_DIR)/10_cts_repair.odb
+global_route: $(FLOW_DIR)/11_global_route.odb
+route: $(FLOW_DIR)/12_detail_route.odb
+
+$(FINAL_DEF): $(FLOW_DIR)/13_final.odb
+
+# GDS: the routed DEF with the cells' own layouts
+GDS_LEFS := $(SYNTH_TECH_LEF) $(SYNTH_STDCELL_LEF) $(SYNTH_MACRO_LEFS)
+GDS_CELLS := $(call kit_view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
+	$(foreach m,$(SRAM_MASTERS),$(call kit_view,gds,$(m).gds,sg13g2_sram))
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --out $@ > $(LOGS)/merge_gds.log 2>&1 || (cat $(LOGS)/merge_gds.log; exit 1)
+
+final: $(FINAL_GDS)
+
+# hand-off views
+VIEW_NAMES := abstract slow typ fast func shift
+VIEW_STAMPS := $(foreach v,$(VIEW_NAMES),$(HANDOFF_DIR)/.$(v))
+
+$(HANDOFF_DIR)/.%: $(FLOW_DIR)/13_final.odb flow/views.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(LAYOUT_ENV) VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(LOGS)/view_$*.log)
+	touch $@
+
+views: $(VIEW_STAMPS) $(FINAL_GDS)
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# sign-off runs between layouts, each in a folder of its own
+signoff-timing: $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff_timing
+
+signoff-route: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only timing,layout --out build/signoff_route
+
+# the specification's targets that sign-off does not measure, on the flow's own extraction or,
+# with CHECK_PARASITICS=build/signoff_route/parasitics, on sign-off's for the same layout
+CHECK_SPEF := $(if $(CHECK_PARASITICS),CHECK_SPEF_SLOW=$(CHECK_PARASITICS)/slow_1p08V_125C.spef \
+	CHECK_SPEF_FAST=$(CHECK_PARASITICS)/fast_1p32V_m40C.spef)
+
+clock-tree: $(FLOW_DIR)/13_final.odb scripts/clock_tree.tcl scripts/load_layout.tcl
+	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/clock_tree.tcl,$(LOGS)/clock_tree.log)
+
+recovery-removal: $(FLOW_DIR)/13_final.odb scripts/recovery_removal.tcl scripts/load_layout.tcl
+	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/recovery_removal.tcl,$(LOGS)/recovery_removal.log)
+
+utilization: $(FLOW_DIR)/13_final.odb scripts/utilization.tcl
+	$(LAYOUT_ENV) CHECK_AREA=$(AREA_REPORT) $(call run_layout,scripts/utilization.tcl,$(LOGS)/utilization.log)
+
+# each check must refuse a layout that misses its limit, here limits that no layout of this
+# design meets: 50 ps of skew, 5 ns of recovery and removal slack, and 60% starting utilization
+clock-tree-bad: $(FLOW_DIR)/13_final.odb
+	! ( $(LAYOUT_ENV) CHECK_SKEW=0.05 $(call run_layout,scripts/clock_tree.tcl,$(LOGS)/clock_tree_bad.log) )
+
+recovery-removal-bad: $(FLOW_DIR)/13_final.odb
+	! ( $(LAYOUT_ENV) CHECK_MARGIN=5.0 $(call run_layout,scripts/recovery_removal.tcl,$(LOGS)/recovery_removal_bad.log) )
+
+utilization-bad: $(FLOW_DIR)/13_final.odb
+	! ( $(LAYOUT_ENV) CHECK_AREA=$(AREA_REPORT) CHECK_TARGET=0.6 $(call run_layout,scripts/utilization.tcl,$(LOGS)/utilization_bad.log) )

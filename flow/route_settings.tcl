@@ -1,0 +1,36 @@
+# views of the fast corner; the SRAMs have theirs at -55 C only
+set fast_libs [list [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_stdcell]]
+foreach master $sram_masters {
+    lappend fast_libs [kit_view lib ${master}_fast_1p32V_m55C.lib sg13g2_sram]
+}
+
+# views of the typical corner
+set typ_libs [list [kit_view lib sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_stdcell]]
+foreach master $sram_masters {
+    lappend typ_libs [kit_view lib ${master}_typ_1p20V_25C.lib sg13g2_sram]
+}
+
+# clock tree
+set clock_gate_master sg13g2_slgcp_1
+set trunk_master sg13g2_buf_16
+set tap_master sg13g2_buf_8
+set macro_tap_master sg13g2_buf_8
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_cluster_size 8
+set tree_max_skew 0.2
+set trunk_levels 3
+set macro_clock_lead 0.4
+set balance_rounds 8
+set balance_tolerance 0.1
+set pad_steps {0.25 sg13g2_buf_2 0.4 sg13g2_dlygate4sd1_1 0.6 sg13g2_dlygate4sd2_1}
+set pad_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# timing repair behind the tree
+set hold_margin 0.1
+set setup_margin 0.0
+
+# routing
+set detail_layers {Metal1 Metal5}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_masters {sg13g2_fill_1 sg13g2_fill_2}
