@@ -23,23 +23,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 11.764, "target_ns": 11.764},
-    {"port": "clk_fft", "period_ns": 14.153, "target_ns": 14.153},
-    {"port": "clk_apb", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk_core",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    },
+    {
+      "port": "clk_fft",
+      "period_ns": 14.153,
+      "target_ns": 14.153
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_por_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_por_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_core_n", "active": "low", "sync": false},
-    {"port": "rst_fft_n", "active": "low", "sync": false},
-    {"port": "rst_apb_n", "active": "low", "sync": false}
+    {
+      "port": "rst_core_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fft_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "gowanda_rfc_tb",
-    "files": ["tb/gowanda_rfc_tb.sv"],
+    "files": [
+      "tb/rfc_tb_pkg.sv",
+      "tb/rfc_tb_scoreboard_pkg.sv",
+      "tb/rfc_tb_apb_master.sv",
+      "tb/rfc_tb_port_timing.sv",
+      "tb/rfc_tb_gated_clock_monitor.sv",
+      "tb/gowanda_rfc_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/update_vectors.txt"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stress +seed=2",
+      "+test=resets +seed=3",
+      "+test=crossing +seed=4",
+      "+test=edges +seed=5",
+      "+test=symbols +seed=6",
+      "+test=window +seed=7",
+      "+test=stops +seed=8",
+      "+test=registers +seed=9"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rfc_model.py",
@@ -49,7 +97,16 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

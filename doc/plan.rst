@@ -140,7 +140,7 @@ A reset port must stay low for at least four rising edges of its domain's clock:
    * - rst_por_n
      - 80 ns, with every clock running
 
-While a domain is in reset no port of that domain accepts a transfer. tone_in words that arrive while the clk_fft domain is in reset are dropped without a count. apb_pready stays low while the clk_apb domain is in reset.
+While a domain is in reset no port of that domain accepts a transfer. tone_in words that arrive while the clk_fft domain is in reset are dropped without a count. This includes a word sampled at the edge that releases the reset, which is the third clk_fft edge after rst_fft_n rises and the fifth after rst_por_n rises. apb_pready stays low while the clk_apb domain is in reset.
 
 Commit and replay
 =================
@@ -232,7 +232,7 @@ Configuration set
 
 tones_per_symbol, lambda_shift and smooth_shift form the configuration set. The register bank copies them from CONFIG into holding registers and raises cfg_req only when its handshake is idle, with cfg_req low and the synchronized cfg_ack low. It does so when CONFIG has been written since the last copy, or when the core reports through cfg_need that it holds no valid set. The holding registers stay stable until the acknowledge returns, and cfg_req falls when the register bank sees cfg_ack.
 
-A set is waiting in the core while the synchronized cfg_req is high and the core has not acknowledged it. A waiting set is due when a symbol-start word is at the head of the sequencer, or at once when the core holds no valid set. While a set is due nothing issues, neither tone words nor window accesses nor clear steps, and the set is loaded into the core once nothing is in flight. The symbol-start word then issues under the new set, so every operation in the engine sees one set. cfg_ack rises when the set is loaded and falls when the core sees cfg_req low. The core passes lambda_shift and smooth_shift to the engine as engine_lambda_shift and engine_smooth_shift and keeps tones_per_symbol for the range check at issue.
+A set is waiting in the core while the synchronized cfg_req is high and the core has not acknowledged it. A waiting set is due when a symbol-start word is at the head of the sequencer, or at once when the core holds no valid set or no tone word has issued since the last set was loaded, because no symbol is then under way. While a set is due nothing issues, neither tone words nor window accesses nor clear steps, and the set is loaded into the core once nothing is in flight. The symbol-start word then issues under the new set, so every operation in the engine sees one set. cfg_ack rises when the set is loaded and falls when the core sees cfg_req low. The core passes lambda_shift and smooth_shift to the engine as engine_lambda_shift and engine_smooth_shift and keeps tones_per_symbol for the range check at issue.
 
 After a core reset the core holds no valid set and raises cfg_need. The register bank then sends the current CONFIG values, the core takes them at once, and no tone word issues until then. An APB reset restores the registers' reset values and marks them for sending, so they cross the same way. A request already sent finishes across an APB reset.
 

@@ -202,8 +202,12 @@ module rfc_sequencer
   logic        cfg_wait;
   logic        cfg_take;
 
+  // A set is taken at once while no tone word has issued since the last take, because no
+  // symbol is then under way.
+  logic        tone_since_take;
+
   assign cfg_pending = cfg_req_sync && !cfg_ack;
-  assign cfg_wait = cfg_pending && (!cfg_valid || (head_valid && head_symbol_start));
+  assign cfg_wait = cfg_pending && (!cfg_valid || !tone_since_take || (head_valid && head_symbol_start));
   assign cfg_take = cfg_wait && !in_flight;
   assign cfg_need = !cfg_valid;
 
@@ -216,6 +220,16 @@ module rfc_sequencer
       cfg_ack <= 1'b1;
     end else if (!cfg_req_sync) begin
       cfg_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tone_since_take <= 1'b0;
+    end else if (cfg_take) begin
+      tone_since_take <= 1'b0;
+    end else if (tone_issue) begin
+      tone_since_take <= 1'b1;
     end
   end
 

@@ -1,0 +1,2120 @@
+`timescale 1ns/1ps
+
+module gowanda_rfc_tb;
+
+  import rfc_tb_pkg::*;
+  import rfc_tb_scoreboard_pkg::*;
+
+  localparam int CORE = 0;
+  localparam int FFT = 1;
+  localparam int APB = 2;
+
+  localparam int APB_WAIT_LIMIT = 6000;
+
+  // clocks
+  logic    clk_core;
+  logic    clk_fft;
+  logic    clk_apb;
+  real     core_period;
+  real     fft_period;
+  real     apb_period;
+  real     core_phase;
+  real     fft_phase;
+  real     apb_phase;
+  realtime core_edge;
+  realtime fft_edge;
+  realtime apb_edge;
+  bit      clocks_ready;
+
+  // design ports
+  logic        rst_por_n;
+  logic        rst_core_n;
+  logic        rst_fft_n;
+  logic        rst_apb_n;
+  logic        core_stop_req;
+  logic        core_stop_ack;
+  logic        fft_stop_req;
+  logic        fft_stop_ack;
+  logic        tone_in_valid;
+  logic [63:0] tone_in_data;
+  logic        tone_out_valid;
+  logic [63:0] tone_out_data;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0]  apb_pstrb;
+  logic [2:0]  apb_pprot;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        irq;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  gowanda_rfc dut (
+    .clk_core       (clk_core),
+    .clk_fft        (clk_fft),
+    .clk_apb        (clk_apb),
+    .rst_por_n      (rst_por_n),
+    .rst_core_n     (rst_core_n),
+    .rst_fft_n      (rst_fft_n),
+    .rst_apb_n      (rst_apb_n),
+    .core_stop_req  (core_stop_req),
+    .core_stop_ack  (core_stop_ack),
+    .fft_stop_req   (fft_stop_req),
+    .fft_stop_ack   (fft_stop_ack),
+    .tone_in_valid  (tone_in_valid),
+    .tone_in_data   (tone_in_data),
+    .tone_out_valid (tone_out_valid),
+    .tone_out_data  (tone_out_data),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_pstrb      (apb_pstrb),
+    .apb_pprot      (apb_pprot),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .irq            (irq),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // bench state
+  string             test_name;
+  int                seed;
+  int                errors;
+  int                max_errors;
+  realtime           watchdog_ns;
+  bit                armed;
+  rfc_tb_scoreboard  board;
+  config_t           settings;
+  bit                engine_expected;
+  bit                bypass_expected;
+  bit                latency_timed;
+  bit                fft_drop_window;
+  bit                capture_engine;
+  realtime           capture_times[$];
+  longint            outputs_seen;
+  longint            engine_seen;
+  longint            bypass_seen;
+  int                por_count;
+  int                apb_reset_count;
+  int                core_reset_count;
+  int                fft_reset_count;
+  bit                reset_lock;
+  bit                apb_lock;
+  logic [31:0]       ctrl_value;
+  int                spare_tones[$];
+
+  // traffic
+  bit                traffic_on;
+  int                traffic_gap_min;
+  int                traffic_gap_max;
+  int                traffic_lines[$];
+  int                traffic_tones[$];
+  int                traffic_position;
+  int                traffic_data;
+  longint            traffic_sent;
+  longint            traffic_limit;
+  logic [63:0]       direct_words[$];
+  bit                force_word;
+  int                gap_left;
+  bit                traffic_idle;
+
+  // bench tasks
+  rfc_tb_apb_master u_apb (
+    .clk     (clk_apb),
+    .abort   (!rst_apb_n || !rst_por_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .pstrb   (apb_pstrb),
+    .pprot   (apb_pprot),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  int port_violations;
+
+  rfc_tb_port_timing u_port_timing (
+    .clk_core       (clk_core),
+    .clk_fft        (clk_fft),
+    .clk_apb        (clk_apb),
+    .rst_por_n      (rst_por_n),
+    .armed          (armed),
+    .tone_out_valid (tone_out_valid),
+    .tone_out_data  (tone_out_data),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .irq            (irq),
+    .core_stop_ack  (core_stop_ack),
+    .fft_stop_ack   (fft_stop_ack),
+    .violations     (port_violations)
+  );
+
+`ifdef RFC_GATED_CLOCK_MONITOR
+`ifndef RFC_GCLK_CORE
+`define RFC_GCLK_CORE dut.gclk_core
+`endif
+`ifndef RFC_GCLK_FFT
+`define RFC_GCLK_FFT dut.gclk_fft
+`endif
+  int core_gate_violations;
+  int core_gate_pulses;
+  int fft_gate_violations;
+  int fft_gate_pulses;
+
+  rfc_tb_gated_clock_monitor u_core_gate_monitor (
+    .gated_clock (`RFC_GCLK_CORE),
+    .armed       (armed),
+    .period_ns   (core_period),
+    .name        ("gated clk_core"),
+    .violations  (core_gate_violations),
+    .pulses      (core_gate_pulses)
+  );
+
+  rfc_tb_gated_clock_monitor u_fft_gate_monitor (
+    .gated_clock (`RFC_GCLK_FFT),
+    .armed       (armed),
+    .period_ns   (fft_period),
+    .name        ("gated clk_fft"),
+    .violations  (fft_gate_violations),
+    .pulses      (fft_gate_pulses)
+  );
+`endif
+
+  // failure reporting
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL: %s (at %0.3f ns, test %s, seed %0d)", text, $realtime, test_name, seed);
+    if (errors >= max_errors) begin
+      $error("bench check failed");
+      $finish;
+    end
+  endfunction
+
+  // clock generators, exact periods in picoseconds and random phases
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_ready);
+    #(core_phase);
+    forever begin
+      clk_core = 1'b1;
+      #(real'($rtoi(core_period * 500.0)) / 1000.0);
+      clk_core = 1'b0;
+      #(real'($rtoi(core_period * 1000.0 + 0.5) - $rtoi(core_period * 500.0)) / 1000.0);
+    end
+  end
+
+  initial begin
+    clk_fft = 1'b0;
+    wait (clocks_ready);
+    #(fft_phase);
+    forever begin
+      clk_fft = 1'b1;
+      #(real'($rtoi(fft_period * 500.0)) / 1000.0);
+      clk_fft = 1'b0;
+      #(real'($rtoi(fft_period * 1000.0 + 0.5) - $rtoi(fft_period * 500.0)) / 1000.0);
+    end
+  end
+
+  initial begin
+    clk_apb = 1'b0;
+    wait (clocks_ready);
+    #(apb_phase);
+    forever begin
+      clk_apb = 1'b1;
+      #(real'($rtoi(apb_period * 500.0)) / 1000.0);
+      clk_apb = 1'b0;
+      #(real'($rtoi(apb_period * 1000.0 + 0.5) - $rtoi(apb_period * 500.0)) / 1000.0);
+    end
+  end
+
+  always @(posedge clk_core) core_edge = $realtime;
+  always @(posedge clk_fft) fft_edge = $realtime;
+  always @(posedge clk_apb) apb_edge = $realtime;
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic fft_cycles(int count);
+    repeat (count) @(posedge clk_fft);
+  endtask
+
+  task automatic apb_cycles(int count);
+    repeat (count) @(posedge clk_apb);
+  endtask
+
+  task automatic wait_ns(real delay);
+    #(delay);
+  endtask
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * real'($urandom_range(1000000)) / 1000000.0;
+  endfunction
+
+  // tone source
+  function automatic int sample12();
+    int shifts[7] = '{0, 0, 0, 2, 5, 8, 11};
+    int value;
+    value = int'($signed(12'($urandom())));
+    return value >>> shifts[$urandom_range(6)];
+  endfunction
+
+  function automatic logic [63:0] next_traffic_word();
+    int          line;
+    int          tone;
+    int          total;
+    int          cm_i;
+    int          cm_q;
+    bit          start;
+    total = traffic_lines.size() * traffic_tones.size();
+    if (traffic_position >= total) begin
+      traffic_position = 0;
+    end
+    line = traffic_lines[traffic_position % traffic_lines.size()];
+    tone = traffic_tones[traffic_position / traffic_lines.size()];
+    start = traffic_position == 0;
+    traffic_position++;
+    cm_i = sample12();
+    cm_q = sample12();
+    if (traffic_data == 1) begin
+      cm_i = 0;
+      cm_q = 0;
+    end
+    return tone_word(sample12(), sample12(), cm_i, cm_q, tone, line, start);
+  endfunction
+
+  initial begin
+    tone_in_valid = 1'b0;
+    tone_in_data = '0;
+    gap_left = 0;
+    traffic_idle = 1'b1;
+    wait (clocks_ready);
+    forever begin
+      @(posedge clk_fft);
+      #1;
+      if (gap_left > 0) begin
+        gap_left--;
+      end
+      if (force_word && tone_in_valid !== 1'b1) begin
+        force_word = 1'b0;
+        tone_in_valid = 1'b1;
+        tone_in_data = next_traffic_word();
+        gap_left = 2;
+        traffic_sent++;
+      end else if (gap_left == 0 && direct_words.size() > 0) begin
+        tone_in_valid = 1'b1;
+        tone_in_data = direct_words.pop_front();
+        gap_left = 2;
+      end else if (gap_left == 0 && traffic_on && traffic_sent != traffic_limit
+                   && traffic_tones.size() > 0 && traffic_lines.size() > 0) begin
+        tone_in_valid = 1'b1;
+        tone_in_data = next_traffic_word();
+        gap_left = $urandom_range(traffic_gap_max, traffic_gap_min);
+        traffic_sent++;
+      end else begin
+        tone_in_valid = 1'b0;
+        tone_in_data = {$urandom(), $urandom()};
+      end
+      traffic_idle = tone_in_valid !== 1'b1;
+    end
+  end
+
+  // returns once the input monitor has taken the word
+  task automatic send_word(logic [63:0] word);
+    direct_words.push_back(word);
+    while (direct_words.size() > 0) begin
+      @(posedge clk_fft);
+    end
+    @(posedge clk_fft);
+    #0.5;
+  endtask
+
+  task automatic traffic_pause();
+    traffic_on = 1'b0;
+    fft_cycles(2);
+    while (!traffic_idle || direct_words.size() > 0) begin
+      @(posedge clk_fft);
+    end
+  endtask
+
+  task automatic traffic_start(int gap_min, int gap_max);
+    traffic_gap_min = gap_min;
+    traffic_gap_max = gap_max;
+    traffic_limit = -1;
+    traffic_sent = 0;
+    traffic_on = 1'b1;
+  endtask
+
+  // input and output monitors
+  always @(posedge clk_fft) begin
+    if (armed && tone_in_valid === 1'b1) begin
+      board.add(tone_in_data, $realtime, settings, fft_drop_window || rst_por_n !== 1'b1,
+                bypass_expected || (core_stop_req === 1'b1 && core_stop_ack === 1'b1),
+                engine_expected, latency_timed);
+    end
+  end
+
+  always @(negedge clk_fft) begin
+    if (armed && rst_por_n === 1'b1) begin
+      if (tone_out_valid !== 1'b0 && tone_out_valid !== 1'b1) begin
+        fail("tone_out_valid is unknown");
+      end else if (tone_out_valid === 1'b1) begin
+        outputs_seen++;
+        if ($isunknown(tone_out_data)) begin
+          fail($sformatf("tone_out_data is unknown (%h) while tone_out_valid is high", tone_out_data));
+        end else if (!board.receive(tone_out_data, fft_edge)) begin
+          fail(board.message);
+        end else if (tone_out_data[OUT_CORRECTED]) begin
+          engine_seen++;
+          if (capture_engine) begin
+            capture_times.push_back(fft_edge);
+          end
+        end else begin
+          bypass_seen++;
+        end
+      end
+    end
+  end
+
+  // stop handshakes are four-phase
+  always @(core_stop_ack) begin
+    if (armed && rst_por_n === 1'b1) begin
+      if (core_stop_ack !== 1'b0 && core_stop_ack !== 1'b1) begin
+        fail("core_stop_ack is unknown");
+      end else if (core_stop_ack && core_stop_req !== 1'b1) begin
+        fail("core_stop_ack rose without core_stop_req");
+      end else if (!core_stop_ack && core_stop_req !== 1'b0) begin
+        fail("core_stop_ack fell while core_stop_req was high");
+      end else if (core_stop_ack) begin
+        board.mark_all_bypass();
+      end
+    end
+  end
+
+  always @(fft_stop_ack) begin
+    if (armed && rst_por_n === 1'b1) begin
+      if (fft_stop_ack !== 1'b0 && fft_stop_ack !== 1'b1) begin
+        fail("fft_stop_ack is unknown");
+      end else if (fft_stop_ack && fft_stop_req !== 1'b1) begin
+        fail("fft_stop_ack rose without fft_stop_req");
+      end else if (!fft_stop_ack && fft_stop_req !== 1'b0) begin
+        fail("fft_stop_ack fell while fft_stop_req was high");
+      end else if (fft_stop_ack) begin
+        board.drop_optional();
+        if (board.required() != 0) begin
+          fail($sformatf("fft_stop_ack rose with %0d accepted words not delivered", board.required()));
+        end
+      end
+    end
+  end
+
+  // apb access
+  // one process runs every transfer, so that the bus task is built once
+  logic        apb_start;
+  logic        apb_finished;
+  logic        apb_write;
+  logic [11:0] apb_address;
+  logic [31:0] apb_wdata;
+  logic [3:0]  apb_strobe;
+  logic [31:0] apb_rdata;
+  logic        apb_error;
+  logic        apb_done;
+  int          apb_waits;
+
+  initial begin
+    apb_start = 1'b0;
+    apb_finished = 1'b0;
+    forever begin
+      wait (apb_start === 1'b1);
+      u_apb.transfer(apb_write, apb_address, apb_wdata, apb_strobe, APB_WAIT_LIMIT, apb_rdata, apb_error,
+                     apb_done, apb_waits);
+      apb_check();
+      apb_finished = 1'b1;
+      wait (apb_start === 1'b0);
+      apb_finished = 1'b0;
+    end
+  end
+
+  logic apb_must_pass;
+
+  function automatic void apb_check();
+    if (apb_done && (apb_write || apb_error) && apb_rdata !== 32'h0) begin
+      fail($sformatf("apb_prdata is %h on a %s to %h, expected 0", apb_rdata, apb_error ? "error" : "write",
+                     apb_address));
+    end
+    if (apb_done && $isunknown({apb_error, apb_rdata})) begin
+      fail($sformatf("unknown apb_prdata or apb_pslverr at %h", apb_address));
+    end
+    if (!apb_done && !(rst_apb_n === 1'b0 || rst_por_n === 1'b0)) begin
+      fail($sformatf("APB transfer to %h not ended after %0d cycles", apb_address, apb_waits));
+    end
+    if (apb_done && apb_error && apb_must_pass) begin
+      fail($sformatf("%s %h ended with apb_pslverr", apb_write ? "write to" : "read of", apb_address));
+    end
+  endfunction
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] rdata, output logic error,
+                            output logic done, input logic must_pass = 1'b0);
+    int waits;
+    while (apb_lock) begin
+      @(posedge clk_apb);
+    end
+    apb_lock = 1'b1;
+    apb_write = write;
+    apb_address = address;
+    apb_wdata = data;
+    apb_strobe = strobe;
+    apb_must_pass = must_pass;
+    apb_start = 1'b1;
+    wait (apb_finished === 1'b1);
+    rdata = apb_rdata;
+    error = apb_error;
+    done = apb_done;
+    waits = apb_waits;
+    apb_start = 1'b0;
+    wait (apb_finished === 1'b0);
+    apb_lock = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    logic        error;
+    logic        done;
+    apb_access(1'b1, address, data, 4'hF, rdata, error, done, 1'b1);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    logic done;
+    apb_access(1'b0, address, 32'h0, 4'h0, data, error, done, 1'b1);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic wait_status(int position, logic value, real limit_ns, string what);
+    logic [31:0] data;
+    realtime     start;
+    start = $realtime;
+    forever begin
+      reg_read(REG_STATUS, data);
+      if (data[position] === value) begin
+        break;
+      end
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: STATUS bit %0d not %0d after %0.0f ns (STATUS %h)", what, position, value, limit_ns, data));
+        break;
+      end
+      apb_cycles(8);
+    end
+  endtask
+
+  // state window
+  task automatic window_access_body(input bit write, input int line, input int tone, input logic [63:0] value,
+                                    output logic [63:0] rdata, output logic error, output logic done);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic        ignore;
+    rdata = '0;
+    reg_write(REG_WINDOW_ADDR, {14'h0, 2'(line), 5'h0, 11'(tone)});
+    if (write) begin
+      reg_write(REG_WINDOW_WDATA_LO, value[31:0]);
+      reg_write(REG_WINDOW_WDATA_HI, value[63:32]);
+    end
+    apb_access(1'b1, REG_WINDOW_CMD, {31'h0, write}, 4'hF, low, error, done);
+    if (done && !error && !write) begin
+      reg_read(REG_WINDOW_RDATA_LO, low);
+      reg_read(REG_WINDOW_RDATA_HI, high);
+      rdata = {high, low};
+    end
+  endtask
+
+  // window accesses and drains also run in processes of their own
+  bit          window_lock;
+  logic        window_start;
+  logic        window_finished;
+  bit          window_write_flag;
+  int          window_line;
+  int          window_tone;
+  logic [63:0] window_value;
+  logic [63:0] window_rdata;
+  logic        window_error;
+  logic        window_done;
+
+  initial begin
+    window_lock = 1'b0;
+    window_start = 1'b0;
+    window_finished = 1'b0;
+    forever begin
+      wait (window_start === 1'b1);
+      window_access_body(window_write_flag, window_line, window_tone, window_value, window_rdata, window_error,
+                         window_done);
+      window_finished = 1'b1;
+      wait (window_start === 1'b0);
+      window_finished = 1'b0;
+    end
+  end
+
+  task automatic window_access(input bit write, input int line, input int tone, input logic [63:0] value,
+                               output logic [63:0] rdata, output logic error, output logic done);
+    while (window_lock) begin
+      @(posedge clk_apb);
+    end
+    window_lock = 1'b1;
+    window_write_flag = write;
+    window_line = line;
+    window_tone = tone;
+    window_value = value;
+    window_start = 1'b1;
+    wait (window_finished === 1'b1);
+    rdata = window_rdata;
+    error = window_error;
+    done = window_done;
+    window_start = 1'b0;
+    wait (window_finished === 1'b0);
+    window_lock = 1'b0;
+  endtask
+
+  task automatic window_write(int line, int tone, logic [63:0] value);
+    logic [63:0] rdata;
+    logic        error;
+    logic        done;
+    window_access(1'b1, line, tone, value, rdata, error, done);
+    if (!done || error) begin
+      fail($sformatf("window write of line %0d tone %0d failed (done %0d, error %0d)", line, tone, done, error));
+    end
+    board.state[line][tone] = value;
+  endtask
+
+  task automatic window_check(int line, int tone, string what);
+    logic [63:0] rdata;
+    logic        error;
+    logic        done;
+    window_access(1'b0, line, tone, 64'h0, rdata, error, done);
+    if (!done || error) begin
+      fail($sformatf("%s: window read of line %0d tone %0d failed (done %0d, error %0d)", what, line, tone, done, error));
+    end else if (rdata !== board.state[line][tone]) begin
+      fail($sformatf("%s: line %0d tone %0d holds %016h, expected %016h", what, line, tone, rdata,
+                     board.state[line][tone]));
+    end
+  endtask
+
+  function automatic logic [63:0] random_state();
+    if ($urandom_range(3) == 0) begin
+      return state_word(1'b1, 0, 0, 0, 0, 0);
+    end
+    return state_word(1'b1, int'($signed(16'($urandom()))) >>> $urandom_range(4), int'($signed(16'($urandom()))) >>> $urandom_range(4),
+                      $urandom_range(4095), $urandom_range(31), $urandom_range(16383));
+  endfunction
+
+  // picks tones for traffic and enables them through the window
+  task automatic setup_tones(int line_count, int tone_count, bit enable_all);
+    int chosen[int];
+    int tone;
+    traffic_lines.delete();
+    traffic_tones.delete();
+    for (int line = 0; line < line_count; line++) begin
+      traffic_lines.push_back(line);
+    end
+    while (traffic_tones.size() < tone_count) begin
+      tone = $urandom_range(settings.tones_per_symbol - 1);
+      if (!chosen.exists(tone)) begin
+        chosen[tone] = 1;
+        traffic_tones.push_back(tone);
+      end
+    end
+    traffic_position = 0;
+    foreach (traffic_tones[t]) begin
+      foreach (traffic_lines[l]) begin
+        if (enable_all || $urandom_range(3) != 0) begin
+          window_write(traffic_lines[l], traffic_tones[t], random_state());
+        end
+      end
+    end
+    spare_tones.delete();
+    while (spare_tones.size() < 4) begin
+      tone = $urandom_range(2047);
+      if (!chosen.exists(tone)) begin
+        chosen[tone] = 1;
+        spare_tones.push_back(tone);
+      end
+    end
+  endtask
+
+  // waits until every word owed has left and the output has been quiet
+  logic  drain_start;
+  logic  drain_finished;
+  real   drain_limit;
+  string drain_what;
+
+  initial begin
+    drain_start = 1'b0;
+    drain_finished = 1'b0;
+    forever begin
+      wait (drain_start === 1'b1);
+      drain_body(drain_limit, drain_what);
+      drain_finished = 1'b1;
+      wait (drain_start === 1'b0);
+      drain_finished = 1'b0;
+    end
+  end
+
+  task automatic drain(real limit_ns, string what);
+    drain_limit = limit_ns;
+    drain_what = what;
+    drain_start = 1'b1;
+    wait (drain_finished === 1'b1);
+    drain_start = 1'b0;
+    wait (drain_finished === 1'b0);
+  endtask
+
+  task automatic drain_body(real limit_ns, string what);
+    realtime start;
+    longint  seen;
+    traffic_pause();
+    start = $realtime;
+    while (board.required() != 0) begin
+      fft_cycles(4);
+      if ($realtime - start > limit_ns) begin
+        foreach (board.pending[i]) begin
+          if (!board.pending[i].optional) begin
+            fail($sformatf("%s: %0d words not delivered after %0.0f ns, oldest %016h sent at %0.3f ns", what,
+                           board.required(), limit_ns, board.pending[i].word, board.pending[i].time_in));
+            break;
+          end
+        end
+        return;
+      end
+    end
+    do begin
+      seen = outputs_seen;
+      fft_cycles(80);
+    end while (seen != outputs_seen);
+    board.drop_optional();
+  endtask
+
+  // resets
+  task automatic reset_begin(int domain);
+    case (domain)
+      CORE: begin
+        rst_core_n = 1'b0;
+        core_reset_count++;
+      end
+      FFT: begin
+        rst_fft_n = 1'b0;
+        fft_drop_window = 1'b1;
+        board.mark_optional_since($realtime - 5.0 * fft_period);
+        fft_reset_count++;
+      end
+      default: begin
+        rst_apb_n = 1'b0;
+        apb_reset_count++;
+        ctrl_value = '0;
+      end
+    endcase
+  endtask
+
+  task automatic reset_end(int domain);
+    case (domain)
+      CORE: begin
+        rst_core_n = 1'b1;
+      end
+      FFT: begin
+        rst_fft_n = 1'b1;
+        fork
+          begin
+            fft_cycles(5);
+            if (rst_fft_n === 1'b1) begin
+              fft_drop_window = 1'b0;
+            end
+          end
+        join_none
+      end
+      default: begin
+        rst_apb_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  function automatic real minimum_reset(int domain);
+    case (domain)
+      CORE: return 4.0 * core_period;
+      FFT: return 4.0 * fft_period;
+      default: return 4.0 * apb_period;
+    endcase
+  endfunction
+
+  task automatic pulse_reset(int domain, real low_ns);
+    reset_begin(domain);
+    #(low_ns);
+    reset_end(domain);
+  endtask
+
+  // reset that falls offset_ns before a rising edge of the domain clock
+  task automatic reset_before_edge(int domain, real offset_ns, real low_ns);
+    case (domain)
+      CORE: begin
+        @(posedge clk_core);
+        #(core_period - offset_ns);
+      end
+      FFT: begin
+        @(posedge clk_fft);
+        #(fft_period - offset_ns);
+      end
+      default: begin
+        @(posedge clk_apb);
+        #(apb_period - offset_ns);
+      end
+    endcase
+    pulse_reset(domain, low_ns);
+  endtask
+
+  task automatic acquire_reset();
+    while (reset_lock) begin
+      @(posedge clk_apb);
+    end
+    reset_lock = 1'b1;
+  endtask
+
+  task automatic power_on_reset(real low_ns);
+    rst_por_n = 1'b0;
+    por_count++;
+    board.pending.delete();
+    board.clear_state();
+    settings = reset_config();
+    ctrl_value = '0;
+    fft_drop_window = 1'b1;
+    #(low_ns);
+    rst_por_n = 1'b1;
+    $display("power-on reset from %0.3f to %0.3f ns", $realtime - low_ns, $realtime);
+    armed = 1'b1;
+
+    // the release latency after rst_por_n is not stated, so words are free to drop for eight edges
+    fft_cycles(8);
+    fft_drop_window = 1'b0;
+  endtask
+
+  task automatic wait_clear_done(string what);
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 120000.0, what);
+    board.clear_state();
+  endtask
+
+  // stop handshakes
+  task automatic core_stop_begin(real limit_ns);
+    realtime start;
+    core_stop_req = 1'b1;
+    start = $realtime;
+    while (core_stop_ack !== 1'b1) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("core_stop_ack not raised %0.0f ns after core_stop_req", limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_stop_end(real limit_ns);
+    realtime start;
+    core_stop_req = 1'b0;
+    start = $realtime;
+    while (core_stop_ack !== 1'b0) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("core_stop_ack not lowered %0.0f ns after core_stop_req fell", limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic fft_stop_begin(real limit_ns);
+    realtime start;
+    fft_stop_req = 1'b1;
+    start = $realtime;
+    while (fft_stop_ack !== 1'b1) begin
+      @(posedge clk_fft);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("fft_stop_ack not raised %0.0f ns after fft_stop_req", limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic fft_stop_end(real limit_ns);
+    realtime start;
+    fft_stop_req = 1'b0;
+    start = $realtime;
+    while (fft_stop_ack !== 1'b0) begin
+      @(posedge clk_fft);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("fft_stop_ack not lowered %0.0f ns after fft_stop_req fell", limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  // configuration changes only with the engine path drained, and the next word starts a symbol
+  task automatic set_config(config_t value);
+    reg_write(REG_CONFIG, config_register(value));
+    apb_cycles(20);
+    settings = value;
+    traffic_position = 0;
+  endtask
+
+  task automatic bring_up(real por_ns, string what);
+    power_on_reset(por_ns);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, " ID"});
+    wait_clear_done({what, " state clear"});
+  endtask
+
+  // workload: latency of unbacked traffic, then the update rate over a drain
+  task automatic test_workload();
+    real mean_index;
+    real mean_time;
+    real covariance;
+    real variance;
+    real slope;
+    longint previous;
+
+    bring_up(200.0, "workload");
+    setup_tones(4, 32, 1'b0);
+
+    engine_expected = 1'b1;
+    latency_timed = 1'b1;
+    traffic_start(2, 2);
+    wait (traffic_sent >= 1600);
+    drain(20000.0, "unbacked traffic");
+    latency_timed = 1'b0;
+    $display("workload: %0d words, latency measured over %0d, phases core %0.3f fft %0.3f apb %0.3f ns",
+             traffic_sent, board.latency_count, core_phase, fft_phase, apb_phase);
+    $display("FIGURE latency_max_ns %0.1f", board.latency_max);
+    if (board.latency_max > 600.0) begin
+      fail($sformatf("latency %0.1f ns is over 600 ns", board.latency_max));
+    end
+
+    // issue hold until about 450 words wait
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    apb_cycles(10);
+    previous = outputs_seen;
+    traffic_sent = 0;
+    traffic_limit = 450;
+    traffic_gap_min = 2;
+    traffic_gap_max = 2;
+    traffic_on = 1'b1;
+    window_check(0, spare_tones[0], "window read under issue hold");
+    wait (traffic_sent == 450);
+    traffic_pause();
+    core_cycles(100);
+    if (outputs_seen != previous) begin
+      fail($sformatf("%0d words left while issue hold was set", outputs_seen - previous));
+    end
+    reg_expect(REG_STATUS, 32'h0000_0010, 32'h0000_001D, "issue hold with the path open");
+
+    // drain
+    capture_times.delete();
+    capture_engine = 1'b1;
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    drain(40000.0, "drain after issue hold");
+    capture_engine = 1'b0;
+    if (capture_times.size() != 450) begin
+      fail($sformatf("%0d engine words in the drain, expected 450", capture_times.size()));
+    end else begin
+      mean_index = 0.0;
+      mean_time = 0.0;
+      foreach (capture_times[i]) begin
+        mean_index += real'(i);
+        mean_time += capture_times[i];
+      end
+      mean_index /= real'(capture_times.size());
+      mean_time /= real'(capture_times.size());
+      covariance = 0.0;
+      variance = 0.0;
+      foreach (capture_times[i]) begin
+        covariance += (real'(i) - mean_index) * (capture_times[i] - mean_time);
+        variance += (real'(i) - mean_index) * (real'(i) - mean_index);
+      end
+      slope = covariance / variance;
+      $display("drain: 450 words from %0.1f to %0.1f ns, %0.3f ns per word by least squares",
+               capture_times[0], capture_times[449], slope);
+      $display("FIGURE updates_per_us %0.3f", 1000.0 / slope);
+      if (1000.0 / slope < 42.5) begin
+        fail($sformatf("update rate %0.2f per us is under 42.5", 1000.0 / slope));
+      end
+    end
+
+    // sparse traffic with random gaps to end
+    engine_expected = 1'b1;
+    traffic_start(2, 9);
+    wait (traffic_sent >= 300);
+    drain(20000.0, "workload end");
+    foreach (traffic_tones[t]) begin
+      if (t < 4) begin
+        window_check(t % 4, traffic_tones[t], "workload state");
+      end
+    end
+  endtask
+
+  // 16 stops and 4 resets of each domain, spread over the 50,000 core cycles
+  task automatic wait_slot(realtime start, real slot_ns, int index);
+    realtime target;
+    target = start + slot_ns * real'(index) + random_real(0.0, slot_ns * 0.5);
+    if (target > $realtime) begin
+      #(target - $realtime);
+    end
+  endtask
+
+  task automatic stress_core(realtime start, real slot_ns);
+    int events[$];
+    for (int i = 0; i < 14; i++) events.push_back(0);
+    for (int i = 0; i < 2; i++) events.push_back(1);
+    for (int i = 0; i < 2; i++) events.push_back(2);
+    events.shuffle();
+    foreach (events[i]) begin
+      wait_slot(start, slot_ns, i);
+      case (events[i])
+        0: begin
+          core_stop_begin(30000.0);
+          wait_ns(random_real(100.0, slot_ns * 0.2));
+          core_stop_end(2000.0);
+        end
+        1: begin
+          acquire_reset();
+          pulse_reset(CORE, random_real(minimum_reset(CORE), 3.0 * minimum_reset(CORE)));
+          core_cycles(8);
+          reset_lock = 1'b0;
+        end
+        default: begin
+          core_stop_begin(30000.0);
+          wait_ns(random_real(50.0, 500.0));
+          acquire_reset();
+          pulse_reset(CORE, random_real(minimum_reset(CORE), 3.0 * minimum_reset(CORE)));
+          core_cycles(8);
+          reset_lock = 1'b0;
+          if (core_stop_ack !== 1'b1) begin
+            fail("core_stop_ack fell during a core reset while stopped");
+          end
+          wait_ns(random_real(50.0, 500.0));
+          core_stop_end(2000.0);
+        end
+      endcase
+    end
+  endtask
+
+  task automatic stress_fft(realtime start, real slot_ns);
+    int events[$];
+    for (int i = 0; i < 14; i++) events.push_back(0);
+    for (int i = 0; i < 2; i++) events.push_back(1);
+    for (int i = 0; i < 2; i++) events.push_back(2);
+    events.shuffle();
+    foreach (events[i]) begin
+      wait_slot(start, slot_ns, i);
+      case (events[i])
+        0: begin
+          traffic_pause();
+          fft_cycles($urandom_range(3));
+          fft_stop_begin(30000.0);
+          wait_ns(random_real(100.0, slot_ns * 0.2));
+          fft_stop_end(2000.0);
+          traffic_on = 1'b1;
+        end
+        1: begin
+          acquire_reset();
+          pulse_reset(FFT, random_real(minimum_reset(FFT), 3.0 * minimum_reset(FFT)));
+          fft_cycles(8);
+          reset_lock = 1'b0;
+        end
+        default: begin
+          traffic_pause();
+          fft_stop_begin(30000.0);
+          wait_ns(random_real(50.0, 500.0));
+          acquire_reset();
+          pulse_reset(FFT, random_real(minimum_reset(FFT), 3.0 * minimum_reset(FFT)));
+          fft_cycles(8);
+          reset_lock = 1'b0;
+          if (fft_stop_ack !== 1'b1) begin
+            fail("fft_stop_ack fell during an fft reset while stopped");
+          end
+          wait_ns(random_real(50.0, 500.0));
+          fft_stop_end(2000.0);
+          traffic_on = 1'b1;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic stress_apb(realtime start, real slot_ns);
+    int          events[$];
+    logic [31:0] data;
+    realtime     deadline;
+    for (int i = 0; i < 4; i++) events.push_back(1);
+    for (int i = 0; i < 16; i++) events.push_back(0);
+    events.shuffle();
+    foreach (events[i]) begin
+      deadline = start + slot_ns * real'(i) + random_real(0.0, slot_ns * 0.8);
+      while ($realtime < deadline) begin
+        reg_read(REG_STATUS, data);
+        apb_cycles($urandom_range(40, 10));
+      end
+      if (events[i] == 1) begin
+        acquire_reset();
+        pulse_reset(APB, random_real(minimum_reset(APB), 3.0 * minimum_reset(APB)));
+        apb_cycles(8);
+        reset_lock = 1'b0;
+        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after APB reset");
+        reg_expect(REG_CTRL, 32'h0, 32'h0000_0003, "CTRL after APB reset");
+      end else begin
+        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during stress");
+      end
+    end
+  endtask
+
+  task automatic test_stress();
+    real     horizon;
+    realtime start;
+    bring_up(200.0, "stress");
+    setup_tones(4, 24, 1'b0);
+    horizon = 50000.0 * core_period;
+    start = $realtime;
+    traffic_start(2, 3);
+    fork
+      stress_core(start, horizon / 18.0);
+      stress_fft(start, horizon / 18.0);
+      stress_apb(start, horizon / 20.0);
+    join
+    $display("stress: %0.0f ns of %0.0f planned (50000 core cycles), %0d core, %0d fft, %0d apb resets",
+             $realtime - start, horizon, core_reset_count, fft_reset_count, apb_reset_count);
+    if ($realtime - start > horizon) begin
+      fail($sformatf("stress events took %0.0f ns, over 50000 core cycles", $realtime - start));
+    end
+    drain(40000.0, "stress end");
+    for (int i = 0; i < 8; i++) begin
+      window_check(traffic_lines[i % 4], traffic_tones[$urandom_range(traffic_tones.size() - 1)], "stress state");
+    end
+  endtask
+
+  // each reset alone and together at its minimum length
+  int          prepared_tone;
+  logic [63:0] prepared_value;
+
+  task automatic prepare_core_access();
+    prepared_tone = spare_tones[$urandom_range(3)];
+    prepared_value = random_state();
+    reg_write(REG_WINDOW_ADDR, {14'h0, 2'd1, 5'h0, 11'(prepared_tone)});
+    reg_write(REG_WINDOW_WDATA_LO, prepared_value[31:0]);
+    reg_write(REG_WINDOW_WDATA_HI, prepared_value[63:32]);
+  endtask
+
+  task automatic access_after_reset(int domain);
+    logic [31:0] data;
+    logic [63:0] rdata;
+    logic        error;
+    logic        done;
+    logic [63:0] previous;
+    logic [63:0] value;
+    int          tone;
+    case (domain)
+      APB: begin
+        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after APB reset");
+        reg_write(REG_IRQ_ENABLE, 32'h5);
+        reg_expect(REG_IRQ_ENABLE, 32'h5, 32'h7, "IRQ_ENABLE after APB reset");
+        reg_write(REG_IRQ_ENABLE, 32'h0);
+      end
+      CORE: begin
+        tone = prepared_tone;
+        previous = board.state[1][tone];
+        value = prepared_value;
+        apb_access(1'b1, REG_WINDOW_CMD, 32'h1, 4'hF, data, error, done);
+        if (!done) begin
+          fail("window write after core reset never ended");
+        end
+        window_access(1'b0, 1, tone, 64'h0, rdata, error, done);
+        if (!done || error) begin
+          fail("window read after core reset failed");
+        end else if (rdata !== value && rdata !== previous) begin
+          fail($sformatf("window write in the first cycle after a core reset left %016h, expected %016h or %016h",
+                         rdata, value, previous));
+        end
+        board.state[1][tone] = rdata;
+      end
+      default: begin
+        force_word = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic test_resets();
+    int     order[3] = '{CORE, FFT, APB};
+    longint bypass_before;
+    bring_up(80.0, "resets");
+    setup_tones(4, 16, 1'b0);
+    traffic_start(2, 4);
+
+    for (int round = 0; round < 2; round++) begin
+      order.shuffle();
+      foreach (order[i]) begin
+        wait_ns(random_real(500.0, 3000.0));
+        if (order[i] == CORE) begin
+          prepare_core_access();
+        end
+        #(random_real(0.0, 20.0));
+        pulse_reset(order[i], minimum_reset(order[i]));
+        access_after_reset(order[i]);
+      end
+    end
+
+    // all domain resets together
+    wait_ns(random_real(500.0, 3000.0));
+    fork
+      pulse_reset(CORE, minimum_reset(CORE));
+      pulse_reset(FFT, minimum_reset(FFT));
+      pulse_reset(APB, minimum_reset(APB));
+    join
+    fork
+      access_after_reset(APB);
+      access_after_reset(FFT);
+    join
+    prepare_core_access();
+    pulse_reset(CORE, minimum_reset(CORE));
+    access_after_reset(CORE);
+    wait_ns(2000.0);
+    drain(20000.0, "domain resets");
+    for (int i = 0; i < 4; i++) begin
+      window_check(i, traffic_tones[i], "state after domain resets");
+    end
+
+    // power-on reset at its minimum length in mid-traffic
+    traffic_start(2, 2);
+    wait_ns(random_real(1000.0, 3000.0));
+    power_on_reset(80.0);
+    bypass_before = bypass_seen;
+    traffic_pause();
+    wait_clear_done("power-on reset in traffic");
+    drain(20000.0, "words after power-on reset");
+    reg_expect(REG_CTRL, 32'h0, 32'h0000_0103, "CTRL after power-on reset");
+    reg_expect(REG_OVERFLOW_COUNT, 32'h0, 32'h0000_FFFF, "OVERFLOW_COUNT after power-on reset");
+    reg_expect(REG_BYPASS_COUNT, 32'(bypass_seen - bypass_before), 32'h0000_FFFF, "BYPASS_COUNT after power-on reset");
+    setup_tones(2, 8, 1'b1);
+    traffic_start(2, 2);
+    wait (traffic_sent >= 400);
+    drain(20000.0, "after power-on reset");
+  endtask
+
+  // resets in each cycle of transfers between clocks
+  task automatic test_crossing();
+    config_t     next;
+    config_t     reset_values;
+    logic [63:0] rdata;
+    logic [63:0] previous;
+    logic [63:0] value;
+    logic        error;
+    logic        write_error;
+    logic        done;
+    logic [31:0] data;
+    int          tone;
+    bit          saw_primary;
+
+    bring_up(80.0, "crossing");
+    setup_tones(2, 6, 1'b1);
+    reset_values = reset_config();
+
+    // a tone word through both FIFOs, with an fft reset at each cycle
+    engine_expected = 1'b1;
+    for (int k = 0; k < 40; k++) begin
+      send_word(next_traffic_word());
+      fft_cycles(k);
+      pulse_reset(FFT, minimum_reset(FFT));
+      drain(5000.0, $sformatf("fft reset %0d cycles after a word", k));
+    end
+
+    // and with a core reset at each cycle
+    for (int k = 0; k < 46; k++) begin
+      send_word(next_traffic_word());
+      core_cycles(k);
+      pulse_reset(CORE, minimum_reset(CORE));
+      drain(5000.0, $sformatf("core reset %0d cycles after a word", k));
+    end
+    engine_expected = 1'b0;
+
+    // configuration set under a core reset at each cycle: the written set takes effect
+    for (int k = 0; k < 12; k++) begin
+      next.tones_per_symbol = $urandom_range(2048, 1);
+      next.lambda_shift = $urandom_range(10, 1);
+      next.smooth_shift = $urandom_range(7);
+      reg_write(REG_CONFIG, config_register(next));
+      core_cycles(k);
+      pulse_reset(CORE, minimum_reset(CORE));
+      apb_cycles(20);
+      settings = next;
+      traffic_position = 0;
+      traffic_start(2, 2);
+      wait (traffic_sent >= 12);
+      drain(5000.0, $sformatf("configuration with a core reset after %0d cycles", k));
+    end
+    set_config(reset_values);
+    traffic_start(2, 2);
+    wait (traffic_sent >= 12);
+    drain(5000.0, "reset values");
+
+    // configuration set under an APB reset at each cycle: the written set at most once, then reset values
+    setup_tones_probe();
+    for (int k = 0; k < 10; k++) begin
+      next.tones_per_symbol = 341;
+      next.lambda_shift = (k % 2) ? 2 : 9;
+      next.smooth_shift = (k % 2) ? 0 : 7;
+      reg_write(REG_CONFIG, config_register(next));
+      apb_cycles(k);
+      pulse_reset(APB, minimum_reset(APB));
+      apb_cycles(4);
+      saw_primary = 1'b0;
+      for (int symbol = 0; symbol < 3; symbol++) begin
+        board.used_alternative = 1'b0;
+        board.used_primary = 1'b0;
+        settings = reset_values;
+        for (int i = 0; i < traffic_tones.size(); i++) begin
+          send_word(tone_word(sample12(), sample12(), 700 + i, -600, traffic_tones[i], 0, i == 0));
+          board.allow_alternative(next);
+        end
+        drain(5000.0, $sformatf("configuration with an APB reset after %0d cycles", k));
+        if (board.used_alternative && board.used_primary) begin
+          fail($sformatf("one symbol saw two configuration sets (APB reset %0d cycles after CONFIG)", k));
+        end
+        if (board.used_alternative && saw_primary) begin
+          fail($sformatf("written set took effect after the reset values (APB reset %0d cycles after CONFIG)", k));
+        end
+        saw_primary |= board.used_primary;
+      end
+      if (!saw_primary) begin
+        fail($sformatf("reset values not in effect three symbols after an APB reset %0d cycles after CONFIG", k));
+      end
+    end
+
+    // window write under an APB reset at each cycle
+    for (int k = 0; k < 12; k++) begin
+      tone = spare_tones[k % 4];
+      previous = board.state[2][tone];
+      value = random_state();
+      reg_write(REG_WINDOW_ADDR, {14'h0, 2'd2, 5'h0, 11'(tone)});
+      reg_write(REG_WINDOW_WDATA_LO, value[31:0]);
+      reg_write(REG_WINDOW_WDATA_HI, value[63:32]);
+      fork
+        apb_access(1'b1, REG_WINDOW_CMD, 32'h1, 4'hF, data, error, done);
+        begin
+          apb_cycles(k + 1);
+          #(random_real(0.0, apb_period));
+          pulse_reset(APB, minimum_reset(APB));
+        end
+      join
+      window_access(1'b0, 2, tone, 64'h0, rdata, error, done);
+      if (!done || error) begin
+        fail($sformatf("window read after an APB reset in a window write (%0d cycles) failed", k));
+      end else if (rdata !== value && rdata !== previous) begin
+        fail($sformatf("APB reset %0d cycles into a window write left %016h, expected %016h or %016h",
+                       k, rdata, value, previous));
+      end
+      board.state[2][tone] = rdata;
+    end
+
+    // window write under a core reset at each cycle
+    for (int k = 0; k < 24; k++) begin
+      tone = spare_tones[k % 4];
+      previous = board.state[3][tone];
+      value = random_state();
+      reg_write(REG_WINDOW_ADDR, {14'h0, 2'd3, 5'h0, 11'(tone)});
+      reg_write(REG_WINDOW_WDATA_LO, value[31:0]);
+      reg_write(REG_WINDOW_WDATA_HI, value[63:32]);
+      fork
+        apb_access(1'b1, REG_WINDOW_CMD, 32'h1, 4'hF, data, write_error, done);
+        begin
+          @(posedge clk_apb);
+          core_cycles(k);
+          pulse_reset(CORE, minimum_reset(CORE));
+        end
+      join
+      if (!done) begin
+        fail($sformatf("window write with a core reset %0d cycles in never ended", k));
+      end
+      reg_read(REG_IRQ_STATUS, data);
+      if (data[IRQ_WINDOW_ERROR] !== write_error) begin
+        fail($sformatf("IRQ_STATUS.window_error is %0d after a window write that ended with error %0d",
+                       data[IRQ_WINDOW_ERROR], write_error));
+      end
+      reg_write(REG_IRQ_STATUS, 32'h4);
+      window_access(1'b0, 3, tone, 64'h0, rdata, error, done);
+      if (!done || error) begin
+        fail($sformatf("window read after a core reset in a window write (%0d cycles) failed", k));
+      end else if (rdata !== value && (write_error == 1'b0 || rdata !== previous)) begin
+        fail($sformatf("core reset %0d cycles into a window write left %016h, expected %016h%s",
+                       k, rdata, value, write_error ? " or the old word" : ""));
+      end
+      board.state[3][tone] = rdata;
+    end
+  endtask
+
+  // tones above 341 that are in range only with the reset values
+  task automatic setup_tones_probe();
+    traffic_tones.delete();
+    traffic_tones.push_back(341);
+    traffic_tones.push_back(1000);
+    traffic_tones.push_back(2047);
+    traffic_tones.push_back(512);
+    foreach (traffic_tones[i]) begin
+      window_write(0, traffic_tones[i], state_word(1'b1, 16'h2000 + i * 16'h0100, -16'h1800 + i * 16'h0040, 0, 0, 0));
+    end
+  endtask
+
+  // resets in the last ns before commit, FIFO write and tone_out edges
+  task automatic test_edges();
+    bring_up(200.0, "edges");
+    setup_tones(4, 16, 1'b1);
+    traffic_start(2, 2);
+    wait_ns(2000.0);
+
+    // core resets, about half of all core edges commit under this traffic
+    for (int i = 0; i < 16; i++) begin
+      core_cycles($urandom_range(60, 5));
+      reset_before_edge(CORE, random_real(0.02, 0.98), i % 2 ? minimum_reset(CORE) : random_real(50.0, 120.0));
+    end
+    drain(20000.0, "core resets before edges");
+
+    // fft resets before the edge that delivers a tone_out word
+    traffic_start(2, 2);
+    for (int i = 0; i < 12; i++) begin
+      fft_cycles($urandom_range(40, 5));
+      do begin
+        @(posedge clk_fft);
+        #0.5;
+      end while (tone_out_valid !== 1'b1);
+      #(fft_period - 0.5 - random_real(0.02, 0.98));
+      pulse_reset(FFT, i % 2 ? minimum_reset(FFT) : random_real(60.0, 150.0));
+    end
+
+    // fft resets before the input FIFO write edges of a word
+    for (int i = 0; i < 12; i++) begin
+      fft_cycles($urandom_range(40, 5));
+      while (tone_in_valid !== 1'b1) begin
+        @(posedge clk_fft);
+      end
+      fft_cycles(i % 3);
+      #(fft_period - random_real(0.02, 0.98));
+      pulse_reset(FFT, minimum_reset(FFT));
+    end
+    drain(20000.0, "fft resets before edges");
+
+    // apb resets before the edge that ends a read
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] data;
+      logic        error;
+      logic        done;
+      fork
+        apb_access(1'b0, REG_ID, 32'h0, 4'h0, data, error, done);
+        begin
+          // before the edge that ends the setup cycle, or the first access cycle
+          @(posedge apb_psel);
+          if (i % 2) begin
+            @(posedge apb_penable);
+          end
+          #(apb_period - 1.0 - random_real(0.02, 0.98));
+          pulse_reset(APB, minimum_reset(APB));
+        end
+      join
+      if (done && data !== ID_VALUE) begin
+        fail($sformatf("ID read ended across an APB reset with %h", data));
+      end
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after APB reset before an edge");
+    end
+
+    // every domain again, mid-traffic
+    traffic_start(2, 2);
+    for (int i = 0; i < 6; i++) begin
+      fft_cycles($urandom_range(80, 20));
+      reset_before_edge(i % 3, random_real(0.02, 0.98), minimum_reset(i % 3));
+    end
+    drain(20000.0, "resets before edges");
+    for (int i = 0; i < 8; i++) begin
+      window_check(traffic_lines[i % 4], traffic_tones[i], "state after resets before edges");
+    end
+  endtask
+
+  // short symbols at the repeat bound and beyond it
+  task automatic test_symbols();
+    config_t     value;
+    logic [31:0] overflow_before;
+    logic [31:0] bypass_before;
+    logic [31:0] overflow_after;
+    logic [31:0] bypass_after;
+    longint      bypass_words_before;
+    bring_up(200.0, "symbols");
+
+    // at the bound
+    value = reset_config();
+    value.tones_per_symbol = 5;
+    value.lambda_shift = 4;
+    set_config(value);
+    setup_tones(2, 5, 1'b1);
+    reg_read(REG_OVERFLOW_COUNT, overflow_before);
+    engine_expected = 1'b1;
+    latency_timed = 1'b1;
+    traffic_start(2, 2);
+    wait (traffic_sent >= 1500);
+    drain(20000.0, "repeat bound");
+    latency_timed = 1'b0;
+    engine_expected = 1'b0;
+    $display("symbols: 2 lines of 5 tones, %0d words, latency up to %0.1f ns", traffic_sent, board.latency_max);
+    reg_expect(REG_OVERFLOW_COUNT, overflow_before, 32'h0000_FFFF, "no overflow at the repeat bound");
+    if (board.latency_max > 600.0) begin
+      fail($sformatf("latency %0.1f ns at the repeat bound", board.latency_max));
+    end
+
+    // beyond it: one line of 4 tones
+    value.tones_per_symbol = 4;
+    set_config(value);
+    traffic_lines.delete();
+    traffic_lines.push_back(3);
+    traffic_tones.delete();
+    for (int t = 0; t < 4; t++) begin
+      traffic_tones.push_back(t);
+      window_write(3, t, random_state());
+    end
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_read(REG_OVERFLOW_COUNT, overflow_before);
+    reg_read(REG_BYPASS_COUNT, bypass_before);
+    bypass_words_before = bypass_seen;
+    traffic_sent = 0;
+    traffic_start(2, 2);
+    wait (traffic_sent >= 1500);
+    if (irq !== 1'b1) begin
+      fail("irq not raised by input FIFO overflow");
+    end
+    drain(80000.0, "overflow");
+    reg_read(REG_OVERFLOW_COUNT, overflow_after);
+    reg_read(REG_BYPASS_COUNT, bypass_after);
+    $display("symbols: 1 line of 4 tones, %0d words, %0d took the bypass", traffic_sent, bypass_seen - bypass_words_before);
+    if (bypass_seen == bypass_words_before) begin
+      fail("no word took the bypass beyond the repeat bound");
+    end
+    if (16'(overflow_after - overflow_before) != 16'(bypass_seen - bypass_words_before)) begin
+      fail($sformatf("OVERFLOW_COUNT rose by %0d, %0d words took the bypass", 16'(overflow_after - overflow_before),
+                     bypass_seen - bypass_words_before));
+    end
+    if (16'(bypass_after - bypass_before) != 16'(bypass_seen - bypass_words_before)) begin
+      fail($sformatf("BYPASS_COUNT rose by %0d, %0d words took the bypass", 16'(bypass_after - bypass_before),
+                     bypass_seen - bypass_words_before));
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.overflow");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1, "IRQ_STATUS.overflow cleared");
+    apb_cycles(2);
+    if (irq !== 1'b0) begin
+      fail("irq high after IRQ_STATUS.overflow was cleared");
+    end
+    for (int t = 0; t < 4; t++) begin
+      window_check(3, t, "state after overflow");
+    end
+  endtask
+
+  // state window against updates in flight, enables clear, range and zero common mode
+  task automatic test_window();
+    logic [63:0] rdata;
+    logic [63:0] previous;
+    logic [63:0] after;
+    logic [63:0] value;
+    logic [63:0] word;
+    logic [63:0] out;
+    logic        error;
+    logic        done;
+    logic [31:0] data;
+    bit          write;
+    config_t     value_config;
+    real         delay;
+    int          tone;
+
+    bring_up(200.0, "window");
+
+    // enables clear after the state clear: every word still commits
+    setup_tones(4, 32, 1'b0);
+    foreach (traffic_tones[t]) begin
+      foreach (traffic_lines[l]) begin
+        board.state[traffic_lines[l]][traffic_tones[t]] = CLEARED_STATE;
+      end
+    end
+    ctrl_value[CTRL_CLEAR] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    ctrl_value[CTRL_CLEAR] = 1'b0;
+    window_check(0, traffic_tones[0], "window read during a state clear");
+    wait_clear_done("clear with tones enabled");
+    engine_expected = 1'b1;
+    traffic_start(2, 2);
+    wait (traffic_sent >= 1200);
+    drain(20000.0, "enables clear");
+    reg_expect(REG_OVERFLOW_COUNT, 32'h0, 32'h0000_FFFF, "no overflow with enables clear");
+
+    $display("window: %0d words with enables clear", traffic_sent);
+
+    // out-of-range tones
+    value_config = reset_config();
+    value_config.tones_per_symbol = 64;
+    set_config(value_config);
+    traffic_lines.delete();
+    traffic_tones.delete();
+    for (int line = 0; line < 4; line++) traffic_lines.push_back(line);
+    for (int t = 0; t < 8; t++) begin
+      traffic_tones.push_back(t < 4 ? 60 + t : 64 + $urandom_range(1983));
+      for (int line = 0; line < 4; line++) begin
+        window_write(line, traffic_tones[t], random_state());
+      end
+    end
+    traffic_start(2, 2);
+    wait (traffic_sent >= 1800);
+    drain(20000.0, "out-of-range tones");
+    for (int t = 4; t < 8; t++) begin
+      window_check(t % 4, traffic_tones[t], "out-of-range tone state");
+    end
+    set_config(reset_config());
+    $display("window: out-of-range tones done at %0.0f ns", $realtime);
+
+    // window access to a tone with an update in flight
+    for (int i = 0; i < 24; i++) begin
+      tone = spare_tones[i % 4];
+      window_write(i % 4, tone, random_state());
+      previous = board.state[i % 4][tone];
+      word = tone_word(sample12(), sample12(), sample12(), sample12() | 1, tone, i % 4, 1'b1);
+      update(previous, word, settings.lambda_shift, settings.smooth_shift, 1'b1, out, after, write);
+      value = i % 3 == 0 ? state_word(1'b0, $urandom(), $urandom(), $urandom(), $urandom(), $urandom()) : random_state();
+      reg_write(REG_WINDOW_ADDR, {14'h0, 2'(i % 4), 5'h0, 11'(tone)});
+      reg_write(REG_WINDOW_WDATA_LO, value[31:0]);
+      reg_write(REG_WINDOW_WDATA_HI, value[63:32]);
+      // the request must meet the update between its issue and its commit
+      delay = 100.0 + 6.0 * real'(i % 12) + random_real(0.0, 4.0);
+      direct_words.push_back(word);
+      while (direct_words.size() > 0) @(posedge clk_fft);
+      @(posedge clk_fft);
+      wait_ns(delay);
+      apb_access(1'b1, REG_WINDOW_CMD, {31'h0, i < 12}, 4'hF, data, error, done);
+      if (!done || error) begin
+        fail($sformatf("window access %0d with an update in flight failed", i));
+      end
+      if (i < 12) begin
+        // the update commits first, then the written word lands
+        drain(5000.0, "window write with an update in flight");
+        board.state[i % 4][tone] = value;
+        window_check(i % 4, tone, $sformatf("window write %0.0f ns after an update", delay));
+      end else begin
+        reg_read(REG_WINDOW_RDATA_LO, rdata[31:0]);
+        reg_read(REG_WINDOW_RDATA_HI, rdata[63:32]);
+        drain(5000.0, "window read with an update in flight");
+        if (rdata !== after) begin
+          fail($sformatf("window read %0.0f ns after an update returned %016h, expected the state after it, %016h",
+                         delay, rdata, after));
+        end
+      end
+      // a later word sees the written state
+      send_word(tone_word(sample12(), sample12(), sample12(), sample12(), tone, i % 4, 1'b0));
+      drain(5000.0, "word after window access");
+    end
+
+    $display("window: accesses with updates in flight done at %0.0f ns", $realtime);
+
+    // zero common mode past the P clamp, then adaptation
+    value_config = reset_config();
+    value_config.lambda_shift = 3;
+    set_config(value_config);
+    traffic_lines.delete();
+    traffic_tones.delete();
+    traffic_lines.push_back(0);
+    traffic_lines.push_back(2);
+    for (int t = 0; t < 6; t++) begin
+      traffic_tones.push_back(100 + 7 * t);
+      window_write(0, 100 + 7 * t, state_word(1'b1, 4096 - 300 * t, 200 * t, $urandom_range(4095), 20, 100));
+      window_write(2, 100 + 7 * t, state_word(1'b1, -2048, 1024, 0, 24, 3000));
+    end
+    traffic_data = 1;
+    traffic_start(2, 2);
+    wait (traffic_sent >= 12 * 170);
+    drain(20000.0, "zero common mode");
+    for (int t = 0; t < 2; t++) begin
+      if (board.state[0][traffic_tones[t]][STATE_P_FRAC +: 17] !== 17'h0) begin
+        fail($sformatf("P of line 0 tone %0d is not at its clamp after 170 updates with zero common mode",
+                       traffic_tones[t]));
+      end
+      window_check(0, traffic_tones[t], "P clamp");
+    end
+    traffic_data = 0;
+    traffic_start(2, 2);
+    wait (traffic_sent >= 12 * 200);
+    drain(20000.0, "adaptation after zero common mode");
+    window_check(2, traffic_tones[1], "adaptation after the clamp");
+  endtask
+
+  // stops against window accesses, issue hold and each other, and an APB reset at a symbol start
+  task automatic test_stops();
+    logic [63:0] rdata;
+    logic [63:0] value;
+    logic        error;
+    logic        done;
+    logic [31:0] data;
+    config_t     next;
+    int          tone;
+
+    bring_up(200.0, "stops");
+    setup_tones(4, 12, 1'b1);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+
+    // window access while clk_core is stopped
+    traffic_start(2, 2);
+    wait_ns(1500.0);
+    core_stop_begin(20000.0);
+    apb_cycles(4);
+    reg_expect(REG_STATUS, 32'h0000_0004, 32'h0000_0016, "STATUS with clk_core stopped");
+    tone = spare_tones[0];
+    value = random_state();
+    window_access(1'b1, 0, tone, value, rdata, error, done);
+    if (!done || !error) begin
+      fail("window write with clk_core stopped did not end with apb_pslverr");
+    end
+    window_access(1'b0, 0, tone, 64'h0, rdata, error, done);
+    if (!done || !error) begin
+      fail("window read with clk_core stopped did not end with apb_pslverr");
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "window_error after an access during a stop");
+    apb_cycles(2);
+    if (irq !== 1'b1) begin
+      fail("irq not raised by window_error");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    apb_cycles(2);
+    if (irq !== 1'b0) begin
+      fail("irq still high after window_error was cleared");
+    end
+    wait_ns(1000.0);
+    core_stop_end(2000.0);
+    wait_ns(1000.0);
+    window_check(0, tone, "bank untouched by a window write during a stop");
+
+    // window access while a stop is requested, and a stop against an accepted access
+    for (int i = 0; i < 8; i++) begin
+      fork
+        begin
+          window_access(1'b0, 1, traffic_tones[0], 64'h0, rdata, error, done);
+          if (!done) begin
+            fail("window read across a stop request never ended");
+          end
+        end
+        begin
+          apb_cycles(4 + i);
+          core_stop_begin(20000.0);
+        end
+      join
+      reg_write(REG_IRQ_STATUS, 32'h4);
+      core_stop_end(2000.0);
+    end
+
+    // overlapping stops in both orders
+    traffic_pause();
+    fft_stop_begin(20000.0);
+    core_stop_begin(20000.0);
+    fft_stop_end(2000.0);
+    traffic_on = 1'b1;
+    wait_ns(1000.0);
+    core_stop_end(2000.0);
+    wait_ns(1000.0);
+    core_stop_begin(20000.0);
+    traffic_pause();
+    fft_stop_begin(20000.0);
+    core_stop_end(2000.0);
+    wait_ns(500.0);
+    fft_stop_end(2000.0);
+    traffic_on = 1'b1;
+    wait_ns(1000.0);
+
+    // issue hold does not block either stop
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_ns(3000.0);
+    core_stop_begin(30000.0);
+    core_stop_end(2000.0);
+    wait_ns(2000.0);
+    traffic_pause();
+    fft_stop_begin(30000.0);
+    fft_stop_end(2000.0);
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+
+    // force_bypass closes the engine path
+    traffic_on = 1'b1;
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b0, 5000.0, "force_bypass");
+    drain(20000.0, "force_bypass");
+    bypass_expected = 1'b1;
+    traffic_start(2, 2);
+    wait_ns(3000.0);
+    traffic_pause();
+    bypass_expected = 1'b0;
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b1, 5000.0, "force_bypass released");
+    drain(20000.0, "force_bypass released");
+
+    // APB reset around the symbol start that takes a new configuration set
+    setup_tones_probe();
+    for (int k = 0; k < 12; k++) begin
+      next.tones_per_symbol = 341;
+      next.lambda_shift = 1 + k % 10;
+      next.smooth_shift = k % 8;
+      reg_write(REG_CONFIG, config_register(next));
+      apb_cycles(10);
+      board.used_alternative = 1'b0;
+      board.used_primary = 1'b0;
+      settings = reset_config();
+      fork
+        for (int i = 0; i < traffic_tones.size(); i++) begin
+          send_word(tone_word(sample12(), sample12(), 500 + i, 900, traffic_tones[i], 0, i == 0));
+          board.allow_alternative(next);
+        end
+        begin
+          fft_cycles(2);
+          core_cycles(k * 2);
+          pulse_reset(APB, minimum_reset(APB));
+        end
+      join
+      drain(5000.0, "APB reset at a symbol start");
+      if (board.used_alternative && board.used_primary) begin
+        fail($sformatf("one symbol saw two configuration sets (APB reset %0d core cycles into it)", k));
+      end
+      for (int symbol = 0; symbol < 2; symbol++) begin
+        board.used_alternative = 1'b0;
+        for (int i = 0; i < traffic_tones.size(); i++) begin
+          send_word(tone_word(sample12(), sample12(), 300 - i, -800, traffic_tones[i], 0, i == 0));
+          if (symbol == 0) begin
+            board.allow_alternative(next);
+          end
+        end
+        drain(5000.0, "symbols after an APB reset");
+      end
+    end
+
+    // core reset during a state clear restarts it
+    ctrl_value[CTRL_CLEAR] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    ctrl_value[CTRL_CLEAR] = 1'b0;
+    core_cycles(1500);
+    pulse_reset(CORE, minimum_reset(CORE));
+    wait_clear_done("clear after a core reset");
+    for (int i = 0; i < traffic_tones.size(); i++) begin
+      window_check(0, traffic_tones[i], "state cleared across a core reset");
+    end
+  endtask
+
+  // registers
+  task automatic test_registers();
+    logic [31:0] data;
+    logic        error;
+    logic        done;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [11:0] read_only[6] = '{REG_ID, REG_STATUS, REG_OVERFLOW_COUNT, REG_BYPASS_COUNT, REG_WINDOW_RDATA_LO,
+                                 REG_WINDOW_RDATA_HI};
+
+    // reset values
+    power_on_reset(200.0);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(REG_CTRL, 32'h100, 32'h0000_0103, "CTRL during the state clear");
+    reg_expect(REG_CONFIG, config_register(reset_config()), 32'h0F0F_0FFF, "CONFIG reset value");
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.clear_busy during the clear");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS reset value");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7, "IRQ_ENABLE reset value");
+    reg_expect(REG_OVERFLOW_COUNT, 32'h0, 32'hFFFF, "OVERFLOW_COUNT reset value");
+    reg_expect(REG_BYPASS_COUNT, 32'h0, 32'hFFFF, "BYPASS_COUNT reset value");
+    reg_expect(REG_WINDOW_ADDR, 32'h0, 32'h0003_07FF, "WINDOW_ADDR reset value");
+    reg_expect(REG_WINDOW_WDATA_LO, 32'h0, 32'hFFFF_FFFF, "WINDOW_WDATA_LO reset value");
+    reg_expect(REG_WINDOW_WDATA_HI, 32'h0, 32'hFFFF_FFFF, "WINDOW_WDATA_HI reset value");
+    reg_expect(REG_WINDOW_RDATA_LO, 32'h0, 32'hFFFF_FFFF, "WINDOW_RDATA_LO reset value");
+    reg_expect(REG_WINDOW_RDATA_HI, 32'h0, 32'hFFFF_FFFF, "WINDOW_RDATA_HI reset value");
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    wait_clear_done("registers");
+    reg_expect(REG_CTRL, 32'h0, 32'h0000_0103, "CTRL after the state clear");
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h7, "clear_done");
+    apb_cycles(2);
+    if (irq !== 1'b1) begin
+      fail("irq not raised by clear_done");
+    end
+    reg_expect(REG_STATUS, 32'h0000_0012, 32'h0000_007F, "STATUS when running");
+
+    // read-write registers with strobes
+    for (int i = 0; i < 24; i++) begin
+      logic [31:0] old_value;
+      logic [31:0] mask;
+      logic [3:0]  strobe;
+      case (i % 4)
+        0: begin
+          address = REG_WINDOW_ADDR;
+          mask = 32'h0003_07FF;
+        end
+        1: begin
+          address = REG_WINDOW_WDATA_LO;
+          mask = 32'hFFFF_FFFF;
+        end
+        2: begin
+          address = REG_WINDOW_WDATA_HI;
+          mask = 32'hFFFF_FFFF;
+        end
+        default: begin
+          address = REG_IRQ_ENABLE;
+          mask = 32'h7;
+        end
+      endcase
+      reg_read(address, old_value);
+      value = $urandom();
+      strobe = 4'($urandom());
+      apb_access(1'b1, address, value, strobe, data, error, done);
+      if (!done || error) begin
+        fail($sformatf("write to %h failed", address));
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (strobe[b]) begin
+          old_value[8 * b +: 8] = value[8 * b +: 8];
+        end
+      end
+      reg_expect(address, old_value, mask, $sformatf("strobe %b", strobe));
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // read-only registers ignore writes
+    foreach (read_only[i]) begin
+      reg_read(read_only[i], value);
+      apb_access(1'b1, read_only[i], ~value, 4'hF, data, error, done);
+      if (!done || error) begin
+        fail($sformatf("write to read-only %h ended with an error", read_only[i]));
+      end
+      if (read_only[i] != REG_STATUS) begin
+        reg_expect(read_only[i], value, 32'hFFFF_FFFF, "read-only register after a write");
+      end
+    end
+
+    // unmapped offsets
+    for (int i = 0; i < 24; i++) begin
+      address = i < 8 ? 12'h038 + 12'(4 * i) : 12'($urandom_range(4095, 56)) & 12'hFFC;
+      if (address < 12'h038) begin
+        address = 12'hFFC;
+      end
+      apb_access(i % 2 == 0, address, $urandom(), 4'hF, data, error, done);
+      if (!done || !error) begin
+        fail($sformatf("access to unmapped %h did not end with apb_pslverr", address));
+      end
+    end
+
+    // CONFIG fields, set crossing and clear writes
+    value = {4'h0, 4'h7, 4'h0, 4'hA, 4'h0, 12'h123};
+    reg_write(REG_CONFIG, value);
+    reg_expect(REG_CONFIG, value, 32'h0F0F_0FFF, "CONFIG");
+    // no tone word has issued since the last set, so the core takes this one at once
+    wait_status(STATUS_CONFIG_PENDING, 1'b0, 2000.0, "config_pending with no symbol under way");
+    settings.tones_per_symbol = 12'h123;
+    settings.lambda_shift = 10;
+    settings.smooth_shift = 7;
+    traffic_lines.delete();
+    traffic_tones.delete();
+    traffic_lines.push_back(1);
+    traffic_tones.push_back(12'h122);
+    traffic_tones.push_back(12'h123);
+    window_write(1, 12'h122, random_state());
+    window_write(1, 12'h123, random_state());
+    traffic_position = 0;
+    traffic_start(2, 2);
+    wait (traffic_sent >= 40);
+    drain(5000.0, "CONFIG in effect");
+    wait_status(STATUS_CONFIG_PENDING, 1'b0, 2000.0, "config_pending after a symbol start");
+    window_check(1, 12'h123, "tone at tones_per_symbol untouched");
+
+    // clear_done and its interrupt enable
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    reg_write(REG_CTRL, 32'h100);
+    reg_expect(REG_CTRL, 32'h100, 32'h100, "CTRL.clear while clearing");
+    reg_write(REG_CTRL, 32'h100);
+    reg_write(REG_CTRL, 32'h000);
+    reg_expect(REG_CTRL, 32'h100, 32'h100, "CTRL.clear after writing 0");
+    if (irq !== 1'b0) begin
+      fail("irq high before clear_done");
+    end
+    wait_clear_done("clear written through CTRL");
+    board.clear_state();
+    apb_cycles(2);
+    if (irq !== 1'b1) begin
+      fail("irq not raised by clear_done");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    apb_cycles(2);
+    if (irq !== 1'b0) begin
+      fail("irq high with IRQ_ENABLE clear");
+    end
+    window_check(1, 12'h122, "state after CTRL.clear");
+
+    // counters follow force_bypass
+    reg_read(REG_BYPASS_COUNT, value);
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b0, 5000.0, "force_bypass");
+    bypass_expected = 1'b1;
+    traffic_sent = 0;
+    traffic_start(2, 5);
+    wait (traffic_sent >= 100);
+    drain(5000.0, "force_bypass words");
+    bypass_expected = 1'b0;
+    reg_expect(REG_BYPASS_COUNT, value + 100, 32'hFFFF, "BYPASS_COUNT after 100 forced words");
+    reg_expect(REG_OVERFLOW_COUNT, 32'h0, 32'hFFFF, "OVERFLOW_COUNT unchanged by force_bypass");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1, "no overflow from force_bypass");
+    ctrl_value = '0;
+    reg_write(REG_CTRL, ctrl_value);
+  endtask
+
+  // main
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    errors = 0;
+    max_errors = 1;
+    armed = 1'b0;
+    clocks_ready = 1'b0;
+    board = new();
+    settings = reset_config();
+    engine_expected = 1'b0;
+    bypass_expected = 1'b0;
+    latency_timed = 1'b0;
+    fft_drop_window = 1'b0;
+    capture_engine = 1'b0;
+    capture_times.delete();
+    outputs_seen = 0;
+    engine_seen = 0;
+    bypass_seen = 0;
+    por_count = 0;
+    apb_reset_count = 0;
+    core_reset_count = 0;
+    fft_reset_count = 0;
+    reset_lock = 1'b0;
+    apb_lock = 1'b0;
+    ctrl_value = '0;
+    traffic_on = 1'b0;
+    traffic_gap_min = 2;
+    traffic_gap_max = 2;
+    traffic_position = 0;
+    traffic_data = 0;
+    traffic_sent = 0;
+    traffic_limit = -1;
+    force_word = 1'b0;
+    direct_words.delete();
+    traffic_lines.delete();
+    traffic_tones.delete();
+    spare_tones.delete();
+
+    rst_por_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_fft_n = 1'b1;
+    rst_apb_n = 1'b1;
+    core_stop_req = 1'b0;
+    fft_stop_req = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($value$plusargs("max_errors=%d", max_errors));
+    core_period = 11.764;
+    void'($value$plusargs("period_ns=%f", core_period));
+    fft_period = 14.153;
+    apb_period = 20.0;
+    void'($urandom(seed));
+    core_phase = random_real(0.0, core_period);
+    fft_phase = random_real(0.0, fft_period);
+    apb_phase = random_real(0.0, apb_period);
+
+    case (test_name)
+      "stress": watchdog_ns = 1500000.0;
+      default: watchdog_ns = 1000000.0;
+    endcase
+
+    begin
+      string path;
+      int    count;
+      path = "tests/cases/update_vectors.txt";
+      void'($value$plusargs("vectors=%s", path));
+      count = check_vectors(path);
+      if (count <= 0) begin
+        fail("bench model does not match the reference vectors");
+      end
+      $display("bench model matches %0d reference vectors", count);
+    end
+
+    $display("test %s seed %0d: clk_core %0.3f ns, clk_fft %0.3f ns, clk_apb %0.3f ns", test_name, seed,
+             core_period, fft_period, apb_period);
+    clocks_ready = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "stress": test_stress();
+      "resets": test_resets();
+      "crossing": test_crossing();
+      "edges": test_edges();
+      "symbols": test_symbols();
+      "window": test_window();
+      "stops": test_stops();
+      "registers": test_registers();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+
+    drain(40000.0, "end of test");
+`ifdef RFC_GATED_CLOCK_MONITOR
+    $display("gated clock pulses: clk_core %0d, clk_fft %0d", core_gate_pulses, fft_gate_pulses);
+    if (core_gate_pulses == 0 || fft_gate_pulses == 0) begin
+      fail("gated clock monitor saw no pulse");
+    end
+`endif
+    $display("test %s: %0d words sent, %0d through the engine, %0d bypassed, %0d dropped by fft resets, %0d updates",
+             test_name, board.sent, board.engine_words, board.bypass_words, board.dropped, board.updates);
+    if (board.pending.size() != 0) begin
+      fail($sformatf("%0d words never delivered", board.pending.size()));
+    end
+    if (errors != 0) begin
+      fail($sformatf("%0d checks failed", errors));
+    end
+    $display("simulated %0.1f us", $realtime / 1000.0);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    wait (clocks_ready);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
