@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The last column names the test or run that covers each finding and its state in this repository.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The last column names the test or run that covers each finding and its state in this repository.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +113,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A clear can be undone by an in-flight word, or left half done by a core reset.
      - Clear starts with the engine empty, blocks issue and window accesses, and restarts after a core reset.
      - Bench core reset during a clear; pipeline protocol model.
+   * - F-1
+     - high
+     - At the synthesized cell area (457,842 um2) the 53% outline is 2317.92 x 1546.02 um. With the input FIFO pair unrotated, the only passage between the north strip and the central channel was a 22.5 um column, and global routing after placement overflowed on 11% of the die, 278% at the keep-out corner.
+     - Input FIFO pair upright in the north-west with a 218 um channel open north and south, a 50 um gap to bank0, west pins between the FIFO pairs, south row moved east to widen the output channel, the column beside the keep-out blocked, root gates fixed beside their pins.
+     - Runs 0001 and 0002; CI floorplan check.
+   * - F-2
+     - medium
+     - Nothing holds the register bank near its pins, so clk_apb could span the die and a stock tree over 2.5 mm would spend about 3.4 ns against the 2.7 ns cap.
+     - None in placement. The tree is measured at every layout instead.
+     - Insertion and skew script: clk_apb insertion 1.84 ns and skew 0.06 ns at the slow corner (run 0004).
+   * - F-3
+     - low
+     - The pocket above the keep-out now holds about 490 clk_core registers, where the plan placed no clk_core sink, so the trunk's last leaf reaches them.
+     - The plan's floorplan states that the pocket holds cells. The insertion delay is measured.
+     - Insertion and skew script: clk_core insertion 1.94 ns and skew 0.48 ns at the slow corner (run 0004).
+   * - F-4
+     - low
+     - The floorplan document said Metal5 over the turned FIFOs stays free for signals, but their Metal4 supply stripes take via pads on Metal5 under each TopMetal1 strap, leaving about 45% of the tracks.
+     - Document corrected.
+     - Global-route congestion map over the FIFOs (run 0002).

@@ -185,5 +185,6 @@ The supply pins of the block are the TopMetal1 straps, 6 um wide at a 75.6 um pi
 net pair, which reach the north and south die edges. The Metal1 rails join them through via
 stacks. Over the banks a macro grid of 2.2 um Metal5 straps at a 20.16 um pitch crosses their
 VDD!, VDDARRAY! and VSS! pins on Metal4 and joins TopMetal1. The four FIFOs stand turned, so
-their Metal4 pins lie across and join the TopMetal1 straps above them directly, and Metal5
-over them stays free for signals. The kit needs no tap cells.
+their Metal4 pins lie across and join the TopMetal1 straps above them directly. Each such
+via stack leaves a Metal5 pad under the strap, so about 45% of the Metal5 tracks over a turned
+FIFO stay free for signals. The kit needs no tap cells.
