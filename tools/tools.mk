@@ -27,3 +27,9 @@ equivalence = cp -r $(SYNTH_DIR)/stages $(1)/in/stages && \
 
 # simulation
 simulate = poppy sim
+
+# zero-delay simulation in four states, every register starting unknown: $(1) file list,
+# $(2) cell and SRAM models, $(3) top modules, $(4) seed, $(5) plusargs, $(6) log
+SIMULATION_THREADS ?= 4
+simulate_zero_delay = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIMULATION_THREADS) -f $(1) \
+	$(foreach m,$(2),-v $(m)) $(foreach t,$(3),--top $(t)) --seed $(4) $(5) > $(6) 2>&1
