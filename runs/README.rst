@@ -15,4 +15,6 @@ Run                                  State                 Stage reached  WNS (n
                                      c41ec10               sign-off                                        adjusted capacity)
 `0004 <0004-balanced-clocks.rst>`_   working tree on       routed,        +1.700     0          +0.052     none (55 edges over the      0     592,931
                                      f03c893               sign-off                                        adjusted capacity)
+`0005 <0005-stress-run.rst>`_        working tree on       final netlist, n/a        n/a        n/a        n/a                          n/a   n/a
+                                     671d611               stress run
 ==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============

@@ -25,3 +25,100 @@ ci: signoff-function ci-place early
 # whole sign-off, one at a time on the machine
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gowanda_rfc
+
+# own simulation checks at zero delay, on the RTL and on the flow's final netlist
+CHECK_DIR := build/checks
+CHECK_NETLIST ?= $(FLOW_DIR)/final/$(TOP).v
+CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.json
+CHECK_TIMEOUT ?= 600
+STRESS_SEED ?= 11
+SCAN_SEED ?= 1
+XCHECK_SEED ?= 1
+SIMULATION_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v) \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: stress-rtl stress-netlist stress-rtl-bad stress-netlist-bad scan-shift scan-shift-bad \
+	xcheck xcheck-rtl xcheck-netlist xcheck-bad
+
+# run folder, top modules, seed, plusargs, judged as, design, judge options
+run_check = start=$$(date +%s); timeout $(CHECK_TIMEOUT) \
+	$(call simulate_zero_delay,$(1)/files.f,$(SIMULATION_MODELS),$(2),$(3),$(4),$(1)/simulation.log); \
+	status=$$?; $(PYTHON) scripts/simulation_result.py $(5) --log $(1)/simulation.log --status $$status \
+	--seconds $$(($$(date +%s) - start)) --design $(6) --seed $(3) $(7) > $(1)/result.txt; \
+	status=$$?; cat $(1)/result.txt; exit $$status
+
+# a bad input must make the check fail
+expect_failure = if ( $(1) ); then echo "error: the check passed on a bad input"; exit 1; fi
+
+# stress run with the gated-clock monitor on both root gates
+STRESS_TOPS := gowanda_rfc_tb stress_record
+STRESS_ARGS := +test=stress +seed=$(STRESS_SEED)
+
+stress-rtl:
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --bench \
+		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR
+	$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,rtl)
+
+stress-netlist: $(CHECK_NETLIST)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(CHECK_NETLIST) --bench \
+		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR --gated-clocks $(CHECK_NETLIST)
+	$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,netlist)
+
+stress-rtl-bad:
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --bench \
+		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR \
+		--replace rtl/rfc_clock_gate.sv=tests/cases/clock_gate_unlatched.sv
+	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,rtl))
+
+stress-netlist-bad: $(CHECK_NETLIST)
+	$(PYTHON) scripts/simulation_inputs.py unlatched-gates --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/$@/$(TOP).v
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(CHECK_DIR)/$@/$(TOP).v --bench \
+		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR --gated-clocks $(CHECK_NETLIST)
+	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,netlist))
+
+# every chain shifted in shift mode, against the lengths the stitching recorded
+scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(CHECK_NETLIST) \
+		--source tests/scan_shift_tb.sv
+	$(PYTHON) scripts/simulation_inputs.py scan-lengths --chains $(CHECK_CHAINS) > $(CHECK_DIR)/$@/lengths.txt
+	$(call run_check,$(CHECK_DIR)/$@,scan_shift_tb,$(SCAN_SEED),$$(cat $(CHECK_DIR)/$@/lengths.txt) +seed=$(SCAN_SEED),scan,netlist,--chains $(CHECK_CHAINS))
+
+# a wrong recorded length, then a chain cut in a copy of the netlist
+SCAN_BAD_CHAINS := tests/cases/scan_chains_wrong_length.json
+
+scan-shift-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@/length --netlist $(CHECK_NETLIST) \
+		--source tests/scan_shift_tb.sv
+	$(PYTHON) scripts/simulation_inputs.py scan-lengths --chains $(SCAN_BAD_CHAINS) > $(CHECK_DIR)/$@/length/lengths.txt
+	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@/length,scan_shift_tb,$(SCAN_SEED),$$(cat $(CHECK_DIR)/$@/length/lengths.txt) +seed=$(SCAN_SEED),scan,netlist,--chains $(SCAN_BAD_CHAINS)))
+	$(PYTHON) scripts/simulation_inputs.py cut-scan --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+		--out $(CHECK_DIR)/$@/cut/$(TOP).v
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@/cut --netlist $(CHECK_DIR)/$@/cut/$(TOP).v \
+		--source tests/scan_shift_tb.sv
+	$(PYTHON) scripts/simulation_inputs.py scan-lengths --chains $(CHECK_CHAINS) > $(CHECK_DIR)/$@/cut/lengths.txt
+	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@/cut,scan_shift_tb,$(SCAN_SEED),$$(cat $(CHECK_DIR)/$@/cut/lengths.txt) +seed=$(SCAN_SEED),scan,netlist,--chains $(CHECK_CHAINS)))
+
+# four-state run from unknown values through every reset at its minimum length
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --source tests/xcheck_tb.sv
+	$(call run_check,$(CHECK_DIR)/$@,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,rtl)
+
+xcheck-netlist: $(CHECK_NETLIST)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(CHECK_NETLIST) \
+		--source tests/xcheck_tb.sv
+	$(call run_check,$(CHECK_DIR)/$@,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,netlist)
+
+# the bench without its power-on resets, then a netlist that ignores rst_por_n
+xcheck-bad: $(CHECK_NETLIST)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@/skip --source tests/xcheck_tb.sv \
+		--define XCHECK_SKIP_POWER_ON_RESET
+	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@/skip,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,rtl))
+	$(PYTHON) scripts/simulation_inputs.py tie-port --netlist $(CHECK_NETLIST) --port rst_por_n --value "1'b1" \
+		--out $(CHECK_DIR)/$@/tied/$(TOP).v
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@/tied --netlist $(CHECK_DIR)/$@/tied/$(TOP).v \
+		--source tests/xcheck_tb.sv
+	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@/tied,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,netlist))
