@@ -9,6 +9,7 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
 gui::set_display_controls "Nets/Ground" visible [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+set signals [expr {[info exists ::env(PICTURE_SIGNALS)] && $::env(PICTURE_SIGNALS)}]
+gui::set_display_controls "Nets/Signal" visible $signals
+gui::set_display_controls "Nets/Clock" visible $signals
 save_image -resolution 2 $::env(PICTURE_PNG)

@@ -77,3 +77,10 @@ recovery-removal-bad: $(FLOW_DIR)/13_final.odb
 
 utilization-bad: $(FLOW_DIR)/13_final.odb
 	! ( $(LAYOUT_ENV) CHECK_AREA=$(AREA_REPORT) CHECK_TARGET=0.6 $(call run_layout,scripts/utilization.tcl,$(LOGS)/utilization_bad.log) )
+
+# picture of the routed layout for the README, downscaled
+layout-picture: $(FINAL_DEF) flow/picture.tcl
+	mkdir -p build/pictures
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=build/pictures/routed_full.png PICTURE_SIGNALS=1 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > build/pictures/routed.log 2>&1
+	convert build/pictures/routed_full.png -resize 720x -colors 128 doc/layout.png
