@@ -1421,6 +1421,33 @@ module gowanda_rfc_tb;
     end
     drain(20000.0, "fft resets before edges");
 
+    // fft resets while bypass words and a backlog of engine words share tone_out
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    apb_cycles(10);
+    traffic_start(2, 2);
+    traffic_limit = 160;
+    wait (traffic_sent == 160);
+    traffic_pause();
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b0, 5000.0, "force_bypass with words held");
+    bypass_expected = 1'b1;
+    traffic_start(2, 2);
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    for (int i = 0; i < 8; i++) begin
+      fft_cycles($urandom_range(30, 8));
+      #(random_real(0.02, 0.98) * fft_period);
+      pulse_reset(FFT, minimum_reset(FFT));
+    end
+    traffic_pause();
+    bypass_expected = 1'b0;
+    drain(20000.0, "fft resets with bypass and engine words");
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b1, 5000.0, "force_bypass released");
+
     // apb resets before the edge that ends a read
     for (int i = 0; i < 6; i++) begin
       logic [31:0] data;
@@ -1501,26 +1528,33 @@ module gowanda_rfc_tb;
     reg_read(REG_OVERFLOW_COUNT, overflow_before);
     reg_read(REG_BYPASS_COUNT, bypass_before);
     bypass_words_before = bypass_seen;
-    traffic_sent = 0;
-    traffic_start(2, 2);
-    wait (traffic_sent >= 1500);
-    if (irq !== 1'b1) begin
-      fail("irq not raised by input FIFO overflow");
-    end
-    drain(80000.0, "overflow");
-    reg_read(REG_OVERFLOW_COUNT, overflow_after);
-    reg_read(REG_BYPASS_COUNT, bypass_after);
-    $display("symbols: 1 line of 4 tones, %0d words, %0d took the bypass", traffic_sent, bypass_seen - bypass_words_before);
-    if (bypass_seen == bypass_words_before) begin
-      fail("no word took the bypass beyond the repeat bound");
-    end
-    if (16'(overflow_after - overflow_before) != 16'(bypass_seen - bypass_words_before)) begin
-      fail($sformatf("OVERFLOW_COUNT rose by %0d, %0d words took the bypass", 16'(overflow_after - overflow_before),
-                     bypass_seen - bypass_words_before));
-    end
-    if (16'(bypass_after - bypass_before) != 16'(bypass_seen - bypass_words_before)) begin
-      fail($sformatf("BYPASS_COUNT rose by %0d, %0d words took the bypass", 16'(bypass_after - bypass_before),
-                     bypass_seen - bypass_words_before));
+
+    // counters read at three points, so that each of their bits is seen
+    for (int part = 0; part < 3; part++) begin
+      traffic_start(2, 2);
+      wait (traffic_sent >= (part == 0 ? 1200 : 150));
+      if (part == 0 && irq !== 1'b1) begin
+        fail("irq not raised by input FIFO overflow");
+      end
+      traffic_pause();
+      if (part == 2) begin
+        drain(80000.0, "overflow");
+      end
+      apb_cycles(20);
+      reg_read(REG_OVERFLOW_COUNT, overflow_after);
+      reg_read(REG_BYPASS_COUNT, bypass_after);
+      $display("symbols: 1 line of 4 tones, part %0d, %0d took the bypass", part, bypass_seen - bypass_words_before);
+      if (bypass_seen == bypass_words_before) begin
+        fail("no word took the bypass beyond the repeat bound");
+      end
+      if (16'(overflow_after - overflow_before) != 16'(bypass_seen - bypass_words_before)) begin
+        fail($sformatf("OVERFLOW_COUNT rose by %0d, %0d words took the bypass", 16'(overflow_after - overflow_before),
+                       bypass_seen - bypass_words_before));
+      end
+      if (16'(bypass_after - bypass_before) != 16'(bypass_seen - bypass_words_before)) begin
+        fail($sformatf("BYPASS_COUNT rose by %0d, %0d words took the bypass", 16'(bypass_after - bypass_before),
+                       bypass_seen - bypass_words_before));
+      end
     end
     reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.overflow");
     reg_write(REG_IRQ_STATUS, 32'h1);
@@ -1665,6 +1699,141 @@ module gowanda_rfc_tb;
     wait (traffic_sent >= 12 * 200);
     drain(20000.0, "adaptation after zero common mode");
     window_check(2, traffic_tones[1], "adaptation after the clamp");
+
+    // P at its lower clamp, where a large common-mode value makes lambda + u exceed 1
+    value_config = reset_config();
+    value_config.lambda_shift = 10;
+    set_config(value_config);
+    for (int i = 0; i < 4; i++) begin
+      tone = spare_tones[i];
+      window_write(i, tone, state_word(1'b1, $urandom_range(4000), -$urandom_range(4000), $urandom_range(3), 31,
+                                        $urandom_range(16383)));
+      send_word(tone_word(sample12(), sample12(), 2047 - i, -2000 + i, tone, i, i == 0));
+    end
+    drain(5000.0, "P at its lower clamp");
+    for (int i = 0; i < 4; i++) begin
+      if (board.state[i][spare_tones[i]][STATE_P_FRAC +: 17] !== {5'd31, 12'd0}) begin
+        fail($sformatf("P of line %0d tone %0d is %h, expected its lower clamp", i, spare_tones[i],
+                       board.state[i][spare_tones[i]][STATE_P_FRAC +: 17]));
+      end
+      window_check(i, spare_tones[i], "P at its lower clamp");
+    end
+    set_config(reset_config());
+  endtask
+
+  // stop handshakes of an idle block, edge by edge through the synchronizers, the quiet report and the drain
+  bit      edge_record;
+  realtime core_edge_times[$];
+  realtime fft_edge_times[$];
+
+  always @(posedge clk_core) begin
+    if (edge_record) begin
+      core_edge_times.push_back($realtime);
+    end
+  end
+
+  always @(posedge clk_fft) begin
+    if (edge_record) begin
+      fft_edge_times.push_back($realtime);
+    end
+  end
+
+  // time of the count-th recorded edge after a time, or -1
+  function automatic realtime edge_after(const ref realtime edges[$], input realtime after, input int count);
+    int seen;
+    seen = 0;
+    foreach (edges[i]) begin
+      if (edges[i] > after) begin
+        seen++;
+        if (seen == count) begin
+          return edges[i];
+        end
+      end
+    end
+    return -1.0;
+  endfunction
+
+  task automatic wait_ack(int domain, logic level, real limit_ns);
+    realtime start;
+    start = $realtime;
+    while ((domain == CORE ? core_stop_ack : fft_stop_ack) !== level && $realtime - start < limit_ns) begin
+      @(core_stop_ack or fft_stop_ack or clk_apb);
+    end
+  endtask
+
+  task automatic check_stop_timing(int domain);
+    realtime request;
+    realtime seen;
+    realtime expected;
+    realtime path_closed;
+    realtime accepting_seen_low;
+    realtime quiet;
+    string   name;
+    name = domain == CORE ? "core_stop_ack" : "fft_stop_ack";
+    core_edge_times.delete();
+    fft_edge_times.delete();
+    @(posedge clk_core);
+    #(random_real(0.1, 0.9) * core_period);
+    edge_record = 1'b1;
+    request = $realtime;
+    if (domain == CORE) begin
+      core_stop_req = 1'b1;
+    end else begin
+      fft_stop_req = 1'b1;
+    end
+    wait_ack(domain, 1'b1, 2000.0);
+    seen = $realtime;
+    if (domain == CORE) begin
+      // core_accepting falls as the controller leaves running, then the quiet report rises and crosses back
+      path_closed = edge_after(fft_edge_times, request, 3);
+      accepting_seen_low = edge_after(fft_edge_times, edge_after(core_edge_times, request, 3), 2);
+      quiet = edge_after(fft_edge_times, path_closed > accepting_seen_low ? path_closed : accepting_seen_low, 2);
+      expected = edge_after(core_edge_times, quiet, 4);
+    end else begin
+      expected = edge_after(fft_edge_times, request, 6);
+    end
+    if (seen != expected) begin
+      fail($sformatf("%s rose at %0.3f ns for a request at %0.3f ns in an idle block, expected %0.3f ns", name, seen,
+                     request, expected));
+    end
+    wait_ns(random_real(50.0, 200.0));
+    request = $realtime;
+    if (domain == CORE) begin
+      core_stop_req = 1'b0;
+    end else begin
+      fft_stop_req = 1'b0;
+    end
+    wait_ack(domain, 1'b0, 2000.0);
+    seen = $realtime;
+    if (domain == CORE) begin
+      expected = edge_after(core_edge_times, request, 3);
+    end else begin
+      expected = edge_after(fft_edge_times, request, 3);
+    end
+    edge_record = 1'b0;
+    if (seen != expected) begin
+      fail($sformatf("%s fell at %0.3f ns for a release at %0.3f ns, expected %0.3f ns", name, seen, request, expected));
+    end
+    wait_ns(500.0);
+  endtask
+
+  // a stop request that falls while its controller drains ends without an acknowledge
+  task automatic withdrawn_stop(int domain, real hold_ns);
+    if (domain == CORE) begin
+      core_stop_req = 1'b1;
+    end else begin
+      fft_stop_req = 1'b1;
+    end
+    wait_ns(hold_ns);
+    if ((domain == CORE ? core_stop_ack : fft_stop_ack) !== 1'b0) begin
+      fail($sformatf("%s stop acknowledged within %0.0f ns with words in flight", domain == CORE ? "core" : "fft",
+                     hold_ns));
+    end
+    if (domain == CORE) begin
+      core_stop_req = 1'b0;
+    end else begin
+      fft_stop_req = 1'b0;
+    end
   endtask
 
   // stops against window accesses, issue hold and each other, and an APB reset at a symbol start
@@ -1680,6 +1849,22 @@ module gowanda_rfc_tb;
     bring_up(200.0, "stops");
     setup_tones(4, 12, 1'b1);
     reg_write(REG_IRQ_ENABLE, 32'h4);
+
+    // acknowledge timing in an idle block
+    apb_cycles(20);
+    for (int i = 0; i < 6; i++) begin
+      check_stop_timing(CORE);
+      check_stop_timing(FFT);
+    end
+
+    // no tone word has issued since the last set, so only the stopped clock keeps this one waiting
+    wait_status(STATUS_CONFIG_PENDING, 1'b0, 2000.0, "configuration set before a core stop");
+    core_stop_begin(20000.0);
+    reg_write(REG_CONFIG, config_register(settings));
+    wait_ns(2000.0);
+    reg_expect(REG_STATUS, 32'h0000_0024, 32'h0000_0024, "config_pending with clk_core stopped");
+    core_stop_end(2000.0);
+    wait_status(STATUS_CONFIG_PENDING, 1'b0, 2000.0, "configuration set after a core stop");
 
     // window access while clk_core is stopped
     traffic_start(2, 2);
@@ -1761,6 +1946,20 @@ module gowanda_rfc_tb;
     ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
     reg_write(REG_CTRL, ctrl_value);
 
+    // stop requests withdrawn while their controllers drain
+    traffic_start(2, 2);
+    for (int i = 0; i < 3; i++) begin
+      wait_ns(random_real(500.0, 1000.0));
+      withdrawn_stop(CORE, random_real(50.0, 100.0));
+      wait_status(STATUS_PATH_OPEN, 1'b1, 5000.0, "path after a withdrawn core stop");
+    end
+    for (int i = 0; i < 3; i++) begin
+      wait_ns(random_real(500.0, 1000.0));
+      traffic_pause();
+      withdrawn_stop(FFT, random_real(50.0, 100.0));
+      traffic_on = 1'b1;
+    end
+
     // force_bypass closes the engine path
     traffic_on = 1'b1;
     ctrl_value[CTRL_FORCE_BYPASS] = 1'b1;
@@ -1837,8 +2036,11 @@ module gowanda_rfc_tb;
     logic [11:0] read_only[6] = '{REG_ID, REG_STATUS, REG_OVERFLOW_COUNT, REG_BYPASS_COUNT, REG_WINDOW_RDATA_LO,
                                  REG_WINDOW_RDATA_HI};
 
-    // reset values
-    power_on_reset(200.0);
+    // reset values, with a read waiting from the first edge after rst_por_n
+    fork
+      power_on_reset(200.0);
+      first_read_after_power_on();
+    join
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     reg_expect(REG_CTRL, 32'h100, 32'h0000_0103, "CTRL during the state clear");
     reg_expect(REG_CONFIG, config_register(reset_config()), 32'h0F0F_0FFF, "CONFIG reset value");
@@ -1861,6 +2063,7 @@ module gowanda_rfc_tb;
       fail("irq not raised by clear_done");
     end
     reg_expect(REG_STATUS, 32'h0000_0012, 32'h0000_007F, "STATUS when running");
+    idle_bus_ignored();
 
     // read-write registers with strobes
     for (int i = 0; i < 24; i++) begin
@@ -1923,6 +2126,32 @@ module gowanda_rfc_tb;
       if (!done || !error) begin
         fail($sformatf("access to unmapped %h did not end with apb_pslverr", address));
       end
+    end
+
+    // CONFIG byte strobes and the lambda_shift range
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] old_value;
+      logic [3:0]  strobe;
+      reg_read(REG_CONFIG, old_value);
+      value = $urandom();
+      strobe = 4'($urandom());
+      apb_access(1'b1, REG_CONFIG, value, strobe, data, error, done);
+      if (!done || error) begin
+        fail("write to CONFIG failed");
+      end
+      if (strobe[0]) begin
+        old_value[7:0] = value[7:0];
+      end
+      if (strobe[1]) begin
+        old_value[11:8] = value[11:8];
+      end
+      if (strobe[2] && value[19:16] >= 4'd1 && value[19:16] <= 4'd10) begin
+        old_value[19:16] = value[19:16];
+      end
+      if (strobe[3]) begin
+        old_value[26:24] = value[26:24];
+      end
+      reg_expect(REG_CONFIG, old_value, 32'h070F_0FFF, $sformatf("CONFIG after %h with strobe %b", value, strobe));
     end
 
     // CONFIG fields, set crossing and clear writes
@@ -1989,6 +2218,77 @@ module gowanda_rfc_tb;
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1, "no overflow from force_bypass");
     ctrl_value = '0;
     reg_write(REG_CTRL, ctrl_value);
+
+    // an APB reset clears the window read data, and a window write leaves it alone
+    window_write(1, 12'h122, state_word(1'b1, 16'h1234, -16'h0567, 12'h89A, 9, 12345));
+    window_check(1, 12'h122, "state before an APB reset");
+    reg_expect(REG_WINDOW_RDATA_HI, board.state[1][12'h122][63:32], 32'hFFFF_FFFF, "WINDOW_RDATA_HI after a read");
+    pulse_reset(APB, minimum_reset(APB));
+    apb_cycles(4);
+    reg_expect(REG_WINDOW_RDATA_LO, 32'h0, 32'hFFFF_FFFF, "WINDOW_RDATA_LO after an APB reset");
+    reg_expect(REG_WINDOW_RDATA_HI, 32'h0, 32'hFFFF_FFFF, "WINDOW_RDATA_HI after an APB reset");
+    window_write(1, 12'h121, state_word(1'b1, -16'h0ABC, 16'h0DEF, 12'h123, 17, 4321));
+    reg_expect(REG_WINDOW_RDATA_LO, 32'h0, 32'hFFFF_FFFF, "WINDOW_RDATA_LO after a window write");
+    reg_expect(REG_WINDOW_RDATA_HI, 32'h0, 32'hFFFF_FFFF, "WINDOW_RDATA_HI after a window write");
+    window_check(1, 12'h121, "state written after an APB reset");
+    settings = reset_config();
+  endtask
+
+  // apb_pready first rises in the access cycle after the one that follows the clk_apb domain's release
+  task automatic first_read_after_power_on();
+    logic [31:0] data;
+    logic        error;
+    logic        done;
+    logic        ready[8];
+    wait (rst_por_n === 1'b1);
+    fork
+      apb_access(1'b0, REG_ID, 32'h0, 4'h0, data, error, done);
+      for (int cycle = 0; cycle < 8; cycle++) begin
+        @(posedge clk_apb);
+        @(negedge clk_apb);
+        ready[cycle] = apb_pready;
+      end
+    join
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      if (ready[cycle] !== (cycle == 6)) begin
+        fail($sformatf("apb_pready is %b in clk_apb cycle %0d after rst_por_n rose, expected %b", ready[cycle],
+                       cycle + 1, cycle == 6));
+      end
+    end
+    if (!done || error || data !== ID_VALUE) begin
+      fail($sformatf("first read after power-on reset returned %h (done %0d, error %0d)", data, done, error));
+    end
+  endtask
+
+  // writes shown on the bus with psel low change nothing
+  task automatic idle_bus_ignored();
+    logic [11:0] writable[8] = '{REG_CTRL, REG_CONFIG, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_WINDOW_ADDR,
+                                 REG_WINDOW_WDATA_LO, REG_WINDOW_WDATA_HI, REG_WINDOW_CMD};
+    logic [31:0] earlier[8];
+    logic [31:0] status;
+    foreach (writable[i]) begin
+      earlier[i] = '0;
+      if (writable[i] != REG_WINDOW_CMD) begin
+        reg_read(writable[i], earlier[i]);
+      end
+    end
+    while (apb_lock) begin
+      @(posedge clk_apb);
+    end
+    apb_lock = 1'b1;
+    foreach (writable[i]) begin
+      u_apb.idle_write(writable[i], ~earlier[i] ^ 32'(i), 3);
+    end
+    apb_lock = 1'b0;
+    foreach (writable[i]) begin
+      if (writable[i] != REG_WINDOW_CMD) begin
+        reg_expect(writable[i], earlier[i], 32'hFFFF_FFFF, "register after writes with psel low");
+      end
+    end
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_WINDOW_BUSY] !== 1'b0 || status[STATUS_CONFIG_PENDING] !== 1'b0) begin
+      fail($sformatf("STATUS %h after writes with psel low, window_busy and config_pending should be 0", status));
+    end
   endtask
 
   // main
@@ -2071,6 +2371,7 @@ module gowanda_rfc_tb;
       $display("bench model matches %0d reference vectors", count);
     end
 
+    board.bypass_min_age = 1.5 * fft_period;
     $display("test %s seed %0d: clk_core %0.3f ns, clk_fft %0.3f ns, clk_apb %0.3f ns", test_name, seed,
              core_period, fft_period, apb_period);
     clocks_ready = 1'b1;

@@ -88,4 +88,23 @@ module rfc_tb_apb_master (
     pstrb = 4'($urandom());
   endtask
 
+  // psel low for some cycles while the other signals show a write to address
+  task automatic idle_write(input logic [11:0] address, input logic [31:0] wdata, input int cycles);
+    @(posedge clk);
+    #1;
+    psel = 1'b0;
+    penable = 1'($urandom());
+    pwrite = 1'b1;
+    paddr = address;
+    pwdata = wdata;
+    pstrb = 4'hF;
+    repeat (cycles) begin
+      @(posedge clk);
+      #1;
+      penable = ~penable;
+    end
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
 endmodule

@@ -31,6 +31,7 @@ package rfc_tb_scoreboard_pkg;
     string       message;
     bit          used_alternative;
     bit          used_primary;
+    real         bypass_min_age;
 
     function new();
       pending.delete();
@@ -45,6 +46,7 @@ package rfc_tb_scoreboard_pkg;
       message = "";
       used_alternative = 1'b0;
       used_primary = 1'b0;
+      bypass_min_age = 0.0;
       clear_state();
     endfunction
 
@@ -210,11 +212,12 @@ package rfc_tb_scoreboard_pkg;
       end
 
       // bypass words leave in arrival order and may pass older engine words
+      // Words of equal tone, line and d have equal bypass images, so the newest one that has passed the input and
+      // port registers is taken; an older one would have left on the bypass before it.
       foreach (pending[i]) begin
-        if (!pending[i].must_engine && !pending[i].no_bypass
+        if (!pending[i].must_engine && !pending[i].no_bypass && pending[i].time_in <= time_out - bypass_min_age
             && out === rfc_tb_pkg::bypass_word(pending[i].word)) begin
           found = i;
-          break;
         end
       end
       if (found < 0) begin
