@@ -110,7 +110,11 @@ set_input_delay -clock clk_fft 0.0 [get_ports {rst_fft_n fft_stop_req}]
 set_input_delay -clock clk_apb 0.0 [get_ports rst_apb_n]
 set async_inputs [get_ports {rst_por_n rst_core_n rst_fft_n rst_apb_n core_stop_req fft_stop_req}]
 set_max_delay 11.764 -ignore_clock_latency -from $async_inputs
-set_false_path -hold -from $async_inputs
+# In scan shift the same inputs are held to a hold check against the scan clock, so the layout's
+# repair stages keep that check here too.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+    set_false_path -hold -from $async_inputs
+}
 
 # asynchronous outputs
 # The stop acknowledges are levels that the power manager synchronizes. Each is bounded by one

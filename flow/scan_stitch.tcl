@@ -44,6 +44,24 @@ proc is_synchronizer {name paths} {
     return 0
 }
 
+# a flop whose reset pin is held by a tie cell has no reset, so its value after reset is unknown
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match *tie* [[[$other getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc output_net {inst} {
     set iterm [$inst findITerm Q]
     set net [$iterm getNet]
@@ -152,13 +170,15 @@ proc stitch_chains {chain_count twins synchronizer_file chain_file} {
             set chain [lrange $ordered $start [expr {$start + $length - 1}]]
             incr start $length
 
-            # never end a chain on a synchronizer flop
+            # End each chain on a flop that has a reset and is no synchronizer stage, so that
+            # scan_out is known after reset in the functional mode.
             set last [expr {[llength $chain] - 1}]
             for {set pick $last} {$pick >= 0} {incr pick -1} {
-                if {![is_synchronizer [[lindex $chain $pick] getName] $paths]} break
+                set inst [lindex $chain $pick]
+                if {![is_synchronizer [$inst getName] $paths] && [has_reset $inst]} break
             }
             if {$pick < 0} {
-                error "chain $index of $domain holds synchronizer flops only"
+                error "chain $index of $domain holds no flop with a reset outside the synchronizers"
             }
             if {$pick != $last} {
                 set tail [lindex $chain $pick]
