@@ -536,3 +536,26 @@ Signals between units, other than the engine's issue and commit groups (see *Upd
      - rfc_regs
      - fft, retained
      - Gray-coded counters and an overflow event toggle
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that carries this section. MULT_COUNT is 8. The engine builds exactly eight multipliers, and the schedules for 9 to 12 are not implemented, so 8 is the only value that could be counted (see *Update arithmetic* and the cell-count run record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells at the first synthesis
+     - 24,261 (23,209 without buffers and ties), 5,732 flip-flops
+   * - Standard-cell area at the first synthesis
+     - 457,842 um2
+   * - Die
+     - 2317.92 x 1546.02 um, 3.5835 mm2
+   * - Core
+     - 2277.60 x 1508.22 um
+   * - Starting utilization
+     - 0.529
+
+The outline follows from the first synthesis. The free area is 457,842 / 0.53 = 863,853 um2. Adding the macro footprints (2,460,368 um2) and the part of the PLL keep-out inside the core (109,210 um2) gives a core of 3,433,431 um2, which at a 3:2 die with the margins of *Floorplan* and snapped to whole sites and rows gives the outline above. flow/outline.tcl and flow/outline.json hold these numbers, and later syntheses no longer move them. A later change to the RTL needs a reason from a report, a review finding or a failing test.
