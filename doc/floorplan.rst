@@ -61,15 +61,17 @@ u_fifo_in_lo    RM_IHPSG13_2P_512x32  north-west R90         east, input channel
 u_fifo_in_hi    RM_IHPSG13_2P_512x32  north-west R270        west, input channel
 =============== ===================== ========== =========== ========================
 
-The north row is flush with the north and east core edges and the banks of a row abut, as the
-1569 um row width of the plan assumes. The south row is flush with the south edge and ends
+The north row is flush with the north and east core edges, and the two banks of a row stand
+9.6 um apart. Abutted, their n-wells and n-buried layers come closer than the kit's well spacing
+rules allow (NW.b1 1.8 um, NBL.c 3.2 um, NBL.d 2.2 um), which the layout rule check reported on
+the first routed layout, so each row is 1578.56 um wide and the gap is blocked for cells. The south row is flush with the south edge and ends
 9.84 um west of the keep-out, which is one macro halo and a few sites. The output pair stands
 a quarter turn round west of the south row, and the channel between its pin edges opens north
 into the central channel.
 
 The input pair also stands a quarter turn round, flush with the north core edge, the west FIFO
 flush with the west edge. Standing, each FIFO is 219.77 um wide and 685.49 um tall. West of the
-north row there are 708.0 um, of which the two FIFOs take 439.54 um. The rest is split into the
+north row there are 698.4 um, of which the two FIFOs take 439.54 um. The rest is split into the
 input channel between their pin edges and a gap of 50.47 um (105 sites, rounded down) between
 the east FIFO and u_bank0. The input channel opens north to the north pins and south into the
 central channel, so the register bank, the controller and the FIFO read and write registers
@@ -87,17 +89,18 @@ Region                            Size (um)
 ================================= ==========
 Central channel height            254.04
 Central channel under the inputs  193.56
-Input channel width               217.99
+Input channel width               208.39
 Gap east of the input pair        50.47
-Output channel width              89.59
+Output channel width              79.99
 West edge between the pairs       117.43
 ================================= ==========
 
 The output channel follows from the south row. Each output FIFO has 64 data and 17 address and
 control pins on the channel, and all of them leave it to the north. At 48.8 um, with the south
 row 50 um from the keep-out, the channel and the west die margin beside it overflowed at
-global route. Moving the south row east to the halo's distance from the keep-out widens the
-channel to 89.6 um at no cost, since the column that it takes from was a dead end.
+global route. Moving the south row east to the halo's distance from the keep-out widened the
+channel to 89.6 um at no cost, since the column that it takes from was a dead end. The 9.6 um
+gap between the banks of a row later took 9.6 um of it back, leaving 80.0 um.
 
 Rows are cut 5 um around every macro, so no cell touches a macro edge. A placement blockage
 fills each gap under 30 um between two macros.

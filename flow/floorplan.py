@@ -21,7 +21,7 @@ FIFO_IN = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 FIFO_OUT = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # gaps, in um
-BANK_GAP = 0.0
+BANK_GAP = 9.6
 MACRO_GAP = 4.8
 KEEPOUT_GAP = 9.6
 INPUT_BANK_GAP = 50.4
