@@ -84,3 +84,7 @@ layout-picture: $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=build/pictures/routed_full.png PICTURE_SIGNALS=1 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > build/pictures/routed.log 2>&1
 	convert build/pictures/routed_full.png -resize 720x -colors 128 doc/layout.png
+
+# feed points for signoff/gowanda_rfc.toml [power], where the chip's TopMetal2 straps cross ours
+power-sources: $(FINAL_DEF)
+	$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) --pitch 200 --offset 50

@@ -9,7 +9,7 @@ bench:
 
 # testbench with mutants and coverage
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # protocol models, outside CI
 model:
@@ -22,9 +22,10 @@ early: $(FLOW_DIR)/placed.def
 # what every landing must pass
 ci: signoff-function ci-place early
 
-# whole sign-off, one at a time on the machine
-signoff:
+# the whole layout, sign-off, one at a time on the machine, and the project's own checks
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gowanda_rfc
+	$(MAKE) stress-rtl stress-netlist scan-shift xcheck clock-tree recovery-removal utilization
 
 # own simulation checks at zero delay, on the RTL and on the flow's final netlist
 CHECK_DIR := build/checks
