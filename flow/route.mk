@@ -20,7 +20,8 @@ cts: $(FLOW_DIR)/10_cts_repair.odb
 global_route: $(FLOW_DIR)/11_global_route.odb
 route: $(FLOW_DIR)/12_detail_route.odb
 
-$(FINAL_DEF): $(FLOW_DIR)/13_final.odb
+# the final stage writes the DEF, so the GDS is remade whenever that stage runs
+$(FINAL_DEF): $(FLOW_DIR)/13_final.odb ;
 
 # GDS: the routed DEF with the cells' own layouts
 GDS_LEFS := $(SYNTH_TECH_LEF) $(SYNTH_STDCELL_LEF) $(SYNTH_MACRO_LEFS)

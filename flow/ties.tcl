@@ -27,11 +27,18 @@ proc group_ties {ports span fanout} {
                 dict lappend squares [list [expr {$x / $step}] [expr {$y / $step}]] [list $iterm $x $y]
             }
 
-            # one tie cell for each group, at the centre of its loads
+            # One tie cell for each group, at the centre of its loads. Neighbouring loads go to
+            # different groups, because the router joins neighbouring SRAM pins of one net with
+            # patches that leave notches under the Metal2 spacing rule.
             foreach key [lsort [dict keys $squares]] {
-                set loads [dict get $squares $key]
-                for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-                    set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+                set loads [lsort -integer -index 1 [lsort -integer -index 2 [dict get $squares $key]]]
+                set count [llength $loads]
+                set groups [expr {max(($count + $fanout - 1) / $fanout, min($count, 2))}]
+                for {set first 0} {$first < $groups} {incr first} {
+                    set group {}
+                    for {set index $first} {$index < $count} {incr index $groups} {
+                        lappend group [lindex $loads $index]
+                    }
                     incr made
                     set name tie_$made
                     set cell [odb::dbInst_create [block] $master $name]
@@ -47,8 +54,8 @@ proc group_ties {ports span fanout} {
                         incr sum_y $y
                     }
                     $group_net setDoNotTouch 1
-                    set count [llength $group]
-                    $cell setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+                    set size [llength $group]
+                    $cell setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
                     $cell setPlacementStatus PLACED
                 }
             }
