@@ -17,102 +17,102 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - The first floorplan did not fit: two banks side by side take 1569 um of a 2372 um core, the south row must start west of x = 453 um to clear the keep-out, and neither FIFO pair fitted where it was placed.
      - Arrangement drawn to scale: bank rows flush north-east and south, output FIFO pair turned a quarter round west of the south row, input pair in the north-west under a north strip. Cell area budgeted by region.
-     - Floorplan script and its derivation in *Floorplan*; CI floorplan check; placed utilization by region in a run record.
+     - Floorplan script and its derivation in *Floorplan*; CI floorplan check; utilization by region in run 0002.
    * - DR-02
      - high
      - Short symbols at the fastest input: with 4 tones on one line the interlock passes about 4 words per 20 core cycles against 35.3 M/s arriving, so the input FIFO fills in about 28 us.
      - Minimum repeat distance stated as a bound on lines times tones per symbol. A word that finds the input FIFO full takes the bypass and is counted.
-     - Bench run at the bound with no overflow and beyond it with overflow, counters and every word checked.
+     - Testbench run symbols: 10 line-tone pairs at full rate with no overflow, then fewer with overflow, counters and every word checked.
    * - DR-03
      - high
      - A core reset 1 ns before a commit edge clears the commit-valid flop while the bank write still happens, so an update is lost or made twice.
      - One commit register drives every effect of a commit. Domain resets are asserted at a clock edge.
-     - Bench resets in the last ns before a commit edge; pipeline protocol model with a reset in the commit cycle.
+     - Testbench runs edges and crossing; the bank pipeline protocol model with a reset in the commit cycle.
    * - DR-04
      - high
      - rst_fft_n just before an edge clears tone_out_valid while the receiver still takes the word, which is then sent again.
      - Port output registers clear only at clock edges, and delivery is counted from the registered valid.
-     - Bench assertion that every port output changes only at its clock edge, with resets placed just before edges.
+     - Testbench port-timing assertion in every run, with resets placed just before edges in run edges.
    * - DR-05
      - high
      - A core reset during a stop opens the gate enable asynchronously, giving a short pulse, and drops core_stop_ack under a high request.
      - Gate enable and acknowledge registers are retained and change only on ungated edges.
-     - Stress run with resets during stops and the gated pulse monitor, RTL and final netlist; FIFO protocol model.
+     - Testbench runs stress and stops; make stress-rtl and stress-netlist (run 0005); the FIFO protocol model.
    * - DR-06
      - high
      - A window write of enable 0 lands while an update of the same tone is in flight, and the update's commit writes enable 1 back.
      - Window accesses pass the interlock and enter the in-flight table.
-     - Bench window write to a tone with an update in flight; pipeline protocol model.
+     - Testbench run window (12 writes and 12 reads against updates in flight); the bank pipeline protocol model.
    * - DR-07
      - medium
      - After a clear every enable is 0, so no word would commit if commit meant a state write, and the input FIFO fills.
      - Every word commits through the commit register; enable and range gate only the bank write.
-     - Bench run at full rate with enables clear and out-of-range tones.
+     - Testbench run window.
    * - DR-08
      - medium
      - No legal traffic backs up the input FIFO, so the update rate cannot be measured.
      - Issue hold stops the sequencer with the engine path open.
-     - Workload run, FIGURE updates_per_us.
+     - Testbench run workload: 42.504 updates per us.
    * - DR-09
      - medium
      - With a zero common-mode value P grows until its exponent wraps.
      - P saturates at a stated maximum.
-     - Bench run holding cm = 0 past the clamp, then adapting.
+     - Testbench run window.
    * - DR-10
      - medium
      - clk_fft stopped, then a core stop requested: the path state on the gated clock never closes, or a word enters the FIFO while clk_core is stopped.
      - Engine-path state on the ungated clk_fft, reset closed.
-     - Stress run with overlapping stops; FIFO protocol model.
+     - Testbench runs stops and stress; the FIFO protocol model.
    * - DR-11
      - medium
      - A window read accepted just before clk_core stops hangs the bus; an APB reset at a configuration load tears tones_per_symbol.
      - Window responder on the ungated clk_core answers with an error; configuration crosses by a request and acknowledge on retained holding registers.
-     - Bench window access during a stop and APB reset at a symbol start.
+     - Testbench run stops.
    * - DR-12
      - medium
      - clk_core from a north-west pin to the east end of the channel costs about 3.4 ns, over the 2.7 ns insertion cap.
      - clk_core pin at the west mouth of the central channel, root gate beside it, placed trunk along the channel.
-     - Insertion and skew script after the clock tree; estimate at floorplan.
+     - make clock-tree: clk_core insertion 2.012 ns, skew 0.472 ns (run 0006).
    * - DR-13
      - medium
      - Macro input hold at the slow corner is about 1.0 ns on about 530 pins.
      - Macro clocks taken early within the skew limit, delay cells for the rest, counted in the area.
-     - Hold at both corners in placed and routed runs; run record with the delay cell count.
+     - Sign-off slack at both corners (runs 0004 and 0006).
    * - DR-14
      - medium
      - The latency stages add to about 500 ns, not 430.
      - Stage table with one sampling period per crossing and a 28-cycle cap from FIFO read to commit.
-     - Workload run, FIGURE latency_max_ns at random clock phases.
+     - Testbench run workload: 438.7 ns.
    * - DR-15
      - medium
      - The pulse-width check was a separate test, so no one run showed both stress results.
      - The stress run checks output words and gated pulse widths together.
-     - Stress run on RTL and final netlist with the pulse monitor.
+     - make stress-rtl and stress-netlist (run 0005).
    * - R2-1
      - high
      - Engine stages feeding the commit register clear at once while the commit register sees its reset two cycles later, so a half-cleared word commits.
      - Every domain register takes the reset whose assertion is synchronized to the domain clock.
-     - Bench resets in the last ns before commit and tone_out edges; the netlist gate simulation.
+     - Testbench run edges; sign-off's gate-level runs of every testbench run.
    * - R2-2
      - high
      - An asynchronous reset changes an SRAM read address inside the macro's setup and hold window.
      - SRAM addresses and enables on every port come from registers reset at a clock edge.
-     - Timing of reset assertion is at clock edges by construction; bench resets near edges.
+     - By construction; testbench runs edges and crossing.
    * - R2-3
      - high
      - An APB reset tears a window write or a configuration set while clk_core samples it.
      - Window and configuration holding registers are retained, loaded only with their handshake idle; a sent request finishes across an APB reset.
-     - Bench APB reset during a window access and at a symbol start.
+     - Testbench runs crossing and stops.
    * - R2-4
      - medium
      - Issue hold blocks both stops and can lock the APB bus through a held window access.
      - Hold blocks only tone issue, has its own synchronizer, and is ignored while either stop is requested.
-     - Bench stop and window access with issue hold set.
+     - Testbench run stops.
    * - R2-5
      - medium
      - A clear can be undone by an in-flight word, or left half done by a core reset.
      - Clear starts with the engine empty, blocks issue and window accesses, and restarts after a core reset.
-     - Bench core reset during a clear; pipeline protocol model.
+     - Testbench run stops; the bank pipeline protocol model.
    * - F-1
      - high
      - At the synthesized cell area (457,842 um2) the 53% outline is 2317.92 x 1546.02 um. With the input FIFO pair unrotated, the only passage between the north strip and the central channel was a 22.5 um column, and global routing after placement overflowed on 11% of the die, 278% at the keep-out corner.
