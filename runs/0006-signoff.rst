@@ -96,3 +96,11 @@ the earliest sinks. The starting utilization is 52.9% and the routed cells fill 
 free area. The scan shift passes all eight chains (428, six of 798 and 517 flops), the four-state
 check finds no unknown control output after reset on the RTL or the netlist, and the stress
 run passes on both (run 0005 gives its figures).
+
+With ``runs/signoff.csv`` committed (0083718), the whole run was repeated on the same layout
+(``build/signoff/full5``)::
+
+    PASS  drc          3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS gowanda_rfc: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -17,6 +17,5 @@ Run                                  State                 Stage reached  WNS (n
                                      f03c893               sign-off                                        adjusted capacity)
 `0005 <0005-stress-run.rst>`_        working tree on       final netlist, n/a        n/a        n/a        n/a                          n/a   n/a
                                      671d611               stress run
-`0006 <0006-signoff.rst>`_           commit 3a4a82b        whole          +1.430     0          +0.023     none                         0     601,553
-                                                           sign-off
+`0006 <0006-signoff.rst>`_           commit 3a4a82b        SIGNOFF PASS   +1.430     0          +0.023     none                         0     601,553
 ==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
