@@ -8,7 +8,7 @@ REPORT_DIR := $(FLOW_DIR)/reports
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: cts global_route route final views signoff-timing signoff-route clock-tree clock-tree-bad \
-	recovery-removal recovery-removal-bad utilization utilization-bad
+	recovery-removal recovery-removal-bad utilization utilization-bad pulse-width pulse-width-bad
 
 $(eval $(call stage,9_cts,$(FLOW_DIR)/7_repair.odb $(OUTLINE) $(ROUTE_COMMON)))
 $(eval $(call stage,10_cts_repair,$(FLOW_DIR)/9_cts.odb $(ROUTE_COMMON)))
@@ -65,16 +65,23 @@ clock-tree: $(FLOW_DIR)/13_final.odb scripts/clock_tree.tcl scripts/load_layout.
 recovery-removal: $(FLOW_DIR)/13_final.odb scripts/recovery_removal.tcl scripts/load_layout.tcl
 	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/recovery_removal.tcl,$(LOGS)/recovery_removal.log)
 
+pulse-width: $(FLOW_DIR)/13_final.odb scripts/pulse_width.tcl scripts/load_layout.tcl
+	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/pulse_width.tcl,$(LOGS)/pulse_width.log)
+
 utilization: $(FLOW_DIR)/13_final.odb scripts/utilization.tcl
 	$(LAYOUT_ENV) CHECK_AREA=$(AREA_REPORT) $(call run_layout,scripts/utilization.tcl,$(LOGS)/utilization.log)
 
 # each check must refuse a layout that misses its limit, here limits that no layout of this
-# design meets: 50 ps of skew, 5 ns of recovery and removal slack, and 60% starting utilization
+# design meets: 50 ps of skew, 5 ns of recovery and removal slack, 60% starting utilization and
+# clock pulses of 49.9% of the period
 clock-tree-bad: $(FLOW_DIR)/13_final.odb
 	! ( $(LAYOUT_ENV) CHECK_SKEW=0.05 $(call run_layout,scripts/clock_tree.tcl,$(LOGS)/clock_tree_bad.log) )
 
 recovery-removal-bad: $(FLOW_DIR)/13_final.odb
 	! ( $(LAYOUT_ENV) CHECK_MARGIN=5.0 $(call run_layout,scripts/recovery_removal.tcl,$(LOGS)/recovery_removal_bad.log) )
+
+pulse-width-bad: $(FLOW_DIR)/13_final.odb
+	! ( $(LAYOUT_ENV) CHECK_PULSE=0.499 $(call run_layout,scripts/pulse_width.tcl,$(LOGS)/pulse_width_bad.log) )
 
 utilization-bad: $(FLOW_DIR)/13_final.odb
 	! ( $(LAYOUT_ENV) CHECK_AREA=$(AREA_REPORT) CHECK_TARGET=0.6 $(call run_layout,scripts/utilization.tcl,$(LOGS)/utilization_bad.log) )

@@ -25,7 +25,8 @@ ci: signoff-function ci-place early
 # the whole layout, sign-off, one at a time on the machine, and the project's own checks
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gowanda_rfc
-	$(MAKE) stress-rtl stress-netlist scan-shift xcheck clock-tree recovery-removal utilization
+	$(MAKE) CHECK_PARASITICS=build/signoff/gowanda_rfc/parasitics stress-rtl stress-netlist scan-shift xcheck \
+		clock-tree recovery-removal pulse-width utilization
 
 # own simulation checks at zero delay, on the RTL and on the flow's final netlist
 CHECK_DIR := build/checks
