@@ -7,7 +7,7 @@ HANDOFF_DIR := build/handoff
 REPORT_DIR := $(FLOW_DIR)/reports
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: cts global_route route final views signoff-timing signoff-route clock-tree clock-tree-bad \
+.PHONY: cts global_route route final views views-check views-check-bad signoff-timing signoff-route clock-tree clock-tree-bad \
 	recovery-removal recovery-removal-bad utilization utilization-bad pulse-width pulse-width-bad
 
 $(eval $(call stage,9_cts,$(FLOW_DIR)/7_repair.odb $(OUTLINE) $(ROUTE_COMMON)))
@@ -46,6 +46,18 @@ $(HANDOFF_DIR)/.%: $(FLOW_DIR)/13_final.odb flow/views.tcl
 views: $(VIEW_STAMPS) $(FINAL_GDS)
 	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+	$(MAKE) views-check
+
+# the abstract, netlist and timing views against the routed DEF, and the corners in order
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --top $(TOP) --def $(FINAL_DEF) --lef $(HANDOFF_DIR)/$(TOP).lef \
+	--netlist $(HANDOFF_DIR)/$(TOP).v --slow $(HANDOFF_DIR)/$(TOP)_slow.lib --typ $(HANDOFF_DIR)/$(TOP)_typ.lib
+
+views-check:
+	$(VIEW_CHECK) --fast $(HANDOFF_DIR)/$(TOP)_fast.lib
+
+# the slow corner's view handed over as the fast one
+views-check-bad:
+	$(call expect_failure,$(VIEW_CHECK) --fast $(HANDOFF_DIR)/$(TOP)_slow.lib)
 
 # sign-off runs between layouts, each in a folder of its own
 signoff-timing: $(FINAL_DEF)
