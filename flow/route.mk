@@ -7,7 +7,7 @@ HANDOFF_DIR := build/handoff
 REPORT_DIR := $(FLOW_DIR)/reports
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: cts global_route route final views views-check views-check-bad signoff-timing signoff-route clock-tree clock-tree-bad \
+.PHONY: cts global_route route final views views-check views-check-bad antenna-strict antenna-strict-bad signoff-timing signoff-route clock-tree clock-tree-bad \
 	recovery-removal recovery-removal-bad utilization utilization-bad pulse-width pulse-width-bad
 
 $(eval $(call stage,9_cts,$(FLOW_DIR)/7_repair.odb $(OUTLINE) $(ROUTE_COMMON)))
@@ -58,6 +58,17 @@ views-check:
 # the slow corner's view handed over as the fast one
 views-check-bad:
 	$(call expect_failure,$(VIEW_CHECK) --fast $(HANDOFF_DIR)/$(TOP)_slow.lib)
+
+# the kit's antenna deck without the diodes that only a higher metal joins (over half an hour),
+# and a kit inverter with a floating Metal1 plate on its input, which it must refuse
+ANTENNA_DIR := build/antenna
+
+antenna-strict: $(FINAL_GDS) scripts/antenna_strict.sh
+	sh scripts/antenna_strict.sh $(FINAL_GDS) $(TOP) $(ANTENNA_DIR)
+
+antenna-strict-bad:
+	$(PYTHON) scripts/antenna_case.py --out $(ANTENNA_DIR)-bad/antenna_case.gds
+	$(call expect_failure,sh scripts/antenna_strict.sh $(ANTENNA_DIR)-bad/antenna_case.gds antenna_case $(ANTENNA_DIR)-bad)
 
 # sign-off runs between layouts, each in a folder of its own
 signoff-timing: $(FINAL_DEF)
