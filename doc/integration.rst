@@ -107,3 +107,29 @@ relation, and core_stop_ack and fft_stop_ack are levels that the power manager s
 
 scan_en must be held at 0 in the functional mode. In scan shift it is held at 1, which opens
 the root gates and holds the reset synchronizer outputs inactive.
+
+Fill and density
+----------------
+
+The block carries no metal or active fill, and its layout rule check at sign-off leaves the
+density rules out. The kit's density deck on the sign-off GDS (run 0007) gives these global
+densities:
+
+=========== ========== ===============
+Layer       Density    Kit's range
+=========== ========== ===============
+Activ       32.0%      35% to 55%
+GatPoly     17.9%      at least 15%
+Metal1      33.6%      35% to 60%
+Metal2      29.8%      35% to 60%
+Metal3      33.2%      35% to 60%
+Metal4      35.3%      35% to 60%
+Metal5      15.4%      35% to 60%
+TopMetal1   15.1%      25% to 70%
+TopMetal2   0%         25% to 70%
+=========== ========== ===============
+
+Metal2 to Metal5 also fall under 25% in some 800 um windows. The chip's fill must bring these
+layers up. Fill that is placed over the block adds coupling to its nets, and the signed-off
+timing was extracted without it. The block's setup margin (1.43 ns at the slow corner) leaves
+room for that, while added capacitance can only lengthen the fast corner's hold paths.
