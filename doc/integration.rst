@@ -131,5 +131,6 @@ TopMetal2   0%         25% to 70%
 
 Metal2 to Metal5 also fall under 25% in some 800 um windows. The chip's fill must bring these
 layers up. Fill that is placed over the block adds coupling to its nets, and the signed-off
-timing was extracted without it. The block's setup margin (1.43 ns at the slow corner) leaves
-room for that, while added capacitance can only lengthen the fast corner's hold paths.
+timing was extracted without it. The setup margin of 1.43 ns at the slow corner leaves room for
+that, but the hold margin at the fast corner is 0.023 ns, so fill near the clock tree and the
+SRAM inputs should keep the kit's usual spacing from signal wires.
