@@ -1163,6 +1163,43 @@ module gowanda_rfc_tb;
     endcase
   endtask
 
+  // fft reset while engine words leave between bypass words
+  // Issue hold queues engine words in the input FIFO, and force_bypass sends the words that follow past them, so
+  // once the hold is released the output FIFO is read between bypass words and its words wait behind them.
+  task automatic fft_reset_behind_bypass(int position);
+    longint engine_before;
+    realtime start;
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    apb_cycles(4);
+    traffic_start(2, 2);
+    wait (traffic_sent >= 40);
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b0, 5000.0, "force_bypass before an fft reset");
+    engine_before = engine_seen;
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+
+    start = $realtime;
+    while (engine_seen < engine_before + 4 && $realtime - start < 5000.0) begin
+      @(posedge clk_fft);
+    end
+    if (engine_seen < engine_before + 4) begin
+      fail("no engine words after the issue hold was released");
+    end
+    fft_cycles(position);
+    #(random_real(0.1, 0.9) * fft_period);
+    pulse_reset(FFT, minimum_reset(FFT));
+    wait_ns(1500.0);
+
+    traffic_pause();
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b1, 5000.0, "path after an fft reset behind bypass words");
+    drain(20000.0, $sformatf("fft reset %0d cycles into engine words between bypass words", position));
+  endtask
+
   task automatic test_resets();
     int     order[3] = '{CORE, FFT, APB};
     longint bypass_before;
@@ -1201,6 +1238,9 @@ module gowanda_rfc_tb;
     drain(20000.0, "domain resets");
     for (int i = 0; i < 4; i++) begin
       window_check(i, traffic_tones[i], "state after domain resets");
+    end
+    for (int position = 0; position < 12; position++) begin
+      fft_reset_behind_bypass(position);
     end
 
     // power-on reset at its minimum length in mid-traffic
@@ -1836,6 +1876,78 @@ module gowanda_rfc_tb;
     end
   endtask
 
+  // earliest acknowledge for a request raised just after a clock edge
+  // The request passes two synchronizer stages at edges 1 and 2 and moves the controller into draining at edge 3.
+  // The drain count starts only then, so core_stop_ack (two drained edges) may rise at edge 5 and fft_stop_ack
+  // (three drained edges) at edge 6, however long the block was drained before.
+  task automatic raise_stop_checked(int domain, string what);
+    int earliest;
+    earliest = domain == CORE ? 5 : 6;
+    if (domain == CORE) begin
+      @(posedge clk_core);
+      #0.5;
+      core_stop_req = 1'b1;
+    end else begin
+      @(posedge clk_fft);
+      #0.5;
+      fft_stop_req = 1'b1;
+    end
+    for (int edge_count = 1; edge_count < earliest; edge_count++) begin
+      if (domain == CORE) begin
+        @(posedge clk_core);
+        @(negedge clk_core);
+      end else begin
+        @(posedge clk_fft);
+        @(negedge clk_fft);
+      end
+      if ((domain == CORE ? core_stop_ack : fft_stop_ack) !== 1'b0) begin
+        fail($sformatf("%s: %s high after edge %0d of the request, earliest edge %0d", what,
+                       domain == CORE ? "core_stop_ack" : "fft_stop_ack", edge_count, earliest));
+        return;
+      end
+    end
+    wait_ack(domain, 1'b1, 20000.0);
+    if ((domain == CORE ? core_stop_ack : fft_stop_ack) !== 1'b1) begin
+      fail($sformatf("%s: stop not acknowledged", what));
+    end
+    if (domain == CORE) begin
+      @(posedge clk_core);
+    end else begin
+      @(posedge clk_fft);
+    end
+  endtask
+
+  // core stop requested across a minimum core reset, the path open before it
+  task automatic core_stop_around_reset(int delay);
+    wait_status(STATUS_PATH_OPEN, 1'b1, 5000.0, "path before a core reset and stop");
+    @(posedge clk_core);
+    #0.5;
+    fork
+      pulse_reset(CORE, minimum_reset(CORE));
+      begin
+        core_cycles(delay);
+        raise_stop_checked(CORE, $sformatf("core stop %0d core cycles after a core reset", delay));
+      end
+    join
+    core_stop_end(2000.0);
+  endtask
+
+  // core stop withdrawn while it drains, then raised again
+  task automatic core_stop_raised_again(int low_edge, int high_edge);
+    wait_status(STATUS_PATH_OPEN, 1'b1, 5000.0, "path before a withdrawn core stop");
+    core_cycles(20);
+    @(posedge clk_core);
+    #0.5;
+    core_stop_req = 1'b1;
+    core_cycles(low_edge);
+    #0.5;
+    core_stop_req = 1'b0;
+    core_cycles(high_edge - low_edge - 1);
+    raise_stop_checked(CORE, $sformatf("core stop withdrawn at edge %0d and raised again at edge %0d", low_edge,
+                                       high_edge));
+    core_stop_end(2000.0);
+  endtask
+
   // stops against window accesses, issue hold and each other, and an APB reset at a symbol start
   task automatic test_stops();
     logic [63:0] rdata;
@@ -1855,6 +1967,26 @@ module gowanda_rfc_tb;
     for (int i = 0; i < 6; i++) begin
       check_stop_timing(CORE);
       check_stop_timing(FFT);
+    end
+
+    // earliest acknowledge with the block drained before the request
+    for (int delay = 0; delay < 24; delay++) begin
+      core_stop_around_reset(delay);
+    end
+    for (int low_edge = 1; low_edge < 4; low_edge++) begin
+      for (int high_edge = low_edge + 1; high_edge < low_edge + 10; high_edge++) begin
+        core_stop_raised_again(low_edge, high_edge);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      core_stop_begin(20000.0);
+      core_stop_end(2000.0);
+      raise_stop_checked(CORE, "core stop raised again after a release");
+      core_stop_end(2000.0);
+      fft_stop_begin(20000.0);
+      fft_stop_end(2000.0);
+      raise_stop_checked(FFT, "fft stop raised again after a release");
+      fft_stop_end(2000.0);
     end
 
     // no tone word has issued since the last set, so only the stopped clock keeps this one waiting
@@ -2401,10 +2533,12 @@ module gowanda_rfc_tb;
     if (board.pending.size() != 0) begin
       fail($sformatf("%0d words never delivered", board.pending.size()));
     end
-    if (errors != 0) begin
-      fail($sformatf("%0d checks failed", errors));
-    end
     $display("simulated %0.1f us", $realtime / 1000.0);
+    if (errors != 0) begin
+      $display("BENCH FAIL: %0d checks failed (test %s, seed %0d)", errors, test_name, seed);
+      $error("bench check failed");
+      $finish;
+    end
     $display("BENCH PASS");
     $finish;
   end
