@@ -37,7 +37,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - A core reset during a stop opens the gate enable asynchronously, giving a short pulse, and drops core_stop_ack under a high request.
      - Gate enable and acknowledge registers are retained and change only on ungated edges.
-     - Testbench runs stress and stops; make stress-rtl and stress-netlist (run 0005); the FIFO protocol model.
+     - Testbench runs stress and stops; make stress-rtl and stress-netlist (run 0005); the FIFO protocol model; make pulse-width on the routed layout (run 0007).
    * - DR-06
      - high
      - A window write of enable 0 lands while an update of the same tone is in flight, and the update's commit writes enable 1 back.
@@ -72,7 +72,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - clk_core from a north-west pin to the east end of the channel costs about 3.4 ns, over the 2.7 ns insertion cap.
      - clk_core pin at the west mouth of the central channel, root gate beside it, placed trunk along the channel.
-     - make clock-tree: clk_core insertion 2.012 ns, skew 0.472 ns (run 0006).
+     - make clock-tree: clk_core insertion 2.085 ns, skew 0.473 ns on sign-off's parasitics (run 0007).
    * - DR-13
      - medium
      - Macro input hold at the slow corner is about 1.0 ns on about 530 pins.
@@ -87,7 +87,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The pulse-width check was a separate test, so no one run showed both stress results.
      - The stress run checks output words and gated pulse widths together.
-     - make stress-rtl and stress-netlist (run 0005).
+     - make stress-rtl and stress-netlist (run 0005, and 200 RTL and 55 netlist seeds in run 0007).
    * - R2-1
      - high
      - Engine stages feeding the commit register clear at once while the commit register sees its reset two cycles later, so a half-cleared word commits.

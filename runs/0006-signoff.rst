@@ -91,8 +91,9 @@ clk_fft   521 + 4    2.019 ns       1.847 ns     0.171 ns 11.198 / 0.812, 11.550
 clk_apb   428        2.022 ns       1.946 ns     0.076 ns 11.225 / 0.855, 11.551 / 0.322 ns
 ========= ========== ============== ============ ======== =============================
 
-Insertion and skew are at the slow corner on sign-off's parasitics, the SRAM clock pins being
-the earliest sinks. The starting utilization is 52.9% and the routed cells fill 69.5% of the
+Insertion and skew are at the slow corner, the SRAM clock pins being the earliest sinks. These
+figures and the recovery and removal slack were taken on the flow's own extraction, not on
+sign-off's parasitics as first written here; run 0007 repeats them on sign-off's. The starting utilization is 52.9% and the routed cells fill 69.5% of the
 free area. The scan shift passes all eight chains (428, six of 798 and 517 flops), the four-state
 check finds no unknown control output after reset on the RTL or the netlist, and the stress
 run passes on both (run 0005 gives its figures).

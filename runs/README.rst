@@ -18,4 +18,6 @@ Run                                  State                 Stage reached  WNS (n
 `0005 <0005-stress-run.rst>`_        working tree on       final netlist, n/a        n/a        n/a        n/a                          n/a   n/a
                                      671d611               stress run
 `0006 <0006-signoff.rst>`_           commit 3a4a82b        SIGNOFF PASS   +1.430     0          +0.023     none                         0     601,553
+`0007 <0007-closing-checks.rst>`_    commit 8264a9c,       SIGNOFF PASS   +1.430     0          +0.023     none                         0     601,553
+                                     layout of 3a4a82b
 ==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
