@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The last column names the test or run that covers each finding and its state in this repository.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The last column names the test or run that covers each finding and its state in this repository.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +133,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The floorplan document said Metal5 over the turned FIFOs stays free for signals, but their Metal4 supply stripes take via pads on Metal5 under each TopMetal1 strap, leaving about 45% of the tracks.
      - Document corrected.
      - Global-route congestion map over the FIFOs (run 0002).
+   * - N-1
+     - medium
+     - The window section left out the bank-conflict rule for window reads. A window read chosen in phase 3 while the commit register will write its line in phase 0 meets the commit write, and the port serves the write, so the read returns an undefined word.
+     - The window section states that a read waits while its bank read would meet a commit write.
+     - Sequencer unit bench, a window read against a commit write of its line in phases 0 and 1.
+   * - N-2
+     - medium
+     - At MULT_COUNT 12 a tone word can read the window's bank in the slot after a window read, so the capture register holds the tone's word one cycle after the window's word. Taken from the capture register in the cycle of win_done, the window returns the wrong tone.
+     - The sequencer registers the capture register of the read's line together with win_done at the end of cycle 2 after issue, as the RTL already did. The plan now states it.
+     - Sequencer unit bench, a window read followed in the next slot by a tone word of the same line and another tone.
+   * - N-3
+     - medium
+     - A clear request that reaches the core between the stop controller's two drained edges lets a clear step issue at the last gated edge, so clk_core stops with an operation in flight and the clear unacknowledged.
+     - No clear starts while the stop-pending flag is high.
+     - Testbench run stops, the clear request placed on each drain edge.
+   * - N-4
+     - low
+     - The rate table ignored the interlock. With 8 line-tone pairs, the bound, a stream of 2 lines and 4 tones in line order runs at 39.7 M/s at MULT_COUNT 12, under the stated floor of 42.5.
+     - The plan gives the interlock limit, the 12 pairs that the peak needs, and 39.7 M/s as the worst order found at the bound, above the fastest input of 35.3 M/s.
+     - Testbench run symbols at the bound of 8 pairs with no overflow.
+   * - N-5
+     - low
+     - The latency table counted four cycles of slot wait where its own reasons add to three.
+     - Pop to commit register is at most 19 core cycles, and the bound is 430.9 ns.
+     - Workload run, FIGURE latency_max_ns.

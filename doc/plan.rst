@@ -147,7 +147,7 @@ Commit and replay
 
 A word commits in cycle ENGINE_DEPTH of the engine, while the commit register holds it. At the clock edge that ends that cycle the commit register writes the bank, writes the output FIFO, and advances the output FIFO write pointer and the input FIFO commit pointer. The output FIFO SRAM is written straight from the commit register, with the retained write pointer as its address and no register in between, so a core reset asserted at any edge lets all four happen or none of them.
 
-The input FIFO has a write pointer on clk_fft, and a read pointer and a commit pointer on clk_core. A word for the FIFO passes from the input register to a write register, which writes the SRAM at the next edge. The write pointer and its Gray copy move at that same edge, so the pointer never runs ahead of the data. On the read side, words are fetched ahead into a two-entry head buffer whose first entry drives in_pop_data. A fetch is made while the words left in the buffer after this edge's pop, together with the reads in flight, number fewer than two. An SRAM read reaches in_pop_data one cycle after it is made, and the read side delivers one word every two core cycles, the sequencer's issue rate. The read pointer moves with each fetch, and the commit pointer moves at each gclk_core edge at which commit_pop is high. While the clk_core domain is in reset, the read pointer is loaded from the commit pointer at every gclk_core edge, so the sequencer restarts at the oldest word that has not committed and no update is made twice.
+The input FIFO has a write pointer on clk_fft, and a read pointer and a commit pointer on clk_core. A word for the FIFO passes from the input register to a write register, which writes the SRAM at the next edge. The write pointer and its Gray copy move at that same edge, so the pointer never runs ahead of the data. On the read side, words are fetched ahead into a three-entry head buffer whose first entry drives in_pop_data. A fetch is made while the words left in the buffer after this edge's pop, together with the reads in flight, number fewer than three. An SRAM read reaches in_pop_data one cycle after it is made, and the read side delivers one word in every core cycle, above the sequencer's peak issue rate. The read pointer moves with each fetch, and the commit pointer moves at each gclk_core edge at which commit_pop is high. While the clk_core domain is in reset, the read pointer is loaded from the commit pointer at every gclk_core edge, so the sequencer restarts at the oldest word that has not committed and no update is made twice.
 
 The output FIFO has a write pointer on clk_core, and a read pointer and a commit pointer on clk_fft. The read pointer moves when a word is fetched from the SRAM. A fetched word goes from the SRAM read data to the output stage in the cycle after the read, and into a skid register when a bypass word takes that cycle. A new fetch is made unless the skid register will be full and a read is in flight. One skid register is enough, because bypass words come at most every other cycle, so a FIFO word is never held back twice in a row. The commit pointer moves at each gclk_fft edge at which out_commit is high. out_commit is a register of the output stage that is set together with tone_out_valid when the word came from the FIFO, so both clear at the same edge and the pointer moves exactly once for every delivered FIFO word. While the clk_fft domain is in reset the read pointer is loaded from the commit pointer at every gclk_fft edge, so delivery restarts at the first word not delivered and no word is sent twice. The only words that a clk_fft reset discards are those in the input register, the input FIFO write register and the bypass register. None of them has made an update.
 
@@ -197,30 +197,40 @@ Engine-path words leave in arrival order, and bypass words leave in arrival orde
 The tone sequencer
 ==================
 
-The sequencer issues at most one operation every two core cycles, always in the same phase of a free-running slot toggle that the core domain reset clears. The operation is chosen in the cycle in which the toggle is high and loaded into the issue register at the edge that ends it, and the issue register holds it for exactly one cycle. An operation is a tone word, a state-window read, a state-window write or one step of the state clear. Issue registers the bank address and enable at the SRAM pins, so the state word is in the bank's capture register two cycles later. Tone words, whether in range or not, and window reads read the bank, and window writes and clear steps do not. The engine's commit register holds an operation ENGINE_DEPTH cycles after issue, and ENGINE_DEPTH is odd, so bank writes always fall in the other phase and never meet a read.
+The sequencer issues operations into the issue slots of a four-cycle frame. Its issue phase counts 0 to 3 on every core cycle and is cleared by the core domain reset. At MULT_COUNT 12 the issue register may hold an operation in phases 0, 1 and 2, at MULT_COUNT 8 in phases 0 and 2 (see *Update arithmetic*, *Schedule*). The operation is chosen in the cycle before a slot and loaded into the issue register at the edge that ends it, and the issue register holds it for exactly one cycle, with the slot's multiplier group. An operation is a tone word, a state-window read, a state-window write or one step of the state clear. Issue registers the bank address and enable at the SRAM pins, so the state word is in the bank's capture register two cycles later. Tone words, whether in range or not, and window reads read the bank, and window writes and clear steps do not. The engine's commit register holds an operation ENGINE_DEPTH (15) cycles after issue and writes the bank at the edge that ends that cycle.
 
-The sequencer takes one word at a time from the input FIFO into its head register. in_pop_ready is high while the head register is empty, from the first cycle after the core reset. A head word that issues is replaced at the next edge and can issue in the next slot, so one issue every two cycles is sustained. A tone word issues in a slot only when all of these hold:
+The sequencer takes one word at a time from the input FIFO into its head register. in_pop_ready is high, from the first cycle after the core reset, while the head register is empty or its word issues in the same cycle, so a word that issues is replaced at that edge and the next word can issue in the next slot. The input FIFO's head buffer holds three words, enough to give one word in every cycle. A tone word issues in a slot only when all of these hold:
 
 - the core holds a valid configuration set and no set is due to be taken,
 - out_room_core is high,
 - issue hold is off or overridden by a stop,
 - no window access is waiting to issue,
 - no state clear is requested or in progress,
-- the word's line and tone match no entry of the in-flight table.
+- the word's line and tone match no entry of the in-flight table,
+- its bank read meets no commit write (see *Bank conflicts*).
 
 Within a slot a clear step comes first, then a window access, then a tone word. An operation is in flight from its issue until it has written the bank, and a window read until its word is in the capture register.
+
+Bank conflicts
+--------------
+
+A state bank has one port, so a state read must never meet a commit write in the same bank and cycle. The engine reports, from the registers of its last stage before the commit register, the banks that the commit register will write in the next cycle (commit_bank_we_next). A tone word or a window read whose line is among them does not issue in that slot, and it waits for the next slot, where the rule is checked again. A window write or a clear step reads no bank and never waits on this rule. The commit is never held.
+
+At MULT_COUNT 8 the commit writes fall in phases 1 and 3 and the reads in phases 0 and 2, so the rule never stalls. At MULT_COUNT 12 the writes fall in phases 3, 0 and 1, so a read in phase 0 or 1 can stall, and a read in phase 2 never does. With every slot filled, the write in a cycle comes from the operation issued eleven operations before the read, so a stream whose lines rotate through all four (0, 1, 2, 3, 0, ...) never stalls and runs at 63.75 M/s. A stream of one line stalls in phases 0 and 1 whenever the operation fifteen cycles back wrote, and runs at 42.5 M/s. Other orders lie between the two as far as bank conflicts go, but the interlock lowers the rate of a stream with few line-tone pairs, because each pair can issue again only 16 cycles after its last issue. The peak at MULT_COUNT 12 needs at least 12 pairs in flight. At the bound of 8 pairs the rate is 42.5 M/s with lines in rotation (4 lines, 2 tones) and 39.7 M/s in the worst order found (2 lines, 4 tones, line by line), both above the fastest input of 35.3 M/s.
+
+A stalled word keeps its place. The head word waits, later words stay in the input FIFO behind it, and operations still leave the input FIFO in arrival order. Bypass words may leave ahead of engine-path words, as before, and nothing else changes order.
 
 Interlock
 ---------
 
-The sequencer keeps a shift register of the line and tone of every operation that enters the engine, that is every tone word, in range or not, every window write and every clear step. An entry is kept for ENGINE_DEPTH - 1 cycles after the issue register, so it leaves the table when its operation is in the commit register. A word, or a window access, whose line and tone match an entry waits until that entry commits. A window read takes no entry, because it writes nothing, but it waits on a match like any other operation. Other words do not pass a waiting word, so words of every line leave the input FIFO in arrival order.
+The sequencer keeps a shift register of the line and tone of every operation that enters the engine, that is every tone word, in range or not, every window write and every clear step. An entry is made when the operation is chosen and kept while the operation is in the issue register and in engine cycles 1 to ENGINE_DEPTH - 1, so it leaves the table when its operation is in the commit register. A word, or a window access, whose line and tone match an entry waits until that entry commits. A window read takes no entry, because it writes nothing, but it waits on a match like any other operation. Other words do not pass a waiting word, so words of every line leave the input FIFO in arrival order.
 
-With D = ENGINE_DEPTH = 21 cycles from issue to commit, the next operation on the same line and tone can issue in the first even slot after the commit, 22 core cycles (258.8 ns) after the previous one. At the fastest input (one word every two clk_fft cycles, 28.306 ns) the same line and tone must therefore recur no more often than every 22 x 11.764 / 28.306 = 9.14 words, so active lines times tones per symbol must be at least 10. Closer repeats back up the input FIFO, and once it is full, words take the bypass and are counted as overflow.
+With D = ENGINE_DEPTH = 15 cycles from issue to commit, the next operation on the same line and tone can be chosen while the first is in the commit register and issue in cycle D + 1 = 16, the same phase, 188.2 ns after the previous one. Bank conflict stalls add at most two cycles, because a read in phase 2 never stalls, so the next operation issues at most 18 cycles after the previous one. At the fastest input (one word every two clk_fft cycles, 28.306 ns) the same line and tone must therefore recur no more often than every 18 x 11.764 / 28.306 = 7.48 words, so active lines times tones per symbol must be at least 8. Closer repeats back up the input FIFO, and once it is full, words take the bypass and are counted as overflow.
 
 Output FIFO room
 ----------------
 
-out_room_core is a register of the output FIFO on clk_core, cleared by the core domain reset. It is high while more than 16 of the 256 entries are free, counted from the write pointer and the synchronized commit pointer. The sequencer issues no tone word while it is low. Window accesses and clear steps write nothing into the output FIFO and are not held, and a commit is never held. With the flag's own register, at most 12 tone words can have been issued and not yet written when it falls (ENGINE_DEPTH 21 and one issue every two cycles), so the output FIFO never holds more than 251 words. The gate is needed because the output FIFO can drain more slowly than the engine fills it, for example while bypass words take every other tone_out cycle, or while the clk_fft domain is held in reset with words waiting in the input FIFO. Tone words then wait in the input FIFO.
+out_room_core is a register of the output FIFO on clk_core, cleared by the core domain reset. It is high while more than ENGINE_DEPTH + 3 = 18 of the 256 entries are free, counted from the write pointer and the synchronized commit pointer. The sequencer issues no tone word while it is low. Window accesses and clear steps write nothing into the output FIFO and are not held, and a commit is never held. At most one tone word can issue in each of the ENGINE_DEPTH + 1 cycles from the issue register to the commit register, and the flag's own register and the choice before the slot add two more, so at most 18 tone words can have been issued and not yet written when it falls, and the output FIFO never overflows. The gate is needed because the output FIFO can drain more slowly than the engine fills it, for example while bypass words take every other tone_out cycle, or while the clk_fft domain is held in reset with words waiting in the input FIFO. Tone words then wait in the input FIFO.
 
 Issue hold
 ----------
@@ -241,14 +251,14 @@ State window
 
 An APB write to WINDOW_CMD starts one state read or state write. Once the previous window handshake has returned, the register bank copies the command, line, tone and write data into retained holding registers and raises win_req. The window responder in rfc_clkrst, on the ungated clk_core, answers every request. When it sees the synchronized request while idle, it answers at once with win_ack and win_err if the clk_core stop controller is not running, the synchronized core_stop_req is high, or the clk_core domain is in reset, and the bank is not touched. Otherwise it raises win_go, which passes the access to the sequencer.
 
-The sequencer gives a waiting window access priority over tone words. While it waits, no tone word issues, even one for another line and tone, so a stream of words for the window's line and tone cannot hold it off, and the wait is at most 22 core cycles after the state clear and the configuration set allow it. The access issues in a slot in which no state clear is requested or in progress, no configuration set is due and its line and tone match no in-flight entry. A read is done when its word is in the capture register, and the sequencer pulses win_done with the word in the following cycle. A write passes through the engine and writes the window write data at its commit, and win_done pulses in the cycle after the commit. On win_done the responder drops win_go and raises win_ack without error, and for a read it loads its read-data register, which changes at no other time.
+The sequencer gives a waiting window access priority over tone words. While it waits, no tone word issues, even one for another line and tone, so a stream of words for the window's line and tone cannot hold it off, and the wait is at most 18 core cycles after the state clear and the configuration set allow it. The access issues in a slot in which no state clear is requested or in progress, no configuration set is due and its line and tone match no in-flight entry. A read also waits while its bank read would meet a commit write (see *Bank conflicts*). A read is done when its word is in the capture register, in cycle 2 after its issue. At the end of that cycle the sequencer registers the capture register of the read's line together with win_done, and drives both from those registers, because at MULT_COUNT 12 a tone word can read the same bank in the next slot and replace the capture register's word one cycle later. A write passes through the engine and writes the window write data at its commit, and win_done pulses in the cycle after the commit. On win_done the responder drops win_go and raises win_ack without error, and for a read it loads its read-data register, which changes at no other time.
 
 If the clk_core domain is reset while win_go is high, the responder drops win_go and answers with win_ack and win_err, and a write may or may not have been made, never partly. The responder clears win_ack and win_err when it sees win_req fall. The stop controller does not close the clk_core gate while win_go is high.
 
 State clear
 -----------
 
-The state clear writes the cleared state word to every tone of every line. The clear request is a retained register of the register bank, set by rst_por_n and by a write of 1 to CTRL.clear while no clear handshake is busy, so a clear always follows power-up. The sequencer starts the clear when it sees the request and has not acknowledged it, no operation is in flight and no issued window access is still open. Each clear step writes one tone in all four banks, from tone 0 to tone 2047, one step in every slot, so the clear takes 2048 issue slots (4096 core cycles). A configuration set that falls due pauses the steps until it has been taken. clear_ack rises once the last step has committed and falls when the core sees the request fall, and the request falls when the register bank sees clear_ack.
+The state clear writes the cleared state word to every tone of every line. The clear request is a retained register of the register bank, set by rst_por_n and by a write of 1 to CTRL.clear while no clear handshake is busy, so a clear always follows power-up. The sequencer starts the clear when it sees the request and has not acknowledged it, no operation is in flight, no issued window access is still open and the stop-pending flag is low. A clear that is requested while a stop drains therefore waits until the stop has ended, and the stop controller never closes the gate on a clear step that issued between its two drained edges. Each clear step writes one tone in all four banks, from tone 0 to tone 2047, one step in every slot, so the clear takes 2048 issue slots (4096 core cycles at MULT_COUNT 8, 2731 at 12). A configuration set that falls due pauses the steps until it has been taken. clear_ack rises once the last step has committed and falls when the core sees the request fall, and the request falls when the register bank sees clear_ack.
 
 Tone words and window accesses are blocked from the time the sequencer sees the request until it sees the request fall, not only until the last step. A core reset during a clear restarts it at tone 0, because the request stays set until the register bank has seen the acknowledge, and a core reset after clear_ack rose but before the request fell can repeat the clear. Blocking until the request falls ensures that no update can be made in between and then wiped by the repeat. An issued window access that is still open delays the start of the clear, and a window access that has not issued waits for the clear to end. Words that arrive during a clear wait in the input FIFO, and once it is full they take the bypass and count as overflow.
 
@@ -302,8 +312,8 @@ With the FIFOs not backed up, the latency from tone_in to tone_out is at most 60
      - 47.1
    * - pop to commit register, at most
      - clk_core
-     - 28
-     - 329.4
+     - 19
+     - 223.5
    * - output FIFO write and write pointer
      - clk_core
      - 1
@@ -319,14 +329,14 @@ With the FIFOs not backed up, the latency from tone_in to tone_out is at most 60
    * - total
      -
      -
-     - 536.8
+     - 430.9
 
-The total, from the exact periods, is 8 clk_fft cycles and 36 clk_core cycles, 536.8 ns, which leaves 63.2 ns of the 600 ns requirement. The first three rows add up to 110.7 ns, the largest delay from tone_in to the pop measured in simulation. The output FIFO write pointer moves one core cycle after the commit register is loaded, at the edge that writes the SRAM. Of the 28 core cycles from the pop to the commit register, ENGINE_DEPTH (21) are taken by the engine and at most 7 by the sequencer's head register and issue slot. A word that meets no interlock issues one or two cycles after its pop.
+The total, from the exact periods, is 8 clk_fft cycles and 27 clk_core cycles, 430.9 ns, which leaves 169.1 ns of the 600 ns requirement. The first three rows add up to 110.7 ns, the largest delay from tone_in to the pop measured in simulation. The output FIFO write pointer moves one core cycle after the commit register is loaded, at the edge that writes the SRAM. Of the 19 core cycles from the pop to the commit register, ENGINE_DEPTH (15) are taken by the engine, one by the head register and at most three by the wait for a slot without a bank conflict (one cycle at phase 3 and two stalls in phases 0 and 1). A word that meets no interlock and no conflict issues one or two cycles after its pop. The plan's budget allows 28 core cycles here.
 
 Test
 ====
 
-Eight scan chains, each inside one clock domain and balanced within it, so no lockup latch is needed. No chain ends on a synchronizer's first stage. Both root gates are scan-enabled cells, opened by scan_en. In shift mode the reset synchronizer outputs are held inactive by scan_en, and SRAM enables are held off. The chains are stitched during placement, so in the RTL scan_in is unused and scan_out is 0.
+Eight scan chains, each inside one clock domain and balanced within it, so no lockup latch is needed. No chain ends on a synchronizer's first stage. Each chain ends on a flop with a reset whose data input is fed only by flops with a reset, input ports and constants, never by an SRAM, so scan_out is known in the functional mode once the resets have acted. Both root gates are scan-enabled cells, opened by scan_en. In shift mode the reset synchronizer outputs are held inactive by scan_en, and SRAM enables are held off. The chains are stitched during placement, so in the RTL scan_in is unused and scan_out is 0.
 
 Unit connections
 ================

@@ -1,8 +1,8 @@
 Update engine
 =============
 
-The update engine (rfc_engine) takes one operation every two core cycles
-from the tone sequencer. For a tone it reads the tone's state word from the
+The update engine (rfc_engine) takes up to MULT_COUNT / 16 operations a core
+cycle from the tone sequencer. For a tone it reads the tone's state word from the
 line's bank, forms the RFI estimate and the corrected value, updates the
 weight, the inverse common-mode power and the smoothed RFI power by one-tap
 complex RLS with forgetting, and commits the output word and the new state
@@ -261,139 +261,191 @@ most 1.28 x 10\ :sup:`-4` (2\ :sup:`-12.9`), which is about one step of the
 Schedule
 --------
 
-One update takes exactly 16 real products on eight shared two-stage signed
-multipliers (rfc_mult, 16 by 16 bits). Operations issue only in even core
-cycles, at most one in two cycles. Each multiplier takes one product of
-every update in an even cycle after issue and one in an odd cycle, so the
-products of successive updates never meet, and the engine starts one update
-every two core cycles (42.5 M/s).
+One update takes exactly 16 real products. The shared multipliers (rfc_mult,
+16 by 16 bits, signed) form groups of four, and MULT_COUNT = 4 G builds G
+groups. Both G = 2 (MULT_COUNT 8) and G = 3 (MULT_COUNT 12) are implemented.
+Each multiplier registers its product, so an operand pair presented in cycle c
+gives its product in cycle c + 1.
 
-Cycles are counted from the issue cycle 0, in which the issue registers hold
-the operation and the bank read is presented. An operand set presented in
-cycle c gives its product in a register in cycle c + 2.
+Issue follows a frame of four core cycles, counted by the sequencer's issue
+phase (0 to 3), which the core domain reset clears. The phases in which the
+issue register may hold an operation are the issue slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - MULT_COUNT
+     - Issue slots (phase of the issue register)
+     - Group of a slot
+     - Peak rate
+   * - 8
+     - 0 and 2
+     - phase / 2
+     - one operation in two cycles, 42.5 M/s
+   * - 12
+     - 0, 1 and 2
+     - phase
+     - three operations in four cycles, 63.75 M/s
+
+The issue register passes the slot's group to the engine with the operation
+(issue_group), and every pipeline stage carries it. Every product of an
+operation runs on the four multipliers of its group, one product on each
+multiplier in each of four cycles whose offsets from issue differ modulo 4.
+A group's next operation issues exactly four cycles after its last, so the
+operations of one group never want a multiplier in the same cycle, and the
+groups never share a multiplier.
+
+Cycles are counted from the issue cycle 0, in which the issue register holds
+the operation and the bank read is presented. The state word is in the
+bank's capture register in cycle 2.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
-     - Products (multiplier)
+     - Products (multiplier of the group)
      - Other work
-   * - 0
+   * - 1
      - x_i x_i (0), x_q x_q (1)
      -
    * - 2
      -
-     - X, and the line select of the state word, with the weight forced to zero when not
-       enabled or out of range
+     - X, X_m and a; the line select of the state word, with the weight forced
+       to zero when not enabled or out of range
    * - 3
-     -
-     - X cut to X_m and a
+     - P_m X_m (0)
+     - the alignment a - E + 12 of U
    * - 4
-     - P_m X_m (2)
-     - shift of U
-   * - 6
      -
      - u24 and v = lambda24 + u24
-   * - 7
+   * - 5
      -
-     - reciprocal: leading one, t16 and k
+     - reciprocal: leading one, k, t16 and the table read
+   * - 6
+     - w_i x_i (0), w_q x_q (1), w_i x_q (2), w_q x_i (3)
+     - reciprocal: interpolation, R; s_x and the normalized x
+   * - 7
+     - P_m R (1)
+     - r
    * - 8
      -
-     - reciprocal: table read
+     - P' with rounding and clamp; e, e16 and the 12-bit outputs
    * - 9
-     -
-     - reciprocal: interpolation, R
+     - P'_m x_i 2\ :sup:`s_x` (2), -P'_m x_q 2\ :sup:`s_x` (3)
+     - the shift h
    * - 10
-     - P_m R (3)
      -
-   * - 11
-     - w_i x_i (0), w_q x_q (1), w_i x_q (2), w_q x_i (3)
-     - s_x and the normalized x
-   * - 12
-     -
-     - P' with rounding and clamp
-   * - 13
-     - P'_m x_i 2\ :sup:`s_x` (4), -P'_m x_q 2\ :sup:`s_x` (5)
-     - r and the shift h
-   * - 14
-     -
-     - e, e16 and the 12-bit outputs
-   * - 15
-     - r12_i r12_i (6), r12_q r12_q (7)
      - k_i and k_q
-   * - 16
-     - k_i e16_i (4), k_q e16_q (5), k_i e16_q (6), k_q e16_i (7)
+   * - 11
+     - r12_i r12_i (2), r12_q r12_q (3)
      -
-   * - 17
-     -
+   * - 12
+     - k_i e16_i (0), k_q e16_q (1), k_i e16_q (2), k_q e16_i (3)
      - p and the S difference
-   * - 18
+   * - 13
      -
      - T_i, T_q and S'
-   * - 19
+   * - 14
      -
-     - rnd\ :sub:`h`\ (T)
-   * - 20
-     -
-     - w', the state word, the output word and the bank write enables
-   * - 21
+     - rnd\ :sub:`h`\ (T), w', the state word, the output word and the bank
+       write enables
+   * - 15
      -
      - commit register
 
-The eight even-cycle and eight odd-cycle products pair up on the
-multipliers as follows:
+Each multiplier takes the products of four cycles whose offsets are 0, 1, 2
+and 3 modulo 4:
 
 .. list-table::
    :header-rows: 1
 
    * - Multiplier
-     - Even cycle
-     - Odd cycle
+     - Offset 1 mod 4
+     - Offset 2 mod 4
+     - Offset 3 mod 4
+     - Offset 0 mod 4
    * - 0
-     - x_i x_i (0)
-     - w_i x_i (11)
+     - x_i x_i (1)
+     - w_i x_i (6)
+     - P_m X_m (3)
+     - k_i e16_i (12)
    * - 1
-     - x_q x_q (0)
-     - w_q x_q (11)
+     - x_q x_q (1)
+     - w_q x_q (6)
+     - P_m R (7)
+     - k_q e16_q (12)
    * - 2
-     - P_m X_m (4)
-     - w_i x_q (11)
+     - P'_m x_i 2\ :sup:`s_x` (9)
+     - w_i x_q (6)
+     - r12_i r12_i (11)
+     - k_i e16_q (12)
    * - 3
-     - P_m R (10)
-     - w_q x_i (11)
-   * - 4
-     - k_i e16_i (16)
-     - P'_m x_i 2\ :sup:`s_x` (13)
-   * - 5
-     - k_q e16_q (16)
-     - -P'_m x_q 2\ :sup:`s_x` (13)
-   * - 6
-     - k_i e16_q (16)
-     - r12_i r12_i (15)
-   * - 7
-     - k_q e16_i (16)
-     - r12_q r12_q (15)
+     - -P'_m x_q 2\ :sup:`s_x` (9)
+     - w_q x_i (6)
+     - r12_q r12_q (11)
+     - k_q e16_i (12)
 
-Each multiplier selects its odd-cycle operands while the pipeline stage that
-owns them holds an operation, and its even-cycle operands otherwise.
+In any cycle the four stages that own a multiplier's products hold
+operations issued at four different phases, so at most one of them holds an
+operation of that multiplier's group. A multiplier takes the operands of the
+stage that holds an operation of its group, and the stage that uses a product
+takes it from the group named by its own group tag.
 
-The engine depth D (rfc_pkg::ENGINE_DEPTH) is 21: the commit register holds
-the operation in cycle 21 and the bank takes the write at the clock edge
-that ends it. D is odd and reads are issued in even cycles, so a bank write
-never meets a bank read. D = 21 leaves seven of the 28 core cycles that the
-latency budget allows from FIFO read to commit for the sequencer's pop and
-issue.
+The engine depth D (rfc_pkg::ENGINE_DEPTH) is 15: the commit register holds
+the operation in cycle 15 and the bank takes the write at the clock edge
+that ends it. With D = 15 the commit writes of operations issued in phases
+0, 1 and 2 fall in phases 3, 0 and 1. At MULT_COUNT 8 they fall in phases 3
+and 1 and never meet a read. At MULT_COUNT 12 a read in phase 0 or 1 can
+meet the write of an operation issued 15 cycles earlier, and the sequencer
+stalls such a read (see *Design plan*, *Bank conflicts*). A read in phase 2
+never meets a write.
+
+Stage boundaries
+~~~~~~~~~~~~~~~~
+
+The boundaries above were set from slow-corner stage delays. The longest
+stages are a multiplier with its operand select (cycles 1, 3, 6, 7, 9, 11
+and 12), the reciprocal's leading one and table read (cycle 5), and the
+weight step with its saturation (cycle 14). Each had to fit the core period
+less the margin that the placed and routed runs of the previous pipeline
+showed: 3% setup uncertainty (0.353 ns), 5% OCV on the data and clock paths,
+the scan multiplexer at every capture flop (0.18 ns), clock skew within the
+domain (up to 0.47 ns), and the growth from synthesis to the routed wires.
+The cell-count run record gives the stage delays of the synthesized engine
+and the margin that they leave.
 
 MULT_COUNT
 ~~~~~~~~~~
 
-This engine implements MULT_COUNT = 8 only. A higher count would raise the
-rate only while consecutive words belong to different lines, because each
-single-port bank sustains one read and one write every two cycles, and it
-needs a longer schedule frame (three updates in four cycles at 12). Neither
-the frame nor the matching issue rule of the sequencer is built. The engine
-asserts MULT_COUNT = 8 at the start of simulation, and synthesis builds the
-same eight multipliers whatever the parameter holds.
+MULT_COUNT is 8 or 12, and the engine stops elaboration for any other value.
+For 9, 10 and 11 the products of an update no longer fall on whole groups:
+the modulo schedule repeats only every 16 / gcd(16, MULT_COUNT) cycles (16
+cycles holding 9 or 11 updates, 8 cycles holding 5), so every multiplier
+would select among 8 to 16 operand pairs, and the issue slots and the bank
+conflict pattern would differ from one slot of the frame to the next. Their
+rates (47.8, 53.1 and 58.4 M/s) lie between those of 8 and 12, and the
+required 32.8 M/s is met at 8 already, so they were left out.
+
+A single-port bank takes one access per cycle, so above MULT_COUNT 8 the
+peak rate holds only while the line read differs from the line that the
+commit register writes in the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - MULT_COUNT 8
+     - MULT_COUNT 12
+   * - Lines in rotation (0, 1, 2, 3, 0, ...), or any order in which a read
+       never meets a write of its line
+     - 42.5 M/s
+     - 63.75 M/s
+   * - One line only
+     - 42.5 M/s
+     - 42.5 M/s
+
+The interlock lowers these rates for a stream with few line-tone pairs (see
+*Design plan*, *Bank conflicts*).
 
 Operations and commit
 ---------------------
@@ -443,9 +495,9 @@ Engine ports
    * - clk, rst_n
      - in
      - gated clk_core, and its reset with synchronized assertion
-   * - issue_valid, issue_op, issue_line[1:0], issue_tone[10:0], issue_word[63:0], issue_in_range
+   * - issue_valid, issue_op, issue_group[1:0], issue_line[1:0], issue_tone[10:0], issue_word[63:0], issue_in_range
      - in
-     - the operation, registered by the sequencer, in even cycles only
+     - the operation and its multiplier group, registered by the sequencer, in issue slots only
    * - bank_rdata[3:0][63:0]
      - in
      - state bank capture registers, read in cycle 2
@@ -464,9 +516,13 @@ Engine ports
    * - commit_fifo_we, commit_fifo_wdata[63:0], commit_pop
      - out
      - output FIFO write and input FIFO release
+   * - commit_bank_we_next[3:0]
+     - out
+     - the banks that the commit register writes in the next cycle, from the
+       registers of cycle 14
    * - engine_busy
      - out
-     - an operation is in cycles 1 to 21
+     - an operation is in cycles 1 to 15
 
 Reference vectors
 -----------------
