@@ -27,7 +27,14 @@ set_design_rules -same_polarity
 set_keep_hierarchy rfc_sync rfc_reset_sync
 set_reset_inputs {rst_por_n rst_core_n rst_fft_n rst_apb_n}
 
-read_rtl -top $top {*}$rtl_files
+# top parameters for a trial build, such as MULT_COUNT=8
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $top {*}$parameters {*}$rtl_files
 link_design
 
 # instantiated clock gates stay, also one whose enable is constant
@@ -76,6 +83,30 @@ foreach cell [get_cells -hierarchical *] {
     incr logic_cells
     set logic_area [expr {$logic_area + $area}]
 }
+# cells and flops of each top-level unit, by the first part of the cell name
+set unit_cells [dict create]
+set unit_flops [dict create]
+foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell ref_name]
+    if {[string match RM_IHPSG13_* $master]} {
+        continue
+    }
+    set unit [lindex [split [get_full_name $cell] .] 0]
+    if {![string match u_* $unit]} {
+        set unit top
+    }
+    dict incr unit_cells $unit
+    if {[string match sg13g2_*df* $master]} {
+        dict incr unit_flops $unit
+    }
+}
+set units [open $out_dir/units.txt w]
+foreach unit [lsort [dict keys $unit_cells]] {
+    set flop_count [expr {[dict exists $unit_flops $unit] ? [dict get $unit_flops $unit] : 0}]
+    puts $units "$unit [dict get $unit_cells $unit] $flop_count"
+}
+close $units
+
 set report [open $out_dir/area.txt w]
 puts $report "top = $top"
 puts $report "cells = $all_cells"
