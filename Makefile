@@ -36,7 +36,7 @@ STAGE_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
 LAYOUT_ENV := FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_TOP=$(TOP) \
 	FLOW_NETLIST=$(NETLIST) FLOW_OUTLINE=$(OUTLINE)
 
-.PHONY: synth outline floorplan scan_swap pdn global_place scan_stitch detail_place repair \
+.PHONY: synth cell-count outline floorplan scan_swap pdn global_place scan_stitch detail_place repair \
 	ci-place early-def check-floorplan check-floorplan-bad equivalence place-report clean-flow FORCE
 
 FORCE:
@@ -58,6 +58,20 @@ $(NETLIST): $(SYNTH_DIR)/inputs.hash
 	@cat $(AREA_REPORT)
 
 $(AREA_REPORT): $(NETLIST)
+
+# cell count of every implemented MULT_COUNT, with the same synthesis settings
+MULT_COUNTS := 8 12
+COUNT_DIR := build/count
+
+cell-count: $(foreach m,$(MULT_COUNTS),$(COUNT_DIR)/m$(m)/area.txt)
+	$(PYTHON) scripts/cell_count.py $(foreach m,$(MULT_COUNTS),$(m)=$(COUNT_DIR)/m$(m))
+
+$(COUNT_DIR)/m%/inputs.hash: FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+
+$(COUNT_DIR)/m%/area.txt: $(COUNT_DIR)/m%/inputs.hash
+	SYNTH_PARAMETERS=MULT_COUNT=$* $(call synthesize,$(COUNT_DIR)/m$*)
 
 # outline from the synthesized area
 outline: $(OUTLINE)
