@@ -44,6 +44,10 @@ if {[llength $gates]} {
 }
 
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Synthesis keeps no margin of its own for what layout adds (wires, the tree's skew, repair), so
+# its late cell derate is set 5% over the constraints' 1.05.
+set_timing_derate -late 1.10 -cell_delay
 synthesize -stages $out_dir/stages
 report_results
 
