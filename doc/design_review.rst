@@ -146,7 +146,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - N-3
      - medium
      - A clear request that reaches the core between the stop controller's two drained edges lets a clear step issue at the last gated edge, so clk_core stops with an operation in flight and the clear unacknowledged.
-     - No clear starts while the stop-pending flag is high.
+     - A clear starts only once the sequencer's registered idle report is low, so the controller sees the path busy at the edge of the first step. Blocking the clear while a stop is pending instead, the first fix tried, hangs the stop, because a requested clear keeps the idle report low and blocks tone words.
      - Testbench run stops, the clear request placed on each drain edge.
    * - N-4
      - low

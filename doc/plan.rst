@@ -258,7 +258,7 @@ If the clk_core domain is reset while win_go is high, the responder drops win_go
 State clear
 -----------
 
-The state clear writes the cleared state word to every tone of every line. The clear request is a retained register of the register bank, set by rst_por_n and by a write of 1 to CTRL.clear while no clear handshake is busy, so a clear always follows power-up. The sequencer starts the clear when it sees the request and has not acknowledged it, no operation is in flight, no issued window access is still open and the stop-pending flag is low. A clear that is requested while a stop drains therefore waits until the stop has ended, and the stop controller never closes the gate on a clear step that issued between its two drained edges. Each clear step writes one tone in all four banks, from tone 0 to tone 2047, one step in every slot, so the clear takes 2048 issue slots (4096 core cycles at MULT_COUNT 8, 2731 at 12). A configuration set that falls due pauses the steps until it has been taken. clear_ack rises once the last step has committed and falls when the core sees the request fall, and the request falls when the register bank sees clear_ack.
+The state clear writes the cleared state word to every tone of every line. The clear request is a retained register of the register bank, set by rst_por_n and by a write of 1 to CTRL.clear while no clear handshake is busy, so a clear always follows power-up. The sequencer starts the clear when it sees the request and has not acknowledged it, no operation is in flight, no issued window access is still open and its idle report (seq_idle) is already low. The first step therefore issues at an edge at which the stop controller sees the engine path busy, so the controller never closes the gate on a clear step. A clear requested while a stop drains runs to its end, and the stop completes after it. Each clear step writes one tone in all four banks, from tone 0 to tone 2047, one step in every slot, so the clear takes 2048 issue slots (4096 core cycles at MULT_COUNT 8, 2731 at 12). A configuration set that falls due pauses the steps until it has been taken. clear_ack rises once the last step has committed and falls when the core sees the request fall, and the request falls when the register bank sees clear_ack.
 
 Tone words and window accesses are blocked from the time the sequencer sees the request until it sees the request fall, not only until the last step. A core reset during a clear restarts it at tone 0, because the request stays set until the register bank has seen the acknowledge, and a core reset after clear_ack rose but before the request fell can repeat the clear. Blocking until the request falls ensures that no update can be made in between and then wiped by the repeat. An issued window access that is still open delays the start of the clear, and a window access that has not issued waits for the clear to end. Words that arrive during a clear wait in the input FIFO, and once it is full they take the bypass and count as overflow.
 
@@ -341,7 +341,7 @@ Eight scan chains, each inside one clock domain and balanced within it, so no lo
 Unit connections
 ================
 
-Signals between units, other than the engine's issue and commit groups (see *Update arithmetic*), are listed below. A signal crosses into another domain only through rfc_sync at the receiver, or as data held stable under a synchronized request (qualified). The qualified signals are win_write, win_line, win_tone and win_wdata (under win_go, which the responder raises from its synchronized win_req), the configuration set (under the sequencer's synchronized cfg_req) and win_err and win_rdata (under the register bank's synchronized win_ack).
+Signals between units, other than the operation fields of the engine's issue and commit registers (see *Update arithmetic*, *Engine ports*), are listed below. A signal crosses into another domain only through rfc_sync at the receiver, or as data held stable under a synchronized request (qualified). The qualified signals are win_write, win_line, win_tone and win_wdata (under win_go, which the responder raises from its synchronized win_req), the configuration set (under the sequencer's synchronized cfg_req) and win_err and win_rdata (under the register bank's synchronized win_ack).
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +410,17 @@ Signals between units, other than the engine's issue and commit groups (see *Upd
      - rfc_sequencer
      - rfc_fifo_in
      - core
-     - head register empty
+     - head register empty, or its word issues in this cycle
+   * - issue_group[1:0]
+     - rfc_sequencer
+     - rfc_engine
+     - core
+     - issue register, multiplier group of the operation's slot
+   * - commit_bank_we_next[3:0]
+     - rfc_engine
+     - rfc_sequencer
+     - core
+     - banks that the commit register writes in the next cycle, from the registers of engine cycle 14
    * - commit_pop
      - rfc_engine
      - rfc_fifo_in
@@ -430,7 +440,7 @@ Signals between units, other than the engine's issue and commit groups (see *Upd
      - rfc_fifo_out
      - rfc_sequencer
      - core
-     - register, more than 16 output FIFO entries free
+     - register, more than ENGINE_DEPTH + 3 (18) output FIFO entries free
    * - out_pop_valid, out_pop_data[63:0]
      - rfc_fifo_out
      - rfc_output

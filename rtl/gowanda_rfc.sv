@@ -1,5 +1,5 @@
 module gowanda_rfc #(
-  parameter int MULT_COUNT = 8
+  parameter int MULT_COUNT = 12
 ) (
   // clocks
   input  logic        clk_core,
@@ -93,6 +93,7 @@ module gowanda_rfc #(
   // issue group
   logic        issue_valid;
   op_t         issue_op;
+  logic [1:0]  issue_group;
   logic [1:0]  issue_line;
   logic [10:0] issue_tone;
   logic [63:0] issue_word;
@@ -107,6 +108,7 @@ module gowanda_rfc #(
   logic [1:0]  commit_line;
   logic [10:0] commit_tone;
   logic [3:0]  commit_bank_we;
+  logic [3:0]  commit_bank_we_next;
   logic [63:0] commit_bank_wdata;
   logic        commit_fifo_we;
   logic [63:0] commit_fifo_wdata;
@@ -222,7 +224,9 @@ module gowanda_rfc #(
     .in_empty_core     (in_empty_core)
   );
 
-  rfc_sequencer u_sequencer (
+  rfc_sequencer #(
+    .MULT_COUNT (MULT_COUNT)
+  ) u_sequencer (
     .gclk_core            (gclk_core),
     .core_rst_n           (core_rst_n),
     .in_pop_valid         (in_pop_valid),
@@ -249,6 +253,7 @@ module gowanda_rfc #(
     .win_done_rdata       (win_done_rdata),
     .issue_valid          (issue_valid),
     .issue_op             (issue_op),
+    .issue_group          (issue_group),
     .issue_line           (issue_line),
     .issue_tone           (issue_tone),
     .issue_word           (issue_word),
@@ -258,6 +263,7 @@ module gowanda_rfc #(
     .bank_rdata           (bank_rdata),
     .commit_valid         (commit_valid),
     .commit_op            (commit_op),
+    .commit_bank_we_next  (commit_bank_we_next),
     .engine_busy          (engine_busy),
     .seq_idle             (seq_idle)
   );
@@ -265,28 +271,30 @@ module gowanda_rfc #(
   rfc_engine #(
     .MULT_COUNT (MULT_COUNT)
   ) u_engine (
-    .clk               (gclk_core),
-    .rst_n             (core_rst_n),
-    .issue_valid       (issue_valid),
-    .issue_op          (issue_op),
-    .issue_line        (issue_line),
-    .issue_tone        (issue_tone),
-    .issue_word        (issue_word),
-    .issue_in_range    (issue_in_range),
-    .bank_rdata        (bank_rdata),
-    .win_wdata         (win_wdata),
-    .cfg_lambda_shift  (core_lambda_shift),
-    .cfg_smooth_shift  (core_smooth_shift),
-    .commit_valid      (commit_valid),
-    .commit_op         (commit_op),
-    .commit_line       (commit_line),
-    .commit_tone       (commit_tone),
-    .commit_bank_we    (commit_bank_we),
-    .commit_bank_wdata (commit_bank_wdata),
-    .commit_fifo_we    (commit_fifo_we),
-    .commit_fifo_wdata (commit_fifo_wdata),
-    .commit_pop        (commit_pop),
-    .engine_busy       (engine_busy)
+    .clk                  (gclk_core),
+    .rst_n                (core_rst_n),
+    .issue_valid          (issue_valid),
+    .issue_op             (issue_op),
+    .issue_group          (issue_group),
+    .issue_line           (issue_line),
+    .issue_tone           (issue_tone),
+    .issue_word           (issue_word),
+    .issue_in_range       (issue_in_range),
+    .bank_rdata           (bank_rdata),
+    .win_wdata            (win_wdata),
+    .cfg_lambda_shift     (core_lambda_shift),
+    .cfg_smooth_shift     (core_smooth_shift),
+    .commit_valid         (commit_valid),
+    .commit_op            (commit_op),
+    .commit_line          (commit_line),
+    .commit_tone          (commit_tone),
+    .commit_bank_we       (commit_bank_we),
+    .commit_bank_we_next  (commit_bank_we_next),
+    .commit_bank_wdata    (commit_bank_wdata),
+    .commit_fifo_we       (commit_fifo_we),
+    .commit_fifo_wdata    (commit_fifo_wdata),
+    .commit_pop           (commit_pop),
+    .engine_busy          (engine_busy)
   );
 
   // state banks, one per line

@@ -6,9 +6,10 @@ module rfc_engine
   input  logic              clk,
   input  logic              rst_n,
 
-  // issue from the sequencer, even cycles only
+  // issue from the sequencer, issue slots only
   input  logic              issue_valid,
   input  op_t               issue_op,
+  input  logic [1:0]        issue_group,
   input  logic [1:0]        issue_line,
   input  logic [10:0]       issue_tone,
   input  logic [63:0]       issue_word,
@@ -35,13 +36,19 @@ module rfc_engine
   output logic [63:0]       commit_fifo_wdata,
   output logic              commit_pop,
 
+  // banks written by the commit register in the next cycle
+  output logic [3:0]        commit_bank_we_next,
+
   output logic              engine_busy
 );
 
   localparam int LAST = ENGINE_DEPTH - 1;
+  localparam int GROUPS = MULT_COUNT / 4;
 
-  // the schedule below is built for eight multipliers
-  initial assert (MULT_COUNT == 8);
+  // only 8 and 12 put the 16 products of an update on whole groups of four
+  if (MULT_COUNT != 8 && MULT_COUNT != 12) begin : g_mult_count_check
+    $error("rfc_engine: MULT_COUNT is %0d, only 8 and 12 are supported", MULT_COUNT);
+  end
 
   function automatic logic [15:0] saturate_16(input logic signed [33:0] value);
     if (value > 34'sd32767) begin
@@ -66,6 +73,7 @@ module rfc_engine
   // control pipeline, indexed by the cycle in which a register holds the op
   logic               valid [1:LAST];
   op_t                op [1:LAST];
+  logic [1:0]         group [1:13];
   logic [1:0]         line [1:LAST];
   logic [10:0]        tone [1:LAST];
   logic               symbol_start [1:LAST];
@@ -73,101 +81,135 @@ module rfc_engine
   logic               write_state [3:LAST];
 
   // input values
-  logic [23:0]        diff_mode [1:14];
-  logic [23:0]        common_mode [1:11];
+  logic [23:0]        diff_mode [1:8];
+  logic [23:0]        common_mode [1:6];
 
   // state fields
   logic [31:0]        weight [3:LAST];
-  logic [11:0]        p_frac [3:10];
-  logic [4:0]         p_exp [3:12];
-  logic [13:0]        smooth [3:18];
+  logic [11:0]        p_frac [3:7];
+  logic [4:0]         p_exp [3:8];
+  logic [13:0]        smooth [3:13];
 
   // inverse power path
-  logic [23:0]        power;
   logic [14:0]        power_man;
   logic [3:0]         power_shift;
-  logic [5:0]         u_align [5:6];
+  logic [5:0]         u_align;
   logic [48:0]        recip_in;
   logic [14:0]        recip;
-  logic signed [5:0]  recip_exp [10:12];
-  logic [11:0]        p_new_frac [13:LAST];
-  logic [4:0]         p_new_exp [13:LAST];
+  logic signed [5:0]  recip_exp [7:8];
+  logic [11:0]        p_new_frac [9:LAST];
+  logic [4:0]         p_new_exp [9:LAST];
 
   // estimate, error and gain path
-  logic [23:0]        cm_norm [12:13];
-  logic [3:0]         cm_shift [12:13];
+  logic [23:0]        cm_norm [7:9];
+  logic [3:0]         cm_shift [7:9];
   logic [31:0]        estimate;
-  logic [5:0]         weight_shift [14:19];
-  logic [31:0]        error16 [15:16];
-  logic [23:0]        out_error [15:LAST];
-  logic [23:0]        out_estimate [15:LAST];
-  logic [31:0]        gain;
+  logic [31:0]        error16 [9:12];
+  logic [23:0]        out_error [9:LAST];
+  logic [23:0]        out_estimate [9:LAST];
+  logic [5:0]         weight_shift [10:LAST];
+  logic [31:0]        gain [11:12];
   logic signed [25:0] smooth_diff;
-  logic [13:0]        smooth_new [19:LAST];
+  logic [13:0]        smooth_new;
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
-  logic signed [31:0] delta_i;
-  logic signed [31:0] delta_q;
 
-  // shared multipliers
-  logic signed [15:0] mult_a [8];
-  logic signed [15:0] mult_b [8];
-  logic signed [31:0] mult_p [8];
+  // shared multipliers, four to a group
+  logic [GROUPS-1:0][3:0][31:0] mult_p;
 
-  for (genvar index = 0; index < 8; index++) begin : g_mult
-    rfc_mult #(
-      .A_WIDTH(16),
-      .B_WIDTH(16)
-    ) u_mult (
-      .clk(clk),
-      .a(mult_a[index]),
-      .b(mult_b[index]),
-      .product(mult_p[index])
-    );
-  end
-
-  // operand select: odd-cycle owner while its stage holds an op
-  always_comb begin
-    if (valid[11]) begin
-      mult_a[0] = weight[11][15:0];
-      mult_b[0] = 16'($signed(common_mode[11][11:0]));
-      mult_a[1] = weight[11][31:16];
-      mult_b[1] = 16'($signed(common_mode[11][23:12]));
-      mult_a[2] = weight[11][15:0];
-      mult_b[2] = 16'($signed(common_mode[11][23:12]));
-      mult_a[3] = weight[11][31:16];
-      mult_b[3] = 16'($signed(common_mode[11][11:0]));
-    end else begin
-      mult_a[0] = 16'($signed(issue_word[IN_CM_I +: 12]));
-      mult_b[0] = 16'($signed(issue_word[IN_CM_I +: 12]));
-      mult_a[1] = 16'($signed(issue_word[IN_CM_Q +: 12]));
-      mult_b[1] = 16'($signed(issue_word[IN_CM_Q +: 12]));
-      mult_a[2] = {4'b0001, p_frac[4]};
-      mult_b[2] = {1'b0, power_man};
-      mult_a[3] = {4'b0001, p_frac[10]};
-      mult_b[3] = {1'b0, recip};
+  // product of one multiplier in the group named by a stage tag
+  function automatic logic [31:0] group_product(input logic [GROUPS-1:0][3:0][31:0] products,
+                                                input logic [1:0] select, input int mult_index);
+    group_product = products[0][mult_index];
+    for (int index = 1; index < GROUPS; index++) begin
+      if (select == 2'(index)) begin
+        group_product = products[index][mult_index];
+      end
     end
-    if (valid[13]) begin
-      mult_a[4] = {4'b0001, p_new_frac[13]};
-      mult_b[4] = 16'($signed(cm_norm[13][11:0]));
-      mult_a[5] = {4'b0001, p_new_frac[13]};
-      mult_b[5] = -16'($signed(cm_norm[13][23:12]));
-    end else begin
-      mult_a[4] = gain[15:0];
-      mult_b[4] = error16[16][15:0];
-      mult_a[5] = gain[31:16];
-      mult_b[5] = error16[16][31:16];
+  endfunction
+
+  // each multiplier serves four stages whose cycles differ modulo 4, and a group issues in one
+  // phase of the frame, so at most one of these stages holds an op of the group
+  for (genvar group_index = 0; group_index < GROUPS; group_index++) begin : g_group
+    logic [3:0][15:0] mult_a;
+    logic [3:0][15:0] mult_b;
+    logic             owner_1;
+    logic             owner_3;
+    logic             owner_6;
+    logic             owner_7;
+    logic             owner_9;
+    logic             owner_11;
+
+    assign owner_1 = valid[1] && group[1] == 2'(group_index);
+    assign owner_3 = valid[3] && group[3] == 2'(group_index);
+    assign owner_6 = valid[6] && group[6] == 2'(group_index);
+    assign owner_7 = valid[7] && group[7] == 2'(group_index);
+    assign owner_9 = valid[9] && group[9] == 2'(group_index);
+    assign owner_11 = valid[11] && group[11] == 2'(group_index);
+
+    // operand select, the k e products of cycle 12 when no other stage owns the multiplier
+    always_comb begin
+      if (owner_1) begin
+        mult_a[0] = 16'($signed(common_mode[1][11:0]));
+        mult_b[0] = 16'($signed(common_mode[1][11:0]));
+      end else if (owner_3) begin
+        mult_a[0] = {4'b0001, p_frac[3]};
+        mult_b[0] = {1'b0, power_man};
+      end else if (owner_6) begin
+        mult_a[0] = weight[6][15:0];
+        mult_b[0] = 16'($signed(common_mode[6][11:0]));
+      end else begin
+        mult_a[0] = gain[12][15:0];
+        mult_b[0] = error16[12][15:0];
+      end
+
+      if (owner_1) begin
+        mult_a[1] = 16'($signed(common_mode[1][23:12]));
+        mult_b[1] = 16'($signed(common_mode[1][23:12]));
+      end else if (owner_6) begin
+        mult_a[1] = weight[6][31:16];
+        mult_b[1] = 16'($signed(common_mode[6][23:12]));
+      end else if (owner_7) begin
+        mult_a[1] = {4'b0001, p_frac[7]};
+        mult_b[1] = {1'b0, recip};
+      end else begin
+        mult_a[1] = gain[12][31:16];
+        mult_b[1] = error16[12][31:16];
+      end
+
+      if (owner_6) begin
+        mult_a[2] = weight[6][15:0];
+        mult_b[2] = 16'($signed(common_mode[6][23:12]));
+        mult_a[3] = weight[6][31:16];
+        mult_b[3] = 16'($signed(common_mode[6][11:0]));
+      end else if (owner_9) begin
+        mult_a[2] = {4'b0001, p_new_frac[9]};
+        mult_b[2] = 16'($signed(cm_norm[9][11:0]));
+        mult_a[3] = {4'b0001, p_new_frac[9]};
+        mult_b[3] = -16'($signed(cm_norm[9][23:12]));
+      end else if (owner_11) begin
+        mult_a[2] = 16'($signed(out_estimate[11][11:0]));
+        mult_b[2] = 16'($signed(out_estimate[11][11:0]));
+        mult_a[3] = 16'($signed(out_estimate[11][23:12]));
+        mult_b[3] = 16'($signed(out_estimate[11][23:12]));
+      end else begin
+        mult_a[2] = gain[12][15:0];
+        mult_b[2] = error16[12][31:16];
+        mult_a[3] = gain[12][31:16];
+        mult_b[3] = error16[12][15:0];
+      end
     end
-    if (valid[15]) begin
-      mult_a[6] = 16'($signed(out_estimate[15][11:0]));
-      mult_b[6] = 16'($signed(out_estimate[15][11:0]));
-      mult_a[7] = 16'($signed(out_estimate[15][23:12]));
-      mult_b[7] = 16'($signed(out_estimate[15][23:12]));
-    end else begin
-      mult_a[6] = gain[15:0];
-      mult_b[6] = error16[16][31:16];
-      mult_a[7] = gain[31:16];
-      mult_b[7] = error16[16][15:0];
+
+    for (genvar mult_index = 0; mult_index < 4; mult_index++) begin : g_mult
+      rfc_mult #(
+        .A_WIDTH(16),
+        .B_WIDTH(16)
+      ) u_mult (
+        .clk(clk),
+        .a(mult_a[mult_index]),
+        .b(mult_b[mult_index]),
+        .product(mult_p[group_index][mult_index])
+      );
     end
   end
 
@@ -187,6 +229,7 @@ module rfc_engine
 
   always_ff @(posedge clk) begin
     op[1] <= issue_op;
+    group[1] <= issue_group;
     line[1] <= issue_line;
     tone[1] <= issue_tone;
     symbol_start[1] <= issue_word[IN_SYMBOL_START];
@@ -200,45 +243,26 @@ module rfc_engine
       tone[stage] <= tone[stage-1];
       symbol_start[stage] <= symbol_start[stage-1];
     end
-    for (int stage = 2; stage <= 14; stage++) begin
+    for (int stage = 2; stage <= 13; stage++) begin
+      group[stage] <= group[stage-1];
+    end
+    for (int stage = 2; stage <= 8; stage++) begin
       diff_mode[stage] <= diff_mode[stage-1];
     end
-    for (int stage = 2; stage <= 11; stage++) begin
+    for (int stage = 2; stage <= 6; stage++) begin
       common_mode[stage] <= common_mode[stage-1];
     end
   end
 
-  // cycle 2: state select and |x|^2
+  // cycle 2: state select, |x|^2 and its 15 leading bits
   logic [63:0] state_word;
   logic active;
+  logic [23:0] power;
+  logic [3:0] power_shift_next;
 
   assign state_word = bank_rdata[line[2]];
   assign active = (op[2] == OP_TONE) && in_range[2] && state_word[STATE_ENABLE];
-
-  always_ff @(posedge clk) begin
-    write_state[3] <= active;
-    weight[3] <= active ? state_word[STATE_W_I +: 32] : 32'd0;
-    p_frac[3] <= state_word[STATE_P_FRAC +: P_FRAC_WIDTH];
-    p_exp[3] <= state_word[STATE_P_EXP +: P_EXP_WIDTH];
-    smooth[3] <= state_word[STATE_S +: S_WIDTH];
-    power <= 24'(mult_p[0]) + 24'(mult_p[1]);
-    for (int stage = 4; stage <= LAST; stage++) begin
-      write_state[stage] <= write_state[stage-1];
-      weight[stage] <= weight[stage-1];
-    end
-    for (int stage = 4; stage <= 10; stage++) begin
-      p_frac[stage] <= p_frac[stage-1];
-    end
-    for (int stage = 4; stage <= 12; stage++) begin
-      p_exp[stage] <= p_exp[stage-1];
-    end
-    for (int stage = 4; stage <= 18; stage++) begin
-      smooth[stage] <= smooth[stage-1];
-    end
-  end
-
-  // cycle 3: keep the 15 leading bits of |x|^2
-  logic [3:0] power_shift_next;
+  assign power = 24'(group_product(mult_p, group[2], 0)) + 24'(group_product(mult_p, group[2], 1));
 
   always_comb begin
     power_shift_next = 4'd0;
@@ -250,47 +274,63 @@ module rfc_engine
   end
 
   always_ff @(posedge clk) begin
+    write_state[3] <= active;
+    weight[3] <= active ? state_word[STATE_W_I +: 32] : 32'd0;
+    p_frac[3] <= state_word[STATE_P_FRAC +: P_FRAC_WIDTH];
+    p_exp[3] <= state_word[STATE_P_EXP +: P_EXP_WIDTH];
+    smooth[3] <= state_word[STATE_S +: S_WIDTH];
     power_man <= 15'(power >> power_shift_next);
     power_shift <= power_shift_next;
+    for (int stage = 4; stage <= LAST; stage++) begin
+      write_state[stage] <= write_state[stage-1];
+      weight[stage] <= weight[stage-1];
+    end
+    for (int stage = 4; stage <= 7; stage++) begin
+      p_frac[stage] <= p_frac[stage-1];
+    end
+    for (int stage = 4; stage <= 8; stage++) begin
+      p_exp[stage] <= p_exp[stage-1];
+    end
+    for (int stage = 4; stage <= 13; stage++) begin
+      smooth[stage] <= smooth[stage-1];
+    end
   end
 
-  // cycle 4: u = P |x|^2 on multiplier 2, and its alignment
+  // cycle 3: alignment of U
   always_ff @(posedge clk) begin
-    u_align[5] <= 6'(power_shift) - 6'(p_exp[4]) + 6'd31;
-    u_align[6] <= u_align[5];
+    u_align <= 6'(power_shift) - 6'(p_exp[3]) + 6'd31;
   end
 
-  // cycle 6: v = lambda + u in units of 2^-24
+  // cycle 4: v = lambda + u in units of 2^-24
+  logic [31:0] u_product;
   logic [67:0] u_wide;
   logic [24:0] lambda_fixed;
 
-  assign u_wide = {40'd0, mult_p[2][27:0]} << u_align[6];
+  assign u_product = group_product(mult_p, group[4], 0);
+  assign u_wide = {36'd0, u_product} << u_align;
   assign lambda_fixed = 25'h1000000 - (25'h1000000 >> cfg_lambda_shift);
 
   always_ff @(posedge clk) begin
-    recip_in <= u_wide[67:19] + 49'(lambda_fixed);
+    recip_in <= 49'(u_wide >> 19) + 49'(lambda_fixed);
   end
 
-  // cycles 7 to 9: g = 1 / v
+  // cycles 5 and 6: g = 1 / v
   rfc_recip u_recip (
     .clk(clk),
     .value(recip_in),
     .recip(recip),
-    .exponent(recip_exp[10])
+    .exponent(recip_exp[7])
   );
 
   always_ff @(posedge clk) begin
-    recip_exp[11] <= recip_exp[10];
-    recip_exp[12] <= recip_exp[11];
+    recip_exp[8] <= recip_exp[7];
   end
 
-  // cycle 10: P g on multiplier 3
-
-  // cycle 11: estimate products, and x normalized as a block
+  // cycle 6: x normalized as a block
   logic [10:0] cm_magnitude;
   logic [3:0] cm_shift_next;
 
-  assign cm_magnitude = (common_mode[11][10:0] ^ {11{common_mode[11][11]}}) | (common_mode[11][22:12] ^ {11{common_mode[11][23]}});
+  assign cm_magnitude = (common_mode[6][10:0] ^ {11{common_mode[6][11]}}) | (common_mode[6][22:12] ^ {11{common_mode[6][23]}});
 
   always_comb begin
     cm_shift_next = 4'd11;
@@ -302,145 +342,146 @@ module rfc_engine
   end
 
   always_ff @(posedge clk) begin
-    cm_norm[12] <= {common_mode[11][23:12] << cm_shift_next, common_mode[11][11:0] << cm_shift_next};
-    cm_shift[12] <= cm_shift_next;
-    cm_norm[13] <= cm_norm[12];
-    cm_shift[13] <= cm_shift[12];
-  end
-
-  // cycle 12: P' = P g, rounded and clamped to [2^-31, 1]
-  logic [27:0] p_product;
-  logic [13:0] p_rounded;
-  logic [6:0] p_exp_sum;
-  logic [12:0] p_man_next;
-  logic [6:0] p_exp_next;
-
-  assign p_product = 28'(mult_p[3][26:0]);
-
-  always_comb begin
-    if (p_product[26]) begin
-      p_rounded = 14'((p_product + 28'd8192) >> 14);
-      p_exp_sum = 7'(p_exp[12]) + 7'(recip_exp[12]);
-    end else begin
-      p_rounded = 14'((p_product + 28'd4096) >> 13);
-      p_exp_sum = 7'(p_exp[12]) + 7'(recip_exp[12]) + 7'd1;
-    end
-    if (p_rounded[13]) begin
-      p_man_next = 13'h1000;
-      p_exp_next = p_exp_sum - 7'd1;
-    end else begin
-      p_man_next = p_rounded[12:0];
-      p_exp_next = p_exp_sum;
+    cm_norm[7] <= {common_mode[6][23:12] << cm_shift_next, common_mode[6][11:0] << cm_shift_next};
+    cm_shift[7] <= cm_shift_next;
+    for (int stage = 8; stage <= 9; stage++) begin
+      cm_norm[stage] <= cm_norm[stage-1];
+      cm_shift[stage] <= cm_shift[stage-1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (p_exp_next[6] || (p_exp_next == 7'd0 && p_man_next[11:0] != 12'd0)) begin
-      p_new_frac[13] <= 12'd0;
-      p_new_exp[13] <= 5'd0;
-    end else if (p_exp_next[5]) begin
-      p_new_frac[13] <= 12'd0;
-      p_new_exp[13] <= 5'd31;
-    end else begin
-      p_new_frac[13] <= p_man_next[11:0];
-      p_new_exp[13] <= p_exp_next[4:0];
-    end
-    for (int stage = 14; stage <= LAST; stage++) begin
-      p_new_frac[stage] <= p_new_frac[stage-1];
-      p_new_exp[stage] <= p_new_exp[stage-1];
-    end
-  end
-
-  // cycle 13: gain products; r = w x; weight update shift less one
+  // cycle 7: r = w x
   logic signed [28:0] estimate_full_i;
   logic signed [28:0] estimate_full_q;
   logic signed [16:0] estimate_round_i;
   logic signed [16:0] estimate_round_q;
 
-  assign estimate_full_i = 29'(mult_p[0]) - 29'(mult_p[1]);
-  assign estimate_full_q = 29'(mult_p[2]) + 29'(mult_p[3]);
+  assign estimate_full_i = 29'(group_product(mult_p, group[7], 0)) - 29'(group_product(mult_p, group[7], 1));
+  assign estimate_full_q = 29'(group_product(mult_p, group[7], 2)) + 29'(group_product(mult_p, group[7], 3));
   assign estimate_round_i = 17'((estimate_full_i + 29'sd2048) >>> 12);
   assign estimate_round_q = 17'((estimate_full_q + 29'sd2048) >>> 12);
 
   always_ff @(posedge clk) begin
     estimate <= {saturate_16(34'(estimate_round_q)), saturate_16(34'(estimate_round_i))};
-    weight_shift[14] <= 6'(p_new_exp[13]) + 6'(cm_shift[13]) - 6'd10;
-    for (int stage = 15; stage <= 19; stage++) begin
-      weight_shift[stage] <= weight_shift[stage-1];
+  end
+
+  // cycle 8: P' = P g, rounded and clamped to [2^-31, 1]
+  logic [27:0] p_product;
+  logic [13:0] p_rounded;
+  logic [6:0] p_exp_sum;
+  logic [11:0] p_frac_next;
+  logic [6:0] p_exp_next;
+
+  assign p_product = 28'(group_product(mult_p, group[8], 1));
+
+  always_comb begin
+    if (p_product[26]) begin
+      p_rounded = 14'((p_product + 28'd8192) >> 14);
+      p_exp_sum = 7'(p_exp[8]) + 7'(recip_exp[8]);
+    end else begin
+      p_rounded = 14'((p_product + 28'd4096) >> 13);
+      p_exp_sum = 7'(p_exp[8]) + 7'(recip_exp[8]) + 7'd1;
+    end
+    if (p_rounded[13]) begin
+      p_frac_next = 12'd0;
+      p_exp_next = p_exp_sum - 7'd1;
+    end else begin
+      p_frac_next = 12'(p_rounded - 14'd4096);
+      p_exp_next = p_exp_sum;
     end
   end
 
-  // cycle 14: e = d - r and the 12-bit outputs
+  always_ff @(posedge clk) begin
+    if (p_exp_next[6] || (p_exp_next == 7'd0 && p_frac_next != 12'd0)) begin
+      p_new_frac[9] <= 12'd0;
+      p_new_exp[9] <= 5'd0;
+    end else if (p_exp_next[5]) begin
+      p_new_frac[9] <= 12'd0;
+      p_new_exp[9] <= 5'd31;
+    end else begin
+      p_new_frac[9] <= p_frac_next;
+      p_new_exp[9] <= p_exp_next[4:0];
+    end
+    for (int stage = 10; stage <= LAST; stage++) begin
+      p_new_frac[stage] <= p_new_frac[stage-1];
+      p_new_exp[stage] <= p_new_exp[stage-1];
+    end
+  end
+
+  // cycle 8: e = d - r and the 12-bit outputs
   logic signed [16:0] error_full_i;
   logic signed [16:0] error_full_q;
 
-  assign error_full_i = 17'($signed(diff_mode[14][11:0])) - 17'($signed(estimate[15:0]));
-  assign error_full_q = 17'($signed(diff_mode[14][23:12])) - 17'($signed(estimate[31:16]));
+  assign error_full_i = 17'($signed(diff_mode[8][11:0])) - 17'($signed(estimate[15:0]));
+  assign error_full_q = 17'($signed(diff_mode[8][23:12])) - 17'($signed(estimate[31:16]));
 
   always_ff @(posedge clk) begin
-    error16[15] <= {saturate_16(34'(error_full_q)), saturate_16(34'(error_full_i))};
-    error16[16] <= error16[15];
-    out_error[15] <= {saturate_12(error_full_q), saturate_12(error_full_i)};
-    out_estimate[15] <= {saturate_12(17'($signed(estimate[31:16]))), saturate_12(17'($signed(estimate[15:0])))};
-    for (int stage = 16; stage <= LAST; stage++) begin
+    error16[9] <= {saturate_16(34'(error_full_q)), saturate_16(34'(error_full_i))};
+    out_error[9] <= {saturate_12(error_full_q), saturate_12(error_full_i)};
+    out_estimate[9] <= {saturate_12(17'($signed(estimate[31:16]))), saturate_12(17'($signed(estimate[15:0])))};
+    for (int stage = 10; stage <= 12; stage++) begin
+      error16[stage] <= error16[stage-1];
+    end
+    for (int stage = 10; stage <= LAST; stage++) begin
       out_error[stage] <= out_error[stage-1];
       out_estimate[stage] <= out_estimate[stage-1];
     end
   end
 
-  // cycle 15: |r|^2 products; k = P' conj(x) rounded to 16 bits
-  logic signed [31:0] gain_round_i;
-  logic signed [31:0] gain_round_q;
-
-  assign gain_round_i = (mult_p[4] + 32'sd256) >>> 9;
-  assign gain_round_q = (mult_p[5] + 32'sd256) >>> 9;
-
+  // cycle 9: weight update shift less one
   always_ff @(posedge clk) begin
-    gain <= {gain_round_q[15:0], gain_round_i[15:0]};
+    weight_shift[10] <= 6'(p_new_exp[9]) + 6'(cm_shift[9]) - 6'd10;
+    for (int stage = 11; stage <= LAST; stage++) begin
+      weight_shift[stage] <= weight_shift[stage-1];
+    end
   end
 
-  // cycle 16: k e products
+  // cycle 10: k = P' conj(x) rounded to 16 bits
+  logic [15:0] gain_round_i;
+  logic [15:0] gain_round_q;
 
-  // cycle 17: difference for the smoothed power
+  assign gain_round_i = 16'(($signed(group_product(mult_p, group[10], 2)) + 32'sd256) >>> 9);
+  assign gain_round_q = 16'(($signed(group_product(mult_p, group[10], 3)) + 32'sd256) >>> 9);
+
+  always_ff @(posedge clk) begin
+    gain[11] <= {gain_round_q, gain_round_i};
+    gain[12] <= gain[11];
+  end
+
+  // cycle 12: difference for the smoothed power
   logic [23:0] r_power;
 
-  assign r_power = 24'(mult_p[6]) + 24'(mult_p[7]);
+  assign r_power = 24'(group_product(mult_p, group[12], 2)) + 24'(group_product(mult_p, group[12], 3));
 
   always_ff @(posedge clk) begin
-    smooth_diff <= 26'(r_power) - 26'({smooth[17], 9'd0}) + 26'(1 << (5'(cfg_smooth_shift) + 5'd8));
+    smooth_diff <= 26'(r_power) - 26'({smooth[12], 9'd0}) + 26'(1 << (5'(cfg_smooth_shift) + 5'd8));
   end
 
-  // cycle 18: k e sums and S'
+  // cycle 13: k e sums and S'
   logic signed [16:0] smooth_sum;
 
-  assign smooth_sum = 17'(smooth[18]) + 17'(smooth_diff >>> (5'(cfg_smooth_shift) + 5'd9));
+  assign smooth_sum = 17'(smooth[13]) + 17'(smooth_diff >>> (5'(cfg_smooth_shift) + 5'd9));
 
   always_ff @(posedge clk) begin
-    sum_i <= mult_p[4] - mult_p[5];
-    sum_q <= mult_p[6] + mult_p[7];
-    smooth_new[19] <= (smooth_sum > 17'sd16383) ? 14'h3fff : smooth_sum[13:0];
-    smooth_new[20] <= smooth_new[19];
+    sum_i <= $signed(group_product(mult_p, group[13], 0)) - $signed(group_product(mult_p, group[13], 1));
+    sum_q <= $signed(group_product(mult_p, group[13], 2)) + $signed(group_product(mult_p, group[13], 3));
+    smooth_new <= (smooth_sum > 17'sd16383) ? 14'h3fff : smooth_sum[13:0];
   end
 
-  // cycle 19: weight step, rounded
+  // cycle 14: rounded weight step, new state word, output word
   logic signed [32:0] delta_half_i;
   logic signed [32:0] delta_half_q;
-
-  assign delta_half_i = 33'(sum_i >>> weight_shift[19]) + 33'sd1;
-  assign delta_half_q = 33'(sum_q >>> weight_shift[19]) + 33'sd1;
-
-  always_ff @(posedge clk) begin
-    delta_i <= 32'(delta_half_i >>> 1);
-    delta_q <= 32'(delta_half_q >>> 1);
-  end
-
-  // cycle 20: new state word, output word and commit
+  logic signed [31:0] delta_i;
+  logic signed [31:0] delta_q;
   logic [15:0] weight_new_i;
   logic [15:0] weight_new_q;
   logic [63:0] state_new;
   logic [63:0] out_word;
-  logic [3:0] line_select;
 
+  assign delta_half_i = 33'(sum_i >>> weight_shift[LAST]) + 33'sd1;
+  assign delta_half_q = 33'(sum_q >>> weight_shift[LAST]) + 33'sd1;
+  assign delta_i = 32'(delta_half_i >>> 1);
+  assign delta_q = 32'(delta_half_q >>> 1);
   assign weight_new_i = saturate_16(34'($signed(weight[LAST][15:0])) + 34'(delta_i));
   assign weight_new_q = saturate_16(34'($signed(weight[LAST][31:16])) + 34'(delta_q));
 
@@ -450,7 +491,7 @@ module rfc_engine
     state_new[STATE_W_Q +: WEIGHT_WIDTH] = weight_new_q;
     state_new[STATE_P_FRAC +: P_FRAC_WIDTH] = p_new_frac[LAST];
     state_new[STATE_P_EXP +: P_EXP_WIDTH] = p_new_exp[LAST];
-    state_new[STATE_S +: S_WIDTH] = smooth_new[LAST];
+    state_new[STATE_S +: S_WIDTH] = smooth_new;
     state_new[STATE_ENABLE] = 1'b1;
   end
 
@@ -466,7 +507,16 @@ module rfc_engine
     out_word[OUT_SYMBOL_START] = symbol_start[LAST];
   end
 
-  assign line_select = 4'b0001 << line[LAST];
+  // bank write enables
+  always_comb begin
+    if (valid[LAST] && op[LAST] == OP_CLEAR) begin
+      commit_bank_we_next = 4'b1111;
+    end else if (valid[LAST] && (write_state[LAST] || op[LAST] == OP_WINDOW_WRITE)) begin
+      commit_bank_we_next = 4'b0001 << line[LAST];
+    end else begin
+      commit_bank_we_next = 4'd0;
+    end
+  end
 
   // commit register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -483,13 +533,7 @@ module rfc_engine
       commit_op <= op[LAST];
       commit_line <= line[LAST];
       commit_tone <= tone[LAST];
-      if (valid[LAST] && op[LAST] == OP_CLEAR) begin
-        commit_bank_we <= 4'b1111;
-      end else if (valid[LAST] && (write_state[LAST] || op[LAST] == OP_WINDOW_WRITE)) begin
-        commit_bank_we <= line_select;
-      end else begin
-        commit_bank_we <= 4'd0;
-      end
+      commit_bank_we <= commit_bank_we_next;
       commit_fifo_we <= valid[LAST] && op[LAST] == OP_TONE;
       commit_pop <= valid[LAST] && op[LAST] == OP_TONE;
     end

@@ -23,7 +23,7 @@ module rfc_fifo_in (
 );
 
   localparam int AW = 9;
-  localparam int DEPTH = 2;
+  localparam int DEPTH = 3;
   localparam int CW = 2;
 
   // write register

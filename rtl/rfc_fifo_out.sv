@@ -24,7 +24,7 @@ module rfc_fifo_out
 );
 
   localparam int AW = 8;
-  localparam int ROOM = ENGINE_DEPTH / 2 + 6;
+  localparam int ROOM = ENGINE_DEPTH + 3;
 
   // retained write side pointers
   logic [AW:0]   write_pointer;
@@ -76,7 +76,9 @@ module rfc_fifo_out
   assign out_empty_core = write_gray == commit_gray_core;
 
   // room for every operation that can still commit once issue stops
-  // The engine holds at most ENGINE_DEPTH / 2 + 1 tone words and the sequencer sees this flag two cycles late, so issue stops with a few entries to spare.
+  // At most one tone word issues per cycle from the issue register to the commit register, and the
+  // flag's own register and the choice before the slot add two cycles, so issue stops with room
+  // for ENGINE_DEPTH + 3 words.
   always_comb begin
     commit_pointer_core[AW] = commit_gray_core[AW];
     for (int i = AW - 1; i >= 0; i--) begin

@@ -6,9 +6,7 @@ module rfc_recip (
 );
 
   logic [5:0] lead;
-  logic [15:0] mantissa_next;
   logic [15:0] mantissa;
-  logic signed [5:0] exponent_norm;
   logic [22:0] entry;
   logic [14:0] base;
   logic [7:0] slope;
@@ -25,12 +23,7 @@ module rfc_recip (
         lead = 6'(bit_index);
       end
     end
-    mantissa_next = 16'(value >> (lead - 6'd16));
-  end
-
-  always_ff @(posedge clk) begin
-    mantissa <= mantissa_next;
-    exponent_norm <= $signed(lead - 6'd24);
+    mantissa = 16'(value >> (lead - 6'd16));
   end
 
   // segment table: value at the segment start and drop to the next start
@@ -107,7 +100,7 @@ module rfc_recip (
     base <= entry[22:8];
     slope <= entry[7:0];
     delta <= mantissa[9:0];
-    exponent_table <= exponent_norm;
+    exponent_table <= $signed(lead - 6'd24);
   end
 
   // linear interpolation within the segment

@@ -1,6 +1,8 @@
 module rfc_sequencer
   import rfc_pkg::*;
-(
+#(
+  parameter int MULT_COUNT = 12
+) (
   input  logic                  gclk_core,
   input  logic                  core_rst_n,
 
@@ -41,6 +43,7 @@ module rfc_sequencer
   // engine issue
   output logic                  issue_valid,
   output op_t                   issue_op,
+  output logic [1:0]            issue_group,
   output logic [1:0]            issue_line,
   output logic [10:0]           issue_tone,
   output logic [63:0]           issue_word,
@@ -54,11 +57,17 @@ module rfc_sequencer
   // engine status
   input  logic                  commit_valid,
   input  op_t                   commit_op,
+  input  logic [3:0]            commit_bank_we_next,
   input  logic                  engine_busy,
   output logic                  seq_idle
 );
 
   localparam int DEPTH = ENGINE_DEPTH;
+  localparam bit THREE_GROUPS = MULT_COUNT == 12;
+
+  if (MULT_COUNT != 8 && MULT_COUNT != 12) begin : g_mult_count
+    $error("rfc_sequencer: MULT_COUNT is %0d, only 8 and 12 have an issue frame", MULT_COUNT);
+  end
 
   // request synchronizers
   logic cfg_req_sync;
@@ -86,24 +95,32 @@ module rfc_sequencer
     .q     (issue_hold_sync)
   );
 
-  // slot toggle and start after reset
+  // issue frame and start after reset
+  logic [1:0] issue_phase;
+  logic [1:0] next_phase;
   logic       issue_slot;
+  logic [1:0] slot_group;
   logic [1:0] settle;
   logic       running;
   logic       settled;
 
   always_ff @(posedge gclk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      issue_slot <= 1'b0;
+      issue_phase <= '0;
       settle <= '0;
     end else begin
-      issue_slot <= !issue_slot;
+      issue_phase <= next_phase;
       settle <= {settle[0], 1'b1};
     end
   end
 
   assign running = settle[0];
   assign settled = settle[1];
+
+  // slots in phases 0, 1 and 2 for three groups, 0 and 2 for two
+  assign next_phase = issue_phase + 2'd1;
+  assign issue_slot = THREE_GROUPS ? (next_phase != 2'd3) : !next_phase[0];
+  assign slot_group = THREE_GROUPS ? next_phase : {1'b0, next_phase[1]};
 
   // head word
   logic        head_valid;
@@ -114,7 +131,7 @@ module rfc_sequencer
   logic        head_take;
   logic        tone_issue;
 
-  assign in_pop_ready = running && !head_valid;
+  assign in_pop_ready = running && (!head_valid || tone_issue);
   assign head_take = in_pop_valid && in_pop_ready;
   assign head_tone = head_word[IN_TONE +: 11];
   assign head_line = head_word[IN_LINE +: 2];
@@ -167,13 +184,15 @@ module rfc_sequencer
     end
   end
 
-  // interlock
-  logic [DEPTH-1:1] head_match;
-  logic [DEPTH-1:1] window_match;
+  // interlock against the issue register and the table
+  logic [DEPTH-1:0] head_match;
+  logic [DEPTH-1:0] window_match;
   logic             head_conflict;
   logic             window_conflict;
 
   always_comb begin
+    head_match[0] = issue_valid && (issue_line == head_line) && (issue_tone == head_tone);
+    window_match[0] = issue_valid && (issue_line == win_line) && (issue_tone == win_tone);
     for (int i = 1; i < DEPTH; i++) begin
       head_match[i] = pend_valid[i] && (pend_line[i] == head_line) && (pend_tone[i] == head_tone);
       window_match[i] = pend_valid[i] && (pend_line[i] == win_line) && (pend_tone[i] == win_tone);
@@ -182,6 +201,13 @@ module rfc_sequencer
 
   assign head_conflict = |head_match;
   assign window_conflict = |window_match;
+
+  // bank reads that would meet next cycle's commit write
+  logic head_bank_busy;
+  logic window_bank_busy;
+
+  assign head_bank_busy = commit_bank_we_next[head_line];
+  assign window_bank_busy = !win_write && commit_bank_we_next[win_line];
 
   // window read in flight until the capture register holds its word
   logic       read_stage1;
@@ -269,7 +295,9 @@ module rfc_sequencer
   logic        clear_start;
   logic        clear_issue;
 
-  assign clear_start = clear_req_sync && !clear_ack && !clear_running && !clear_draining && !in_flight && !win_taken;
+  // The first step waits until seq_idle has fallen, so the stop controller never sees the path
+  // drained at the edge at which the step issues.
+  assign clear_start = clear_req_sync && !clear_ack && !clear_running && !clear_draining && !in_flight && !win_taken && !seq_idle;
 
   always_ff @(posedge gclk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -307,15 +335,15 @@ module rfc_sequencer
     end
   end
 
-  // issue choice, made in the cycle before an even-phase edge
+  // issue choice, made in the cycle before a slot
   logic hold_tones;
   logic clear_blocks;
 
   assign hold_tones = issue_hold_sync && !stop_pending_core;
   assign clear_blocks = clear_req_sync;
   assign clear_issue = issue_slot && clear_running && !cfg_wait;
-  assign window_issue = issue_slot && win_go && !win_taken && !clear_blocks && !clear_running && !clear_draining && !cfg_wait && !window_conflict;
-  assign tone_issue = issue_slot && head_valid && cfg_valid && out_room_core && !hold_tones && !(win_go && !win_taken) && !clear_blocks && !clear_running && !clear_draining && !cfg_wait && !head_conflict;
+  assign window_issue = issue_slot && win_go && !win_taken && !clear_blocks && !clear_running && !clear_draining && !cfg_wait && !window_conflict && !window_bank_busy;
+  assign tone_issue = issue_slot && head_valid && cfg_valid && out_room_core && !hold_tones && !(win_go && !win_taken) && !clear_blocks && !clear_running && !clear_draining && !cfg_wait && !head_conflict && !head_bank_busy;
 
   // issue register
   logic next_valid;
@@ -341,6 +369,7 @@ module rfc_sequencer
       issue_valid <= 1'b0;
       issue_window_read <= 1'b0;
       issue_op <= OP_TONE;
+      issue_group <= '0;
       issue_line <= '0;
       issue_tone <= '0;
       issue_in_range <= 1'b0;
@@ -349,6 +378,7 @@ module rfc_sequencer
       issue_valid <= next_valid;
       issue_window_read <= window_issue && !win_write;
       issue_op <= next_op;
+      issue_group <= slot_group;
       if (clear_issue) begin
         issue_line <= '0;
         issue_tone <= clear_tone;
