@@ -3,11 +3,11 @@ module rfc_state_bank (
   input  logic        core_rst_n,
   input  logic        scan_en,
 
-  // read from the sequencer issue register, even cycles
+  // read from the sequencer issue register
   input  logic        read_enable,
   input  logic [10:0] read_address,
 
-  // write from the engine commit register, odd cycles
+  // write from the engine commit register
   input  logic        write_enable,
   input  logic [10:0] write_address,
   input  logic [63:0] write_data,
@@ -20,7 +20,8 @@ module rfc_state_bank (
   logic [10:0] address;
   logic [63:0] sram_read_data;
 
-  // Reads and writes come in opposite slot phases, so the write address can take the port whenever its enable is high.
+  // the sequencer never issues a read into a bank that the commit register writes in the same
+  // cycle, so the write address takes the port whenever its enable is high
   assign enable = read_enable | write_enable;
   assign address = write_enable ? write_address : read_address;
 
@@ -43,7 +44,9 @@ module rfc_state_bank (
     end
   end
 
-  // one access per cycle
-  port_shared : assert property (@(posedge gclk_core) !(read_enable === 1'b1 && write_enable === 1'b1));
+  // One access per cycle. It is checked at the falling edge, where the enables and core_rst_n
+  // have settled, so that it never races the rising edge at which the reset takes effect.
+  port_shared : assert property (@(negedge gclk_core) disable iff (!core_rst_n)
+    !(read_enable === 1'b1 && write_enable === 1'b1));
 
 endmodule

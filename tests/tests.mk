@@ -1,11 +1,12 @@
 SIGNOFF_CONFIG := signoff/gowanda_rfc.toml
 SIGNOFF_JOBS ?= 8
+BENCH_DIR ?= build/signoff/bench
 
 .PHONY: bench mutants model early ci signoff-function signoff
 
 # testbench on the RTL, as sign-off runs it
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BENCH_DIR)
 
 # testbench with mutants and coverage
 signoff-function:
@@ -114,7 +115,8 @@ xcheck-netlist: $(CHECK_NETLIST)
 		--source tests/xcheck_tb.sv
 	$(call run_check,$(CHECK_DIR)/$@,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,netlist)
 
-# the bench without its power-on resets, then a netlist that ignores rst_por_n
+# the bench without its power-on resets, a netlist that ignores rst_por_n, then one whose
+# scan_out[2] is unknown
 xcheck-bad: $(CHECK_NETLIST)
 	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@/skip --source tests/xcheck_tb.sv \
 		--define XCHECK_SKIP_POWER_ON_RESET
@@ -124,3 +126,54 @@ xcheck-bad: $(CHECK_NETLIST)
 	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@/tied --netlist $(CHECK_DIR)/$@/tied/$(TOP).v \
 		--source tests/xcheck_tb.sv
 	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@/tied,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,netlist))
+	$(PYTHON) scripts/simulation_inputs.py unknown-output --netlist $(CHECK_NETLIST) --port "scan_out[2]" \
+		--out $(CHECK_DIR)/$@/scan/$(TOP).v
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@/scan --netlist $(CHECK_DIR)/$@/scan/$(TOP).v \
+		--source tests/xcheck_tb.sv
+	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@/scan,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,netlist))
+	grep -q "unknown scan_out" $(CHECK_DIR)/$@/scan/result.txt
+
+# unit benches, the engine and the sequencer at both multiplier counts
+UNIT_DIR ?= build/unit
+UNIT_SEED ?= 1
+UNIT_BENCHES := engine-8 engine-12 seq-8 seq-12 crossing regs sram state-bank top-smoke
+
+.PHONY: unit unit-bad $(addprefix unit-,$(UNIT_BENCHES))
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+# run folder, bench sources, top module, plusargs, pass line, file list options
+run_unit = $(PYTHON) scripts/simulation_inputs.py files --out $(1) $(foreach s,$(2),--source $(s)) $(6) && \
+	timeout $(CHECK_TIMEOUT) $(call simulate_zero_delay,$(1)/files.f,$(SIMULATION_MODELS),$(3),$(UNIT_SEED),$(4),$(1)/simulation.log); \
+	status=$$?; grep -E '^(seq_tb|engine_tb)?.*(FAIL|PASS|ERROR|error)' $(1)/simulation.log | head -20; \
+	if [ $$status -eq 0 ] && grep -q '^$(5)$$' $(1)/simulation.log; then echo "$(3): PASS"; else echo "$(3): FAIL (status $$status)"; exit 1; fi
+
+unit-engine-8 unit-engine-12: unit-engine-%:
+	$(call run_unit,$(UNIT_DIR)/engine-$*,tests/unit/engine_tb.sv,engine_$*_tb,+seed=$(UNIT_SEED),BENCH PASS)
+
+unit-seq-8 unit-seq-12: unit-seq-%:
+	$(call run_unit,$(UNIT_DIR)/seq-$*,tests/unit/engine_mock.sv tests/unit/seq_tb.sv,seq_$*_tb,+seed=$(UNIT_SEED),BENCH PASS)
+
+unit-crossing:
+	$(call run_unit,$(UNIT_DIR)/crossing,tests/unit/core_mock.sv tests/unit/crossing_tb.sv,crossing_tb,+seed=$(UNIT_SEED),TEST PASSED,--replace rtl/rfc_sync.sv=tests/unit/rfc_sync_jitter.sv)
+
+unit-regs:
+	$(call run_unit,$(UNIT_DIR)/regs,tests/unit/regs_tb.sv,regs_tb,+seed=$(UNIT_SEED),REGS TB PASS)
+
+unit-sram:
+	$(call run_unit,$(UNIT_DIR)/sram,tests/unit/sram_tb.sv,sram_tb,+seed=$(UNIT_SEED),TEST PASSED)
+
+# the port assertion of one state bank from an all-ones start
+unit-state-bank:
+	$(call run_unit,$(UNIT_DIR)/state-bank,tests/unit/state_bank_tb.sv,state_bank_tb,+test=ones,TEST PASSED)
+
+unit-top-smoke:
+	$(call run_unit,$(UNIT_DIR)/top-smoke,tests/unit/top_smoke_tb.sv,top_smoke_tb,+seed=$(UNIT_SEED),TOP SMOKE PASS)
+
+# a wrong expected word, an engine that hides its bank writes from the sequencer, and a read and
+# a write in one cycle at a state bank, where the port assertion must fire
+unit-bad:
+	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/engine-bad,tests/unit/engine_tb.sv,engine_12_tb,+corrupt=5,BENCH PASS))
+	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/seq-bad,tests/unit/engine_mock.sv tests/unit/seq_tb.sv,seq_12_tb,+hide_bank_writes,BENCH PASS))
+	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/state-bank-bad,tests/unit/state_bank_tb.sv,state_bank_tb,+test=collide,TEST PASSED))
+	grep -q "port_shared" $(UNIT_DIR)/state-bank-bad/simulation.log

@@ -1,6 +1,9 @@
-// stands in for the sequencer and the engine: pops in the issue slot, commits DEPTH cycles later
-module core_mock #(
-  parameter int DEPTH = 21
+// stands in for the sequencer and the engine: pops for each issue slot, commits DEPTH cycles after the slot
+module core_mock
+  import rfc_pkg::*;
+#(
+  parameter int MULT_COUNT = 12,
+  parameter int DEPTH = ENGINE_DEPTH
 ) (
   input  logic        gclk_core,
   input  logic        core_rst_n,
@@ -19,7 +22,9 @@ module core_mock #(
   output logic [63:0] win_done_rdata
 );
 
-  logic        slot;
+  logic [1:0]  phase;
+  logic [1:0]  phase_next;
+  logic        slot_next;
   logic [DEPTH-1:0] stage_valid;
   logic [63:0] stage_data [DEPTH];
   logic        pop;
@@ -27,7 +32,10 @@ module core_mock #(
   logic [3:0]  win_timer;
   logic [63:0] result;
 
-  assign in_pop_ready = slot & out_room_core & ~(issue_hold & ~stop_pending_core);
+  // the pop takes the place of the choice in the cycle before a slot
+  assign phase_next = phase + 2'd1;
+  assign slot_next = MULT_COUNT == 12 ? (phase_next != 2'd3) : !phase_next[0];
+  assign in_pop_ready = slot_next & out_room_core & ~(issue_hold & ~stop_pending_core);
   assign pop = in_pop_valid & in_pop_ready;
 
   always_comb begin
@@ -41,7 +49,7 @@ module core_mock #(
 
   always_ff @(posedge gclk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      slot <= 1'b0;
+      phase <= 2'd0;
       stage_valid <= '0;
       for (int i = 0; i < DEPTH; i++) stage_data[i] <= '0;
       commit_pop <= 1'b0;
@@ -52,7 +60,7 @@ module core_mock #(
       win_done <= 1'b0;
       win_done_rdata <= '0;
     end else begin
-      slot <= ~slot;
+      phase <= phase_next;
       stage_valid <= {stage_valid[DEPTH-2:0], pop};
       stage_data[0] <= in_pop_data;
       for (int i = 1; i < DEPTH; i++) stage_data[i] <= stage_data[i - 1];

@@ -477,7 +477,7 @@ module crossing_tb;
       if (drain_cycles > 5000) break;
     end
     $display("drain: %0d pops in %0d core cycles", pops_in_drain, drain_cycles);
-    if (pops_in_drain * 2 + 60 < drain_cycles) fail("input fifo drains slower than one word every two core cycles");
+    if (pops_in_drain * 4 + 180 < drain_cycles * 3) fail("input fifo drains slower than three words in four core cycles");
     #(3000.0);
 
     // overflow: keep issue hold until the fifo is full

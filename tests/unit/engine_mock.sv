@@ -3,12 +3,14 @@
 module engine_mock
   import rfc_pkg::*;
 #(
+  parameter int MULT_COUNT = 8,
   parameter int DEPTH = ENGINE_DEPTH
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             issue_valid,
   input  op_t              issue_op,
+  input  logic [1:0]       issue_group,
   input  logic [1:0]       issue_line,
   input  logic [10:0]      issue_tone,
   input  logic [63:0]      issue_word,
@@ -22,6 +24,7 @@ module engine_mock
   output logic [1:0]       commit_line,
   output logic [10:0]      commit_tone,
   output logic [3:0]       commit_bank_we,
+  output logic [3:0]       commit_bank_we_next,
   output logic [63:0]      commit_bank_wdata,
   output logic             commit_fifo_we,
   output logic [63:0]      commit_fifo_wdata,
@@ -38,6 +41,10 @@ module engine_mock
   logic [63:0] stage_state [1:DEPTH];
   logic [3:0]  held_lambda;
   logic [2:0]  held_smooth;
+
+  // +hide_bank_writes takes commit_bank_we_next away, to see the sequencer test fail on a bank conflict
+  bit hide_bank_writes;
+  initial hide_bank_writes = $test$plusargs("hide_bank_writes");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,12 +71,25 @@ module engine_mock
     end
   end
 
+  function automatic logic [3:0] bank_writes(int stage);
+    if (!stage_valid[stage]) begin
+      return 4'b0000;
+    end
+    case (stage_op[stage])
+      OP_TONE: return stage_range[stage] ? (4'b0001 << stage_line[stage]) : 4'b0000;
+      OP_WINDOW_WRITE: return 4'b0001 << stage_line[stage];
+      OP_CLEAR: return 4'b1111;
+      default: return 4'b0000;
+    endcase
+  endfunction
+
   always_comb begin
     commit_valid = stage_valid[DEPTH];
     commit_op = stage_op[DEPTH];
     commit_line = stage_line[DEPTH];
     commit_tone = stage_tone[DEPTH];
-    commit_bank_we = 4'b0000;
+    commit_bank_we = bank_writes(DEPTH);
+    commit_bank_we_next = hide_bank_writes ? 4'b0000 : bank_writes(DEPTH - 1);
     commit_bank_wdata = 64'd0;
     commit_fifo_we = 1'b0;
     commit_pop = 1'b0;
@@ -79,17 +99,10 @@ module engine_mock
         OP_TONE: begin
           commit_fifo_we = 1'b1;
           commit_pop = 1'b1;
-          if (stage_range[DEPTH]) begin
-            commit_bank_we = 4'b0001 << stage_line[DEPTH];
-            commit_bank_wdata = stage_state[DEPTH] + 64'd1;
-          end
+          commit_bank_wdata = stage_state[DEPTH] + 64'd1;
         end
         OP_WINDOW_WRITE: begin
-          commit_bank_we = 4'b0001 << stage_line[DEPTH];
           commit_bank_wdata = win_wdata;
-        end
-        OP_CLEAR: begin
-          commit_bank_we = 4'b1111;
         end
         default: begin
         end
@@ -112,6 +125,37 @@ module engine_mock
     end
     held_lambda <= cfg_lambda_shift;
     held_smooth <= cfg_smooth_shift;
+  end
+
+  // Each group takes one operation in four cycles, always in the same phase, and the groups of
+  // the slots are fixed: group g in phase g at MULT_COUNT 12, in phase 2 g at MULT_COUNT 8.
+  longint cycle = 0;
+  longint last_issue [4];
+  int     frame = -1;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      frame <= -1;
+      for (int g = 0; g < 4; g++) begin
+        last_issue[g] <= -1;
+      end
+    end else if (issue_valid) begin
+      int slot_phase;
+      int offset;
+      slot_phase = MULT_COUNT == 12 ? int'(issue_group) : 2 * int'(issue_group);
+      offset = int'((cycle - slot_phase) % 4);
+      assert (int'(issue_group) < MULT_COUNT / 4)
+        else $error("issue_group %0d at MULT_COUNT %0d", issue_group, MULT_COUNT);
+      assert (frame < 0 || offset == frame)
+        else $error("issue_group %0d in the wrong phase of the frame", issue_group);
+      assert (last_issue[issue_group] < 0 || cycle - last_issue[issue_group] >= 4)
+        else $error("group %0d issued twice within four cycles", issue_group);
+      if (frame < 0) begin
+        frame <= offset;
+      end
+      last_issue[issue_group] <= cycle;
+    end
   end
 
 endmodule

@@ -1,13 +1,18 @@
-module engine_tb;
+`timescale 1ns/1ps
+
+module engine_tb #(
+  parameter int MULT_COUNT = 8
+);
   import rfc_pkg::*;
 
   localparam int MAX_VECTORS = 2048;
-  localparam int MAX_PENDING = 64;
+  localparam int D = ENGINE_DEPTH;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
   logic              issue_valid = 1'b0;
   op_t               issue_op = OP_TONE;
+  logic [1:0]        issue_group = 2'd0;
   logic [1:0]        issue_line = 2'd0;
   logic [10:0]       issue_tone = 11'd0;
   logic [63:0]       issue_word = 64'd0;
@@ -21,13 +26,18 @@ module engine_tb;
   logic [1:0]        commit_line;
   logic [10:0]       commit_tone;
   logic [3:0]        commit_bank_we;
+  logic [3:0]        commit_bank_we_next;
   logic [63:0]       commit_bank_wdata;
   logic              commit_fifo_we;
   logic [63:0]       commit_fifo_wdata;
   logic              commit_pop;
   logic              engine_busy;
 
-  rfc_engine dut (.*);
+  rfc_engine #(
+    .MULT_COUNT(MULT_COUNT)
+  ) dut (
+    .*
+  );
 
   always #5.882 clk = ~clk;
 
@@ -42,165 +52,281 @@ module engine_tb;
   logic [63:0] vec_out [MAX_VECTORS];
   logic [63:0] vec_new [MAX_VECTORS];
 
-  // expected commits, in issue order
-  op_t         exp_op [MAX_PENDING];
-  logic [1:0]  exp_line [MAX_PENDING];
-  logic [10:0] exp_tone [MAX_PENDING];
-  logic [3:0]  exp_bank_we [MAX_PENDING];
-  logic [63:0] exp_bank_wdata [MAX_PENDING];
-  logic        exp_fifo [MAX_PENDING];
-  logic [63:0] exp_fifo_wdata [MAX_PENDING];
-  longint      exp_cycle [MAX_PENDING];
-  int          head = 0;
-  int          tail = 0;
+  // expected commits, oldest first
+  typedef struct {
+    longint      issued;
+    op_t         op;
+    logic [1:0]  line;
+    logic [10:0] tone;
+    logic [3:0]  bank_we;
+    logic [63:0] bank_wdata;
+    logic        fifo;
+    logic [63:0] fifo_wdata;
+    int          vector;
+  } expect_t;
+  expect_t expected [$];
 
-  longint      cycle = 0;
-  int          errors = 0;
-  int          commits = 0;
-  int          tone_commits = 0;
-  logic        window_in_flight = 1'b0;
+  longint cycle = 0;
+  int     errors = 0;
+  int     commits = 0;
+  int     tone_commits = 0;
+  int     tone_issues = 0;
+  int     issues_in_group [4] = '{0, 0, 0, 0};
+  int     corrupt = -1;
+  bit     window_in_flight = 1'b0;
 
-  // state word at the bank capture registers in cycle 2
-  logic [63:0] vec_state_now = 64'd0;
-  logic        read_valid;
-  logic [1:0]  read_line;
-  logic [63:0] read_state;
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  // Phase 0 is the cycle in which the reset is released, plus a start offset, so that a second
+  // pass can run the same groups on another alignment of the frame.
+  int frame_start = 0;
+  int phase = 0;
+
+  function automatic bit slot(int at_phase);
+    if (MULT_COUNT == 12) begin
+      return at_phase != 3;
+    end
+    return at_phase % 2 == 0;
+  endfunction
+
+  function automatic logic [1:0] group_of(int at_phase);
+    if (MULT_COUNT == 12) begin
+      return 2'(at_phase);
+    end
+    return 2'(at_phase / 2);
+  endfunction
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    read_valid <= issue_valid;
+    if (!rst_n) begin
+      phase <= frame_start;
+    end else begin
+      phase <= (phase + 1) % 4;
+    end
+  end
+
+  // bank capture registers: the vector's state word on the op's line in cycle 2, noise elsewhere
+  logic [63:0] read_state = 64'd0;
+  logic        read_valid = 1'b0;
+  logic [1:0]  read_line = 2'd0;
+  logic [63:0] read_word = 64'd0;
+
+  always @(posedge clk) begin
+    read_valid <= issue_valid && (issue_op == OP_TONE);
     read_line <= issue_line;
-    read_state <= vec_state_now;
+    read_word <= read_state;
     for (int index = 0; index < 4; index++) begin
       bank_rdata[index] <= {$urandom, $urandom};
     end
     if (read_valid) begin
-      bank_rdata[read_line] <= read_state;
+      bank_rdata[read_line] <= read_word;
     end
   end
-
-  task automatic push(op_t op, logic [1:0] line, logic [10:0] tone, logic [3:0] we, logic [63:0] wdata,
-                      logic fifo, logic [63:0] fifo_wdata);
-    exp_op[tail % MAX_PENDING] = op;
-    exp_line[tail % MAX_PENDING] = line;
-    exp_tone[tail % MAX_PENDING] = tone;
-    exp_bank_we[tail % MAX_PENDING] = we;
-    exp_bank_wdata[tail % MAX_PENDING] = wdata;
-    exp_fifo[tail % MAX_PENDING] = fifo;
-    exp_fifo_wdata[tail % MAX_PENDING] = fifo_wdata;
-    exp_cycle[tail % MAX_PENDING] = cycle + longint'(ENGINE_DEPTH);
-    tail++;
-  endtask
 
   // commit check, half a cycle after each edge
+  logic [3:0] we_next_before = 4'd0;
+  bit         we_next_known = 1'b0;
+
   always @(negedge clk) begin
-    if (rst_n && commit_valid) begin
-      int slot;
-      commits++;
-      if (head == tail) begin
-        $display("BENCH FAIL unexpected commit at cycle %0d", cycle);
-        errors++;
-      end else begin
-        slot = head % MAX_PENDING;
-        head++;
-        if (cycle !== exp_cycle[slot]) begin
-          $display("BENCH FAIL commit at cycle %0d, expected %0d", cycle, exp_cycle[slot]);
-          errors++;
-        end
-        if (commit_op !== exp_op[slot] || commit_line !== exp_line[slot] || commit_tone !== exp_tone[slot]) begin
-          $display("BENCH FAIL commit op %0d line %0d tone %0d, expected %0d %0d %0d", commit_op, commit_line,
-                   commit_tone, exp_op[slot], exp_line[slot], exp_tone[slot]);
-          errors++;
-        end
-        if (commit_bank_we !== exp_bank_we[slot]) begin
-          $display("BENCH FAIL bank_we %b, expected %b, cycle %0d", commit_bank_we, exp_bank_we[slot], cycle);
-          errors++;
-        end
-        if (commit_bank_we !== 4'd0 && commit_bank_wdata !== exp_bank_wdata[slot]) begin
-          $display("BENCH FAIL bank_wdata %016x, expected %016x, cycle %0d", commit_bank_wdata,
-                   exp_bank_wdata[slot], cycle);
-          errors++;
-        end
-        if (commit_fifo_we !== exp_fifo[slot] || commit_pop !== exp_fifo[slot]) begin
-          $display("BENCH FAIL fifo_we %b pop %b, expected %b", commit_fifo_we, commit_pop, exp_fifo[slot]);
-          errors++;
-        end
-        if (exp_fifo[slot] && commit_fifo_wdata !== exp_fifo_wdata[slot]) begin
-          $display("BENCH FAIL fifo_wdata %016x, expected %016x, cycle %0d", commit_fifo_wdata,
-                   exp_fifo_wdata[slot], cycle);
-          errors++;
-        end
-        if (exp_op[slot] == OP_TONE) begin
-          tone_commits++;
-        end
-        if (exp_op[slot] == OP_WINDOW_WRITE) begin
-          window_in_flight = 1'b0;
+    if (!rst_n) begin
+      we_next_known = 1'b0;
+      if (commit_valid !== 1'b0 || commit_bank_we !== 4'd0 || commit_fifo_we !== 1'b0 || commit_pop !== 1'b0 ||
+          engine_busy !== 1'b0 || $isunknown(commit_bank_we_next)) begin
+        fail("commit outputs or engine_busy active during reset");
+      end
+    end else begin
+      bit busy_expected;
+
+      if ($isunknown({commit_valid, commit_bank_we, commit_bank_we_next, commit_fifo_we, commit_pop, engine_busy})) begin
+        fail("unknown commit control");
+      end
+
+      // one cycle ahead of the bank write
+      if (we_next_known && commit_bank_we !== we_next_before) begin
+        fail($sformatf("commit_bank_we %b, commit_bank_we_next was %b a cycle before", commit_bank_we, we_next_before));
+      end
+      we_next_before = commit_bank_we_next;
+      we_next_known = 1'b1;
+
+      // an operation is in cycles 1 to D
+      busy_expected = 1'b0;
+      foreach (expected[index]) begin
+        if (cycle > expected[index].issued && cycle <= expected[index].issued + D) begin
+          busy_expected = 1'b1;
         end
       end
-    end
-    if (rst_n && $isunknown({commit_valid, commit_bank_we, commit_fifo_we, commit_pop, engine_busy})) begin
-      $display("BENCH FAIL unknown commit control at cycle %0d", cycle);
-      errors++;
-    end
-    if (rst_n && !commit_valid && (commit_bank_we !== 4'd0 || commit_fifo_we || commit_pop)) begin
-      $display("BENCH FAIL write strobe without commit at cycle %0d", cycle);
-      errors++;
+      if (engine_busy !== busy_expected) begin
+        fail($sformatf("engine_busy %b, expected %b", engine_busy, busy_expected));
+      end
+
+      if (expected.size() > 0 && expected[0].issued + D < cycle) begin
+        fail($sformatf("no commit for the op issued at cycle %0d", expected[0].issued));
+        void'(expected.pop_front());
+      end
+
+      if (commit_valid) begin
+        commits++;
+        if (expected.size() == 0 || expected[0].issued + D != cycle) begin
+          fail("commit with no operation due");
+        end else begin
+          expect_t want;
+          want = expected.pop_front();
+          if (commit_op !== want.op || commit_line !== want.line || commit_tone !== want.tone) begin
+            fail($sformatf("commit op %0d line %0d tone %0d, expected %0d %0d %0d", commit_op, commit_line,
+                           commit_tone, want.op, want.line, want.tone));
+          end
+          if (commit_bank_we !== want.bank_we) begin
+            fail($sformatf("bank_we %b, expected %b (vector %0d)", commit_bank_we, want.bank_we, want.vector));
+          end
+          if (want.bank_we != 4'd0 && commit_bank_wdata !== want.bank_wdata) begin
+            fail($sformatf("bank_wdata %016x, expected %016x (vector %0d)", commit_bank_wdata, want.bank_wdata,
+                           want.vector));
+          end
+          if (commit_fifo_we !== want.fifo || commit_pop !== want.fifo) begin
+            fail($sformatf("fifo_we %b pop %b, expected %b", commit_fifo_we, commit_pop, want.fifo));
+          end
+          if (want.fifo && commit_fifo_wdata !== want.fifo_wdata) begin
+            fail($sformatf("fifo_wdata %016x, expected %016x (vector %0d)", commit_fifo_wdata, want.fifo_wdata,
+                           want.vector));
+          end
+          if (want.op == OP_TONE) begin
+            tone_commits++;
+          end
+          if (want.op == OP_WINDOW_WRITE) begin
+            window_in_flight = 1'b0;
+          end
+        end
+      end else if (commit_bank_we !== 4'd0 || commit_fifo_we || commit_pop) begin
+        fail("write strobe without commit");
+      end
     end
   end
 
-  // inputs change 1 ns after the edge, as from a register
-  task automatic step();
+  // inputs change 1 ns after the edge, as from a register; outside an issue they carry noise
+  task automatic next_cycle();
     @(posedge clk);
     #1;
-  endtask
-
-  task automatic idle_cycle();
     issue_valid = 1'b0;
-    step();
+    issue_op = op_t'($urandom);
+    issue_group = 2'($urandom);
+    issue_line = 2'($urandom);
+    issue_tone = 11'($urandom);
+    issue_word = {$urandom, $urandom};
+    issue_in_range = 1'($urandom);
+    read_state = {$urandom, $urandom};
+    if (!window_in_flight) begin
+      win_wdata = {$urandom, $urandom};
+    end
   endtask
 
-  // ops issue in even cycles; a bubble slot is two idle cycles
+  task automatic next_slot();
+    next_cycle();
+    while (!slot(phase)) begin
+      next_cycle();
+    end
+  endtask
+
   task automatic issue(op_t op, logic [1:0] line, logic [10:0] tone, logic [63:0] word, logic in_range,
-                       logic [63:0] state);
+                       logic [63:0] state, expect_t want);
+    next_slot();
     issue_valid = 1'b1;
     issue_op = op;
+    issue_group = group_of(phase);
     issue_line = line;
     issue_tone = tone;
     issue_word = word;
     issue_in_range = in_range;
-    vec_state_now = state;
-    step();
-    issue_valid = 1'b0;
-    issue_word = {$urandom, $urandom};
-    step();
+    read_state = state;
+    issues_in_group[group_of(phase)]++;
+    want.issued = cycle;
+    expected.push_back(want);
+  endtask
+
+  task automatic tone_op(int index);
+    expect_t want;
+    logic [1:0] line;
+    logic [10:0] tone;
+    line = vec_word[index][IN_LINE +: 2];
+    tone = vec_word[index][IN_TONE +: 11];
+    want.op = OP_TONE;
+    want.line = line;
+    want.tone = tone;
+    want.bank_we = vec_write[index] ? (4'b0001 << line) : 4'd0;
+    want.bank_wdata = vec_new[index];
+    want.fifo = 1'b1;
+    want.fifo_wdata = vec_out[index];
+    want.vector = index;
+    if (index == corrupt) begin
+      want.fifo_wdata[0] = !want.fifo_wdata[0];
+    end
+    issue(OP_TONE, line, tone, vec_word[index], vec_in_range[index], vec_state[index], want);
+    tone_issues++;
+  endtask
+
+  // one window write at a time, since win_wdata is shared
+  task automatic window_write(logic [1:0] line, logic [10:0] tone, logic [63:0] data);
+    expect_t want;
+    while (window_in_flight) begin
+      next_slot();
+    end
+    want.op = OP_WINDOW_WRITE;
+    want.line = line;
+    want.tone = tone;
+    want.bank_we = 4'b0001 << line;
+    want.bank_wdata = data;
+    want.fifo = 1'b0;
+    want.fifo_wdata = 64'd0;
+    want.vector = -1;
+    issue(OP_WINDOW_WRITE, line, tone, {$urandom, $urandom}, 1'($urandom), {$urandom, $urandom}, want);
+    win_wdata = data;
+    window_in_flight = 1'b1;
+  endtask
+
+  task automatic clear_step(logic [10:0] tone);
+    expect_t want;
+    want.op = OP_CLEAR;
+    want.line = 2'd0;
+    want.tone = tone;
+    want.bank_we = 4'b1111;
+    want.bank_wdata = STATE_CLEARED;
+    want.fifo = 1'b0;
+    want.fifo_wdata = 64'd0;
+    want.vector = -1;
+    issue(OP_CLEAR, 2'd0, tone, {$urandom, $urandom}, 1'($urandom), {$urandom, $urandom}, want);
   endtask
 
   task automatic drain();
-    while (engine_busy) begin
-      step();
+    while (expected.size() > 0) begin
+      next_cycle();
     end
-    if (cycle % 2 == 1) begin
-      step();
+    next_cycle();
+  endtask
+
+  task automatic configure(int n, int m);
+    if (n != int'(cfg_lambda_shift) || m != int'(cfg_smooth_shift)) begin
+      drain();
+      cfg_lambda_shift = 4'(n);
+      cfg_smooth_shift = 3'(m);
+      next_cycle();
     end
   endtask
 
-  task automatic window_write(logic [1:0] line, logic [10:0] tone, logic [63:0] data);
-    while (window_in_flight) begin
-      idle_cycle();
-      idle_cycle();
+  // a few idle slots, or none, between runs of back-to-back groups
+  task automatic maybe_idle(int index);
+    if (index % 11 == 4) begin
+      next_slot();
     end
-    window_in_flight = 1'b1;
-    win_wdata = data;
-    push(OP_WINDOW_WRITE, line, tone, 4'b0001 << line, data, 1'b0, 64'd0);
-    issue(OP_WINDOW_WRITE, line, tone, {$urandom, $urandom}, 1'b1, {$urandom, $urandom});
+    if (index % 29 == 13) begin
+      repeat (1 + index % 3) next_slot();
+    end
   endtask
 
-  task automatic clear(logic [10:0] tone);
-    push(OP_CLEAR, 2'd0, tone, 4'b1111, STATE_CLEARED, 1'b0, 64'd0);
-    issue(OP_CLEAR, 2'd0, tone, {$urandom, $urandom}, 1'b1, {$urandom, $urandom});
-  endtask
-
-  initial begin
+  task automatic read_vectors();
     int file;
     int scanned;
     string text;
@@ -216,7 +342,7 @@ module engine_tb;
     file = $fopen("tests/cases/update_vectors.txt", "r");
     if (file == 0) begin
       $display("BENCH FAIL cannot open tests/cases/update_vectors.txt");
-      $fatal(1);
+      $fatal(1, "no vectors");
     end
     vector_count = 0;
     while (!$feof(file)) begin
@@ -235,70 +361,135 @@ module engine_tb;
           vec_new[vector_count] = next;
           vector_count++;
         end else if (scanned > 0) begin
-          $display("BENCH FAIL unparsed vector line: %s", text);
-          errors++;
+          fail($sformatf("unparsed vector line: %s", text));
         end
       end
     end
     $fclose(file);
     if (vector_count < 100) begin
       $display("BENCH FAIL only %0d vectors", vector_count);
-      $fatal(1);
+      $fatal(1, "too few vectors");
+    end
+  endtask
+
+  initial begin
+    int by_setting [$];
+
+    if (!(MULT_COUNT inside {8, 12})) begin
+      $fatal(1, "MULT_COUNT %0d has no issue frame", MULT_COUNT);
+    end
+    if (!$value$plusargs("corrupt=%d", corrupt)) begin
+      corrupt = -1;
+    end
+    if (D != 15) begin
+      fail($sformatf("ENGINE_DEPTH is %0d, the schedule gives 15", D));
+    end
+    read_vectors();
+
+    // Every vector carries its own state word, so the order is free. Grouping the vectors by n
+    // and m keeps the engine full between the configuration changes.
+    for (int n = 0; n < 16; n++) begin
+      for (int m = 0; m < 8; m++) begin
+        for (int index = 0; index < vector_count; index++) begin
+          if (vec_n[index] == n && vec_m[index] == m) begin
+            by_setting.push_back(index);
+          end
+        end
+      end
     end
 
-    repeat (4) step();
+    repeat (4) next_cycle();
     rst_n = 1'b1;
-    repeat (2) step();
 
-    for (int index = 0; index < vector_count; index++) begin
-      logic [1:0] line;
-      logic [10:0] tone;
-      if (vec_n[index] != int'(cfg_lambda_shift) || vec_m[index] != int'(cfg_smooth_shift)) begin
-        drain();
-        cfg_lambda_shift = 4'(vec_n[index]);
-        cfg_smooth_shift = 3'(vec_m[index]);
-        step();
-        step();
-      end
-      line = vec_word[index][IN_LINE +: 2];
-      tone = vec_word[index][IN_TONE +: 11];
-      push(OP_TONE, line, tone, vec_write[index] ? (4'b0001 << line) : 4'd0, vec_new[index], 1'b1, vec_out[index]);
-      issue(OP_TONE, line, tone, vec_word[index], vec_in_range[index], vec_state[index]);
-      if (index % 37 == 5) begin
+    // every vector at the full rate, with window writes and clear steps between them
+    foreach (by_setting[position]) begin
+      int index;
+      index = by_setting[position];
+      configure(vec_n[index], vec_m[index]);
+      tone_op(index);
+      if (position % 37 == 5) begin
         window_write(2'($urandom), 11'($urandom), {$urandom, $urandom});
       end
-      if (index % 101 == 50) begin
-        clear(11'($urandom));
+      if (position % 53 == 20) begin
+        for (int step = 0; step < 5; step++) begin
+          clear_step(11'(position + step));
+        end
       end
-      if (index % 13 == 7) begin
-        idle_cycle();
-        idle_cycle();
+      maybe_idle(position);
+    end
+
+    // a reset with operations in flight: none of them commits
+    drain();
+    for (int index = 0, count = 0; count < 12; index = (index + 1) % vector_count) begin
+      if (vec_n[index] == int'(cfg_lambda_shift) && vec_m[index] == int'(cfg_smooth_shift)) begin
+        tone_op(index);
+        count++;
       end
+    end
+    next_cycle();
+    rst_n = 1'b0;
+    foreach (expected[index]) begin
+      if (expected[index].op == OP_TONE) begin
+        tone_issues--;
+      end
+    end
+    expected.delete();
+    window_in_flight = 1'b0;
+    repeat (3) next_cycle();
+    frame_start = 1;
+    next_cycle();
+    rst_n = 1'b1;
+
+    // the file in its own order on a frame shifted by one cycle
+    for (int index = 0; index < vector_count; index++) begin
+      configure(vec_n[index], vec_m[index]);
+      tone_op(index);
+      if (index % 41 == 7) begin
+        window_write(2'($urandom), 11'($urandom), {$urandom, $urandom});
+      end
+      if (index % 97 == 60) begin
+        clear_step(11'($urandom));
+      end
+      maybe_idle(index + 5);
     end
 
     drain();
-    repeat (4) step();
-    if (head != tail) begin
-      $display("BENCH FAIL %0d operations never committed", tail - head);
-      errors++;
+    repeat (4) next_cycle();
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d operations never committed", expected.size()));
     end
-    if (tone_commits != vector_count) begin
-      $display("BENCH FAIL %0d tone commits for %0d vectors", tone_commits, vector_count);
-      errors++;
+    if (tone_commits != tone_issues || tone_issues < 2 * vector_count) begin
+      fail($sformatf("%0d tone commits, %0d tone issues left after the reset, %0d vectors", tone_commits,
+                     tone_issues, vector_count));
     end
-    $display("engine_tb: %0d vectors, %0d commits, %0d errors", vector_count, commits, errors);
+    for (int group = 0; group < MULT_COUNT / 4; group++) begin
+      if (issues_in_group[group] == 0) begin
+        fail($sformatf("group %0d never issued", group));
+      end
+    end
+    $display("engine_tb: MULT_COUNT %0d, %0d vectors, %0d commits, issues by group %0d %0d %0d, %0d errors",
+             MULT_COUNT, vector_count, commits, issues_in_group[0], issues_in_group[1], issues_in_group[2], errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL");
+      $display("BENCH FAIL %0d errors", errors);
+      $error("engine test failed");
     end
     $finish;
   end
 
   initial begin
-    #2000000;
+    #2ms;
     $display("BENCH FAIL watchdog");
-    $fatal(1);
+    $fatal(1, "watchdog");
   end
 
+endmodule
+
+module engine_8_tb;
+  engine_tb #(.MULT_COUNT(8)) bench ();
+endmodule
+
+module engine_12_tb;
+  engine_tb #(.MULT_COUNT(12)) bench ();
 endmodule

@@ -374,7 +374,7 @@ module regs_tb;
       fail("configuration write not taken whole");
     end
     write_reg(12'h008, 32'h0F0F_0FFF);
-    check_reg(12'h008, 32'h070F_0FFF);
+    check_reg(12'h008, 32'h0703_0FFF);
     write_reg(12'h008, 32'h0001_0020, 4'b0011);
     write_reg(12'h008, 32'h0002_0000, 4'b0100);
     wait_cfg_idle();
