@@ -106,7 +106,8 @@ specification. core_stop_req and fft_stop_req come from the power manager withou
 relation, and core_stop_ack and fft_stop_ack are levels that the power manager synchronizes.
 
 scan_en must be held at 0 in the functional mode. In scan shift it is held at 1, which opens
-the root gates and holds the reset synchronizer outputs inactive.
+the root gates and holds the reset synchronizer outputs inactive. In the functional mode every
+output, scan_out included, is known in a four-state simulation once the resets have acted.
 
 Fill and density
 ----------------

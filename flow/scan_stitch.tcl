@@ -44,6 +44,21 @@ proc is_synchronizer {name paths} {
     return 0
 }
 
+# a tie cell has a signal output and no signal input
+proc is_tie {master} {
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            return 0
+        }
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
 # a flop whose reset pin is held by a tie cell has no reset, so its value after reset is unknown
 proc has_reset {inst} {
     set iterm [$inst findITerm RESET_B]
@@ -55,11 +70,63 @@ proc has_reset {inst} {
         return 0
     }
     foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [string match *tie* [[[$other getInst] getMaster] getName]]} {
+        if {[$other isOutputSignal] && [is_tie [[$other getInst] getMaster]]} {
             return 0
         }
     }
     return 1
+}
+
+# Flops whose functional input cone holds only flops with a reset, input ports and tie cells, as
+# a dict of their names. Unknown values start at the outputs of SRAMs and of sequential cells
+# without a reset and are followed forward through combinational cells to the D pins of flops.
+# The scan data and enable pins are not followed.
+proc known_after_reset {} {
+    set pending {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![has_reset $inst])} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend pending [$iterm getNet]
+                }
+            }
+        }
+    }
+
+    set unknown {}
+    set seen {}
+    for {set head 0} {$head < [llength $pending]} {incr head} {
+        set net [lindex $pending $head]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    dict set unknown [$inst getName] 1
+                }
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+
+    set known {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && [has_reset $inst] && ![dict exists $unknown [$inst getName]]} {
+            dict set known [$inst getName] 1
+        }
+    }
+    return $known
 }
 
 proc output_net {inst} {
@@ -128,6 +195,26 @@ proc place_order {insts band} {
     return [lmap item $sorted { lindex $item 3 }]
 }
 
+# a flop that drives a reset pin would put scan_out on a reset tree
+proc drives_reset {inst} {
+    set iterm [$inst findITerm Q]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] in {RESET_B SET_B}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc chain_end {ordered position known paths} {
+    set inst [lindex $ordered $position]
+    set name [$inst getName]
+    return [expr {[dict exists $known $name] && ![is_synchronizer $name $paths] && ![drives_reset $inst]}]
+}
+
 # Chains are stitched by place, each inside one clock domain and of balanced length there.
 proc stitch_chains {chain_count twins synchronizer_file chain_file} {
     set scan_masters [dict values $twins]
@@ -156,6 +243,9 @@ proc stitch_chains {chain_count twins synchronizer_file chain_file} {
     }
     set shares [share_chains $counts $chain_count]
 
+    set known [known_after_reset]
+    puts "scan: [dict size $known] flops known once the resets have acted"
+
     set enable [port_net scan_en]
     set band [microns 40]
     set index 0
@@ -164,26 +254,55 @@ proc stitch_chains {chain_count twins synchronizer_file chain_file} {
         set ordered [place_order [dict get $domains $domain] $band]
         set share [dict get $shares $domain]
         set total [llength $ordered]
-        set start 0
+        set lengths {}
         for {set part 0} {$part < $share} {incr part} {
-            set length [expr {$total / $share + ($part < $total % $share ? 1 : 0)}]
+            lappend lengths [expr {$total / $share + ($part < $total % $share ? 1 : 0)}]
+        }
+
+        # End each chain on a flop that is known once the resets have acted and is no
+        # synchronizer stage, so that scan_out is known after reset in the functional mode. A
+        # chain without one takes the nearest one of a neighbouring chain in exchange for its
+        # last flop, so the lengths stay balanced.
+        set ends {}
+        set start 0
+        foreach length $lengths {
+            set last [expr {$start + $length - 1}]
+            set pick -1
+            for {set position $last} {$position >= $start} {incr position -1} {
+                if {[chain_end $ordered $position $known $paths]} {
+                    set pick $position
+                    break
+                }
+            }
+            if {$pick >= 0} {
+                set tail [lindex $ordered $pick]
+                set ordered [linsert [lreplace $ordered $pick $pick] $last $tail]
+            } else {
+                for {set distance 1} {$pick < 0 && $distance < $total} {incr distance} {
+                    foreach position [list [expr {$last + $distance}] [expr {$start - $distance}]] {
+                        if {$position >= 0 && $position < $total && $position ni $ends
+                                && [chain_end $ordered $position $known $paths]} {
+                            set pick $position
+                            break
+                        }
+                    }
+                }
+                if {$pick < 0} {
+                    error "$domain has no flop outside the synchronizers that is known after reset for\
+                        the end of chain [expr {$index + [llength $ends]}]"
+                }
+                set tail [lindex $ordered $pick]
+                lset ordered $pick [lindex $ordered $last]
+                lset ordered $last $tail
+            }
+            lappend ends $last
+            incr start $length
+        }
+
+        set start 0
+        foreach length $lengths {
             set chain [lrange $ordered $start [expr {$start + $length - 1}]]
             incr start $length
-
-            # End each chain on a flop that has a reset and is no synchronizer stage, so that
-            # scan_out is known after reset in the functional mode.
-            set last [expr {[llength $chain] - 1}]
-            for {set pick $last} {$pick >= 0} {incr pick -1} {
-                set inst [lindex $chain $pick]
-                if {![is_synchronizer [$inst getName] $paths] && [has_reset $inst]} break
-            }
-            if {$pick < 0} {
-                error "chain $index of $domain holds no flop with a reset outside the synchronizers"
-            }
-            if {$pick != $last} {
-                set tail [lindex $chain $pick]
-                set chain [linsert [lreplace $chain $pick $pick] end $tail]
-            }
 
             set previous [port_net "scan_in\[$index\]"]
             foreach inst $chain {
@@ -209,7 +328,7 @@ proc stitch_chains {chain_count twins synchronizer_file chain_file} {
                 if {$loads == 0} {
                     odb::dbNet_destroy $old
                     foreach inst $drivers {
-                        if {[string match *tie* [[$inst getMaster] getName]]} {
+                        if {[is_tie [$inst getMaster]]} {
                             odb::dbInst_destroy $inst
                         }
                     }
@@ -220,7 +339,7 @@ proc stitch_chains {chain_count twins synchronizer_file chain_file} {
             dict set record $index [dict create domain $domain length [llength $chain] \
                 scan_in "scan_in\[$index\]" scan_out "scan_out\[$index\]" \
                 flops [lmap inst $chain { $inst getName }]]
-            puts "scan chain $index: $domain, [llength $chain] flops"
+            puts "scan chain $index: $domain, [llength $chain] flops, ends on [[lindex $chain end] getName]"
             incr index
         }
     }

@@ -164,6 +164,20 @@ def tie_port(args):
     print(f"{args.out}: {count} cell pins on {args.port} tied to {args.value}")
 
 
+def unknown_output(args):
+    netlist = Netlist(args.netlist)
+    if args.port not in netlist.drivers:
+        fail(f"no cell drives {args.port}")
+    cell, name, pins = netlist.drivers[args.port]
+    if not BUFFERS.match(cell):
+        fail(f"{args.port} is driven by {cell} {name}, not by a buffer")
+    pins = dict(pins)
+    pins["A"] = "1'bx"
+    netlist.replace(netlist.named(name), connection_text(cell, name, pins))
+    reparse(netlist, args.out)
+    print(f"{args.out}: input of {name}, the buffer of {args.port}, unknown")
+
+
 def scan_lengths(args):
     chains = json.loads(Path(args.chains).read_text())
     if sorted(chains, key=int) != [str(index) for index in range(8)]:
@@ -208,6 +222,12 @@ def main():
     tie.add_argument("--value", required=True)
     tie.add_argument("--out", required=True)
     tie.set_defaults(run=tie_port)
+
+    unknown = commands.add_parser("unknown-output")
+    unknown.add_argument("--netlist", required=True)
+    unknown.add_argument("--port", required=True)
+    unknown.add_argument("--out", required=True)
+    unknown.set_defaults(run=unknown_output)
 
     lengths = commands.add_parser("scan-lengths")
     lengths.add_argument("--chains", required=True)

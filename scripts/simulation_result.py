@@ -134,8 +134,8 @@ def xcheck(args):
         judge.at_least(int(samples.group(1)), 1, "samples")
         if int(samples.group(4)) != 0:
             judge.problems.append(f"{samples.group(4)} samples with an unknown output")
-        print(f"  {samples.group(1)} samples of every control and data output from {samples.group(2)} to "
-              f"{samples.group(3)} ns, {samples.group(4)} unknown")
+        print(f"  {samples.group(1)} samples of every output from {samples.group(2)} to {samples.group(3)} ns, "
+              f"{samples.group(4)} unknown")
     if resets:
         counts = [int(value) for value in resets.groups()]
         for value, what in zip(counts, ("rst_por_n", "rst_core_n", "rst_fft_n", "rst_apb_n")):
@@ -146,8 +146,6 @@ def xcheck(args):
         print(f"  {traffic.group(0)[len('xcheck traffic: '):]}")
     for line in re.findall(r"^xcheck unknown (.*)$", judge.text, re.M):
         print(f"  unknown {line}")
-    for line in re.findall(r"^xcheck note: (.*)$", judge.text, re.M):
-        print(f"  not judged: {line}")
     judge.finish(f"xcheck-{args.design}")
 
 

@@ -123,18 +123,12 @@ module xcheck_tb;
     join_none
   end
 
-  // outputs after reset: control outputs always known, data known while its valid is known
-  // In the functional mode scan_out shows the last flop of each chain, which can hold engine data
-  // that stays unknown until the state clear has passed through the engine. It is no control
-  // output, so it is reported apart and fails nothing here.
-  localparam int OUTPUTS = 8;
+  // outputs after reset: control and scan outputs always known, data known while its valid is known
+  localparam int OUTPUTS = 9;
   string   output_names[OUTPUTS] = '{"tone_out_valid", "apb_pready", "apb_pslverr", "irq", "core_stop_ack",
-                                     "fft_stop_ack", "tone_out_data", "apb_prdata"};
-  int      scan_out_unknowns;
-  realtime scan_out_last;
+                                     "fft_stop_ack", "scan_out", "tone_out_data", "apb_prdata"};
   int      output_unknowns[OUTPUTS];
   realtime output_last[OUTPUTS];
-  logic [7:0] scan_unknown;
 
   task automatic sample(string clock);
     bit unknown[OUTPUTS];
@@ -143,7 +137,7 @@ module xcheck_tb;
     end
     samples++;
     unknown = '{$isunknown(tone_out_valid), $isunknown(apb_pready), $isunknown(apb_pslverr), $isunknown(irq),
-                $isunknown(core_stop_ack), $isunknown(fft_stop_ack),
+                $isunknown(core_stop_ack), $isunknown(fft_stop_ack), $isunknown(scan_out),
                 !$isunknown(tone_out_valid) && $isunknown(tone_out_data),
                 !$isunknown(apb_pready) && $isunknown(apb_prdata)};
     if (unknown.or()) begin
@@ -153,13 +147,6 @@ module xcheck_tb;
                  $realtime, clock, tone_out_valid, apb_pready, apb_pslverr, irq, core_stop_ack, fft_stop_ack,
                  scan_out, tone_out_data, apb_prdata);
       end
-    end
-    foreach (scan_out[i]) begin
-      scan_unknown[i] = scan_unknown[i] === 1'b1 || $isunknown(scan_out[i]);
-    end
-    if ($isunknown(scan_out)) begin
-      scan_out_unknowns++;
-      scan_out_last = $realtime;
     end
     foreach (unknown[i]) begin
       if (unknown[i]) begin
@@ -351,10 +338,6 @@ module xcheck_tb;
         $display("xcheck unknown %s: %0d samples, the last at %0.3f ns", output_names[i], output_unknowns[i],
                  output_last[i]);
       end
-    end
-    if (scan_out_unknowns != 0) begin
-      $display("xcheck note: scan_out unknown in %0d samples, the last at %0.3f ns, bits %b", scan_out_unknowns,
-               scan_out_last, scan_unknown);
     end
     if (unknowns == 0 && stop_failures == 0 && por_resets == 2) begin
       $display("XCHECK PASS");
