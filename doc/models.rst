@@ -2,9 +2,9 @@
 Protocol models
 ===============
 
-Two Murphi models check the rules of the *GOWANDA-RFC design plan* that decide whether a word is lost, duplicated or reordered: the FIFO commit and replay rules with both clock stops and the domain resets, and the bank read-modify-write pipeline with its interlock, commit register, state window and state clear. They were written before rfc_fifo_in, rfc_fifo_out, rfc_clkrst and the sequencer's interlock. Both run under the explicit-state model checker rumur.
+Two Murphi models check the rules of the *GOWANDA-RFC design plan* that decide whether a word is lost, duplicated or reordered: the FIFO commit and replay rules with both clock stops and the domain resets, and the bank read-modify-write pipeline with its interlock, bank conflict stall, commit register, state window and state clear. They were written before rfc_fifo_in, rfc_fifo_out, rfc_clkrst and the sequencer's interlock. Both run under the explicit-state model checker rumur.
 
-``make model`` runs ``models/run.sh``. The script translates each model with ``rumur --threads 2``, compiles the verifier with ``cc -O2 -mcx16 -lpthread``, runs it in ``build/models/`` with a limit of 300 s, and then runs every broken variant in ``tests/cases/models/``, each of which must fail with the property named on its ``expect:`` line. Any other outcome, a time-out included, fails the target. ``build/models/times.txt`` keeps the run time and state count of each verifier.
+``make model`` runs ``models/run.sh``. The script translates each model with ``rumur --threads 2``, compiles the verifier with ``cc -O2 -mcx16 -lpthread``, runs it in ``build/models/`` (or in the directory given as the script's argument) with a limit of 300 s, and then runs every broken variant in ``tests/cases/models/``, each of which must fail with the property named on its ``expect:`` line. Any other outcome, a time-out included, fails the target. ``build/models/times.txt`` keeps the run time and state count of each verifier.
 
 Results
 =======
@@ -19,11 +19,11 @@ Results
    * - fifo_commit
      - no error
      - 9,165,045
-     - 155 to 185 s
+     - 155 to 202 s
    * - bank_pipeline
      - no error
-     - 7,877,312
-     - 119 to 130 s
+     - 11,106,106
+     - 164 to 186 s
    * - fifo_commit_stale_quiet
      - fails: clk_core gate closed with the engine path not empty
      - first error
@@ -40,8 +40,12 @@ Results
      - fails: update did not see the state written before it
      - first error
      - 1 s
+   * - bank_pipeline_no_conflict_stall
+     - fails: bank read meets a bank write
+     - first error
+     - 1 s
 
-The whole target takes about 5 minutes. The times vary by about 20% with the load of the machine, and a failing variant stops at its first error, after a number of states that depends on the thread schedule.
+The whole target takes 6.5 to 7 minutes. The times vary by about 20% with the load of the machine, and a failing variant stops at its first error, after a number of states that depends on the thread schedule. For the same reason fifo_commit_stale_quiet sometimes stops at the invariant of the same property rather than at the assertion where the gate closes, so its expect line names only the start of both messages.
 
 FIFO commit and replay model
 ============================
@@ -108,17 +112,21 @@ Not covered by this model:
 Bank pipeline model
 ===================
 
-``models/bank_pipeline.m`` is the clk_core side of the sequencer, the engine and the banks, one rule per core edge. It has the free-running slot toggle, the issue register, the in-flight shift register with its commit register, the bank read one edge after issue and the bank write one edge after the commit register is loaded. ENGINE_DEPTH is cut to 5, with the same structure and the same odd parity as the full depth.
+``models/bank_pipeline.m`` is the clk_core side of the sequencer, the engine and the banks at MULT_COUNT 12, one rule per core edge. It has the issue phase, which counts 0 to 3 and is cleared by the core reset, the choice of an operation in phases 3, 0 and 1 for the issue slots in phases 0, 1 and 2, the issue register, and the in-flight shift register with its commit register. A bank is read at the edge that ends the issue cycle and written at the edge that ends the commit cycle. The interlock compares the line and tone being chosen with the issue register and every stage before the commit register. The conflict stall takes the banks that the commit register will write in the next cycle from the stage before it (commit_bank_we_next), and a tone word or a window read of one of those lines is not chosen in that cycle. Window writes and clear steps ignore the stall. Each bank has one port, so a read and a write of one bank at the same edge is an error state.
+
+ENGINE_DEPTH is cut from 15 to 3, the smallest depth with the same remainder modulo 4. The commits of the slots in phases 0, 1 and 2 still fall in phases 3, 0 and 1, so reads in phases 0 and 1 can meet a commit write and reads in phase 2 cannot, as at the full depth. Apart from that the depth sets only how many operations can be in flight at once, three here against twelve.
 
 .. list-table:: Model sizes
    :header-rows: 1
 
    * - Item
      - Size
+   * - MULT_COUNT
+     - 12 (issue slots in phases 0, 1 and 2)
    * - Lines (symmetric), tones
      - 2, 2
    * - ENGINE_DEPTH
-     - 5
+     - 3
    * - Tone words through the input FIFO
      - 3, any line and tone each
    * - Window accesses, read or write
@@ -128,20 +136,20 @@ Bank pipeline model
    * - Core resets, at any edge
      - at most 2
 
-Each bank holds a version number per line and tone. A tone word reads the version and writes it plus one. A window write and a clear step write a new version without reading. A core reset is one edge at which the pipeline and the clear progress clear, the slot toggle restarts, the input FIFO read pointer loads from its commit pointer, and a held or issued window access ends with an error. The clear request and the input FIFO pointers are retained.
+Each bank holds a version number per line and tone. A tone word reads the version and writes it plus one. A window write and a clear step write a new version without reading. A window read reads the bank, takes no entry in the in-flight table and leaves the pipeline once its word is captured. A core reset is one edge at which the pipeline, the issue phase and the clear progress clear, the input FIFO read pointer loads from its commit pointer, and a held or issued window access ends with an error. The clear request and the input FIFO pointers are retained. The reset can replace any edge, the one that ends a commit cycle included, and the word in the commit register then issues again.
 
 .. list-table:: Properties
    :header-rows: 1
 
    * - Property
      - Form
-   * - A bank read never meets a bank write at the same edge.
+   * - A bank read and a bank write of one bank never fall at the same edge.
      - assertion at every read
    * - Every tone word sees the version written by the last write to its line and tone before its commit. An older update therefore never overwrites a window write (DR-06) or a clear step.
      - assertion at every commit
    * - No word commits twice after a core reset (DR-03), and words commit in input FIFO order.
      - assertions at every commit
-   * - A window read returns the state with no update for its line and tone in flight.
+   * - A window read returns the state written by every operation issued before it.
      - assertion at read capture
    * - When the state clear finishes, every line and tone holds a cleared state, also after a core reset in the middle of the clear.
      - assertion at the last clear step
@@ -150,7 +158,13 @@ Each bank holds a version number per line and tone. A tone word reads the versio
 
 A commit is one atomic edge in the model. That a reset cannot tear it relies on the synchronized assertion of the domain reset, which the bench checks with resets placed just before commit edges.
 
-Not covered by this model: the enable bit and the tone range (every word writes its state here), the output FIFO and the issue stall for its room, the clock stops, the issue hold, the configuration set, the bank conflict stall above MULT_COUNT 8, and the clk_apb side of the window and clear handshakes, which is abstracted to a level.
+Not covered by this model:
+
+- MULT_COUNT 8. Its slots in phases 0 and 2 follow the same rules, and its commits fall in phases 1 and 3, in which no read is made, so the stall never acts.
+- The multiplier groups, the enable bit and the tone range. Every word writes its state here.
+- The bank capture register, and the sequencer register that takes the window's word from it at the end of cycle 2. A tone word of the same line can read in the next slot and replace the captured word a cycle later, which is left to the sequencer unit bench.
+- The output FIFO and the issue stall for its room, the clock stops and the clear start that waits for the idle report to fall, the issue hold and the configuration set.
+- The clk_apb side of the window and clear handshakes, which is abstracted to a level. The clear request falls at the edge at which the last step commits, earlier than in the design.
 
 Rules settled by the models
 ===========================
@@ -163,12 +177,14 @@ The specification left the following open. The models use them, and the specific
 4. The quiet count, the core drain window and the fft hold restart from zero in any cycle in which their condition fails.
 5. A clk_fft reset discards a bypass word held in the tone_out register, as part of the bypass path. An output FIFO word held in the fetch or tone_out register is fetched again after the reset.
 6. Every bank write, whether of a tone word, a window write or a clear step, is made from the commit register, at the edge after the commit register is loaded. Operations therefore write in issue order.
-7. At issue the line and tone are compared with the issue register and every stage of the in-flight shift register, not with the commit register. A clear step matches its tone on every line. A window read enters the shift register like any operation.
+7. The line and tone of the operation being chosen are compared with the issue register and every stage of the in-flight shift register, not with the commit register. A clear step matches its tone on every line. A window read takes no entry, so a tone word of its line and tone can issue in the next slot, and the window still returns the state from before that word, because its read is made a cycle earlier.
 8. A pending clear request blocks the issue of tone words and window accesses, so that the pipeline drains and the clear can start. The clear ends, and is acknowledged, when its last step commits.
-9. A window access that waits for its line and tone blocks the issue of tone words until it issues, which takes at most ENGINE_DEPTH cycles.
+9. A window access that waits for its line and tone, and a window read that waits on a bank conflict, block the issue of tone words until the access issues.
 10. A window read ends when its data is captured, two edges after issue.
 
 With rule 6 a clear step cannot be overwritten by an update issued before it, because that update commits first. The rule that the clear starts only with the pipeline empty is then not needed for the data, but it is kept, because it makes the clear independent of where the bank write is placed.
+
+The bank conflict stall needed nothing beyond the plan's wording. The model evaluates commit_bank_we_next in the cycle of the choice, from the stage before the commit register, because the chosen read is made at the same edge as that stage's commit write one cycle later. A clear step sets it for all four banks, which has no effect while the clear blocks tone words and window accesses until its request falls.
 
 Counterexamples
 ===============
@@ -186,7 +202,7 @@ No rule of the plan holds a commit while the output FIFO is full. With clk_fft s
 Broken variants of the pipeline
 -------------------------------
 
-The pipeline model found no fault in the plan's rules with rules 6 to 10. Two variants show that its properties can fail. ``bank_pipeline_clear_in_flight.patch`` writes each clear step at the edge after its issue and starts the clear with words in flight, and a word that read its state before the clear writes it back afterwards. ``bank_pipeline_window_unchecked.patch`` leaves window writes out of the in-flight compare, and a word issued two cycles after a window write to its line and tone reads the old state and overwrites the window write.
+The pipeline model found no fault in the plan's rules with rules 6 to 10, also with three issue slots in four cycles and the bank conflict stall. Three variants show that its properties can fail. ``bank_pipeline_clear_in_flight.patch`` writes each clear step at the edge after its issue and starts the clear with words in flight, and a word that read its state before the clear writes it back afterwards. ``bank_pipeline_window_unchecked.patch`` leaves window writes out of the in-flight compare, and a word issued two cycles after a window write to its line and tone reads the old state and overwrites the window write. ``bank_pipeline_no_conflict_stall.patch`` removes the stall for tone words and window reads. A word of line 1 issues in phase 2 and commits in phase 1 of the next frame, and a word of line 1 and another tone issues in that phase 1 slot, so its bank read meets the commit write. At the full depth the same pair is a word in phase 2 and a word of its line and another tone 15 cycles later.
 
 Bench cases
 ===========
@@ -217,3 +233,6 @@ Each counterexample is a directed case for the testbench:
    * - Core reset during the clear
      - Assert rst_core_n when the clear has passed half of the tones.
      - The clear restarts at tone 0, CTRL.clear reads 1 until it finishes, and every tone is cleared.
+   * - Read against a commit write
+     - At MULT_COUNT 12, send words of one line with changing tones at the fastest rate, and window reads and writes of that line between them.
+     - No state bank takes a read and a write in one cycle, every word and window read matches the reference model, and the words drain at 42.5 M/s.

@@ -1,12 +1,9 @@
--- Bank read-modify-write pipeline on clk_core, one rule per core edge.
--- ENGINE_DEPTH is cut to 5. The structure is the full one: issue register,
--- in-flight shift register, commit register, with bank reads one edge after
--- issue and bank writes one edge after the commit register is loaded.
-
 const
   LINES: 2;
   TONES: 2;
-  ENGINE_DEPTH: 5;
+  -- cut from 15 to 3, the smallest depth with the same remainder modulo 4,
+  -- so commits of the phase 0, 1 and 2 slots still fall in phases 3, 0 and 1
+  ENGINE_DEPTH: 3;
   WORDS: 3;
   WINDOWS: 2;
   CLEARS: 1;
@@ -20,6 +17,7 @@ type
   position_t: 0..WORDS-1;
   count_t: 0..WORDS;
   stage_t: 0..ENGINE_DEPTH;
+  phase_t: 0..3;
 
   kind_t: enum { NONE, WORD, WINDOW_READ, WINDOW_WRITE, CLEAR_STEP };
 
@@ -47,8 +45,8 @@ var
   cptr: count_t;
   committed: array [position_t] of boolean;
 
-  -- sequencer and engine
-  phase: 0..1;
+  -- sequencer and engine, stage 0 is the issue register
+  phase: phase_t;
   stage: array [stage_t] of operation_t;
   clearing: boolean;
   clear_next: 0..TONES;
@@ -87,20 +85,26 @@ begin
   return forall i: stage_t do stage[i].kind = NONE end;
 end;
 
-function in_flight(l: line_t; t: tone_t): boolean;
+function writes(op: operation_t; l: line_t; t: tone_t): boolean;
 begin
-  return exists i: 0..ENGINE_DEPTH-1 do
-    stage[i].kind != NONE & stage[i].tone = t
-    & (stage[i].kind = CLEAR_STEP | stage[i].line = l)
-  end;
+  return (op.kind = WORD | op.kind = WINDOW_WRITE) & op.line = l & op.tone = t
+    | op.kind = CLEAR_STEP & op.tone = t;
 end;
 
-function writer_in_flight(l: line_t; t: tone_t): boolean;
+-- in-flight table: issue register and engine cycles 1 to ENGINE_DEPTH - 1
+function in_flight(l: line_t; t: tone_t): boolean;
 begin
-  return exists i: stage_t do
-    (stage[i].kind = WORD | stage[i].kind = WINDOW_WRITE) & stage[i].line = l & stage[i].tone = t
-    | stage[i].kind = CLEAR_STEP & stage[i].tone = t
-  end;
+  return exists i: 0..ENGINE_DEPTH-1 do writes(stage[i], l, t) end;
+end;
+
+-- commit_bank_we_next, from the stage before the commit register
+function bank_written_next(l: line_t): boolean;
+var
+  op: operation_t;
+begin
+  op := stage[ENGINE_DEPTH-1];
+  return (op.kind = WORD | op.kind = WINDOW_WRITE) & op.line = l
+    | op.kind = CLEAR_STEP;
 end;
 
 rule "clk_core edge"
@@ -110,7 +114,6 @@ var
   written: array [line_t] of boolean;
   op: operation_t;
   issue: operation_t;
-  wrote: boolean;
 begin
   for l: line_t do
     written[l] := false;
@@ -150,24 +153,28 @@ begin
   else
   end;
 
-  -- bank read from the issue register
+  -- bank read from the issue register, on the single port
   op := stage[0];
   if op.kind = WORD | op.kind = WINDOW_READ then
     assert !written[op.line] "bank read meets a bank write";
+  end;
+  if op.kind = WORD then
     stage[0].seen := bank[op.line][op.tone];
   end;
 
-  -- window read data captured
+  -- window read data captured, checked against the operations issued before it
   op := stage[1];
   if op.kind = WINDOW_READ then
-    assert !writer_in_flight(op.line, op.tone) "window read returned a state with an update in flight";
+    assert !exists i: 2..ENGINE_DEPTH do writes(stage[i], op.line, op.tone) end
+      "window read returned a state with an update in flight";
     assert window = ISSUED & !window_write "window read data without its access";
     end_window();
+    idle(stage[1]);
   end;
 
-  -- issue, in one phase of the slot toggle
+  -- choice for the MULT_COUNT 12 slots in phases 0, 1 and 2
   idle(issue);
-  if phase = 0 then
+  if phase != 2 then
     if clear_req & !clearing & pipeline_empty() then
       clearing := true;
     end;
@@ -180,14 +187,16 @@ begin
     elsif clear_req then
       -- waits for the pipeline to drain
     elsif window = HELD then
-      if !in_flight(window_line, window_tone) then
+      if !in_flight(window_line, window_tone)
+         & (window_write | !bank_written_next(window_line)) then
         issue.kind := window_write ? WINDOW_WRITE : WINDOW_READ;
         issue.line := window_line;
         issue.tone := window_tone;
         window := ISSUED;
       end;
     elsif rptr != wptr then
-      if !in_flight(fifo_line[rptr], fifo_tone[rptr]) then
+      if !in_flight(fifo_line[rptr], fifo_tone[rptr])
+         & !bank_written_next(fifo_line[rptr]) then
         issue.kind := WORD;
         issue.line := fifo_line[rptr];
         issue.tone := fifo_tone[rptr];
@@ -197,12 +206,12 @@ begin
     end;
   end;
 
-  -- in-flight shift register into the commit register
+  -- shift towards the commit register
   for i := ENGINE_DEPTH to 1 by -1 do
     stage[i] := stage[i-1];
   end;
   stage[0] := issue;
-  phase := 1 - phase;
+  phase := (phase + 1) % 4;
 end;
 
 -- input FIFO words, any line and tone
@@ -246,8 +255,9 @@ begin
   end;
 end;
 
--- core reset at an edge: the pipeline clears, the read pointer reloads from
--- the commit pointer, a held window access ends in error, the clear restarts
+-- core reset at an edge, also the edge that would end the commit cycle: the
+-- pipeline and the issue phase clear, the read pointer reloads from the commit
+-- pointer, an open window access ends in error, the clear restarts
 
 rule "rst_core_n"
   resets_left > 0
