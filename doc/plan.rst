@@ -560,22 +560,28 @@ Signals between units, other than the operation fields of the engine's issue and
 RTL freeze
 ==========
 
-The RTL is frozen at the commit that carries this section. MULT_COUNT is 8. The engine builds exactly eight multipliers, and the schedules for 9 to 12 are not implemented, so 8 is the only value that could be counted (see *Update arithmetic* and the cell-count run record).
+The RTL was first frozen at MULT_COUNT 8, when the engine implemented only the eight-multiplier schedule. A later design review found that MULT_COUNT had not been set by the cell count (24,261 cells, 22% under the estimate) and that the engine was pipelined for a faster clock than its own. That review is the reason for reopening the freeze. The engine now builds MULT_COUNT 8 or 12 from groups of four single-stage multipliers with a depth of 15, and the sequencer issues three operations in four cycles at 12 (see *Update arithmetic*, *The tone sequencer* and *Bank conflicts*). Both values were synthesized with the same settings, and 12 came nearest the estimate (run 0008).
+
+The RTL is frozen again at the commit that carries this section, with MULT_COUNT 12. The planned size is the measured one below, 3.8% under the estimate of about 31,000 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
+   * - MULT_COUNT
+     - 12 (8 gives 24,341 cells)
    * - Cells at the first synthesis
-     - 24,261 (23,209 without buffers and ties), 5,732 flip-flops
+     - 29,810 (28,838 without buffers and ties), 4,759 flip-flops
    * - Standard-cell area at the first synthesis
-     - 457,842 um2
+     - 469,614 um2
    * - Die
-     - 2317.92 x 1546.02 um, 3.5835 mm2
+     - 2325.12 x 1549.80 um, 3.6034 mm2
    * - Core
-     - 2277.60 x 1508.22 um
+     - 2284.80 x 1512.00 um
    * - Starting utilization
-     - 0.529
+     - 0.531
+   * - Update rate
+     - 85 M/s x 12 / 16 = 63.75 M/s for streams whose lines rotate
 
-The outline follows from the first synthesis. The free area is 457,842 / 0.53 = 863,853 um2. Adding the macro footprints (2,460,368 um2) and the part of the PLL keep-out inside the core (109,210 um2) gives a core of 3,433,431 um2, which at a 3:2 die with the margins of *Floorplan* and snapped to whole sites and rows gives the outline above. flow/outline.tcl and flow/outline.json hold these numbers, and later syntheses no longer move them. A later change to the RTL needs a reason from a report, a review finding or a failing test.
+The outline follows from the first synthesis. The free area is 469,614 / 0.53 = 886,064 um2. Adding the macro footprints (2,460,368 um2) and the part of the PLL keep-out inside the core gives the core, which at a 3:2 die with the margins of *Floorplan* and snapped to whole sites and rows gives the outline above (0.531 against the snapped free area of 885,040 um2). flow/outline.tcl and flow/outline.json hold these numbers, and later syntheses no longer move them. A later change to the RTL needs a reason from a report, a review finding or a failing test.

@@ -34,13 +34,14 @@ def main():
                 sys.exit(f"error: {folder}/area.txt has no {key}")
         if "u_engine" not in units:
             sys.exit(f"error: {folder}/units.txt has no u_engine")
+        # a flat netlist names only the registers by their unit
         rows.append((int(count), int(area["cells"]), int(area["cells_without_buffers_ties"]),
-                     int(area["flops"]), float(area["stdcell_area_um2"]), *units["u_engine"]))
+                     int(area["flops"]), float(area["stdcell_area_um2"]), units["u_engine"][1]))
     print(f"{'MULT_COUNT':>10} {'cells':>8} {'no_buf':>8} {'flops':>7} {'area_um2':>10} "
-          f"{'engine':>8} {'eng_flops':>9} {'vs_31000':>9}")
-    for count, cells, logic, flops, area, engine, engine_flops in rows:
-        print(f"{count:>10} {cells:>8} {logic:>8} {flops:>7} {area:>10.0f} {engine:>8} "
-              f"{engine_flops:>9} {100.0 * (cells - 31000) / 31000:>+8.1f}%")
+          f"{'engine_flops':>12} {'vs_31000':>9}")
+    for count, cells, logic, flops, area, engine_flops in rows:
+        print(f"{count:>10} {cells:>8} {logic:>8} {flops:>7} {area:>10.0f} {engine_flops:>12} "
+              f"{100.0 * (cells - 31000) / 31000:>+8.1f}%")
     nearest = min(rows, key=lambda row: abs(row[1] - 31000))
     print(f"nearest to 31,000 cells: MULT_COUNT {nearest[0]}")
 
