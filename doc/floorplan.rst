@@ -116,12 +116,12 @@ The column between the south row and the keep-out, below the top of the keep-out
 placement blockage. Its only way out is north past the keep-out corner, and the cells that
 landed there in the first placement made the worst congestion of the die.
 
-The pocket above the keep-out, east of the south row and below the central channel, takes
-cells like any other region. A partial blockage there is read by global placement but taken as
-a hard one by detailed placement, which then moves every cell out of it. Without the pocket the
-placed cells would fill 0.79 of the remaining free area. The pocket then holds about 500
-clk_core registers, at most 300 um south of the channel floor, so the clk_core tree needs a
-branch into it.
+The pocket above the keep-out, east of the south row and below the central channel, is a hard
+placement blockage and holds no cell, so no clk_core sink lies beyond the east end of the
+channel. No unit has its data flow there: the nearest bank pins lie on the channel's edges, and
+the placer filled the pocket with multiplier products and error registers of the engine when it
+was open. With the pocket open or blocked, the routed utilization of the free area was 67.0 and
+66.8%, so the free area allows it to stay empty (run 0009).
 
 Root clock gates
 ----------------

@@ -92,9 +92,9 @@ foreach port {clk_core clk_fft} {
 lappend tree_nets [[dict get $gated_nets clk_fft] getName] clk_apb
 
 # clk_core trunk on the centre line of the central channel: a buffer beside the gate feeds the
-# middle, and the trunk splits in halves from there down to the leaves. It ends at the pocket
-# above the keep-out, whose registers the last leaf's tree reaches. Taken on to the east end,
-# the trunk added 0.26 ns of insertion delay and 0.09 ns of skew.
+# middle, and the trunk splits in halves from there down to the leaves. It ends above the west
+# edge of the pocket, which holds no cells. Taken on to the east end, the trunk added 0.26 ns of
+# insertion delay and 0.09 ns of skew.
 set gated [dict get $gated_nets clk_core]
 set loads {}
 foreach iterm [$gated getITerms] {
@@ -258,7 +258,17 @@ set latency [balance_roots clk_core [concat $core_registers clk_core_free] $core
 set fft_gate [[[dict get $gated_nets clk_fft] getFirstOutput] getInst]
 balance_roots clk_fft [list clk_fft_free [$fft_gate getName]] {} $latency
 
+# The tree builder can leave several buffers at the clk_apb pin. One buffer in front of them
+# gives the balance below a single root.
 set apb_loads [[port_net clk_apb] getITerms]
+if {[llength $apb_loads] > 1} {
+    set pins [lmap iterm $apb_loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lassign [[[lindex $apb_loads 0] getInst] getLocation] x y
+    insert_buffer -buffer_cell $apb_root_master -load_pins [get_pins $pins] \
+        -location [list [to_microns $x] [to_microns $y]] -buffer_name clk_apb_root -net_name clk_apb_root_net
+    lappend clock_cells clk_apb_root
+    set apb_loads [[port_net clk_apb] getITerms]
+}
 if {[llength $apb_loads] != 1} {
     error "clk_apb has [llength $apb_loads] loads at its pin, not one tree root"
 }

@@ -13,6 +13,7 @@ foreach master $sram_masters {
 # clock tree
 set clock_gate_master sg13g2_slgcp_1
 set trunk_master sg13g2_buf_16
+set apb_root_master sg13g2_buf_8
 set tap_master sg13g2_buf_8
 set macro_tap_master sg13g2_buf_8
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
