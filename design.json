@@ -86,7 +86,9 @@
       "+test=symbols +seed=6",
       "+test=window +seed=7",
       "+test=stops +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=interlock +seed=10",
+      "+test=conflicts +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -357,7 +357,7 @@ Requests that meet
      - Words that had not committed issue again from the input FIFO in arrival order, and none updates its state twice. No tone word issues until the core has taken the current CONFIG values.
    * - Word arrives with the engine path open and the input FIFO full
      - The word takes the bypass, OVERFLOW_COUNT and BYPASS_COUNT increment and IRQ_STATUS.overflow is set.
-   * - Output FIFO with 16 or fewer free entries (clk_fft held in reset, or a backlog)
+   * - Output FIFO with 18 or fewer free entries (clk_fft held in reset, or a backlog)
      - No tone word issues, and words wait in the input FIFO. No output FIFO word is overwritten.
    * - Bypass word and FIFO word ready in the same clk_fft cycle
      - The bypass word leaves first.

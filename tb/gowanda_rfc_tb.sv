@@ -54,7 +54,11 @@ module gowanda_rfc_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef RFC_MULT_COUNT
+  gowanda_rfc #(.MULT_COUNT(`RFC_MULT_COUNT)) dut (
+`else
   gowanda_rfc dut (
+`endif
     .clk_core       (clk_core),
     .clk_fft        (clk_fft),
     .clk_apb        (clk_apb),
@@ -112,6 +116,7 @@ module gowanda_rfc_tb;
   bit                apb_lock;
   logic [31:0]       ctrl_value;
   int                spare_tones[$];
+  int                mult_count;
 
   // traffic
   bit                traffic_on;
@@ -260,6 +265,39 @@ module gowanda_rfc_tb;
   task automatic wait_ns(real delay);
     #(delay);
   endtask
+
+  function automatic int text_position(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the default of a parameter of the top, from its source, or -1
+  function automatic int top_parameter(string path, string name);
+    int    file;
+    string text;
+    int    equals;
+    int    value;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      return -1;
+    end
+    while ($fgets(text, file) > 0) begin
+      equals = text_position(text, "=");
+      if (text_position(text, "parameter") >= 0 && text_position(text, name) >= 0 && equals > 0) begin
+        $fclose(file);
+        if ($sscanf(text.substr(equals + 1, text.len() - 1), "%d", value) != 1) begin
+          return -1;
+        end
+        return value;
+      end
+    end
+    $fclose(file);
+    return -1;
+  endfunction
 
   function automatic real random_real(real low, real high);
     return low + (high - low) * real'($urandom_range(1000000)) / 1000000.0;
@@ -886,17 +924,77 @@ module gowanda_rfc_tb;
     wait_clear_done({what, " state clear"});
   endtask
 
-  // workload: latency of unbacked traffic, then the update rate over a drain
-  task automatic test_workload();
+  // updates per us by least squares over the captured engine words from first on
+  function automatic real fitted_rate(int first);
     real mean_index;
     real mean_time;
     real covariance;
     real variance;
-    real slope;
+    int  count;
+    count = capture_times.size() - first;
+    mean_index = 0.0;
+    mean_time = 0.0;
+    for (int i = first; i < capture_times.size(); i++) begin
+      mean_index += real'(i);
+      mean_time += capture_times[i];
+    end
+    mean_index /= real'(count);
+    mean_time /= real'(count);
+    covariance = 0.0;
+    variance = 0.0;
+    for (int i = first; i < capture_times.size(); i++) begin
+      covariance += (real'(i) - mean_index) * (capture_times[i] - mean_time);
+      variance += (real'(i) - mean_index) * (real'(i) - mean_index);
+    end
+    return 1000.0 * variance / covariance;
+  endfunction
+
+  // Word times at tone_out fall on clk_fft edges, so a fitted rate may miss the exact one by a few thousandths.
+  // Half a core cycle over the fitted words is allowed either way, half of what one stall costs.
+  function automatic real rate_bound(real cycles_per_word, int words, real cycles);
+    return 1000.0 / ((cycles_per_word + cycles / real'(words - 1)) * core_period);
+  endfunction
+
+  // peak issue rate: MULT_COUNT / 16 updates per core cycle
+  function automatic real peak_cycles_per_word();
+    return 16.0 / real'(mult_count);
+  endfunction
+
+  // holds issue, loads the words into the input FIFO, then times the drain
+  task automatic held_drain(logic [63:0] words[$], string what);
+    longint previous;
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    apb_cycles(10);
+    previous = outputs_seen;
+    foreach (words[i]) begin
+      direct_words.push_back(words[i]);
+    end
+    traffic_pause();
+    core_cycles(40);
+    if (outputs_seen != previous) begin
+      fail($sformatf("%s: %0d words left while issue hold was set", what, outputs_seen - previous));
+    end
+    capture_times.delete();
+    capture_engine = 1'b1;
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    drain(40000.0, what);
+    capture_engine = 1'b0;
+    if (capture_times.size() != words.size()) begin
+      fail($sformatf("%s: %0d engine words, expected %0d", what, capture_times.size(), words.size()));
+    end
+  endtask
+
+  // workload: latency of unbacked traffic, then the update rate over a drain
+  task automatic test_workload();
+    real    rate;
+    real    low;
     longint previous;
 
+    // 120 tones on each line, so that no line and tone repeats within the drain
     bring_up(200.0, "workload");
-    setup_tones(4, 32, 1'b0);
+    setup_tones(4, 120, 1'b0);
 
     engine_expected = 1'b1;
     latency_timed = 1'b1;
@@ -911,7 +1009,7 @@ module gowanda_rfc_tb;
       fail($sformatf("latency %0.1f ns is over 600 ns", board.latency_max));
     end
 
-    // issue hold until about 450 words wait
+    // issue hold until about 450 words wait, lines in rotation
     ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
     reg_write(REG_CTRL, ctrl_value);
     apb_cycles(10);
@@ -940,26 +1038,13 @@ module gowanda_rfc_tb;
     if (capture_times.size() != 450) begin
       fail($sformatf("%0d engine words in the drain, expected 450", capture_times.size()));
     end else begin
-      mean_index = 0.0;
-      mean_time = 0.0;
-      foreach (capture_times[i]) begin
-        mean_index += real'(i);
-        mean_time += capture_times[i];
-      end
-      mean_index /= real'(capture_times.size());
-      mean_time /= real'(capture_times.size());
-      covariance = 0.0;
-      variance = 0.0;
-      foreach (capture_times[i]) begin
-        covariance += (real'(i) - mean_index) * (capture_times[i] - mean_time);
-        variance += (real'(i) - mean_index) * (real'(i) - mean_index);
-      end
-      slope = covariance / variance;
-      $display("drain: 450 words from %0.1f to %0.1f ns, %0.3f ns per word by least squares",
-               capture_times[0], capture_times[449], slope);
-      $display("FIGURE updates_per_us %0.3f", 1000.0 / slope);
-      if (1000.0 / slope < 42.5) begin
-        fail($sformatf("update rate %0.2f per us is under 42.5", 1000.0 / slope));
+      rate = fitted_rate(0);
+      low = rate_bound(peak_cycles_per_word(), 450, 0.5);
+      $display("drain: 450 words of 4 lines in rotation from %0.1f to %0.1f ns, %0.3f ns per word by least squares",
+               capture_times[0], capture_times[449], 1000.0 / rate);
+      $display("FIGURE updates_per_us %0.3f", rate);
+      if (rate < low) begin
+        fail($sformatf("update rate %0.3f per us is under %0.3f (MULT_COUNT %0d)", rate, low, mult_count));
       end
     end
 
@@ -1531,35 +1616,40 @@ module gowanda_rfc_tb;
     logic [31:0] overflow_after;
     logic [31:0] bypass_after;
     longint      bypass_words_before;
+    longint      limit;
+    int          line_counts[3] = '{1, 2, 4};
     bring_up(200.0, "symbols");
 
-    // at the bound
+    // at the bound: 8 line and tone pairs as 1 line of 8 tones, 2 lines of 4 and 4 lines of 2
     value = reset_config();
-    value.tones_per_symbol = 5;
     value.lambda_shift = 4;
-    set_config(value);
-    setup_tones(2, 5, 1'b1);
     reg_read(REG_OVERFLOW_COUNT, overflow_before);
     engine_expected = 1'b1;
-    latency_timed = 1'b1;
-    traffic_start(2, 2);
-    wait (traffic_sent >= 1500);
-    drain(20000.0, "repeat bound");
-    latency_timed = 1'b0;
+    foreach (line_counts[i]) begin
+      value.tones_per_symbol = 8 / line_counts[i];
+      set_config(value);
+      setup_tones(line_counts[i], 8 / line_counts[i], 1'b1);
+      latency_timed = 1'b1;
+      traffic_start(2, 2);
+      wait (traffic_sent >= 1000);
+      drain(20000.0, "repeat bound");
+      latency_timed = 1'b0;
+      $display("symbols: %0d lines of %0d tones, %0d words, latency up to %0.1f ns", line_counts[i],
+               8 / line_counts[i], traffic_sent, board.latency_max);
+    end
     engine_expected = 1'b0;
-    $display("symbols: 2 lines of 5 tones, %0d words, latency up to %0.1f ns", traffic_sent, board.latency_max);
     reg_expect(REG_OVERFLOW_COUNT, overflow_before, 32'h0000_FFFF, "no overflow at the repeat bound");
     if (board.latency_max > 600.0) begin
       fail($sformatf("latency %0.1f ns at the repeat bound", board.latency_max));
     end
 
-    // beyond it: one line of 4 tones
-    value.tones_per_symbol = 4;
+    // beyond it: one line of 6 tones
+    value.tones_per_symbol = 6;
     set_config(value);
     traffic_lines.delete();
     traffic_lines.push_back(3);
     traffic_tones.delete();
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < 6; t++) begin
       traffic_tones.push_back(t);
       window_write(3, t, random_state());
     end
@@ -1572,10 +1662,16 @@ module gowanda_rfc_tb;
     // counters read at three points, so that each of their bits is seen
     for (int part = 0; part < 3; part++) begin
       traffic_start(2, 2);
-      wait (traffic_sent >= (part == 0 ? 1200 : 150));
-      if (part == 0 && irq !== 1'b1) begin
-        fail("irq not raised by input FIFO overflow");
+      if (part == 0) begin
+        // the backlog grows by about one word in ten, so the FIFO fills after some 4,700 words
+        wait (irq === 1'b1 || traffic_sent >= 8000);
+        if (irq !== 1'b1) begin
+          fail($sformatf("irq not raised by input FIFO overflow after %0d words", traffic_sent));
+        end
+        $display("symbols: 1 line of 6 tones, overflow after %0d words", traffic_sent);
       end
+      limit = traffic_sent + (part == 0 ? 600 : 1000);
+      wait (traffic_sent >= limit);
       traffic_pause();
       if (part == 2) begin
         drain(80000.0, "overflow");
@@ -1583,7 +1679,7 @@ module gowanda_rfc_tb;
       apb_cycles(20);
       reg_read(REG_OVERFLOW_COUNT, overflow_after);
       reg_read(REG_BYPASS_COUNT, bypass_after);
-      $display("symbols: 1 line of 4 tones, part %0d, %0d took the bypass", part, bypass_seen - bypass_words_before);
+      $display("symbols: 1 line of 6 tones, part %0d, %0d took the bypass", part, bypass_seen - bypass_words_before);
       if (bypass_seen == bypass_words_before) begin
         fail("no word took the bypass beyond the repeat bound");
       end
@@ -1603,9 +1699,373 @@ module gowanda_rfc_tb;
     if (irq !== 1'b0) begin
       fail("irq high after IRQ_STATUS.overflow was cleared");
     end
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < 6; t++) begin
       window_check(3, t, "state after overflow");
     end
+  endtask
+
+`ifdef RFC_BENCH_PROBES
+`ifndef RFC_ISSUE_PHASE
+`define RFC_ISSUE_PHASE dut.u_sequencer.issue_phase
+`endif
+  // Cover points from the issue register and the commit register, for builds that define RFC_BENCH_PROBES. They
+  // count what the directed cases reached and judge nothing that the ports and the model already judge.
+  longint      probe_stalls[4];
+  longint      probe_window_read_stalls;
+  longint      probe_reads_into_writes;
+  longint      probe_repeats;
+  int          probe_closest;
+  longint      probe_window_writes_behind;
+  longint      probe_window_reads_behind;
+  longint      probe_cycle;
+  longint      probe_last_entry[4][2048];
+  logic [3:0]  probe_idle_writes[$];
+  int          probe_idle_phases[$];
+  longint      probe_idle_cycles[$];
+
+  function automatic void clear_probe_counts();
+    foreach (probe_stalls[p]) begin
+      probe_stalls[p] = 0;
+    end
+    probe_window_read_stalls = 0;
+    probe_reads_into_writes = 0;
+    probe_repeats = 0;
+    probe_closest = 1000;
+    probe_window_writes_behind = 0;
+    probe_window_reads_behind = 0;
+  endfunction
+
+  function automatic void report_probe_counts(string what);
+    $display("probes %s: conflict stalls in phases 0 to 3: %0d %0d %0d %0d, of window reads %0d", what,
+             probe_stalls[0], probe_stalls[1], probe_stalls[2], probe_stalls[3], probe_window_read_stalls);
+    $display("probes %s: reads issued into a bank being written %0d", what, probe_reads_into_writes);
+    $display("probes %s: line and tone again within %0d cycles %0d times, closest %0d", what,
+             rfc_pkg::ENGINE_DEPTH + 4, probe_repeats, probe_closest);
+    $display("probes %s: window writes %0d and reads %0d issued right behind an update of their line and tone", what,
+             probe_window_writes_behind, probe_window_reads_behind);
+    if (what == "conflicts" && mult_count == 12 && (probe_stalls[0] == 0 || probe_stalls[1] == 0)) begin
+      fail("cover: no conflict stall in phase 0 or in phase 1");
+    end
+    if (what == "interlock" && (probe_closest != rfc_pkg::ENGINE_DEPTH + 1 || probe_window_writes_behind == 0)) begin
+      fail($sformatf("cover: closest repeat %0d cycles, expected %0d, and %0d window writes behind an update",
+                     probe_closest, rfc_pkg::ENGINE_DEPTH + 1, probe_window_writes_behind));
+    end
+    if (what == "window" && (probe_window_writes_behind < 12 || probe_window_reads_behind < 12)) begin
+      fail($sformatf("cover: %0d of 12 window writes and %0d of 12 reads met an update in flight",
+                     probe_window_writes_behind, probe_window_reads_behind));
+    end
+  endfunction
+
+  initial begin
+    clear_probe_counts();
+    probe_cycle = 0;
+    foreach (probe_last_entry[l, t]) begin
+      probe_last_entry[l][t] = -1000;
+    end
+    wait (clocks_ready);
+    #1;
+    if (dut.MULT_COUNT != mult_count) begin
+      fail($sformatf("the bench took MULT_COUNT %0d, the top has %0d", mult_count, dut.MULT_COUNT));
+    end
+  end
+
+  // A read that issues within three cycles of idle slots in which the commit register wrote its bank counts those
+  // slots as stalls.
+  function automatic bit probe_slot(int phase);
+    return mult_count == 12 ? phase != 3 : phase % 2 == 0;
+  endfunction
+
+  // Tone words and window writes show in issue_valid, and every bank read in bank_read_en.
+  always @(negedge dut.gclk_core) begin
+    int  line;
+    int  tone;
+    int  phase;
+    bit  read;
+    bit  window_read;
+    phase = int'(`RFC_ISSUE_PHASE);
+    probe_cycle++;
+    read = dut.bank_read_en !== 4'b0;
+    window_read = read && dut.issue_valid !== 1'b1;
+    if (read) begin
+      line = dut.bank_read_en[3] ? 3 : dut.bank_read_en[2] ? 2 : dut.bank_read_en[1] ? 1 : 0;
+      tone = int'(dut.bank_read_addr);
+    end else begin
+      line = int'(dut.issue_line);
+      tone = int'(dut.issue_tone);
+    end
+    if (dut.issue_valid === 1'b1 || read) begin
+      if ((dut.bank_read_en & dut.commit_bank_we) !== 4'b0) begin
+        probe_reads_into_writes++;
+      end
+      if (read) begin
+        foreach (probe_idle_writes[i]) begin
+          if (probe_idle_writes[i][line] && probe_idle_cycles[i] >= probe_cycle - 3) begin
+            probe_stalls[probe_idle_phases[i]]++;
+            if (window_read) begin
+              probe_window_read_stalls++;
+            end
+          end
+        end
+      end
+      if (dut.issue_op != rfc_pkg::OP_CLEAR && probe_cycle - probe_last_entry[line][tone] <= rfc_pkg::ENGINE_DEPTH + 4) begin
+        if (window_read) begin
+          probe_window_reads_behind++;
+        end else if (dut.issue_op == rfc_pkg::OP_WINDOW_WRITE) begin
+          probe_window_writes_behind++;
+        end else begin
+          probe_repeats++;
+          if (probe_cycle - probe_last_entry[line][tone] < probe_closest) begin
+            probe_closest = int'(probe_cycle - probe_last_entry[line][tone]);
+          end
+        end
+      end
+      if (!window_read && dut.issue_op != rfc_pkg::OP_CLEAR) begin
+        probe_last_entry[line][tone] = probe_cycle;
+      end
+      probe_idle_writes.delete();
+      probe_idle_phases.delete();
+      probe_idle_cycles.delete();
+    end else if (dut.commit_bank_we !== 4'b0 && probe_slot(phase)) begin
+      if (probe_idle_writes.size() == 3) begin
+        void'(probe_idle_writes.pop_front());
+        void'(probe_idle_phases.pop_front());
+        void'(probe_idle_cycles.pop_front());
+      end
+      probe_idle_writes.push_back(dut.commit_bank_we);
+      probe_idle_phases.push_back(phase);
+      probe_idle_cycles.push_back(probe_cycle);
+    end
+  end
+`else
+  function automatic void clear_probe_counts();
+  endfunction
+
+  function automatic void report_probe_counts(string what);
+  endfunction
+`endif
+
+  // a tone word whose common-mode value is never zero, so that every update moves the state
+  function automatic logic [63:0] moving_word(int line, int tone, bit start);
+    return tone_word(sample12(), sample12(), sample12() | 1, sample12(), tone, line, start);
+  endfunction
+
+  // Words whose lines follow a pattern of A and B, or a random choice of the two for "?". Each line steps
+  // through traffic_tones, so that a line and tone comes back only after as many words of its line.
+  task automatic pattern_words(input string pattern, input int line_a, input int line_b, input int count,
+                               output logic [63:0] words[$]);
+    int next_tone[4] = '{0, 0, 0, 0};
+    int line;
+    bit first_b;
+    words.delete();
+    for (int i = 0; i < count; i++) begin
+      if (pattern == "?") begin
+        first_b = $urandom_range(1);
+      end else begin
+        first_b = pattern[i % pattern.len()] == "B";
+      end
+      line = first_b ? line_b : line_a;
+      words.push_back(moving_word(line, traffic_tones[next_tone[line] % traffic_tones.size()], i == 0));
+      next_tone[line]++;
+    end
+  endtask
+
+  // bank conflicts: reads that meet commit writes of their own bank, behind an issue hold
+  task automatic test_conflicts();
+    logic [63:0] words[$];
+    logic [63:0] value;
+    string       patterns[5] = '{"AABB", "AAAB", "ABBB", "AAABBB", "?"};
+    real         rate;
+    real         low;
+    real         high;
+    int          line_a;
+    int          line_b;
+    int          accesses;
+
+    bring_up(200.0, "conflicts");
+    setup_tones(4, 24, 1'b1);
+    engine_expected = 1'b1;
+    clear_probe_counts();
+
+    // one line alone: its reads in phases 0 and 1 meet the writes of the update 15 cycles back
+    for (int line = 0; line < 4; line++) begin
+      pattern_words("A", line, line, 240, words);
+      held_drain(words, $sformatf("line %0d alone", line));
+      if (capture_times.size() == 240) begin
+        rate = fitted_rate(32);
+        low = rate_bound(2.0, 240 - 32, 0.5);
+        high = rate_bound(2.0, 240 - 32, -0.5);
+        $display("conflicts: line %0d alone drains at %0.3f per us", line, rate);
+        if (rate < low || rate > high) begin
+          fail($sformatf("line %0d alone drains at %0.3f per us, expected %0.3f to %0.3f", line, rate, low, high));
+        end
+      end
+    end
+
+    // two lines in patterns that make reads wait in either phase
+    foreach (patterns[i]) begin
+      line_a = $urandom_range(3);
+      line_b = (line_a + 1 + $urandom_range(2)) % 4;
+      pattern_words(patterns[i], line_a, line_b, 240, words);
+      held_drain(words, $sformatf("lines %0d and %0d as %s", line_a, line_b, patterns[i]));
+      if (capture_times.size() == 240) begin
+        rate = fitted_rate(32);
+        low = rate_bound(2.0, 240 - 32, 0.5);
+        high = rate_bound(peak_cycles_per_word(), 240 - 32, -0.5);
+        $display("conflicts: lines %0d and %0d in order %s drain at %0.3f per us", line_a, line_b,
+                 patterns[i] == "?" ? "random" : patterns[i], rate);
+        if (rate < low || rate > high) begin
+          fail($sformatf("lines %0d and %0d in order %s drain at %0.3f per us, expected %0.3f to %0.3f", line_a,
+                         line_b, patterns[i] == "?" ? "random" : patterns[i], rate, low, high));
+        end
+      end
+    end
+
+    // window reads and writes of the line that drains alone
+    window_write(2, spare_tones[0], random_state());
+    pattern_words("A", 2, 2, 240, words);
+    accesses = 0;
+    fork
+      held_drain(words, "window accesses during a drain of their line");
+      begin
+        wait (capture_engine === 1'b1);
+        while (capture_engine === 1'b1 && accesses < 8) begin
+          wait_ns(random_real(20.0, 200.0));
+          window_check(2, spare_tones[0], "window read during a drain of its line");
+          value = random_state();
+          window_write(2, spare_tones[1 + accesses % 3], value);
+          accesses++;
+        end
+      end
+    join
+    $display("conflicts: %0d window read and write pairs during a drain of their line", accesses);
+    if (accesses == 0) begin
+      fail("no window access during the drain of its line");
+    end
+    for (int t = 0; t < 4; t++) begin
+      window_check(2, spare_tones[t], "window access during a drain of its line");
+    end
+
+    // bypass words pass engine words that wait on conflicts, and the output FIFO backs up
+    pattern_words("AAABBB", 1, 3, 240, words);
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    apb_cycles(10);
+    foreach (words[i]) begin
+      direct_words.push_back(words[i]);
+    end
+    traffic_pause();
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b0, 5000.0, "force_bypass with conflicting words held");
+    engine_expected = 1'b0;
+    bypass_expected = 1'b1;
+    traffic_start(2, 2);
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_ns(8000.0);
+    traffic_pause();
+    bypass_expected = 1'b0;
+    drain(20000.0, "bypass words past conflicting engine words");
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b1, 5000.0, "force_bypass released");
+
+    foreach (traffic_lines[l]) begin
+      foreach (traffic_tones[t]) begin
+        window_check(traffic_lines[l], traffic_tones[t], "state after conflicts");
+      end
+    end
+    report_probe_counts("conflicts");
+  endtask
+
+  // Words of one line and tone, X, with Y another tone of its line and A, B, C its tone on the other lines.
+  task automatic interlock_words(input string pattern, input int line, input int tone, input int other_tone,
+                                 output logic [63:0] words[$]);
+    words.delete();
+    for (int i = 0; i < pattern.len(); i++) begin
+      case (pattern[i])
+        "X": words.push_back(moving_word(line, tone, i == 0));
+        "Y": words.push_back(moving_word(line, other_tone, i == 0));
+        "A": words.push_back(moving_word((line + 1) % 4, tone, i == 0));
+        "B": words.push_back(moving_word((line + 2) % 4, tone, i == 0));
+        default: words.push_back(moving_word((line + 3) % 4, tone, i == 0));
+      endcase
+    end
+  endtask
+
+  // one line and tone again as soon as the interlock lets it, and window writes into such a chain
+  task automatic test_interlock();
+    logic [63:0] words[$];
+    logic [63:0] value;
+    logic [31:0] data;
+    logic        error;
+    logic        done;
+    string       patterns[10] = '{"XX", "XXX", "XAX", "XABX", "XABCX", "XYX", "XAXA", "XXAA", "XAXBX", "XYXY"};
+    int          line;
+    int          tone;
+    longint      earlier;
+
+    bring_up(200.0, "interlock");
+    setup_tones(4, 12, 1'b1);
+    engine_expected = 1'b1;
+    clear_probe_counts();
+
+    // behind an issue hold, so that the words issue back to back, then at the full input rate
+    for (int round = 0; round < 6; round++) begin
+      foreach (patterns[p]) begin
+        line = (round + p) % 4;
+        tone = traffic_tones[(2 * round + p) % 12];
+        interlock_words(patterns[p], line, tone, traffic_tones[(2 * round + p + 1) % 12], words);
+        if (round < 4) begin
+          held_drain(words, $sformatf("%s behind issue hold", patterns[p]));
+        end else begin
+          foreach (words[i]) begin
+            direct_words.push_back(words[i]);
+          end
+          drain(5000.0, $sformatf("%s at the full input rate", patterns[p]));
+        end
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int t = 0; t < 12; t++) begin
+        window_check(l, traffic_tones[t], "state after repeated words");
+      end
+    end
+
+    // a window write lands between two updates of a chain of six, never inside one
+    for (int i = 0; i < 8; i++) begin
+      line = i % 4;
+      tone = spare_tones[i % 4];
+      window_write(line, tone, random_state());
+      value = random_state();
+      reg_write(REG_WINDOW_ADDR, {14'h0, 2'(line), 5'h0, 11'(tone)});
+      reg_write(REG_WINDOW_WDATA_LO, value[31:0]);
+      reg_write(REG_WINDOW_WDATA_HI, value[63:32]);
+      ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
+      reg_write(REG_CTRL, ctrl_value);
+      apb_cycles(10);
+      for (int k = 0; k < 6; k++) begin
+        direct_words.push_back(moving_word(line, tone, k == 0));
+      end
+      traffic_pause();
+      core_cycles(40);
+      board.expect_landing(line, tone, value);
+      ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
+      reg_write(REG_CTRL, ctrl_value);
+      wait_ns(real'(i) * 110.0);
+      apb_access(1'b1, REG_WINDOW_CMD, 32'h1, 4'hF, data, error, done);
+      if (!done || error) begin
+        fail($sformatf("window write %0d into a chain of updates failed", i));
+      end
+      drain(5000.0, "window write into a chain of updates");
+      earlier = board.settle_landing();
+      $display("interlock: window write %0.0f ns after the release landed after %0d of 6 updates",
+               real'(i) * 110.0, earlier);
+      window_check(line, tone, "window write into a chain of updates");
+      send_word(moving_word(line, tone, 1'b0));
+      drain(5000.0, "word after a window write into a chain");
+    end
+    report_probe_counts("interlock");
   endtask
 
   // state window against updates in flight, enables clear, range and zero common mode
@@ -1669,6 +2129,7 @@ module gowanda_rfc_tb;
     $display("window: out-of-range tones done at %0.0f ns", $realtime);
 
     // window access to a tone with an update in flight
+    clear_probe_counts();
     for (int i = 0; i < 24; i++) begin
       tone = spare_tones[i % 4];
       window_write(i % 4, tone, random_state());
@@ -1709,6 +2170,7 @@ module gowanda_rfc_tb;
     end
 
     $display("window: accesses with updates in flight done at %0.0f ns", $realtime);
+    report_probe_counts("window");
 
     // zero common mode past the P clamp, then adaptation
     value_config = reset_config();
@@ -2503,9 +2965,24 @@ module gowanda_rfc_tb;
       $display("bench model matches %0d reference vectors", count);
     end
 
+    // the build may set the top's MULT_COUNT, else the bench reads its default from the source
+    begin
+      string path;
+      path = "rtl/gowanda_rfc.sv";
+      void'($value$plusargs("top_source=%s", path));
+`ifdef RFC_MULT_COUNT
+      mult_count = `RFC_MULT_COUNT;
+`else
+      mult_count = top_parameter(path, "MULT_COUNT");
+`endif
+      if (mult_count != 8 && mult_count != 12) begin
+        fail($sformatf("MULT_COUNT of the top is %0d (from %s), expected 8 or 12", mult_count, path));
+      end
+    end
+
     board.bypass_min_age = 1.5 * fft_period;
-    $display("test %s seed %0d: clk_core %0.3f ns, clk_fft %0.3f ns, clk_apb %0.3f ns", test_name, seed,
-             core_period, fft_period, apb_period);
+    $display("test %s seed %0d: clk_core %0.3f ns, clk_fft %0.3f ns, clk_apb %0.3f ns, MULT_COUNT %0d", test_name,
+             seed, core_period, fft_period, apb_period, mult_count);
     clocks_ready = 1'b1;
 
     case (test_name)
@@ -2515,6 +2992,8 @@ module gowanda_rfc_tb;
       "crossing": test_crossing();
       "edges": test_edges();
       "symbols": test_symbols();
+      "interlock": test_interlock();
+      "conflicts": test_conflicts();
       "window": test_window();
       "stops": test_stops();
       "registers": test_registers();

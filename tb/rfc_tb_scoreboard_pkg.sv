@@ -32,6 +32,11 @@ package rfc_tb_scoreboard_pkg;
     bit          used_alternative;
     bit          used_primary;
     real         bypass_min_age;
+    bit          landing_open;
+    int          landing_line;
+    int          landing_tone;
+    logic [63:0] landing_value;
+    longint      landing_after;
 
     function new();
       pending.delete();
@@ -47,7 +52,27 @@ package rfc_tb_scoreboard_pkg;
       used_alternative = 1'b0;
       used_primary = 1'b0;
       bypass_min_age = 0.0;
+      landing_open = 1'b0;
+      landing_after = 0;
       clear_state();
+    endfunction
+
+    // a window write that lands between two updates of its line and tone, at a place the bench cannot see
+    function void expect_landing(int line, int tone, logic [63:0] value);
+      landing_open = 1'b1;
+      landing_line = line;
+      landing_tone = tone;
+      landing_value = value;
+      landing_after = 0;
+    endfunction
+
+    // returns the number of that tone's engine words that came before the write
+    function longint settle_landing();
+      if (landing_open) begin
+        state[landing_line][landing_tone] = landing_value;
+        landing_open = 1'b0;
+      end
+      return landing_after;
     endfunction
 
     function void clear_state();
@@ -153,6 +178,7 @@ package rfc_tb_scoreboard_pkg;
       int          found;
       logic [63:0] expect_out;
       logic [63:0] new_state;
+      logic [63:0] primary;
       bit          write;
       found = -1;
       message = "";
@@ -175,6 +201,18 @@ package rfc_tb_scoreboard_pkg;
                 break;
               end
             end
+            if (landing_open && landing_line == out[rfc_tb_pkg::OUT_LINE +: 2]
+                && landing_tone == out[rfc_tb_pkg::OUT_TONE +: 11]) begin
+              primary = state[landing_line][landing_tone];
+              state[landing_line][landing_tone] = landing_value;
+              if (expected_engine(pending[i].word, pending[i].settings, new_state, write) === out) begin
+                landing_open = 1'b0;
+                found = i;
+                used_primary = 1'b1;
+                break;
+              end
+              state[landing_line][landing_tone] = primary;
+            end
             if (!pending[i].optional) begin
               message = $sformatf("engine word %0d (%s) is %016h, expected %016h",
                                   pending[i].id, describe(pending[i].word), out, expect_out);
@@ -194,6 +232,10 @@ package rfc_tb_scoreboard_pkg;
         if (write) begin
           state[out[rfc_tb_pkg::OUT_LINE +: 2]][out[rfc_tb_pkg::OUT_TONE +: 11]] = new_state;
           updates++;
+        end
+        if (landing_open && landing_line == out[rfc_tb_pkg::OUT_LINE +: 2]
+            && landing_tone == out[rfc_tb_pkg::OUT_TONE +: 11]) begin
+          landing_after++;
         end
         if (pending[found].timed && time_out - pending[found].time_in > latency_max) begin
           latency_max = time_out - pending[found].time_in;

@@ -8,6 +8,24 @@ BENCH_DIR ?= build/signoff/bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BENCH_DIR)
 
+# the bench's issue cases with cover counts from the issue and commit registers, which the
+# sign-off build leaves out, at both multiplier counts
+BENCH_COVER_DIR ?= $(CHECK_DIR)/bench-cover
+BENCH_COVER_TESTS := symbols window
+
+.PHONY: bench-cover
+bench-cover:
+	for count in 8 12; do \
+		$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_COVER_DIR)/$$count --bench \
+			--define RFC_BENCH_PROBES --define RFC_MULT_COUNT=$$count || exit 1; \
+		for test in $(BENCH_COVER_TESTS); do \
+			log=$(BENCH_COVER_DIR)/$$count/$$test.log; \
+			timeout $(CHECK_TIMEOUT) $(call simulate_zero_delay,$(BENCH_COVER_DIR)/$$count/files.f,$(SIMULATION_MODELS),gowanda_rfc_tb,1,+test=$$test +seed=1,$$log); \
+			status=$$?; grep -E '^(probes|BENCH)' $$log; \
+			if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then echo "MULT_COUNT $$count $$test: FAIL"; exit 1; fi; \
+		done; \
+	done
+
 # testbench with mutants and coverage
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
