@@ -69,8 +69,8 @@ reason = "scan flops are swapped and stitched after the floorplan"
 # (flow/power_sources.py --pitch 200 --offset 50 on the routed DEF).
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 71.56, 50.00], ["TopMetal1", 147.16, 50.00], ["TopMetal1", 222.76, 50.00], ["TopMetal1", 298.36, 50.00], ["TopMetal1", 373.96, 50.00], ["TopMetal1", 449.56, 50.00], ["TopMetal1", 525.16, 50.00], ["TopMetal1", 600.76, 50.00], ["TopMetal1", 676.36, 50.00], ["TopMetal1", 751.96, 50.00], ["TopMetal1", 827.56, 50.00], ["TopMetal1", 903.16, 50.00], ["TopMetal1", 978.76, 50.00], ["TopMetal1", 1054.36, 50.00], ["TopMetal1", 1129.96, 50.00], ["TopMetal1", 1205.56, 50.00], ["TopMetal1", 1281.16, 50.00], ["TopMetal1", 1356.76, 50.00], ["TopMetal1", 1432.36, 50.00], ["TopMetal1", 1507.96, 50.00], ["TopMetal1", 1583.56, 50.00], ["TopMetal1", 1659.16, 50.00], ["TopMetal1", 1734.76, 50.00], ["TopMetal1", 1810.36, 50.00], ["TopMetal1", 1885.96, 50.00], ["TopMetal1", 1961.56, 50.00], ["TopMetal1", 71.56, 250.00], ["TopMetal1", 147.16, 250.00], ["TopMetal1", 222.76, 250.00], ["TopMetal1", 298.36, 250.00], ["TopMetal1", 373.96, 250.00], ["TopMetal1", 449.56, 250.00], ["TopMetal1", 525.16, 250.00], ["TopMetal1", 600.76, 250.00], ["TopMetal1", 676.36, 250.00], ["TopMetal1", 751.96, 250.00], ["TopMetal1", 827.56, 250.00], ["TopMetal1", 903.16, 250.00], ["TopMetal1", 978.76, 250.00], ["TopMetal1", 1054.36, 250.00], ["TopMetal1", 1129.96, 250.00], ["TopMetal1", 1205.56, 250.00], ["TopMetal1", 1281.16, 250.00], ["TopMetal1", 1356.76, 250.00], ["TopMetal1", 1432.36, 250.00], ["TopMetal1", 1507.96, 250.00], ["TopMetal1", 1583.56, 250.00], ["TopMetal1", 1659.16, 250.00], ["TopMetal1", 1734.76, 250.00], ["TopMetal1", 1810.36, 250.00], ["TopMetal1", 1885.96, 250.00], ["TopMetal1", 1961.56, 250.00], ["TopMetal1", 71.56, 450.00], ["TopMetal1", 147.16, 450.00], ["TopMetal1", 222.76, 450.00], ["TopMetal1", 298.36, 450.00], ["TopMetal1", 373.96, 450.00], ["TopMetal1", 449.56, 450.00], ["TopMetal1", 525.16, 450.00], ["TopMetal1", 600.76, 450.00], ["TopMetal1", 676.36, 450.00], ["TopMetal1", 751.96, 450.00], ["TopMetal1", 827.56, 450.00], ["TopMetal1", 903.16, 450.00], ["TopMetal1", 978.76, 450.00], ["TopMetal1", 1054.36, 450.00], ["TopMetal1", 1129.96, 450.00], ["TopMetal1", 1205.56, 450.00], ["TopMetal1", 1281.16, 450.00], ["TopMetal1", 1356.76, 450.00], ["TopMetal1", 1432.36, 450.00], ["TopMetal1", 1507.96, 450.00], ["TopMetal1", 1583.56, 450.00], ["TopMetal1", 1659.16, 450.00], ["TopMetal1", 1734.76, 450.00], ["TopMetal1", 1810.36, 450.00], ["TopMetal1", 1885.96, 450.00], ["TopMetal1", 1961.56, 450.00], ["TopMetal1", 2037.16, 450.00], ["TopMetal1", 2112.76, 450.00], ["TopMetal1", 2188.36, 450.00], ["TopMetal1", 2263.96, 450.00], ["TopMetal1", 71.56, 650.00], ["TopMetal1", 147.16, 650.00], ["TopMetal1", 222.76, 650.00], ["TopMetal1", 298.36, 650.00], ["TopMetal1", 373.96, 650.00], ["TopMetal1", 449.56, 650.00], ["TopMetal1", 525.16, 650.00], ["TopMetal1", 600.76, 650.00], ["TopMetal1", 676.36, 650.00], ["TopMetal1", 751.96, 650.00], ["TopMetal1", 827.56, 650.00], ["TopMetal1", 903.16, 650.00], ["TopMetal1", 978.76, 650.00], ["TopMetal1", 1054.36, 650.00], ["TopMetal1", 1129.96, 650.00], ["TopMetal1", 1205.56, 650.00], ["TopMetal1", 1281.16, 650.00], ["TopMetal1", 1356.76, 650.00], ["TopMetal1", 1432.36, 650.00], ["TopMetal1", 1507.96, 650.00], ["TopMetal1", 1583.56, 650.00], ["TopMetal1", 1659.16, 650.00], ["TopMetal1", 1734.76, 650.00], ["TopMetal1", 1810.36, 650.00], ["TopMetal1", 1885.96, 650.00], ["TopMetal1", 1961.56, 650.00], ["TopMetal1", 2037.16, 650.00], ["TopMetal1", 2112.76, 650.00], ["TopMetal1", 2188.36, 650.00], ["TopMetal1", 2263.96, 650.00], ["TopMetal1", 71.56, 850.00], ["TopMetal1", 147.16, 850.00], ["TopMetal1", 222.76, 850.00], ["TopMetal1", 298.36, 850.00], ["TopMetal1", 373.96, 850.00], ["TopMetal1", 449.56, 850.00], ["TopMetal1", 525.16, 850.00], ["TopMetal1", 600.76, 850.00], ["TopMetal1", 676.36, 850.00], ["TopMetal1", 751.96, 850.00], ["TopMetal1", 827.56, 850.00], ["TopMetal1", 903.16, 850.00], ["TopMetal1", 978.76, 850.00], ["TopMetal1", 1054.36, 850.00], ["TopMetal1", 1129.96, 850.00], ["TopMetal1", 1205.56, 850.00], ["TopMetal1", 1281.16, 850.00], ["TopMetal1", 1356.76, 850.00], ["TopMetal1", 1432.36, 850.00], ["TopMetal1", 1507.96, 850.00], ["TopMetal1", 1583.56, 850.00], ["TopMetal1", 1659.16, 850.00], ["TopMetal1", 1734.76, 850.00], ["TopMetal1", 1810.36, 850.00], ["TopMetal1", 1885.96, 850.00], ["TopMetal1", 1961.56, 850.00], ["TopMetal1", 2037.16, 850.00], ["TopMetal1", 2112.76, 850.00], ["TopMetal1", 2188.36, 850.00], ["TopMetal1", 2263.96, 850.00], ["TopMetal1", 71.56, 1050.00], ["TopMetal1", 147.16, 1050.00], ["TopMetal1", 222.76, 1050.00], ["TopMetal1", 298.36, 1050.00], ["TopMetal1", 373.96, 1050.00], ["TopMetal1", 449.56, 1050.00], ["TopMetal1", 525.16, 1050.00], ["TopMetal1", 600.76, 1050.00], ["TopMetal1", 676.36, 1050.00], ["TopMetal1", 751.96, 1050.00], ["TopMetal1", 827.56, 1050.00], ["TopMetal1", 903.16, 1050.00], ["TopMetal1", 978.76, 1050.00], ["TopMetal1", 1054.36, 1050.00], ["TopMetal1", 1129.96, 1050.00], ["TopMetal1", 1205.56, 1050.00], ["TopMetal1", 1281.16, 1050.00], ["TopMetal1", 1356.76, 1050.00], ["TopMetal1", 1432.36, 1050.00], ["TopMetal1", 1507.96, 1050.00], ["TopMetal1", 1583.56, 1050.00], ["TopMetal1", 1659.16, 1050.00], ["TopMetal1", 1734.76, 1050.00], ["TopMetal1", 1810.36, 1050.00], ["TopMetal1", 1885.96, 1050.00], ["TopMetal1", 1961.56, 1050.00], ["TopMetal1", 2037.16, 1050.00], ["TopMetal1", 2112.76, 1050.00], ["TopMetal1", 2188.36, 1050.00], ["TopMetal1", 2263.96, 1050.00], ["TopMetal1", 71.56, 1250.00], ["TopMetal1", 147.16, 1250.00], ["TopMetal1", 222.76, 1250.00], ["TopMetal1", 298.36, 1250.00], ["TopMetal1", 373.96, 1250.00], ["TopMetal1", 449.56, 1250.00], ["TopMetal1", 525.16, 1250.00], ["TopMetal1", 600.76, 1250.00], ["TopMetal1", 676.36, 1250.00], ["TopMetal1", 751.96, 1250.00], ["TopMetal1", 827.56, 1250.00], ["TopMetal1", 903.16, 1250.00], ["TopMetal1", 978.76, 1250.00], ["TopMetal1", 1054.36, 1250.00], ["TopMetal1", 1129.96, 1250.00], ["TopMetal1", 1205.56, 1250.00], ["TopMetal1", 1281.16, 1250.00], ["TopMetal1", 1356.76, 1250.00], ["TopMetal1", 1432.36, 1250.00], ["TopMetal1", 1507.96, 1250.00], ["TopMetal1", 1583.56, 1250.00], ["TopMetal1", 1659.16, 1250.00], ["TopMetal1", 1734.76, 1250.00], ["TopMetal1", 1810.36, 1250.00], ["TopMetal1", 1885.96, 1250.00], ["TopMetal1", 1961.56, 1250.00], ["TopMetal1", 2037.16, 1250.00], ["TopMetal1", 2112.76, 1250.00], ["TopMetal1", 2188.36, 1250.00], ["TopMetal1", 2263.96, 1250.00], ["TopMetal1", 71.56, 1450.00], ["TopMetal1", 147.16, 1450.00], ["TopMetal1", 222.76, 1450.00], ["TopMetal1", 298.36, 1450.00], ["TopMetal1", 373.96, 1450.00], ["TopMetal1", 449.56, 1450.00], ["TopMetal1", 525.16, 1450.00], ["TopMetal1", 600.76, 1450.00], ["TopMetal1", 676.36, 1450.00], ["TopMetal1", 751.96, 1450.00], ["TopMetal1", 827.56, 1450.00], ["TopMetal1", 903.16, 1450.00], ["TopMetal1", 978.76, 1450.00], ["TopMetal1", 1054.36, 1450.00], ["TopMetal1", 1129.96, 1450.00], ["TopMetal1", 1205.56, 1450.00], ["TopMetal1", 1281.16, 1450.00], ["TopMetal1", 1356.76, 1450.00], ["TopMetal1", 1432.36, 1450.00], ["TopMetal1", 1507.96, 1450.00], ["TopMetal1", 1583.56, 1450.00], ["TopMetal1", 1659.16, 1450.00], ["TopMetal1", 1734.76, 1450.00], ["TopMetal1", 1810.36, 1450.00], ["TopMetal1", 1885.96, 1450.00], ["TopMetal1", 1961.56, 1450.00], ["TopMetal1", 2037.16, 1450.00], ["TopMetal1", 2112.76, 1450.00], ["TopMetal1", 2188.36, 1450.00], ["TopMetal1", 2263.96, 1450.00]]
-sources.VSS = [["TopMetal1", 33.76, 150.00], ["TopMetal1", 109.36, 150.00], ["TopMetal1", 184.96, 150.00], ["TopMetal1", 260.56, 150.00], ["TopMetal1", 336.16, 150.00], ["TopMetal1", 411.76, 150.00], ["TopMetal1", 487.36, 150.00], ["TopMetal1", 562.96, 150.00], ["TopMetal1", 638.56, 150.00], ["TopMetal1", 714.16, 150.00], ["TopMetal1", 789.76, 150.00], ["TopMetal1", 865.36, 150.00], ["TopMetal1", 940.96, 150.00], ["TopMetal1", 1016.56, 150.00], ["TopMetal1", 1092.16, 150.00], ["TopMetal1", 1167.76, 150.00], ["TopMetal1", 1243.36, 150.00], ["TopMetal1", 1318.96, 150.00], ["TopMetal1", 1394.56, 150.00], ["TopMetal1", 1470.16, 150.00], ["TopMetal1", 1545.76, 150.00], ["TopMetal1", 1621.36, 150.00], ["TopMetal1", 1696.96, 150.00], ["TopMetal1", 1772.56, 150.00], ["TopMetal1", 1848.16, 150.00], ["TopMetal1", 1923.76, 150.00], ["TopMetal1", 33.76, 350.00], ["TopMetal1", 109.36, 350.00], ["TopMetal1", 184.96, 350.00], ["TopMetal1", 260.56, 350.00], ["TopMetal1", 336.16, 350.00], ["TopMetal1", 411.76, 350.00], ["TopMetal1", 487.36, 350.00], ["TopMetal1", 562.96, 350.00], ["TopMetal1", 638.56, 350.00], ["TopMetal1", 714.16, 350.00], ["TopMetal1", 789.76, 350.00], ["TopMetal1", 865.36, 350.00], ["TopMetal1", 940.96, 350.00], ["TopMetal1", 1016.56, 350.00], ["TopMetal1", 1092.16, 350.00], ["TopMetal1", 1167.76, 350.00], ["TopMetal1", 1243.36, 350.00], ["TopMetal1", 1318.96, 350.00], ["TopMetal1", 1394.56, 350.00], ["TopMetal1", 1470.16, 350.00], ["TopMetal1", 1545.76, 350.00], ["TopMetal1", 1621.36, 350.00], ["TopMetal1", 1696.96, 350.00], ["TopMetal1", 1772.56, 350.00], ["TopMetal1", 1848.16, 350.00], ["TopMetal1", 1923.76, 350.00], ["TopMetal1", 33.76, 550.00], ["TopMetal1", 109.36, 550.00], ["TopMetal1", 184.96, 550.00], ["TopMetal1", 260.56, 550.00], ["TopMetal1", 336.16, 550.00], ["TopMetal1", 411.76, 550.00], ["TopMetal1", 487.36, 550.00], ["TopMetal1", 562.96, 550.00], ["TopMetal1", 638.56, 550.00], ["TopMetal1", 714.16, 550.00], ["TopMetal1", 789.76, 550.00], ["TopMetal1", 865.36, 550.00], ["TopMetal1", 940.96, 550.00], ["TopMetal1", 1016.56, 550.00], ["TopMetal1", 1092.16, 550.00], ["TopMetal1", 1167.76, 550.00], ["TopMetal1", 1243.36, 550.00], ["TopMetal1", 1318.96, 550.00], ["TopMetal1", 1394.56, 550.00], ["TopMetal1", 1470.16, 550.00], ["TopMetal1", 1545.76, 550.00], ["TopMetal1", 1621.36, 550.00], ["TopMetal1", 1696.96, 550.00], ["TopMetal1", 1772.56, 550.00], ["TopMetal1", 1848.16, 550.00], ["TopMetal1", 1923.76, 550.00], ["TopMetal1", 1999.36, 550.00], ["TopMetal1", 2074.96, 550.00], ["TopMetal1", 2150.56, 550.00], ["TopMetal1", 2226.16, 550.00], ["TopMetal1", 33.76, 750.00], ["TopMetal1", 109.36, 750.00], ["TopMetal1", 184.96, 750.00], ["TopMetal1", 260.56, 750.00], ["TopMetal1", 336.16, 750.00], ["TopMetal1", 411.76, 750.00], ["TopMetal1", 487.36, 750.00], ["TopMetal1", 562.96, 750.00], ["TopMetal1", 638.56, 750.00], ["TopMetal1", 714.16, 750.00], ["TopMetal1", 789.76, 750.00], ["TopMetal1", 865.36, 750.00], ["TopMetal1", 940.96, 750.00], ["TopMetal1", 1016.56, 750.00], ["TopMetal1", 1092.16, 750.00], ["TopMetal1", 1167.76, 750.00], ["TopMetal1", 1243.36, 750.00], ["TopMetal1", 1318.96, 750.00], ["TopMetal1", 1394.56, 750.00], ["TopMetal1", 1470.16, 750.00], ["TopMetal1", 1545.76, 750.00], ["TopMetal1", 1621.36, 750.00], ["TopMetal1", 1696.96, 750.00], ["TopMetal1", 1772.56, 750.00], ["TopMetal1", 1848.16, 750.00], ["TopMetal1", 1923.76, 750.00], ["TopMetal1", 1999.36, 750.00], ["TopMetal1", 2074.96, 750.00], ["TopMetal1", 2150.56, 750.00], ["TopMetal1", 2226.16, 750.00], ["TopMetal1", 33.76, 950.00], ["TopMetal1", 109.36, 950.00], ["TopMetal1", 184.96, 950.00], ["TopMetal1", 260.56, 950.00], ["TopMetal1", 336.16, 950.00], ["TopMetal1", 411.76, 950.00], ["TopMetal1", 487.36, 950.00], ["TopMetal1", 562.96, 950.00], ["TopMetal1", 638.56, 950.00], ["TopMetal1", 714.16, 950.00], ["TopMetal1", 789.76, 950.00], ["TopMetal1", 865.36, 950.00], ["TopMetal1", 940.96, 950.00], ["TopMetal1", 1016.56, 950.00], ["TopMetal1", 1092.16, 950.00], ["TopMetal1", 1167.76, 950.00], ["TopMetal1", 1243.36, 950.00], ["TopMetal1", 1318.96, 950.00], ["TopMetal1", 1394.56, 950.00], ["TopMetal1", 1470.16, 950.00], ["TopMetal1", 1545.76, 950.00], ["TopMetal1", 1621.36, 950.00], ["TopMetal1", 1696.96, 950.00], ["TopMetal1", 1772.56, 950.00], ["TopMetal1", 1848.16, 950.00], ["TopMetal1", 1923.76, 950.00], ["TopMetal1", 1999.36, 950.00], ["TopMetal1", 2074.96, 950.00], ["TopMetal1", 2150.56, 950.00], ["TopMetal1", 2226.16, 950.00], ["TopMetal1", 33.76, 1150.00], ["TopMetal1", 109.36, 1150.00], ["TopMetal1", 184.96, 1150.00], ["TopMetal1", 260.56, 1150.00], ["TopMetal1", 336.16, 1150.00], ["TopMetal1", 411.76, 1150.00], ["TopMetal1", 487.36, 1150.00], ["TopMetal1", 562.96, 1150.00], ["TopMetal1", 638.56, 1150.00], ["TopMetal1", 714.16, 1150.00], ["TopMetal1", 789.76, 1150.00], ["TopMetal1", 865.36, 1150.00], ["TopMetal1", 940.96, 1150.00], ["TopMetal1", 1016.56, 1150.00], ["TopMetal1", 1092.16, 1150.00], ["TopMetal1", 1167.76, 1150.00], ["TopMetal1", 1243.36, 1150.00], ["TopMetal1", 1318.96, 1150.00], ["TopMetal1", 1394.56, 1150.00], ["TopMetal1", 1470.16, 1150.00], ["TopMetal1", 1545.76, 1150.00], ["TopMetal1", 1621.36, 1150.00], ["TopMetal1", 1696.96, 1150.00], ["TopMetal1", 1772.56, 1150.00], ["TopMetal1", 1848.16, 1150.00], ["TopMetal1", 1923.76, 1150.00], ["TopMetal1", 1999.36, 1150.00], ["TopMetal1", 2074.96, 1150.00], ["TopMetal1", 2150.56, 1150.00], ["TopMetal1", 2226.16, 1150.00], ["TopMetal1", 33.76, 1350.00], ["TopMetal1", 109.36, 1350.00], ["TopMetal1", 184.96, 1350.00], ["TopMetal1", 260.56, 1350.00], ["TopMetal1", 336.16, 1350.00], ["TopMetal1", 411.76, 1350.00], ["TopMetal1", 487.36, 1350.00], ["TopMetal1", 562.96, 1350.00], ["TopMetal1", 638.56, 1350.00], ["TopMetal1", 714.16, 1350.00], ["TopMetal1", 789.76, 1350.00], ["TopMetal1", 865.36, 1350.00], ["TopMetal1", 940.96, 1350.00], ["TopMetal1", 1016.56, 1350.00], ["TopMetal1", 1092.16, 1350.00], ["TopMetal1", 1167.76, 1350.00], ["TopMetal1", 1243.36, 1350.00], ["TopMetal1", 1318.96, 1350.00], ["TopMetal1", 1394.56, 1350.00], ["TopMetal1", 1470.16, 1350.00], ["TopMetal1", 1545.76, 1350.00], ["TopMetal1", 1621.36, 1350.00], ["TopMetal1", 1696.96, 1350.00], ["TopMetal1", 1772.56, 1350.00], ["TopMetal1", 1848.16, 1350.00], ["TopMetal1", 1923.76, 1350.00], ["TopMetal1", 1999.36, 1350.00], ["TopMetal1", 2074.96, 1350.00], ["TopMetal1", 2150.56, 1350.00], ["TopMetal1", 2226.16, 1350.00]]
+sources.VDD = [["TopMetal1", 71.56, 50.00], ["TopMetal1", 147.16, 50.00], ["TopMetal1", 222.76, 50.00], ["TopMetal1", 298.36, 50.00], ["TopMetal1", 373.96, 50.00], ["TopMetal1", 449.56, 50.00], ["TopMetal1", 525.16, 50.00], ["TopMetal1", 600.76, 50.00], ["TopMetal1", 676.36, 50.00], ["TopMetal1", 751.96, 50.00], ["TopMetal1", 827.56, 50.00], ["TopMetal1", 903.16, 50.00], ["TopMetal1", 978.76, 50.00], ["TopMetal1", 1054.36, 50.00], ["TopMetal1", 1129.96, 50.00], ["TopMetal1", 1205.56, 50.00], ["TopMetal1", 1281.16, 50.00], ["TopMetal1", 1356.76, 50.00], ["TopMetal1", 1432.36, 50.00], ["TopMetal1", 1507.96, 50.00], ["TopMetal1", 1583.56, 50.00], ["TopMetal1", 1659.16, 50.00], ["TopMetal1", 1734.76, 50.00], ["TopMetal1", 1810.36, 50.00], ["TopMetal1", 1885.96, 50.00], ["TopMetal1", 1961.56, 50.00], ["TopMetal1", 71.56, 250.00], ["TopMetal1", 147.16, 250.00], ["TopMetal1", 222.76, 250.00], ["TopMetal1", 298.36, 250.00], ["TopMetal1", 373.96, 250.00], ["TopMetal1", 449.56, 250.00], ["TopMetal1", 525.16, 250.00], ["TopMetal1", 600.76, 250.00], ["TopMetal1", 676.36, 250.00], ["TopMetal1", 751.96, 250.00], ["TopMetal1", 827.56, 250.00], ["TopMetal1", 903.16, 250.00], ["TopMetal1", 978.76, 250.00], ["TopMetal1", 1054.36, 250.00], ["TopMetal1", 1129.96, 250.00], ["TopMetal1", 1205.56, 250.00], ["TopMetal1", 1281.16, 250.00], ["TopMetal1", 1356.76, 250.00], ["TopMetal1", 1432.36, 250.00], ["TopMetal1", 1507.96, 250.00], ["TopMetal1", 1583.56, 250.00], ["TopMetal1", 1659.16, 250.00], ["TopMetal1", 1734.76, 250.00], ["TopMetal1", 1810.36, 250.00], ["TopMetal1", 1885.96, 250.00], ["TopMetal1", 1961.56, 250.00], ["TopMetal1", 71.56, 450.00], ["TopMetal1", 147.16, 450.00], ["TopMetal1", 222.76, 450.00], ["TopMetal1", 298.36, 450.00], ["TopMetal1", 373.96, 450.00], ["TopMetal1", 449.56, 450.00], ["TopMetal1", 525.16, 450.00], ["TopMetal1", 600.76, 450.00], ["TopMetal1", 676.36, 450.00], ["TopMetal1", 751.96, 450.00], ["TopMetal1", 827.56, 450.00], ["TopMetal1", 903.16, 450.00], ["TopMetal1", 978.76, 450.00], ["TopMetal1", 1054.36, 450.00], ["TopMetal1", 1129.96, 450.00], ["TopMetal1", 1205.56, 450.00], ["TopMetal1", 1281.16, 450.00], ["TopMetal1", 1356.76, 450.00], ["TopMetal1", 1432.36, 450.00], ["TopMetal1", 1507.96, 450.00], ["TopMetal1", 1583.56, 450.00], ["TopMetal1", 1659.16, 450.00], ["TopMetal1", 1734.76, 450.00], ["TopMetal1", 1810.36, 450.00], ["TopMetal1", 1885.96, 450.00], ["TopMetal1", 1961.56, 450.00], ["TopMetal1", 2037.16, 450.00], ["TopMetal1", 2112.76, 450.00], ["TopMetal1", 2188.36, 450.00], ["TopMetal1", 2263.96, 450.00], ["TopMetal1", 71.56, 650.00], ["TopMetal1", 147.16, 650.00], ["TopMetal1", 222.76, 650.00], ["TopMetal1", 298.36, 650.00], ["TopMetal1", 373.96, 650.00], ["TopMetal1", 449.56, 650.00], ["TopMetal1", 525.16, 650.00], ["TopMetal1", 600.76, 650.00], ["TopMetal1", 676.36, 650.00], ["TopMetal1", 751.96, 650.00], ["TopMetal1", 827.56, 650.00], ["TopMetal1", 903.16, 650.00], ["TopMetal1", 978.76, 650.00], ["TopMetal1", 1054.36, 650.00], ["TopMetal1", 1129.96, 650.00], ["TopMetal1", 1205.56, 650.00], ["TopMetal1", 1281.16, 650.00], ["TopMetal1", 1356.76, 650.00], ["TopMetal1", 1432.36, 650.00], ["TopMetal1", 1507.96, 650.00], ["TopMetal1", 1583.56, 650.00], ["TopMetal1", 1659.16, 650.00], ["TopMetal1", 1734.76, 650.00], ["TopMetal1", 1810.36, 650.00], ["TopMetal1", 1885.96, 650.00], ["TopMetal1", 1961.56, 650.00], ["TopMetal1", 2037.16, 650.00], ["TopMetal1", 2112.76, 650.00], ["TopMetal1", 2188.36, 650.00], ["TopMetal1", 2263.96, 650.00], ["TopMetal1", 71.56, 850.00], ["TopMetal1", 147.16, 850.00], ["TopMetal1", 222.76, 850.00], ["TopMetal1", 298.36, 850.00], ["TopMetal1", 373.96, 850.00], ["TopMetal1", 449.56, 850.00], ["TopMetal1", 525.16, 850.00], ["TopMetal1", 600.76, 850.00], ["TopMetal1", 676.36, 850.00], ["TopMetal1", 751.96, 850.00], ["TopMetal1", 827.56, 850.00], ["TopMetal1", 903.16, 850.00], ["TopMetal1", 978.76, 850.00], ["TopMetal1", 1054.36, 850.00], ["TopMetal1", 1129.96, 850.00], ["TopMetal1", 1205.56, 850.00], ["TopMetal1", 1281.16, 850.00], ["TopMetal1", 1356.76, 850.00], ["TopMetal1", 1432.36, 850.00], ["TopMetal1", 1507.96, 850.00], ["TopMetal1", 1583.56, 850.00], ["TopMetal1", 1659.16, 850.00], ["TopMetal1", 1734.76, 850.00], ["TopMetal1", 1810.36, 850.00], ["TopMetal1", 1885.96, 850.00], ["TopMetal1", 1961.56, 850.00], ["TopMetal1", 2037.16, 850.00], ["TopMetal1", 2112.76, 850.00], ["TopMetal1", 2188.36, 850.00], ["TopMetal1", 2263.96, 850.00], ["TopMetal1", 71.56, 1050.00], ["TopMetal1", 147.16, 1050.00], ["TopMetal1", 222.76, 1050.00], ["TopMetal1", 298.36, 1050.00], ["TopMetal1", 373.96, 1050.00], ["TopMetal1", 449.56, 1050.00], ["TopMetal1", 525.16, 1050.00], ["TopMetal1", 600.76, 1050.00], ["TopMetal1", 676.36, 1050.00], ["TopMetal1", 701.42, 1050.00], ["TopMetal1", 751.96, 1050.00], ["TopMetal1", 827.56, 1050.00], ["TopMetal1", 903.16, 1050.00], ["TopMetal1", 978.76, 1050.00], ["TopMetal1", 1054.36, 1050.00], ["TopMetal1", 1129.96, 1050.00], ["TopMetal1", 1205.56, 1050.00], ["TopMetal1", 1281.16, 1050.00], ["TopMetal1", 1356.76, 1050.00], ["TopMetal1", 1432.36, 1050.00], ["TopMetal1", 1507.96, 1050.00], ["TopMetal1", 1583.56, 1050.00], ["TopMetal1", 1659.16, 1050.00], ["TopMetal1", 1734.76, 1050.00], ["TopMetal1", 1810.36, 1050.00], ["TopMetal1", 1885.96, 1050.00], ["TopMetal1", 1961.56, 1050.00], ["TopMetal1", 2037.16, 1050.00], ["TopMetal1", 2112.76, 1050.00], ["TopMetal1", 2188.36, 1050.00], ["TopMetal1", 2263.96, 1050.00], ["TopMetal1", 71.56, 1250.00], ["TopMetal1", 147.16, 1250.00], ["TopMetal1", 222.76, 1250.00], ["TopMetal1", 298.36, 1250.00], ["TopMetal1", 373.96, 1250.00], ["TopMetal1", 449.56, 1250.00], ["TopMetal1", 525.16, 1250.00], ["TopMetal1", 600.76, 1250.00], ["TopMetal1", 676.36, 1250.00], ["TopMetal1", 701.42, 1250.00], ["TopMetal1", 751.96, 1250.00], ["TopMetal1", 827.56, 1250.00], ["TopMetal1", 903.16, 1250.00], ["TopMetal1", 978.76, 1250.00], ["TopMetal1", 1054.36, 1250.00], ["TopMetal1", 1129.96, 1250.00], ["TopMetal1", 1205.56, 1250.00], ["TopMetal1", 1281.16, 1250.00], ["TopMetal1", 1356.76, 1250.00], ["TopMetal1", 1432.36, 1250.00], ["TopMetal1", 1507.96, 1250.00], ["TopMetal1", 1583.56, 1250.00], ["TopMetal1", 1659.16, 1250.00], ["TopMetal1", 1734.76, 1250.00], ["TopMetal1", 1810.36, 1250.00], ["TopMetal1", 1885.96, 1250.00], ["TopMetal1", 1961.56, 1250.00], ["TopMetal1", 2037.16, 1250.00], ["TopMetal1", 2112.76, 1250.00], ["TopMetal1", 2188.36, 1250.00], ["TopMetal1", 2263.96, 1250.00], ["TopMetal1", 71.56, 1450.00], ["TopMetal1", 147.16, 1450.00], ["TopMetal1", 222.76, 1450.00], ["TopMetal1", 298.36, 1450.00], ["TopMetal1", 373.96, 1450.00], ["TopMetal1", 449.56, 1450.00], ["TopMetal1", 525.16, 1450.00], ["TopMetal1", 600.76, 1450.00], ["TopMetal1", 676.36, 1450.00], ["TopMetal1", 701.42, 1450.00], ["TopMetal1", 751.96, 1450.00], ["TopMetal1", 827.56, 1450.00], ["TopMetal1", 903.16, 1450.00], ["TopMetal1", 978.76, 1450.00], ["TopMetal1", 1054.36, 1450.00], ["TopMetal1", 1129.96, 1450.00], ["TopMetal1", 1205.56, 1450.00], ["TopMetal1", 1281.16, 1450.00], ["TopMetal1", 1356.76, 1450.00], ["TopMetal1", 1432.36, 1450.00], ["TopMetal1", 1507.96, 1450.00], ["TopMetal1", 1583.56, 1450.00], ["TopMetal1", 1659.16, 1450.00], ["TopMetal1", 1734.76, 1450.00], ["TopMetal1", 1810.36, 1450.00], ["TopMetal1", 1885.96, 1450.00], ["TopMetal1", 1961.56, 1450.00], ["TopMetal1", 2037.16, 1450.00], ["TopMetal1", 2112.76, 1450.00], ["TopMetal1", 2188.36, 1450.00], ["TopMetal1", 2263.96, 1450.00]]
+sources.VSS = [["TopMetal1", 33.76, 150.00], ["TopMetal1", 109.36, 150.00], ["TopMetal1", 184.96, 150.00], ["TopMetal1", 260.56, 150.00], ["TopMetal1", 336.16, 150.00], ["TopMetal1", 411.76, 150.00], ["TopMetal1", 487.36, 150.00], ["TopMetal1", 562.96, 150.00], ["TopMetal1", 638.56, 150.00], ["TopMetal1", 714.16, 150.00], ["TopMetal1", 789.76, 150.00], ["TopMetal1", 865.36, 150.00], ["TopMetal1", 940.96, 150.00], ["TopMetal1", 1016.56, 150.00], ["TopMetal1", 1092.16, 150.00], ["TopMetal1", 1167.76, 150.00], ["TopMetal1", 1243.36, 150.00], ["TopMetal1", 1318.96, 150.00], ["TopMetal1", 1394.56, 150.00], ["TopMetal1", 1470.16, 150.00], ["TopMetal1", 1545.76, 150.00], ["TopMetal1", 1621.36, 150.00], ["TopMetal1", 1696.96, 150.00], ["TopMetal1", 1772.56, 150.00], ["TopMetal1", 1848.16, 150.00], ["TopMetal1", 1923.76, 150.00], ["TopMetal1", 33.76, 350.00], ["TopMetal1", 109.36, 350.00], ["TopMetal1", 184.96, 350.00], ["TopMetal1", 260.56, 350.00], ["TopMetal1", 336.16, 350.00], ["TopMetal1", 411.76, 350.00], ["TopMetal1", 487.36, 350.00], ["TopMetal1", 562.96, 350.00], ["TopMetal1", 638.56, 350.00], ["TopMetal1", 714.16, 350.00], ["TopMetal1", 789.76, 350.00], ["TopMetal1", 865.36, 350.00], ["TopMetal1", 940.96, 350.00], ["TopMetal1", 1016.56, 350.00], ["TopMetal1", 1092.16, 350.00], ["TopMetal1", 1167.76, 350.00], ["TopMetal1", 1243.36, 350.00], ["TopMetal1", 1318.96, 350.00], ["TopMetal1", 1394.56, 350.00], ["TopMetal1", 1470.16, 350.00], ["TopMetal1", 1545.76, 350.00], ["TopMetal1", 1621.36, 350.00], ["TopMetal1", 1696.96, 350.00], ["TopMetal1", 1772.56, 350.00], ["TopMetal1", 1848.16, 350.00], ["TopMetal1", 1923.76, 350.00], ["TopMetal1", 33.76, 550.00], ["TopMetal1", 109.36, 550.00], ["TopMetal1", 184.96, 550.00], ["TopMetal1", 260.56, 550.00], ["TopMetal1", 336.16, 550.00], ["TopMetal1", 411.76, 550.00], ["TopMetal1", 487.36, 550.00], ["TopMetal1", 562.96, 550.00], ["TopMetal1", 638.56, 550.00], ["TopMetal1", 714.16, 550.00], ["TopMetal1", 789.76, 550.00], ["TopMetal1", 865.36, 550.00], ["TopMetal1", 940.96, 550.00], ["TopMetal1", 1016.56, 550.00], ["TopMetal1", 1092.16, 550.00], ["TopMetal1", 1167.76, 550.00], ["TopMetal1", 1243.36, 550.00], ["TopMetal1", 1318.96, 550.00], ["TopMetal1", 1394.56, 550.00], ["TopMetal1", 1470.16, 550.00], ["TopMetal1", 1545.76, 550.00], ["TopMetal1", 1621.36, 550.00], ["TopMetal1", 1696.96, 550.00], ["TopMetal1", 1772.56, 550.00], ["TopMetal1", 1848.16, 550.00], ["TopMetal1", 1923.76, 550.00], ["TopMetal1", 1999.36, 550.00], ["TopMetal1", 2074.96, 550.00], ["TopMetal1", 2150.56, 550.00], ["TopMetal1", 2226.16, 550.00], ["TopMetal1", 2301.76, 550.00], ["TopMetal1", 33.76, 750.00], ["TopMetal1", 109.36, 750.00], ["TopMetal1", 184.96, 750.00], ["TopMetal1", 260.56, 750.00], ["TopMetal1", 336.16, 750.00], ["TopMetal1", 411.76, 750.00], ["TopMetal1", 487.36, 750.00], ["TopMetal1", 562.96, 750.00], ["TopMetal1", 638.56, 750.00], ["TopMetal1", 714.16, 750.00], ["TopMetal1", 789.76, 750.00], ["TopMetal1", 865.36, 750.00], ["TopMetal1", 940.96, 750.00], ["TopMetal1", 1016.56, 750.00], ["TopMetal1", 1092.16, 750.00], ["TopMetal1", 1167.76, 750.00], ["TopMetal1", 1243.36, 750.00], ["TopMetal1", 1318.96, 750.00], ["TopMetal1", 1394.56, 750.00], ["TopMetal1", 1470.16, 750.00], ["TopMetal1", 1545.76, 750.00], ["TopMetal1", 1621.36, 750.00], ["TopMetal1", 1696.96, 750.00], ["TopMetal1", 1772.56, 750.00], ["TopMetal1", 1848.16, 750.00], ["TopMetal1", 1923.76, 750.00], ["TopMetal1", 1999.36, 750.00], ["TopMetal1", 2074.96, 750.00], ["TopMetal1", 2150.56, 750.00], ["TopMetal1", 2226.16, 750.00], ["TopMetal1", 2301.76, 750.00], ["TopMetal1", 33.76, 950.00], ["TopMetal1", 109.36, 950.00], ["TopMetal1", 184.96, 950.00], ["TopMetal1", 260.56, 950.00], ["TopMetal1", 336.16, 950.00], ["TopMetal1", 411.76, 950.00], ["TopMetal1", 487.36, 950.00], ["TopMetal1", 562.96, 950.00], ["TopMetal1", 638.56, 950.00], ["TopMetal1", 714.16, 950.00], ["TopMetal1", 789.76, 950.00], ["TopMetal1", 865.36, 950.00], ["TopMetal1", 940.96, 950.00], ["TopMetal1", 1016.56, 950.00], ["TopMetal1", 1092.16, 950.00], ["TopMetal1", 1167.76, 950.00], ["TopMetal1", 1243.36, 950.00], ["TopMetal1", 1318.96, 950.00], ["TopMetal1", 1394.56, 950.00], ["TopMetal1", 1470.16, 950.00], ["TopMetal1", 1545.76, 950.00], ["TopMetal1", 1621.36, 950.00], ["TopMetal1", 1696.96, 950.00], ["TopMetal1", 1772.56, 950.00], ["TopMetal1", 1848.16, 950.00], ["TopMetal1", 1923.76, 950.00], ["TopMetal1", 1999.36, 950.00], ["TopMetal1", 2074.96, 950.00], ["TopMetal1", 2150.56, 950.00], ["TopMetal1", 2226.16, 950.00], ["TopMetal1", 2301.76, 950.00], ["TopMetal1", 33.76, 1150.00], ["TopMetal1", 109.36, 1150.00], ["TopMetal1", 184.96, 1150.00], ["TopMetal1", 260.56, 1150.00], ["TopMetal1", 336.16, 1150.00], ["TopMetal1", 411.76, 1150.00], ["TopMetal1", 487.36, 1150.00], ["TopMetal1", 562.96, 1150.00], ["TopMetal1", 638.56, 1150.00], ["TopMetal1", 714.16, 1150.00], ["TopMetal1", 789.76, 1150.00], ["TopMetal1", 865.36, 1150.00], ["TopMetal1", 940.96, 1150.00], ["TopMetal1", 1016.56, 1150.00], ["TopMetal1", 1092.16, 1150.00], ["TopMetal1", 1167.76, 1150.00], ["TopMetal1", 1243.36, 1150.00], ["TopMetal1", 1318.96, 1150.00], ["TopMetal1", 1394.56, 1150.00], ["TopMetal1", 1470.16, 1150.00], ["TopMetal1", 1545.76, 1150.00], ["TopMetal1", 1621.36, 1150.00], ["TopMetal1", 1696.96, 1150.00], ["TopMetal1", 1772.56, 1150.00], ["TopMetal1", 1848.16, 1150.00], ["TopMetal1", 1923.76, 1150.00], ["TopMetal1", 1999.36, 1150.00], ["TopMetal1", 2074.96, 1150.00], ["TopMetal1", 2150.56, 1150.00], ["TopMetal1", 2226.16, 1150.00], ["TopMetal1", 2301.76, 1150.00], ["TopMetal1", 33.76, 1350.00], ["TopMetal1", 109.36, 1350.00], ["TopMetal1", 184.96, 1350.00], ["TopMetal1", 260.56, 1350.00], ["TopMetal1", 336.16, 1350.00], ["TopMetal1", 411.76, 1350.00], ["TopMetal1", 487.36, 1350.00], ["TopMetal1", 562.96, 1350.00], ["TopMetal1", 638.56, 1350.00], ["TopMetal1", 714.16, 1350.00], ["TopMetal1", 789.76, 1350.00], ["TopMetal1", 865.36, 1350.00], ["TopMetal1", 940.96, 1350.00], ["TopMetal1", 1016.56, 1350.00], ["TopMetal1", 1092.16, 1350.00], ["TopMetal1", 1167.76, 1350.00], ["TopMetal1", 1243.36, 1350.00], ["TopMetal1", 1318.96, 1350.00], ["TopMetal1", 1394.56, 1350.00], ["TopMetal1", 1470.16, 1350.00], ["TopMetal1", 1545.76, 1350.00], ["TopMetal1", 1621.36, 1350.00], ["TopMetal1", 1696.96, 1350.00], ["TopMetal1", 1772.56, 1350.00], ["TopMetal1", 1848.16, 1350.00], ["TopMetal1", 1923.76, 1350.00], ["TopMetal1", 1999.36, 1350.00], ["TopMetal1", 2074.96, 1350.00], ["TopMetal1", 2150.56, 1350.00], ["TopMetal1", 2226.16, 1350.00], ["TopMetal1", 2301.76, 1350.00]]
 
 [[allow]]
 what = "unread_input"
