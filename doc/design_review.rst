@@ -22,7 +22,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - Short symbols at the fastest input: with 4 tones on one line the interlock passes about 4 words per 20 core cycles against 35.3 M/s arriving, so the input FIFO fills in about 28 us.
      - Minimum repeat distance stated as a bound on lines times tones per symbol. A word that finds the input FIFO full takes the bypass and is counted.
-     - Testbench run symbols: 10 line-tone pairs at full rate with no overflow, then fewer with overflow, counters and every word checked.
+     - Testbench run symbols: 8 line-tone pairs (1 x 8, 2 x 4 and 4 x 2) at full rate with no overflow, then 6 with overflow, counters and every word checked.
    * - DR-03
      - high
      - A core reset 1 ns before a commit edge clears the commit-valid flop while the bank write still happens, so an update is lost or made twice.
@@ -52,7 +52,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - No legal traffic backs up the input FIFO, so the update rate cannot be measured.
      - Issue hold stops the sequencer with the engine path open.
-     - Testbench run workload: 42.504 updates per us.
+     - Testbench run workload: 63.748 updates per us over a line-rotating drain at MULT_COUNT 12.
    * - DR-09
      - medium
      - With a zero common-mode value P grows until its exponent wraps.
@@ -82,7 +82,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The latency stages add to about 500 ns, not 430.
      - Stage table with one sampling period per crossing and a 28-cycle cap from FIFO read to commit.
-     - Testbench run workload: 438.7 ns.
+     - Testbench run workload: 368 ns.
    * - DR-15
      - medium
      - The pulse-width check was a separate test, so no one run showed both stress results.
@@ -126,7 +126,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - F-3
      - low
      - The pocket above the keep-out now holds about 490 clk_core registers, where the plan placed no clk_core sink, so the trunk's last leaf reaches them.
-     - The plan's floorplan states that the pocket holds cells. The insertion delay is measured.
+     - The pocket is a hard placement blockage and holds no cell (run 0009).
      - Insertion and skew script: clk_core insertion 1.94 ns and skew 0.48 ns at the slow corner (run 0004).
    * - F-4
      - low
