@@ -45,7 +45,7 @@ ci: signoff-function ci-place early
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gowanda_rfc
 	$(MAKE) CHECK_PARASITICS=build/signoff/gowanda_rfc/parasitics stress-rtl stress-netlist scan-shift xcheck \
-		clock-tree recovery-removal pulse-width utilization
+		clock-tree recovery-removal pulse-width utilization mutant-proofs
 
 # own simulation checks at zero delay, on the RTL and on the flow's final netlist
 CHECK_DIR := build/checks
@@ -150,6 +150,35 @@ xcheck-bad: $(CHECK_NETLIST)
 		--source tests/xcheck_tb.sv
 	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@/scan,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,netlist))
 	grep -q "unknown scan_out" $(CHECK_DIR)/$@/scan/result.txt
+
+# output FIFO mutants that no port shows, proved equal to the design at the outputs of their
+# miter from reset, then visible mutants in the same miters, which must fail
+MUTANT_PROOF_DIR ?= $(CHECK_DIR)/mutant-proofs
+MUTANT_PROOFS := room:out_room_never_reset skid:skid_valid_never_reset
+MUTANT_PROOFS_BAD := room_bad:out_room_stuck_low skid_bad:skid_valid_held_in_reset
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+# proof task, patch to rtl/rfc_fifo_out.sv
+# The bad tasks expect a counterexample, so sby exits 0 only on the status that its task expects
+# and a timeout or an undecided proof fails either way.
+run_mutant_proof = dir=$(abspath $(MUTANT_PROOF_DIR))/$(1); rm -rf $$dir; mkdir -p $$dir && \
+	patch -s -o $$dir/rfc_fifo_out_mutant.sv rtl/rfc_fifo_out.sv tests/cases/mutants/$(2).patch && \
+	sed -i 's/^module rfc_fifo_out$$/module rfc_fifo_out_mutant/' $$dir/rfc_fifo_out_mutant.sv && \
+	(cd tests/formal && MUTANT_DIR=$$dir sby -f -d $$dir/sby mutants.sby $(1) > $$dir/sby.log 2>&1); \
+	status=$$?; echo "$(1) with $(2): $$(cat $$dir/sby/status 2>/dev/null || echo no status) (status, code, seconds)"; \
+	grep -h "failed assertion.* step " $$dir/sby.log 2>/dev/null | sed 's/^.*summary: *//'; \
+	test $$status -eq 0
+
+mutant-proofs:
+	@for proof in $(MUTANT_PROOFS); do \
+		( $(call run_mutant_proof,$${proof%%:*},$${proof#*:}) ) || exit 1; \
+	done
+
+mutant-proofs-bad:
+	@for proof in $(MUTANT_PROOFS_BAD); do \
+		( $(call run_mutant_proof,$${proof%%:*},$${proof#*:}) ) || exit 1; \
+	done
 
 # unit benches, the engine and the sequencer at both multiplier counts
 UNIT_DIR ?= build/unit
