@@ -1,5 +1,7 @@
 SIGNOFF_CONFIG := signoff/gowanda_rfc.toml
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv from the run
+SIGNOFF_RECORD ?=
 BENCH_DIR ?= build/signoff/bench
 
 .PHONY: bench mutants model early ci signoff-function signoff
@@ -43,7 +45,7 @@ ci: signoff-function ci-place early
 
 # the whole layout, sign-off, one at a time on the machine, and the project's own checks
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gowanda_rfc
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/gowanda_rfc
 	$(MAKE) CHECK_PARASITICS=build/signoff/gowanda_rfc/parasitics stress-rtl stress-netlist scan-shift xcheck \
 		clock-tree recovery-removal pulse-width utilization mutant-proofs
 
