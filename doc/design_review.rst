@@ -37,7 +37,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - A core reset during a stop opens the gate enable asynchronously, giving a short pulse, and drops core_stop_ack under a high request.
      - Gate enable and acknowledge registers are retained and change only on ungated edges.
-     - Testbench runs stress and stops; make stress-rtl and stress-netlist (run 0005); the FIFO protocol model; make pulse-width on the routed layout (run 0007).
+     - Testbench runs stress and stops; make stress-rtl and stress-netlist (run 0005); the FIFO protocol model; make pulse-width on the routed layout (runs 0007 and 0011).
    * - DR-06
      - high
      - A window write of enable 0 lands while an update of the same tone is in flight, and the update's commit writes enable 1 back.
@@ -72,7 +72,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - clk_core from a north-west pin to the east end of the channel costs about 3.4 ns, over the 2.7 ns insertion cap.
      - clk_core pin at the west mouth of the central channel, root gate beside it, placed trunk along the channel.
-     - make clock-tree: clk_core insertion 2.085 ns, skew 0.473 ns on sign-off's parasitics (run 0007).
+     - make clock-tree: clk_core insertion 2.006 ns, skew 0.554 ns on sign-off's parasitics (run 0011).
    * - DR-13
      - medium
      - Macro input hold at the slow corner is about 1.0 ns on about 530 pins.
@@ -87,7 +87,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The pulse-width check was a separate test, so no one run showed both stress results.
      - The stress run checks output words and gated pulse widths together.
-     - make stress-rtl and stress-netlist (run 0005, and 200 RTL and 55 netlist seeds in run 0007).
+     - make stress-rtl and stress-netlist (run 0005; 200 RTL and 55 netlist seeds in run 0007; 200 RTL and 30 netlist seeds on the MULT_COUNT 12 layout in run 0011).
    * - R2-1
      - high
      - Engine stages feeding the commit register clear at once while the commit register sees its reset two cycles later, so a half-cleared word commits.
@@ -127,7 +127,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The pocket above the keep-out now holds about 490 clk_core registers, where the plan placed no clk_core sink, so the trunk's last leaf reaches them.
      - The pocket is a hard placement blockage and holds no cell (run 0009).
-     - Insertion and skew script: clk_core insertion 1.94 ns and skew 0.48 ns at the slow corner (run 0004).
+     - Insertion and skew script: clk_core insertion 2.006 ns and skew 0.554 ns at the slow corner on sign-off's parasitics (run 0011).
    * - F-4
      - low
      - The floorplan document said Metal5 over the turned FIFOs stays free for signals, but their Metal4 supply stripes take via pads on Metal5 under each TopMetal1 strap, leaving about 45% of the tracks.

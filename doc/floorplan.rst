@@ -18,10 +18,10 @@ lies inside the core. It is held at 0.53.
 =============================== ==============================================
 Quantity                        Value
 =============================== ==============================================
-Standard-cell area *A*          457,842 um\ :sup:`2` (24,261 cells)
+Standard-cell area *A*          469,614 um\ :sup:`2` (29,810 cells, MULT_COUNT 12)
 Macro footprints *M*            2,460,368 um\ :sup:`2`
 Keep-out inside the core *K*    109,210 um\ :sup:`2` (329.84 x 331.1 um)
-Free area *A* / 0.53            863,853 um\ :sup:`2`
+Free area *A* / 0.53            886,064 um\ :sup:`2`
 Core margin, west and east      20.16 um (42 sites)
 Core margin, south and north    18.9 um (5 rows)
 =============================== ==============================================
@@ -33,9 +33,9 @@ width *W* = 1.5 *H*, the core area (1.5 *H* - 40.32) (*H* - 37.8) must equal
 =========== =================================== ==============
 Item        Size (um)                           Note
 =========== =================================== ==============
-Die         2317.92 x 1546.02                   aspect 1.499
-Core        (20.16, 18.9) to (2297.76, 1527.12)
-Utilization 0.529
+Die         2325.12 x 1549.80                   aspect 1.500
+Core        (20.16, 18.9) to (2304.96, 1530.90)
+Utilization 0.531
 =========== =================================== ==============
 
 The numbers follow the area report until RTL freeze, when ``flow/outline.tcl`` and
@@ -71,7 +71,7 @@ into the central channel.
 
 The input pair also stands a quarter turn round, flush with the north core edge, the west FIFO
 flush with the west edge. Standing, each FIFO is 219.77 um wide and 685.49 um tall. West of the
-north row there are 698.4 um, of which the two FIFOs take 439.54 um. The rest is split into the
+north row there are 705.6 um, of which the two FIFOs take 439.54 um. The rest is split into the
 input channel between their pin edges and a gap of 50.47 um (105 sites, rounded down) between
 the east FIFO and u_bank0. The input channel opens north to the north pins and south into the
 central channel, so the register bank, the controller and the FIFO read and write registers
@@ -79,20 +79,20 @@ reach the engine without crossing a macro. The gap gives north-south wires a sec
 the input pair. Metal5 is the only free layer over an SRAM and it runs east-west, so these two
 are the only north-south ways between the north edge and the central channel.
 
-Each bottom is snapped down to the row grid, 839.16 um, which leaves 2.47 um above the FIFOs
+Each bottom is snapped down to the row grid, 842.94 um, which leaves 2.47 um above the FIFOs
 and places them 60.48 um below the bottom of the north row. Between the input pair and the
-south row the central channel is 193.56 um high. West of the south row the output pair reaches
-721.73 um, so the west edge between the two pairs, the channel mouth, is 117.43 um long.
+south row the central channel is 197.34 um high. West of the south row the output pair reaches
+721.73 um, so the west edge between the two pairs, the channel mouth, is 121.21 um long.
 
 ================================= ==========
 Region                            Size (um)
 ================================= ==========
-Central channel height            254.04
-Central channel under the inputs  193.56
-Input channel width               208.39
+Central channel height            257.82
+Central channel under the inputs  197.34
+Input channel width               215.59
 Gap east of the input pair        50.47
-Output channel width              79.99
-West edge between the pairs       117.43
+Output channel width              87.19
+West edge between the pairs       121.21
 ================================= ==========
 
 The output channel follows from the south row. Each output FIFO has 64 data and 17 address and
@@ -100,7 +100,8 @@ control pins on the channel, and all of them leave it to the north. At 48.8 um, 
 row 50 um from the keep-out, the channel and the west die margin beside it overflowed at
 global route. Moving the south row east to the halo's distance from the keep-out widened the
 channel to 89.6 um at no cost, since the column that it takes from was a dead end. The 9.6 um
-gap between the banks of a row later took 9.6 um of it back, leaving 80.0 um.
+gap between the banks of a row later took 9.6 um of it back, leaving 80.0 um, and the wider
+core of the MULT_COUNT 12 outline gives 87.2 um.
 
 Rows are cut 5 um around every macro, so no cell touches a macro edge. A placement blockage
 fills each gap under 30 um between two macros.
@@ -149,8 +150,8 @@ Tie cell for each group         1,174        8,520
 PLL keep-out
 ------------
 
-The keep-out is the 350 um square at the south-east die corner, (1967.92, 0) to
-(2317.92, 350). It holds a hard placement blockage, a routing obstruction on every metal from
+The keep-out is the 350 um square at the south-east die corner, (1975.12, 0) to
+(2325.12, 350). It holds a hard placement blockage, a routing obstruction on every metal from
 Metal1 to TopMetal2, and no rows, so neither cells, signal wires, supply straps nor pins enter
 it.
 
@@ -162,19 +163,19 @@ and at the north edge Metal2. The east and south edges carry only the ends of th
 straps.
 
 The west edge takes 132 pins (tone_in and tone_out with their valids, clk_core and clk_fft),
-all in the channel mouth between the FIFO pairs. At two tracks apart on one layer the 117.43
-um mouth has 139 places, too few to leave room at the band ends, so the pins alternate between
-Metal3 and Metal5. The 115 north pins stand over the input channel, where a Metal2 pin has 206
+all in the channel mouth between the FIFO pairs. At two tracks apart on one layer the 121.21
+um mouth has 144 places, too few to leave room at the band ends, so the pins alternate between
+Metal3 and Metal5. The 115 north pins stand over the input channel, where a Metal2 pin has 203
 places at two tracks apart.
 
 ============ ================================== =================================
 Edge         Ports                              Band (um along the edge)
 ============ ================================== =================================
-West         tone_out_*                         722.73 to 778.94
-West         clk_core                           780.44
-West         clk_fft                            783.44
-West         tone_in_*                          784.94 to 838.16
-North        clk_apb, apb_*, irq, rst_*,        249.93 to 447.92, over the input
+West         tone_out_*                         722.73 to 780.84
+West         clk_core                           782.34
+West         clk_fft                            785.34
+West         tone_in_*                          786.84 to 841.94
+North        clk_apb, apb_*, irq, rst_*,        249.93 to 445.52, over the input
              core_stop_*, fft_stop_*, scan_*    channel
 ============ ================================== =================================
 

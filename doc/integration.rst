@@ -1,7 +1,7 @@
 Integration
 ===========
 
-gowanda_rfc is delivered as one hard macro of 2317.92 x 1546.02 um in IHP SG13G2. Its signals
+gowanda_rfc is delivered as one hard macro of 2325.12 x 1549.80 um in IHP SG13G2. Its signals
 use Metal1 to Metal5 and its supply pins are TopMetal1 straps. TopMetal2 over the whole outline
 belongs to the chip. The south-east corner of the die, a 350 um square, is kept free for the
 sample-clock PLL and holds no cell, wire or pin of the block.
@@ -37,20 +37,20 @@ joined to VDD inside the block and their VSS! pins to VSS.
 =========== ============== ============== ===================================================
 Pin         Layer          Width          Centre lines (um from the die's west edge)
 =========== ============== ============== ===================================================
-VDD         TopMetal1      6.0 um         71.56 + 75.6 k, k = 0 to 29
-VSS         TopMetal1      6.0 um         33.76 + 75.6 k, k = 0 to 29
+VDD         TopMetal1      6.0 um         71.56 + 75.6 k, k = 0 to 30
+VSS         TopMetal1      6.0 um         33.76 + 75.6 k, k = 0 to 30
 =========== ============== ============== ===================================================
 
-The straps run north to south. East of x = 1967.92 they start at y = 351 above the PLL
-keep-out, and the VDD strap at x = 703.7 covers only y = 891.45 to 1527.75 beside the input
+The straps run north to south. East of x = 1975.12 they start at y = 351 above the PLL
+keep-out, and the VDD strap at x = 701.42 covers only y = 891.45 to 1531.12 beside the input
 FIFOs. The LEF gives every strap segment.
 
 The chip joins the block from horizontal TopMetal2 straps, with TopVia2 at every crossing. The
 block's analysis takes the chip's straps 200 um apart for each net, VDD from y = 50 um and VSS
-100 um above it, and feeds each net only at those crossings (437 points in all). The pitch
+100 um above it, and feeds each net only at those crossings (442 points in all). The pitch
 follows from two figures:
 
-- The shortest strap segment is 636.3 um long. A pitch of 318 um or less crosses every segment
+- The shortest strap segment is 639.7 um long. A pitch of 318 um or less crosses every segment
   at least twice, so no segment hangs on one feed. At 200 um each segment is crossed three times
   or more. With straps 800 um apart the VDD segment beside the input FIFOs got no crossing, and
   the estimated VDD drop rose from 1.0% to 24%.
@@ -113,25 +113,25 @@ Fill and density
 ----------------
 
 The block carries no metal or active fill, and its layout rule check at sign-off leaves the
-density rules out. The kit's density deck on the sign-off GDS (run 0007) gives these global
+density rules out. The kit's density deck on the sign-off GDS (run 0011) gives these global
 densities:
 
 =========== ========== ===============
 Layer       Density    Kit's range
 =========== ========== ===============
-Activ       32.0%      35% to 55%
-GatPoly     17.9%      at least 15%
-Metal1      33.6%      35% to 60%
-Metal2      29.8%      35% to 60%
-Metal3      33.2%      35% to 60%
-Metal4      35.3%      35% to 60%
-Metal5      15.4%      35% to 60%
-TopMetal1   15.1%      25% to 70%
+Activ       31.4%      35% to 55%
+GatPoly     17.3%      at least 15%
+Metal1      33.4%      35% to 60%
+Metal2      29.7%      35% to 60%
+Metal3      33.5%      35% to 60%
+Metal4      35.5%      35% to 60%
+Metal5      16.0%      35% to 60%
+TopMetal1   15.3%      25% to 70%
 TopMetal2   0%         25% to 70%
 =========== ========== ===============
 
-Metal2 to Metal5 also fall under 25% in some 800 um windows. The chip's fill must bring these
+Some 800 um windows also fall under their local minimum (rules M1Fil.h to M5Fil.h). The chip's fill must bring these
 layers up. Fill that is placed over the block adds coupling to its nets, and the signed-off
-timing was extracted without it. The setup margin of 1.43 ns at the slow corner leaves room for
-that, but the hold margin at the fast corner is 0.023 ns, so fill near the clock tree and the
+timing was extracted without it. The setup margin of 0.615 ns at the slow corner leaves some room
+for that, but the hold margin at the fast corner is 0.059 ns, so fill near the clock tree and the
 SRAM inputs should keep the kit's usual spacing from signal wires.

@@ -20,4 +20,10 @@ Run                                  State                 Stage reached  WNS (n
 `0006 <0006-signoff.rst>`_           commit 3a4a82b        SIGNOFF PASS   +1.430     0          +0.023     none                         0     601,553
 `0007 <0007-closing-checks.rst>`_    commit 8264a9c,       SIGNOFF PASS   +1.430     0          +0.023     none                         0     601,553
                                      layout of 3a4a82b
+`0008 <0008-cell-count.rst>`_        commit b1f64fc        synthesis      n/a        n/a        n/a        n/a                          n/a   469,614
+`0009 <0009-frozen-layout.rst>`_     commit bd281dd        routed         +2.205     0          +0.194     none (270 edges over the     0     591,378
+                                                                                                           adjusted capacity)
+`0010 <0010-mutant-survivors.rst>`_  commit 40adbc3        mutants        n/a        n/a        n/a        n/a                          n/a   n/a
+`0011 <0011-signoff.rst>`_           clean clone of        SIGNOFF PASS   +0.615     0          +0.059     none                         0     591,378
+                                     b155a48
 ==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
