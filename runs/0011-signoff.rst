@@ -66,5 +66,7 @@ figures in the integration notes. The stress run passed with seeds 1 to 200 on t
 30 on the final netlist. ``make ci`` passed from a clean clone with an empty HOME in 4 minutes
 40 seconds.
 
-Not run: the protocol models (``make model``) on this commit; they last ran on the new issue
-frame before the freeze commit, with unchanged model files.
+After the run, at commit 7f79799, which changes only documents and the record: ``make model``
+passed in 7 minutes (fifo_commit 193 s and 9,165,045 states, bank_pipeline 188 s and 11,106,106
+states, each failing variant stopped with its expected message), ``make unit unit-bad`` passed,
+and ``signoff run --only lock,design,bench,record`` passed with the renewed record.
