@@ -172,7 +172,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - A spare flop taken into use kept its reset input tied high, so a domain reset would leave it stale, and the four-state check could see an unknown control output.
      - The change list checker refuses a change that uses a spare flop's output unless the same change moves its reset input to a domain reset. Recovery and removal are checked again after such a change.
-     - Not yet covered: the change list checker does not enforce the rule, which stands in the plan and the change procedure only. Listed open in the README.
+     - ``make eco-spare-reset-bad``: the list check refuses a spare flop taken into use with its reset on the tie, and the stage accepts a clk_apb reset net for a clk_apb spare flop and refuses a clk_core reset net and a tie.
    * - E-4
      - high
      - Sign-off's extraction leaves out fill, and the clock keep-out had no distance and could not be drawn from a GDS without nets.

@@ -269,8 +269,10 @@ The procedure for a change is:
 #. Build the released layout with ``make final`` and write the change list, with pin and net
    names from its final netlist and a reason for each change. A spare flop that is taken into
    use is not scanned, and the record of the change must say so. The same list must move its
-   reset input from the tie-high cell to the reset net of its domain, and recovery and removal
-   are checked again. The change list checker does not enforce this yet.
+   reset input from the tie-high cell to a reset net of its domain, and recovery and removal
+   are checked again. The list check refuses a list that connects any other pin of a spare flop
+   and leaves RESET_B on its tie, and the stage refuses a new reset net that is a tie or that
+   resets no register clocked from the flop's clock port.
 #. Run the list as a flow variant of its own beside the release (an ``eco_variant`` line in
    ``flow/route.mk``, as for the examples), and run the checks below on it: the base layers
    against the released GDS for a metal-only change, and the equivalence check against the
@@ -294,6 +296,10 @@ eco-base-layers-bad     a resize (tests/cases/eco/resize.json) must change them
 eco-metal-only-bad      a metal-only list with a resize must be refused
 eco-names-bad           lists that name a missing instance, pin, net or master must be
                         refused by the stage before any edit
+eco-spare-reset-bad     a spare flop taken into use with its reset on the tie must be
+                        refused by the list check; the stage must accept a clk_apb reset
+                        net for a clk_apb spare flop and refuse a clk_core reset net and a
+                        tie (tests/cases/eco/spare_flop_reset_*.json)
 eco-equivalence         the revision example's netlist equals the RTL with
                         tests/cases/eco/revision_0x02.patch (REVISION 8'h02)
 eco-equivalence-bad     the same netlist against the RTL as released must fail

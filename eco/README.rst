@@ -35,6 +35,11 @@ connect        pin, net                       allowed    the pin leaves its net,
 disconnect     pin                            allowed    the pin is left open
 ============== ============================== ========== ==================================================
 
+A spare flop (``spare_*_flop_N``) whose D, Q or CLK pin a list connects must have its RESET_B
+moved in the same list to an existing reset net of its domain. ``flow/eco_changes.py`` refuses
+a list that leaves it on its tie, and the stage refuses a reset net that is a tie or that resets
+no register clocked from the same clock port as the flop.
+
 Names are those of the final netlist: instances are flat, with the hierarchy joined by dots
 (``u_regs.apb_prdata[0]$_DFF_PP0_``), and a pin is ``INSTANCE/PIN``. The revision ties are
 ``u_regs.u_revision.gen_bit[N].gen_high.u_tie`` or ``gen_low.u_tie``, and the spare cells are

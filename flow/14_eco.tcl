@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/route_settings.tcl
 source flow/corners.tcl
 source flow/report.tcl
+source flow/spares.tcl
 set ::clock_tree_built 1
 load_corners 13_final
 
@@ -181,6 +182,48 @@ proc eco_disconnect {pin_name} {
     }
 }
 
+# clock port net of a flop, through the tree and the root gates
+proc clock_source_net {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return NULL
+    }
+    set net [clock_root_net [$pin getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set gate ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "" || [[$gate findITerm CLK] getNet] eq "NULL"} {
+            return $net
+        }
+        set net [clock_root_net [[$gate findITerm CLK] getNet]]
+    }
+    return $net
+}
+
+# A spare flop's new reset net must already reset a register of the flop's clock and not be a tie.
+proc spare_reset_fault {flop_name net_name} {
+    set flop [eco_find instance $flop_name]
+    set net [eco_find net $net_name]
+    set clock [clock_source_net $flop]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return "$net_name, the new reset of $flop_name, is a tie"
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "RESET_B" || [string match spare_* [$inst getName]]} continue
+        if {$clock ne "NULL" && [clock_source_net $inst] eq $clock} {
+            return ""
+        }
+    }
+    return "$net_name resets no register of the clock of $flop_name"
+}
+
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
@@ -207,11 +250,20 @@ foreach {kind name} $eco_unused {
         lappend faults "$kind $name exists already"
     }
 }
+if {[llength $faults] == 0} {
+    foreach {flop_name net_name} $eco_spare_resets {
+        set fault [spare_reset_fault $flop_name $net_name]
+        if {$fault ne ""} {
+            lappend faults $fault
+        }
+    }
+}
 if {[llength $faults]} {
     foreach fault $faults {
         puts "eco refused: $fault"
     }
-    error "the change list names what the design lacks or already has ([llength $faults])"
+    error "the change list names what the design lacks or already has, or moves a spare flop's reset to\
+        no reset of its domain ([llength $faults])"
 }
 
 # An empty list leaves the routed layout as it is, so no step below may run.

@@ -15,6 +15,7 @@ KINDS = {
     "disconnect": (("pin",), (), False),
 }
 NAME = re.compile(r"^[^\s{}\"]+$")
+SPARE_FLOP = re.compile(r"^spare_\w+_flop_\d+$")
 
 
 def tcl_word(text):
@@ -89,12 +90,37 @@ def read_changes(path):
                 errors.append(f"{where}: net {change['net']} is added twice")
             added_nets.add(change["net"])
 
+    # A spare flop taken into use must leave its tie for a domain reset in the same list, so
+    # that a domain reset still clears every register of the domain.
+    used = {}
+    resets = {}
+    for number, change in enumerate(changes, 1):
+        pin = change.get("pin") if isinstance(change, dict) else None
+        if not isinstance(pin, str) or "/" not in pin:
+            continue
+        instance, pin_name = pin.rsplit("/", 1)
+        if not SPARE_FLOP.match(instance):
+            continue
+        if pin_name == "RESET_B":
+            if change["kind"] == "connect" and change.get("net") in added_nets:
+                errors.append(f"change {number}: {pin} must move to an existing domain reset, not a new net")
+            elif change["kind"] == "connect":
+                resets[instance] = change["net"]
+            else:
+                errors.append(f"change {number}: {pin} may only move to a domain reset")
+        else:
+            used.setdefault(instance, number)
+    for instance, number in sorted(used.items(), key=lambda item: item[1]):
+        if instance not in resets:
+            errors.append(f"change {number}: spare flop {instance} is taken into use, but its RESET_B "
+                          "stays on its tie; connect it to the domain reset in the same list")
+
     if errors:
         sys.exit("\n".join(f"error: {path}: {error}" for error in errors))
-    return metal_only, changes
+    return metal_only, changes, resets
 
 
-def tcl_text(path, metal_only, changes):
+def tcl_text(path, metal_only, changes, resets):
     required = []
     unused = []
     edits = []
@@ -140,6 +166,8 @@ def tcl_text(path, metal_only, changes):
     lines += [f"    {tcl_list(pair)}" for pair in required]
     lines += ["}", "", "set eco_unused {"]
     lines += [f"    {tcl_list(pair)}" for pair in unused]
+    lines += ["}", "", "set eco_spare_resets {"]
+    lines += [f"    {tcl_list(pair)}" for pair in sorted(resets.items())]
     lines += ["}", "", "set eco_edits {"]
     lines += [f"    {{{tcl_list(edit)}}}" for edit in edits]
     lines += ["}", ""]
@@ -152,8 +180,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    metal_only, changes = read_changes(args.changes)
-    text = tcl_text(args.changes, metal_only, changes)
+    metal_only, changes, resets = read_changes(args.changes)
+    text = tcl_text(args.changes, metal_only, changes, resets)
     with open(args.out, "w") as out:
         out.write(text)
     kinds = {}

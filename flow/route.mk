@@ -247,10 +247,10 @@ $(eval $(call eco_variant,revision_0x02,$(ECO_CASES)/revision_0x02.json))
 $(eval $(call eco_variant,resize,$(ECO_CASES)/resize.json))
 
 .PHONY: eco-checks eco-unchanged eco-unchanged-bad eco-base-layers eco-base-layers-bad eco-metal-only-bad \
-	eco-names-bad eco-equivalence eco-equivalence-bad
+	eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad
 
 eco-checks: eco-unchanged eco-unchanged-bad eco-base-layers eco-base-layers-bad eco-metal-only-bad eco-names-bad \
-	eco-equivalence eco-equivalence-bad
+	eco-spare-reset-bad eco-equivalence eco-equivalence-bad
 
 # The release list is empty, so the final DEF must equal the routed one, comment lines aside.
 # before, after, work folder
@@ -294,6 +294,24 @@ eco-names-bad: $(FLOW_DIR)/13_final.odb
 		grep "^eco refused" $$dir/14_eco.log || exit 1; \
 		! test -e $$dir/14_eco.odb || exit 1; \
 	done
+
+# A spare flop taken into use with its reset left on the tie is refused by the list check. The
+# stage then takes a clk_apb flop's reset from a clk_apb reset net, and refuses a clk_core reset
+# net and a tie.
+eco-spare-reset-bad: $(FLOW_DIR)/13_final.odb
+	dir=$(ECO_DIR)/spare-reset-kept; rm -rf $$dir; mkdir -p $$dir; \
+	$(call expect_failure,$(PYTHON) flow/eco_changes.py $(ECO_CASES)/spare_flop_reset_kept.json \
+		--out $$dir/eco_changes.tcl 2> $$dir/refusal.txt); \
+	cat $$dir/refusal.txt; grep -q "spare_registers_0_flop_0 is taken into use" $$dir/refusal.txt
+	dir=$(ECO_DIR)/spare-reset-domains; rm -rf $$dir; mkdir -p $$dir; \
+	$(PYTHON) flow/eco_changes.py $(ECO_CASES)/spare_flop_reset_domains.json --out $$dir/eco_changes.tcl || exit 1; \
+	ln -sfn $(abspath $(FLOW_DIR)/13_final.odb) $$dir/13_final.odb; \
+	$(call expect_failure,$(LAYOUT_ENV) FLOW_RESULTS=$$dir $(call run_layout,flow/14_eco.tcl,$$dir/14_eco.log)); \
+	grep "^eco refused" $$dir/14_eco.log; \
+	test $$(grep -c "^eco refused" $$dir/14_eco.log) -eq 2 || exit 1; \
+	grep -q "^eco refused: net1595 resets no register of the clock of spare_registers_0_flop_1" $$dir/14_eco.log || exit 1; \
+	grep -q "^eco refused: tie_1000_net, the new reset of spare_input_0_flop_0, is a tie" $$dir/14_eco.log || exit 1; \
+	! test -e $$dir/14_eco.odb
 
 # The revision change against the RTL with its patch, and against the RTL as released, which
 # must fail. Folder of the change, patch, run name.
