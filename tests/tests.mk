@@ -202,39 +202,44 @@ xcheck-bad: $(CHECK_NETLIST)
 	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@/scan,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,netlist))
 	grep -q "unknown scan_out" $(CHECK_DIR)/$@/scan/result.txt
 
-# output FIFO mutants that no port shows, proved equal to the design at the outputs of their
-# miter from reset, then visible mutants in the same miters, which must fail
+# mutants that no port shows, proved equal to the design at the outputs of their miter from
+# reset, then visible mutants in the same miters, which must fail
 MUTANT_PROOF_DIR ?= $(CHECK_DIR)/mutant-proofs
-MUTANT_PROOFS := room:out_room_never_reset skid:skid_valid_never_reset
-MUTANT_PROOFS_BAD := room_bad:out_room_stuck_low skid_bad:skid_valid_held_in_reset
+MUTANT_PROOFS := room:rfc_fifo_out:out_room_never_reset skid:rfc_fifo_out:skid_valid_never_reset \
+	reset:rfc_clkrst:core_reset_sync_stage2_never_reset
+MUTANT_PROOFS_BAD := room_bad:rfc_fifo_out:out_room_stuck_low skid_bad:rfc_fifo_out:skid_valid_held_in_reset \
+	reset_bad:rfc_clkrst:core_reset_sync_stage2_reset_high
 
 .PHONY: mutant-proofs mutant-proofs-bad
 
-# proof task, patch to rtl/rfc_fifo_out.sv
+# proof task, unit, patch to rtl/<unit>.sv
 # The bad tasks expect a counterexample, so sby exits 0 only on the status that its task expects
 # and a timeout or an undecided proof fails either way.
 run_mutant_proof = dir=$(abspath $(MUTANT_PROOF_DIR))/$(1); rm -rf $$dir; mkdir -p $$dir && \
-	patch -s -o $$dir/rfc_fifo_out_mutant.sv rtl/rfc_fifo_out.sv tests/cases/mutants/$(2).patch && \
-	sed -i 's/^module rfc_fifo_out$$/module rfc_fifo_out_mutant/' $$dir/rfc_fifo_out_mutant.sv && \
+	patch -s -o - rtl/$(2).sv tests/cases/mutants/$(3).patch > $$dir/$(2)_mutant.sv && \
+	sed -i -e "s/^module $(2)\$$/module $(2)_mutant/" -e "s/^module $(2) (/module $(2)_mutant (/" $$dir/$(2)_mutant.sv && \
+	grep -q "^module $(2)_mutant" $$dir/$(2)_mutant.sv && \
 	(cd tests/formal && MUTANT_DIR=$$dir sby -f -d $$dir/sby mutants.sby $(1) > $$dir/sby.log 2>&1); \
-	status=$$?; echo "$(1) with $(2): $$(cat $$dir/sby/status 2>/dev/null || echo no status) (status, code, seconds)"; \
+	status=$$?; echo "$(1) with $(3): $$(cat $$dir/sby/status 2>/dev/null || echo no status) (status, code, seconds)"; \
 	grep -h "failed assertion.* step " $$dir/sby.log 2>/dev/null | sed 's/^.*summary: *//'; \
 	test $$status -eq 0
 
 mutant-proofs:
 	@for proof in $(MUTANT_PROOFS); do \
-		( $(call run_mutant_proof,$${proof%%:*},$${proof#*:}) ) || exit 1; \
+		set -- $$(echo $$proof | tr ':' ' '); \
+		( $(call run_mutant_proof,$$1,$$2,$$3) ) || exit 1; \
 	done
 
 mutant-proofs-bad:
 	@for proof in $(MUTANT_PROOFS_BAD); do \
-		( $(call run_mutant_proof,$${proof%%:*},$${proof#*:}) ) || exit 1; \
+		set -- $$(echo $$proof | tr ':' ' '); \
+		( $(call run_mutant_proof,$$1,$$2,$$3) ) || exit 1; \
 	done
 
 # unit benches, the engine and the sequencer at both multiplier counts
 UNIT_DIR ?= build/unit
 UNIT_SEED ?= 1
-UNIT_BENCHES := engine-8 engine-12 seq-8 seq-12 crossing regs sram state-bank top-smoke
+UNIT_BENCHES := engine-8 engine-12 seq-8 seq-12 crossing clkrst-reset regs sram state-bank top-smoke
 
 .PHONY: unit unit-bad $(addprefix unit-,$(UNIT_BENCHES))
 
@@ -254,6 +259,9 @@ unit-seq-8 unit-seq-12: unit-seq-%:
 
 unit-crossing:
 	$(call run_unit,$(UNIT_DIR)/crossing,tests/unit/core_mock.sv tests/unit/crossing_tb.sv,crossing_tb,+seed=$(UNIT_SEED),TEST PASSED,--replace rtl/rfc_sync.sv=tests/unit/rfc_sync_jitter.sv)
+
+unit-clkrst-reset:
+	$(call run_unit,$(UNIT_DIR)/clkrst-reset,tests/unit/clkrst_reset_tb.sv,clkrst_reset_tb,+seed=$(UNIT_SEED),CLKRST RESET PASS)
 
 unit-regs:
 	$(call run_unit,$(UNIT_DIR)/regs,tests/unit/regs_tb.sv,regs_tb,+seed=$(UNIT_SEED),REGS TB PASS)
@@ -275,3 +283,8 @@ unit-bad:
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/seq-bad,tests/unit/engine_mock.sv tests/unit/seq_tb.sv,seq_12_tb,+hide_bank_writes,BENCH PASS))
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/state-bank-bad,tests/unit/state_bank_tb.sv,state_bank_tb,+test=collide,TEST PASSED))
 	grep -q "port_shared" $(UNIT_DIR)/state-bank-bad/simulation.log
+	mkdir -p $(UNIT_DIR)/clkrst-reset-bad
+	patch -s -o - rtl/rfc_clkrst.sv tests/cases/mutants/core_reset_sync_stage2_reset_high.patch \
+		> $(UNIT_DIR)/clkrst-reset-bad/rfc_clkrst.sv
+	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/clkrst-reset-bad,tests/unit/clkrst_reset_tb.sv,clkrst_reset_tb,+seed=$(UNIT_SEED),CLKRST RESET PASS,--replace rtl/rfc_clkrst.sv=$(UNIT_DIR)/clkrst-reset-bad/rfc_clkrst.sv))
+	grep -q "core: domain reset" $(UNIT_DIR)/clkrst-reset-bad/simulation.log
