@@ -630,6 +630,21 @@ module gowanda_rfc_tb;
     end
   endtask
 
+  // edge at which the last write to CTRL and to WINDOW_CMD took effect
+  realtime ctrl_write_edge;
+  realtime command_write_edge;
+
+  always @(posedge clk_apb) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1) begin
+      if (apb_paddr === REG_CTRL) begin
+        ctrl_write_edge = $realtime;
+      end
+      if (apb_paddr === REG_WINDOW_CMD) begin
+        command_write_edge = $realtime;
+      end
+    end
+  end
+
   function automatic logic [63:0] random_state();
     if ($urandom_range(3) == 0) begin
       return state_word(1'b1, 0, 0, 0, 0, 0);
@@ -2149,6 +2164,113 @@ module gowanda_rfc_tb;
     report_probe_counts("interlock");
   endtask
 
+  // Two words of one line and tone, X1 and X2, wait behind issue hold, and a window access follows the release by
+  // spacing clk_apb cycles. X2 issues 16 core cycles after X1, once X1 is in the commit register. The access must
+  // come after X1, and after X2 only where the crossing bounds below put it behind the issue of X2.
+  task automatic window_into_chain(input int line, input int tone, input int spacing, input bit write,
+                                   output int after_count, output bit strict);
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] states[3];
+    logic [63:0] out;
+    logic [63:0] landed_out;
+    logic [63:0] landed_state;
+    logic [63:0] value;
+    logic [63:0] rdata;
+    logic [31:0] data;
+    logic        error;
+    logic        done;
+    bit          changed;
+    real         gap;
+    int          low;
+    int          high;
+    realtime     start;
+
+    window_write(line, tone, random_state());
+    states[0] = board.state[line][tone];
+    do begin
+      first = moving_word(line, tone, 1'b0);
+      second = moving_word(line, tone, 1'b0);
+      update(states[0], first, settings.lambda_shift, settings.smooth_shift, 1'b1, out, states[1], changed);
+      update(states[1], second, settings.lambda_shift, settings.smooth_shift, 1'b1, out, states[2], changed);
+    end while (states[1] === states[0] || states[2] === states[1] || states[2] === states[0]);
+
+    // the board tells where a write landed from the output of X2 alone
+    do begin
+      value = random_state();
+      update(value, second, settings.lambda_shift, settings.smooth_shift, 1'b1, landed_out, landed_state, changed);
+    end while (landed_out === out);
+
+    reg_write(REG_WINDOW_ADDR, {14'h0, 2'(line), 5'h0, 11'(tone)});
+    if (write) begin
+      reg_write(REG_WINDOW_WDATA_LO, value[31:0]);
+      reg_write(REG_WINDOW_WDATA_HI, value[63:32]);
+    end
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    apb_cycles(10);
+    direct_words.push_back(first);
+    direct_words.push_back(second);
+    traffic_pause();
+    core_cycles(16);
+    if (write) begin
+      board.expect_landing(line, tone, value);
+    end
+
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    apb_cycles(spacing);
+    apb_access(1'b1, REG_WINDOW_CMD, {31'h0, write}, 4'hF, data, error, done);
+    if (!done || error) begin
+      fail($sformatf("window %s of line %0d tone %0d into a chain failed", write ? "write" : "read", line, tone));
+    end
+    if (!write) begin
+      reg_read(REG_WINDOW_RDATA_LO, rdata[31:0]);
+      reg_read(REG_WINDOW_RDATA_HI, rdata[63:32]);
+    end
+
+    // X1 enters the issue register 2 to 4 core cycles after the release edge, through the hold synchronizer, and the
+    // access reaches the sequencer 2 to 3 core cycles after the clk_apb edge that follows its command edge. An access
+    // that arrives by the cycle in which X2 is chosen goes first.
+    gap = command_write_edge - ctrl_write_edge;
+    low = 1;
+    high = 2;
+    if (gap + apb_period + 3.0 * core_period <= 17.0 * core_period) begin
+      high = 1;
+    end
+    if (gap + apb_period + 2.0 * core_period >= 20.0 * core_period) begin
+      low = 2;
+    end
+    strict = low == high;
+
+    start = $realtime;
+    while (board.required() != 0 && $realtime - start < 5000.0) begin
+      fft_cycles(4);
+    end
+    if (board.required() != 0) begin
+      fail($sformatf("chain of line %0d tone %0d not delivered after 5000 ns", line, tone));
+    end
+
+    after_count = -1;
+    if (write) begin
+      after_count = int'(board.settle_landing());
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (rdata === states[k]) begin
+          after_count = k;
+        end
+      end
+    end
+    if (after_count < low || after_count > high) begin
+      fail($sformatf("window %s of line %0d tone %0d, %0.1f ns after the release, came after %0d of 2 updates, %s%0d",
+                     write ? "write" : "read", line, tone, gap, after_count, strict ? "expected " : "expected 1 or ",
+                     high));
+    end
+    if (write) begin
+      window_check(line, tone, "window write into a chain");
+    end
+  endtask
+
   // state window against updates in flight, enables clear, range and zero common mode
   task automatic test_window();
     logic [63:0] rdata;
@@ -2164,6 +2286,11 @@ module gowanda_rfc_tb;
     config_t     value_config;
     real         delay;
     int          tone;
+    int          places[4][2] = '{'{3, 2047}, '{0, 0}, '{1, 682}, '{2, 1365}};
+    int          after_count;
+    bit          strict;
+    int          strict_count;
+    int          after_counts[3];
 
     bring_up(200.0, "window");
 
@@ -2252,6 +2379,21 @@ module gowanda_rfc_tb;
 
     $display("window: accesses with updates in flight done at %0.0f ns", $realtime);
     report_probe_counts("window");
+
+    // accesses swept across a chain of two updates, on tones whose bits take both values
+    strict_count = 0;
+    after_counts = '{0, 0, 0};
+    foreach (places[p]) begin
+      for (int spacing = 0; spacing < 18; spacing++) begin
+        window_into_chain(places[p][0], places[p][1], spacing, (spacing + p) % 3 == 2, after_count, strict);
+        strict_count += strict;
+        if (after_count >= 0) begin
+          after_counts[after_count]++;
+        end
+      end
+    end
+    $display("window: %0d accesses into chains, %0d with one outcome allowed, after 0, 1 and 2 updates: %0d %0d %0d",
+             4 * 18, strict_count, after_counts[0], after_counts[1], after_counts[2]);
 
     // zero common mode past the P clamp, then adaptation
     value_config = reset_config();

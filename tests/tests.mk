@@ -33,7 +33,7 @@ bench-cover:
 BENCH_RATE_DIR ?= $(CHECK_DIR)/bench-rate
 BENCH_RATE_ARGS := +test=workload +seed=1
 
-.PHONY: bench-rate bench-rate-bad
+.PHONY: bench-rate bench-rate-bad bench-window-mutant-bad
 
 # run folder, plusargs
 run_rate = timeout $(CHECK_TIMEOUT) $(call simulate_zero_delay,$(1)/files.f,$(SIMULATION_MODELS),gowanda_rfc_tb,1,$(2),$(1)/simulation.log); \
@@ -59,6 +59,16 @@ bench-rate-bad:
 		--replace rtl/rfc_sequencer.sv=$(BENCH_RATE_DIR)-bad/slot/rfc_sequencer.sv
 	$(call expect_failure,$(call run_rate,$(BENCH_RATE_DIR)-bad/slot,$(BENCH_RATE_ARGS)))
 	grep "^BENCH FAIL: update rate .* is under 63.7500" $(BENCH_RATE_DIR)-bad/slot/simulation.log
+
+# a sequencer whose window interlock misses tone bit 9 in table entry 8, so a window read returns the
+# state before an update that was in flight when the read arrived
+bench-window-mutant-bad:
+	mkdir -p $(CHECK_DIR)/$@
+	patch -s -o - rtl/rfc_sequencer.sv tests/cases/mutants/sequencer_window_match_entry8_bit9.patch > $(CHECK_DIR)/$@/rfc_sequencer.sv
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --bench \
+		--replace rtl/rfc_sequencer.sv=$(CHECK_DIR)/$@/rfc_sequencer.sv
+	$(call expect_failure,$(call run_rate,$(CHECK_DIR)/$@,+test=window +seed=7))
+	grep "^BENCH FAIL: window read of line .* came after [01] of 2 updates" $(CHECK_DIR)/$@/simulation.log
 
 # testbench with mutants and coverage
 signoff-function:
