@@ -28,4 +28,6 @@ Run                                  State                 Stage reached  WNS (n
                                      b155a48
 `0012 <0012-handoff-signoff.rst>`_   clean clone of        SIGNOFF PASS   +0.884     0          +0.038     none                         0     601,521
                                      b83aca7
+`0013 <0013-release-candidate.rst>`_ clean clone of        SIGNOFF PASS   +0.884     0          +0.038     none                         0     601,521
+                                     53e8e63
 ==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
