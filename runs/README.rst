@@ -30,4 +30,6 @@ Run                                  State                 Stage reached  WNS (n
                                      b83aca7
 `0013 <0013-release-candidate.rst>`_ clean clone of        SIGNOFF PASS   +0.884     0          +0.038     none                         0     601,521
                                      53e8e63
+`0014 <0014-release-1.0.rst>`_       clean clone of        SIGNOFF PASS   +0.884     0          +0.038     none                         0     601,521
+                                     53e8e63, --release
 ==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
