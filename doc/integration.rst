@@ -182,7 +182,8 @@ every net that the tree builder marked as a clock (836 nets), and every net on a
 an SRAM (1,245 nets).
 
 Sign-off extracts the routed database, not the GDS, so its parasitics do not include fill. The
-fast-corner hold margin of 0.059 ns has to absorb what fill adds to the clock branches. The
+fast-corner hold margin (0.038 ns at the release, run 0013) has to absorb what fill adds to the
+clock branches. The
 sidewall coupling between a wire and a fill edge at distance s is about e0 er t / s, with the
 metal thickness t of 0.45 um and er of about 4.1:
 
