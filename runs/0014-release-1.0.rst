@@ -65,14 +65,15 @@ corners that sign-off uses, from the nominal rules scaled as sign-off scales the
 Build to build
 --------------
 
-``scripts/release_record.py compare`` found all 15 files byte for byte the same in four builds:
+``scripts/release_record.py compare`` found all 15 files byte for byte the same in five builds:
 clean clones of b83aca7 (run 0012), d8681ae and 53e8e63 (this run), each built from an empty
-folder at 8 threads, and a second build of 53e8e63's content whose ECO stage, GDS, fill and
-views were made again at 4 threads. None of the files holds a date, a user or a path of the
-build (searched in the text views and the GDS's strings), but the Liberty and SPEF files name
-the layout tool's version. Only ``release.json``, ``release.rst`` and ``MANIFEST`` differ, because they name the
-commit they were built from. The layout steps are repeatable at a fixed thread count, and a
-view changes whenever its inputs change, so a change of RTL, constraints, settings, tool
+folder at 8 threads, a clean clone of 53e8e63 built from an empty folder at 4 threads (synthesis
+and every layout stage, 5 minutes), and a build of 53e8e63's content whose ECO stage, GDS, fill
+and views were made again at 4 threads. The thread count therefore does not change the files at
+this commit. None of the files holds a date, a user or a path of the build (searched in the text
+views and the GDS's strings), but the Liberty and SPEF files name the layout tool's version.
+Only ``release.json`` and ``release.rst`` differ, because they name the commit they were built
+from. A view changes whenever its inputs change, so a change of RTL, constraints, settings, tool
 version or kit gives different files throughout.
 
 Checks on the release content
