@@ -35,3 +35,6 @@ simulate = poppy sim
 SIMULATION_THREADS ?= 4
 simulate_zero_delay = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIMULATION_THREADS) -f $(1) \
 	$(foreach m,$(2),-v $(m)) $(foreach t,$(3),--top $(t)) --seed $(4) $(5) > $(6) 2>&1
+
+# a start with every register and memory word at 1, in place of the four-state start
+SIMULATION_ONES_START := --two-state=1 --two-state-module $(TOP)
