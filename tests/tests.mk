@@ -249,7 +249,7 @@ mutant-proofs-bad:
 # unit benches, the engine and the sequencer at both multiplier counts
 UNIT_DIR ?= build/unit
 UNIT_SEED ?= 1
-UNIT_BENCHES := engine-8 engine-12 seq-8 seq-12 crossing clkrst-reset regs sram state-bank top-smoke
+UNIT_BENCHES := engine-8 engine-12 seq-8 seq-12 crossing clkrst-reset regs sram state-bank top-smoke top-smoke-ones
 
 .PHONY: unit unit-bad $(addprefix unit-,$(UNIT_BENCHES))
 
@@ -286,8 +286,13 @@ unit-state-bank:
 unit-top-smoke:
 	$(call run_unit,$(UNIT_DIR)/top-smoke,tests/unit/top_smoke_tb.sv,top_smoke_tb,+seed=$(UNIT_SEED),TOP SMOKE PASS)
 
-# a wrong expected word, an engine that hides its bank writes from the sequencer, and a read and
-# a write in one cycle at a state bank, where the port assertion must fire
+# the smoke bench with every register and SRAM word of the block starting at 1
+unit-top-smoke-ones:
+	$(call run_unit,$(UNIT_DIR)/top-smoke-ones,tests/unit/top_smoke_tb.sv,top_smoke_tb,$(SIMULATION_ONES_START) +seed=$(UNIT_SEED),TOP SMOKE PASS)
+
+# a wrong expected word, an engine that hides its bank writes from the sequencer, a read and a
+# write in one cycle at a state bank, where the port assertion must fire, a core reset released
+# early, and a start from all ones with no state clear after rst_por_n
 unit-bad:
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/engine-bad,tests/unit/engine_tb.sv,engine_12_tb,+corrupt=5,BENCH PASS))
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/seq-bad,tests/unit/engine_mock.sv tests/unit/seq_tb.sv,seq_12_tb,+hide_bank_writes,BENCH PASS))
@@ -298,3 +303,7 @@ unit-bad:
 		> $(UNIT_DIR)/clkrst-reset-bad/rfc_clkrst.sv
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/clkrst-reset-bad,tests/unit/clkrst_reset_tb.sv,clkrst_reset_tb,+seed=$(UNIT_SEED),CLKRST RESET PASS,--replace rtl/rfc_clkrst.sv=$(UNIT_DIR)/clkrst-reset-bad/rfc_clkrst.sv))
 	grep -q "core: domain reset" $(UNIT_DIR)/clkrst-reset-bad/simulation.log
+	mkdir -p $(UNIT_DIR)/top-smoke-ones-bad
+	patch -s -o - rtl/rfc_regs.sv tests/cases/mutants/regs_clear_req_reset_low.patch \
+		> $(UNIT_DIR)/top-smoke-ones-bad/rfc_regs.sv
+	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/top-smoke-ones-bad,tests/unit/top_smoke_tb.sv,top_smoke_tb,$(SIMULATION_ONES_START) +seed=$(UNIT_SEED),TOP SMOKE PASS,--replace rtl/rfc_regs.sv=$(UNIT_DIR)/top-smoke-ones-bad/rfc_regs.sv))

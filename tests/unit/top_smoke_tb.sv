@@ -36,6 +36,7 @@ module top_smoke_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
   int errors = 0;
+  bit ports_judged = 1'b0;
 
   always #5.882 clk_core = ~clk_core;
   always #7.0765 clk_fft = ~clk_fft;
@@ -89,7 +90,13 @@ module top_smoke_tb;
   logic [63:0] state_word;
 
   always @(posedge clk_fft) begin
-    if (tone_out_valid === 1'b1) begin
+    if (ports_judged && tone_out_valid !== 1'b0 && tone_out_valid !== 1'b1) begin
+      fail($sformatf("tone_out_valid %b", tone_out_valid));
+    end
+    if (ports_judged && tone_out_valid === 1'b1 && received >= sent_count) begin
+      fail($sformatf("word %0d out with %0d words in", received, sent_count));
+      received++;
+    end else if (ports_judged && tone_out_valid === 1'b1) begin
       logic [63:0] in_word;
       logic [63:0] out_word;
       in_word = sent[received];
@@ -114,7 +121,16 @@ module top_smoke_tb;
     bit err;
     int n;
 
-    #100;
+    // A register whose reset is low from the start sees no reset edge in a two-state simulation
+    // and clears only at its first clock edge, so the ports are judged once rst_por_n has been
+    // low for its minimum of four edges of every clock.
+    fork
+      repeat (4) @(posedge clk_core);
+      repeat (4) @(posedge clk_fft);
+      repeat (4) @(posedge clk_apb);
+    join
+    ports_judged = 1'b1;
+    #30;
     rst_por_n = 1'b1;
 
     // power-up clear
@@ -171,6 +187,7 @@ module top_smoke_tb;
       w[61] = (k % 8) == 0;
       w[63:62] = 2'd0;
       sent[k] = w;
+      sent_count = k + 1;
       tone_in_data = w;
       tone_in_valid = 1'b1;
       @(posedge clk_fft);
