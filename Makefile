@@ -14,17 +14,9 @@ SRAM_MASTERS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-# SCRATCH=1 builds the stand-in top under build/flow/scratch, sized by the planned cell area
-ifeq ($(SCRATCH),1)
-RTL_FILES := build/flow/scratch/rtl/scratch.sv
-SYNTH_DIR := build/flow/scratch/synth
-FLOW_DIR := build/flow/scratch/flow
-CELL_AREA ?= 620000
-else
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
-endif
 
 include tools/tools.mk
 
@@ -78,7 +70,7 @@ outline: $(OUTLINE)
 
 $(FLOW_DIR)/outline.tcl: $(AREA_REPORT) flow/floorplan.py
 	mkdir -p $(FLOW_DIR)
-	$(PYTHON) flow/floorplan.py $(if $(CELL_AREA),--cell-area $(CELL_AREA),--area $(AREA_REPORT)) \
+	$(PYTHON) flow/floorplan.py --area $(AREA_REPORT) \
 		--tcl $@ --json $(FLOW_DIR)/outline.json
 
 # layout stages, each redone when the content of its inputs changes

@@ -190,13 +190,12 @@ def tcl_value(value):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--area", help="area report of synthesis")
-    parser.add_argument("--cell-area", type=float, help="standard-cell area in um2, in place of the report")
+    parser.add_argument("--area", required=True, help="area report of synthesis")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
-    cell_area = args.cell_area if args.cell_area else read_area(args.area)
+    cell_area = read_area(args.area)
     result = plan(cell_area)
 
     with open(args.json, "w") as out:
