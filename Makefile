@@ -51,6 +51,31 @@ $(NETLIST): $(SYNTH_DIR)/inputs.hash
 
 $(AREA_REPORT): $(NETLIST)
 
+# release 1.1: the RTL with the change's patch, which the function checks judge, and its synthesis,
+# against which the equivalence check compares the final netlist
+RELEASE_PATCH := eco/release-1.1.patch
+RELEASE_DIR := build/release
+RELEASE_DESIGN := $(RELEASE_DIR)/design.json
+RELEASE_RTL_FILES := $(patsubst rtl/%,$(RELEASE_DIR)/rtl/%,$(RTL_FILES))
+RELEASE_NETLIST := $(RELEASE_DIR)/synth/$(TOP).synth.v
+
+.PHONY: release-rtl release-synth
+
+release-rtl: $(RELEASE_DESIGN)
+release-synth: $(RELEASE_NETLIST)
+
+$(RELEASE_DIR)/inputs.hash: FORCE
+	@$(PYTHON) flow/stamp.py $@ design.json $(RTL_FILES) $(RELEASE_PATCH) scripts/release_design.py
+
+$(RELEASE_DESIGN): $(RELEASE_DIR)/inputs.hash
+	$(PYTHON) scripts/release_design.py --patch $(RELEASE_PATCH) --out $(RELEASE_DIR)
+
+$(RELEASE_DIR)/synth/inputs.hash: FORCE $(RELEASE_DESIGN)
+	@$(PYTHON) flow/stamp.py $@ $(RELEASE_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+
+$(RELEASE_NETLIST): $(RELEASE_DIR)/synth/inputs.hash
+	$(let RTL_FILES,$(RELEASE_RTL_FILES),$(call synthesize,$(RELEASE_DIR)/synth))
+
 # cell count of every implemented MULT_COUNT, with the same synthesis settings
 MULT_COUNTS := 8 12
 COUNT_DIR := build/count

@@ -89,7 +89,8 @@
       "+test=stops +seed=8",
       "+test=registers +seed=9",
       "+test=interlock +seed=10",
-      "+test=conflicts +seed=11"
+      "+test=conflicts +seed=11",
+      "+test=saturation +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

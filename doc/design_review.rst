@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The plan for the revision ties, spare cells, the ECO stage, fill and the scan hand-off was reviewed before its scripts in the same way, as E-1 to E-10, working a change that needs a flop of another domain, a spare flop's effect on the trees, fill beside a clock net at the fast corner, revision changes read through APB and the scan description after a change. The last column names the test or run that covers each finding and its state in this repository.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The plan for the revision ties, spare cells, the ECO stage, fill and the scan hand-off was reviewed before its scripts in the same way, as E-1 to E-10, working a change that needs a flop of another domain, a spare flop's effect on the trees, fill beside a clock net at the fast corner, revision changes read through APB and the scan description after a change. The plan of release 1.1 (saturating counters, revision 0x02, made by metal alone) was reviewed before its change list by one reviewer who had only the requirements, the specification and the change, as C-1 to C-5. It worked each counter at 0xFFFE and 0xFFFF with an event on the patched RTL and on the 1.0 netlist with the planned moves, the Gray copy at saturation, the overflow toggle after saturation, each reset while saturated, the other loads of every moved net, and the new wires' length, antenna ratio and slack at both corners from the 1.0 parasitics. The last column names the test or run that covers each finding and its state in this repository.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +208,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The tree builder does not connect an open clock pin, so left to it the spare flops would be unclocked.
      - The spare cell script connects each spare flop's clock pin to its region's clock net.
      - Spare cell report (clock net of each spare flop) and sign-off's clock checks.
+   * - C-1
+     - high
+     - Both counts saturated, rst_apb_n pulsed at its minimum length, and a read taken in the first access cycle after it: the register bank's synchronized copies are reset by rst_apb_n, so OVERFLOW_COUNT reads 0 and only the reads after it 0xFFFF, while the new interface text said that rst_apb_n leaves the counters as they are. A 0 tells driver software that nothing overflowed.
+     - The count in clk_fft is retained, as in release 1.0. The interface specification now states that both registers read 0 for up to four clk_apb cycles after rst_apb_n ends, until the count has crossed again, and the plan says so under *Engine path and bypass*. Making the copies retained would have moved 96 reset pins and was not needed.
+     - Testbench run saturation: reads right after rst_apb_n and then until the count has crossed, on the patched RTL and on the final netlist (sign-off's bench and gatesim).
+   * - C-2
+     - medium
+     - The plan still said that the revision is 0x01, that every overflow and bypass word increments its counter, and that the change list is empty at the release, so a bench written from the plan would expect the counters to keep counting.
+     - The three statements now describe release 1.1.
+     - The plan read again against the interface rows. No test.
+   * - C-3
+     - low
+     - The change's new wires are longer than the spare reach suggests: eco_byp_full runs about 320 um between two groups, the new branches of u_input.overflow_count[15] and _25047_ about 210 and 190 um. Worst case antenna ratio on eco_byp_full is about 140 against 200.
+     - The lengths are given in *Release 1.1*, and the stage's antenna report and the slack through the changed nets are read for the record. The spare diode is not used.
+     - 14_eco antenna report and make eco-slack (slack of every endpoint of a changed net at both corners), in the record of the change.
+   * - C-4
+     - low
+     - The plan's table described the moved loads as buffer inputs, while rebuffer2226 is an inverter, and named the overflow loads only as six buffer and inverter inputs.
+     - The table names every moved pin.
+     - List check of flow/eco_changes.py and make eco-equivalence, which proves the 1.1 netlist equal to the patched RTL and different from the 1.0 RTL.
+   * - C-5
+     - low
+     - After the change the tie named gen_bit[0] drives ID bit 1 and the one named gen_bit[1] drives bit 0, so a later change that picks a tie by its name would take the wrong level.
+     - *Identification* records the swap and says that a later change follows the load.
+     - ID read of the registers and saturation runs (0x52464302) on the patched RTL and the final netlist.

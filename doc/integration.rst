@@ -254,8 +254,9 @@ A change after the release is made on the routed database, so that every cell st
 was signed off. The flow's last layout stage, 14_eco, reads the routed database with its filler
 cells (13_final.odb), applies the committed change list ``eco/changes.json`` and writes the final
 DEF, netlists and parasitics, from which the GDS and the views follow. The list's format is
-given in ``eco/README.rst``. At the release the list is empty and the final DEF equals the routed
-one.
+given in ``eco/README.rst``. Release 1.0 is the routed database with the empty list
+``eco/release-1.0.json``, whose final DEF equals the routed one. Release 1.1 is the same database
+with the list of its change, described in the design plan under *Release 1.1*.
 
 A functional change is made by metal alone. It reconnects revision ties, spare cells
 (``spare_*``) and existing pins, and the change list sets ``metal_only``, which refuses any
@@ -275,24 +276,28 @@ The procedure for a change is:
    and leaves RESET_B on its tie, and the stage refuses a new reset net that is a tie or that
    resets no register clocked from the flop's clock port.
 #. Run the list as a flow variant of its own beside the release (an ``eco_variant`` line in
-   ``flow/route.mk``, as for the examples), and run the checks below on it: the base layers
-   against the released GDS for a metal-only change, and the equivalence check against the
-   patched RTL and against the RTL as released, which must fail.
-#. Commit the patch and the list as ``eco/changes.json``, then run ``make final``, ``make views``
-   and ``make signoff``. The change is signed off under a sign-off configuration of its own,
-   with the same limits and the released outline in its [frozen] table. Compare the new scan
-   description with the release's (its SHA-256 stands in the release record) and list every
-   difference in the record of the change.
+   ``flow/route.mk``), and run the checks below on it: the base layers against the released GDS
+   for a metal-only change, and the equivalence check against the patched RTL and against the
+   RTL as released, which must fail.
+#. Commit the patch as the ``RELEASE_PATCH`` of the Makefile and the list as
+   ``eco/changes.json``, then run ``make final``, ``make views`` and ``make signoff``. The
+   sign-off configuration names the patched RTL (``make release-rtl``) and its synthesis
+   (``make release-synth``), keeps the same limits, and its [frozen] table starts from the
+   routed database of the release. Compare the new scan description with the release's (its
+   SHA-256 stands in the release record) and list every difference in the record of the change.
 
 The checks of the stage are run by ``make eco-checks``:
 
 ======================= ===================================================================
 Target                  Check
 ======================= ===================================================================
-eco-unchanged           with the empty release list, the final DEF equals 13_final.def
+eco-unchanged           with the empty list of release 1.0, the final DEF equals 13_final.def
 eco-unchanged-bad       a copy of 13_final.def with one SRAM moved by a site must differ
-eco-base-layers         the revision example (tests/cases/eco/revision_0x02.json, metal
-                        only) leaves every layer below Metal1 of the GDS as released
+eco-release-1.0         the GDS of release 1.0, built with the empty list, has the SHA-256
+                        of the release record (``eco/release-1.0.sha256``)
+eco-release-1.0-bad     the GDS of release 1.1 must not
+eco-base-layers         the change list of release 1.1 leaves every layer below Metal1 of
+                        the GDS as in release 1.0
 eco-base-layers-bad     a resize (tests/cases/eco/resize.json) must change them
 eco-metal-only-bad      a metal-only list with a resize must be refused
 eco-names-bad           lists that name a missing instance, pin, net or master must be
@@ -301,9 +306,9 @@ eco-spare-reset-bad     a spare flop taken into use with its reset on the tie mu
                         refused by the list check; the stage must accept a clk_apb reset
                         net for a clk_apb spare flop and refuse a clk_core reset net and a
                         tie (tests/cases/eco/spare_flop_reset_*.json)
-eco-equivalence         the revision example's netlist equals the RTL with
-                        tests/cases/eco/revision_0x02.patch (REVISION 8'h02)
-eco-equivalence-bad     the same netlist against the RTL as released must fail
+eco-equivalence         the final netlist of release 1.1 equals the RTL with
+                        ``eco/release-1.1.patch``
+eco-equivalence-bad     the same netlist against the RTL of release 1.0 must fail
 ======================= ===================================================================
 
 The base layers are every layer of the GDS outside the metal stack (Metal1 to TopMetal2, their
@@ -311,7 +316,5 @@ vias, MIM and Passiv), compared by an XOR of the flattened shapes. On this block
 and GatPoly with their fill, Cont, pSD, NWell, DigiBnd, SRAM, Recog, prBoundary and TEXT, whose
 labels are not compared. Each variant is filled as the release is before the comparison.
 
-The revision example moves the load of revision bit 0 to the tie-low cell of bit 1 and the load
-of bit 1 to the tie-high cell of bit 0, so the ID register reads 0x52464302. Its pin names are
-those of the present layout, so the list must be written again whenever the release is laid out
-anew. eco-unchanged holds only while the committed list is empty.
+The lists name pins and nets of the 1.0 layout, so they must be written again whenever the
+block is laid out anew.

@@ -246,8 +246,8 @@ Registers
      - ID
      - RO
      - 31:0
-     - 0x52464301
-     - Bits 31:8 identify the block (0x524643). Bits 7:0 are the revision, 0x01 in this release, which a metal-only change may alter.
+     - 0x52464302
+     - Bits 31:8 identify the block (0x524643). Bits 7:0 are the revision, 0x02 in release 1.1 (0x01 in release 1.0), which a metal-only change may alter.
    * - 0x004
      - CTRL
      - RW
@@ -283,13 +283,13 @@ Registers
      - RO
      - 15:0
      - 0
-     - Words that took the bypass because the input FIFO was full. Wraps. Reset only by rst_por_n. Read through a synchronizer, so it may lag the count by four clk_apb cycles.
+     - Words that took the bypass because the input FIFO was full. Saturates: counts up to 0xFFFF and then holds 0xFFFF until rst_por_n (release 1.0 wrapped to 0). The count is reset only by rst_por_n, and rst_core_n, rst_fft_n and rst_apb_n leave it as it is. Read through a synchronizer, so it may lag the count by four clk_apb cycles, and reads 0 for up to four clk_apb cycles after rst_apb_n ends, until the count has crossed again. IRQ_STATUS.overflow is set by every such word, whether the count has saturated or not.
    * - 0x01C
      - BYPASS_COUNT
      - RO
      - 15:0
      - 0
-     - Every word that took the bypass. Wraps. Reset only by rst_por_n. Read through a synchronizer like OVERFLOW_COUNT.
+     - Every word that took the bypass. Saturates at 0xFFFF like OVERFLOW_COUNT (release 1.0 wrapped to 0). Reset only by rst_por_n. Read through a synchronizer like OVERFLOW_COUNT.
    * - 0x020
      - WINDOW_ADDR
      - RW
@@ -333,7 +333,7 @@ Registers
      - 12, 4
      - MULT_COUNT and the number of lines as built. The sustained update rate for line-rotating streams is the clk_core frequency x mult_count / 16.
 
-Bits not listed read 0 and ignore writes. The window holding registers, the clear request and the configuration holding registers are reset only by rst_por_n. The registers above are reset by rst_apb_n, except OVERFLOW_COUNT, BYPASS_COUNT, CTRL.clear and STATUS bits 0 and 6, which follow their retained sources. The STATUS reset values are those after rst_por_n, and config_pending reads 1 after an APB reset until the reset values have crossed.
+Bits not listed read 0 and ignore writes. The window holding registers, the clear request and the configuration holding registers are reset only by rst_por_n. The registers above are reset by rst_apb_n, except OVERFLOW_COUNT, BYPASS_COUNT, CTRL.clear and STATUS bits 0 and 6, which follow their retained sources once these have crossed again. The STATUS reset values are those after rst_por_n, and config_pending reads 1 after an APB reset until the reset values have crossed.
 
 Requests that meet
 ==================
@@ -362,7 +362,7 @@ Requests that meet
    * - clk_core domain reset
      - Words that had not committed issue again from the input FIFO in arrival order, and none updates its state twice. No tone word issues until the core has taken the current CONFIG values.
    * - Word arrives with the engine path open and the input FIFO full
-     - The word takes the bypass, OVERFLOW_COUNT and BYPASS_COUNT increment and IRQ_STATUS.overflow is set.
+     - The word takes the bypass, OVERFLOW_COUNT and BYPASS_COUNT increment unless they hold 0xFFFF, and IRQ_STATUS.overflow is set.
    * - Output FIFO with 18 or fewer free entries (clk_fft held in reset, or a backlog)
      - No tone word issues, and words wait in the input FIFO. No output FIFO word is overwritten.
    * - Bypass word and FIFO word ready in the same clk_fft cycle

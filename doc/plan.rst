@@ -185,7 +185,7 @@ core_accepting is a register on the ungated clk_core, reset to 0 by rst_por_n. T
 
 The quiet report is a register on the ungated clk_fft, reset to 0 by rst_por_n. It is high after two consecutive clk_fft edges at which the synchronized core_accepting is low, path_open is low and the input FIFO write register is empty. The last write pointer update is then at least two clk_fft cycles older than the report, which leaves margin for the delay of the pointer's crossing paths.
 
-The input stage decides for each word while the word is in its input register. The word goes into the input FIFO when path_open is high and the FIFO is not full. Otherwise it takes the bypass register. path_open does not depend on the FIFO being full. A word that found the path open but the FIFO full increments the overflow counter and toggles the overflow toggle, which raises the overflow interrupt. Every word that takes the bypass increments the bypass counter. Both counters are binary, with a Gray copy loaded at the same edge. No word is dropped, except those that arrive while the clk_fft domain is in reset.
+The input stage decides for each word while the word is in its input register. The word goes into the input FIFO when path_open is high and the FIFO is not full. Otherwise it takes the bypass register. path_open does not depend on the FIFO being full. A word that found the path open but the FIFO full increments the overflow counter and toggles the overflow toggle, which raises the overflow interrupt. Every word that takes the bypass increments the bypass counter. Both counters are binary, with a Gray copy loaded at the same edge. From release 1.1 both saturate at 0xFFFF, while the toggle follows every overflow. The register bank's synchronized copies of the counters are reset by rst_apb_n, so a read in the first four clk_apb cycles after that reset returns 0. No word is dropped, except those that arrive while the clk_fft domain is in reset.
 
 A bypass word leaves with corrected value d, estimate 0, its tone, line and symbol_start copied and corrected flag 0. Engine-path words leave with corrected flag 1, including words whose tone is disabled or out of range.
 
@@ -341,7 +341,7 @@ Eight scan chains, each inside one clock domain and balanced within it, so no lo
 Identification
 ==============
 
-The ID register reads 0x524643 in bits 31:8 and the revision in bits 7:0 (0x01 at this release). Each revision bit comes from one tie cell of its own in rfc_revision, a wrapper that synthesis keeps and the layout leaves in place and untouched, so a later revision can be set by a metal-only change. A bit is changed by moving its load from its own tie cell to a tie cell of the other level, either a revision bit's or one of the spare ties beside the register bank.
+The ID register reads 0x524643 in bits 31:8 and the revision in bits 7:0 (0x01 in release 1.0, 0x02 in release 1.1). Each revision bit comes from one tie cell of its own in rfc_revision, a wrapper that synthesis keeps and the layout leaves in place and untouched, so a later revision can be set by a metal-only change. A bit is changed by moving its load from its own tie cell to a tie cell of the other level, either a revision bit's or one of the spare ties beside the register bank. Release 1.1 swapped the loads of bits 0 and 1, so the tie named gen_bit[0] now drives bit 1 and the one named gen_bit[1] drives bit 0; a later change follows the load, not the tie's name.
 
 The CAPABILITY register gives MULT_COUNT and the line count as built (see *Registers* in the interface specification), so that driver software and the testbench read the update rate's factor from the design itself.
 
@@ -396,7 +396,58 @@ The spare flops do not join the scan chains. A chain through a spare flop would 
 Engineering changes
 ===================
 
-The flow's last layout stage (14_eco) applies a committed change list, eco/changes.json, to the routed database. It takes timing changes (resizing a named instance, inserting a buffer on a named net for named loads) and functional changes (connecting or disconnecting pins of spare cells, revision ties and existing cells). A Python script checks the list and turns it into OpenROAD commands, and the stage refuses a list that names a missing instance, pin, net or master, or that takes a spare flop into use without moving its reset input to a domain reset. With the metal-only switch set, it also refuses any change that adds, removes, resizes or moves a cell, and a check compares every layer below Metal1 of the new GDS with the release's. The stage then re-routes the changed nets incrementally, extracts parasitics, and writes the final DEF, netlist and parasitics, from which the GDS, fill and views follow. The list is empty at the release, and the stage then re-routes nothing, so its DEF equals the routed stage's DEF line for line apart from the header. After a change, the scan description is generated again and compared with the release's, and every difference is listed in the change's record. The procedure for a change, from an RTL patch to sign-off, is given in the integration notes.
+The flow's last layout stage (14_eco) applies a committed change list, eco/changes.json, to the routed database. It takes timing changes (resizing a named instance, inserting a buffer on a named net for named loads) and functional changes (connecting or disconnecting pins of spare cells, revision ties and existing cells). A Python script checks the list and turns it into OpenROAD commands, and the stage refuses a list that names a missing instance, pin, net or master, or that takes a spare flop into use without moving its reset input to a domain reset. With the metal-only switch set, it also refuses any change that adds, removes, resizes or moves a cell, and a check compares every layer below Metal1 of the new GDS with the release's. The stage then re-routes the changed nets incrementally, extracts parasitics, and writes the final DEF, netlist and parasitics, from which the GDS, fill and views follow. The list of release 1.0 is empty, and the stage then re-routes nothing, so its DEF equals the routed stage's DEF line for line apart from the header. Release 1.1 is described below. After a change, the scan description is generated again and compared with the release's, and every difference is listed in the change's record. The procedure for a change, from an RTL patch to sign-off, is given in the integration notes.
+
+Release 1.1
+===========
+
+Release 1.1 makes OVERFLOW_COUNT and BYPASS_COUNT saturate at 0xFFFF and sets the revision byte to 0x02. Nothing else changes; the overflow interrupt is still set by every overflow, whether the count has saturated or not.
+
+Reason. In release 1.0 both counters wrap at 16 bits. At the highest word rate, one tone word every other clk_fft cycle (70.656 MHz / 2 = 35.3 M words/s), a counter wraps every 65,536 / 35.3 M = 1.86 ms, and with force_bypass every word counts, so driver software that reads the counters at any longer interval cannot tell a small count from a wrapped one. A saturated count tells it that the interval was too long.
+
+RTL. The change is the patch eco/release-1.1.patch against rfc_input and rfc_regs. In rfc_input, the binary count and its Gray-coded copy of each counter load only while the count is not 0xFFFF (the new signals overflow_count_full and bypass_count_full are the AND of the count's 16 bits); overflow_toggle still toggles on every overflow. Both counters stay in the clk_fft register that rst_por_n alone clears, and the Gray copy of a saturated count holds 0x8000, so the clk_apb synchronizers see a constant. In rfc_regs the ID constant becomes 0x52464302. Sign-off's function checks and its rtl and equiv checks judge the patched RTL.
+
+Metal only. Masks for the base layers of release 1.0 exist, so the change is made by metal alone on the 1.0 routed database: it adds, removes, resizes and moves no cell, and uses spare cells of the clk_fft input region and nets that the 1.0 netlist already has. The 1.0 netlist computes each counter's increment as a carry chain whose term for bits 14:0 is one net (_25047_ for the overflow count, _25002_ for the bypass count, both free of the count enables), and each counter's enable is one net or a pair of nets that feeds the count and its Gray copy through buffers. The change builds the saturated enable from spare gates and moves the enable's loads, except the overflow toggle, to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell (group)
+     - Inputs
+     - Output net
+     - Function
+   * - spare_input_0_nand_0 (input 0)
+     - _25047_, u_input.overflow_count[15]
+     - eco_ovf_full_n
+     - low when the overflow count is 0xFFFF
+   * - spare_input_0_nand_1 (input 0)
+     - _00939_ (overflow), eco_ovf_full_n
+     - eco_ovf_count_n
+     - low when an overflow increments the count
+   * - spare_input_0_inv_0 (input 0)
+     - eco_ovf_count_n
+     - eco_ovf_count
+     - the saturated overflow enable; _47174_/A and rebuffer2073/A to rebuffer2077/A move to it from _00939_
+   * - spare_input_0_inv_1 (input 0)
+     - _00939_
+     - eco_ovf_n
+     - the unsaturated overflow, inverted; _50411_/B, the overflow_toggle XNOR, moves to it from net2076
+   * - spare_input_0_mux_0 (input 0)
+     - S u_input.bypass_count[15], A1 _25002_, A0 tie low as placed
+     - eco_byp_full
+     - high when the bypass count is 0xFFFF
+   * - spare_input_2_nor_0 (input 2)
+     - _24526_ (take_bypass, inverted), eco_byp_full
+     - eco_byp_count
+     - high when a bypass word increments the count
+   * - spare_input_2_inv_0 (input 2)
+     - eco_byp_count
+     - eco_byp_count_n
+     - the saturated bypass enable, inverted; rebuffer2226/A moves to it from _24526_ and rebuffer2241/A from _24533_
+
+The other loads of _24526_ and _24533_ (the bypass word and bypass_valid) and of net2076 stay where they are. The longest new wires are eco_byp_full between the two groups (about 320 um), the new branches of u_input.overflow_count[15] and _25047_ to spare_input_0_nand_0 (about 210 and 190 um), eco_ovf_n (about 175 um) and the eco_ovf_count tree (about 200 um). At the antenna rule's worst case, a whole run on one layer at minimum width, eco_byp_full reaches a ratio of about 140 against the limit of 200, so the group's diode is not used. The stage's antenna report and the slack through the changed nets are read for the change's record. The revision byte is changed as in *Identification*: the load of revision bit 0 moves to the tie-low cell of bit 1 and the load of bit 1 to the tie-high cell of bit 0. Net and pin names are those of the 1.0 netlist, so the list holds only for the 1.0 layout. The spare flops are not used, so the scan chains and the clock trees stay as released.
+
+Checks. The function checks run on the patched RTL, and a directed bench run drives each counter past 65,535 events and reads it over APB, after further events, after each domain reset alone and after rst_por_n; it fails on the 1.0 netlist. The layout checks show the base layers of the 1.1 GDS equal to those of the 1.0 GDS, the 1.0 GDS built from this tree equal to the release record, and the 1.1 netlist equivalent to the patched RTL and not to the 1.0 RTL. The change is signed off under a configuration whose [frozen] table starts from the 1.0 routed database. The procedure is that of the integration notes under *Engineering changes*.
 
 Fill
 ====

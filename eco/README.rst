@@ -2,10 +2,13 @@ Change list
 ===========
 
 ``changes.json`` is the change list that the flow's last layout stage (14_eco) applies to the
-routed database. It is empty at the release, and the stage then leaves the routed layout as it
-is. ``flow/eco_changes.py`` checks the list and writes it as Tcl for the stage, and the stage
-refuses a list that names an instance, pin, net or master that the design lacks, or a new name
-that it already has.
+routed database. It holds the change of release 1.1 (saturating OVERFLOW_COUNT and BYPASS_COUNT,
+revision 0x02), made by metal alone on the routed database of release 1.0, and
+``release-1.1.patch`` is the same change in the RTL. ``release-1.0.json`` is the empty list, with
+which the stage leaves the routed layout as it is and the tree builds release 1.0, whose GDS
+checksum is ``release-1.0.sha256``. ``flow/eco_changes.py`` checks a list and writes it as Tcl
+for the stage, and the stage refuses a list that names an instance, pin, net or master that the
+design lacks, or a new name that it already has.
 
 .. code-block:: json
 
@@ -45,6 +48,6 @@ Names are those of the final netlist: instances are flat, with the hierarchy joi
 ``u_regs.u_revision.gen_bit[N].gen_high.u_tie`` or ``gen_low.u_tie``, and the spare cells are
 ``spare_*``. Both, and the tie nets, are dont_touch, which the stage lifts for the edit alone.
 
-An RTL or test change that goes with the list is kept here as a patch against the repository
-(``git diff`` format), which make applies to a copy of ``rtl/``. The procedure, from the patch to
-sign-off, is in the integration notes under *Engineering changes*.
+The RTL change that goes with the list is kept here as a patch against the repository
+(``git diff`` format), which make applies to a copy of ``rtl/`` (``make release-rtl``). The
+procedure, from the patch to sign-off, is in the integration notes under *Engineering changes*.

@@ -310,6 +310,9 @@ if {[llength $eco_edits] == 0} {
         }
     }
     puts "eco: [llength $eco_nets] nets routed again"
+    set nets_file [open $results/14_eco.nets.txt w]
+    puts $nets_file [join [lsort [lmap net $eco_nets { $net getName }]] \n]
+    close $nets_file
     global_route -end_incremental
 
     # A metal-only change takes antenna cures from metal alone, since a diode is a new cell.

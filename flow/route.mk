@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 ECO_CHANGES := eco/changes.json
 
 .PHONY: cts global_route route final views views-check views-check-bad antenna-strict antenna-strict-bad signoff-timing signoff-route clock-tree clock-tree-bad \
-	recovery-removal recovery-removal-bad utilization utilization-bad pulse-width pulse-width-bad eco density density-bad \
+	recovery-removal recovery-removal-bad eco-slack eco-slack-bad utilization utilization-bad pulse-width pulse-width-bad eco density density-bad \
 	fill-check fill-check-bad
 
 $(eval $(call stage,9_cts,$(FLOW_DIR)/7_repair.odb $(OUTLINE) $(ROUTE_COMMON)))
@@ -178,6 +178,13 @@ clock-tree: $(FLOW_DIR)/14_eco.odb scripts/clock_tree.tcl scripts/load_layout.tc
 recovery-removal: $(FLOW_DIR)/14_eco.odb scripts/recovery_removal.tcl scripts/load_layout.tcl
 	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/recovery_removal.tcl,$(LOGS)/recovery_removal.log)
 
+eco-slack: $(FLOW_DIR)/14_eco.odb scripts/eco_slack.tcl scripts/load_layout.tcl
+	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/eco_slack.tcl,$(LOGS)/eco_slack.log)
+
+# every endpoint of the change held to 5 ns of slack, which it does not have at the fast corner
+eco-slack-bad: $(FLOW_DIR)/14_eco.odb
+	! ( $(LAYOUT_ENV) CHECK_MARGIN=5.0 $(call run_layout,scripts/eco_slack.tcl,$(LOGS)/eco_slack_bad.log) )
+
 pulse-width: $(FLOW_DIR)/14_eco.odb scripts/pulse_width.tcl scripts/load_layout.tcl
 	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/pulse_width.tcl,$(LOGS)/pulse_width.log)
 
@@ -211,11 +218,13 @@ power-sources: $(FINAL_DEF)
 	$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) --pitch 200 --offset 50
 
 # engineering changes: a change list is applied to the release's routed database in a folder of
-# its own, name and list
+# its own, name and list. Release 1.0 is the routed database with the empty list.
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_CASES := tests/cases/eco
+RELEASE_1_0_DIR := $(ECO_DIR)/release_1_0
+RELEASE_1_0_GDS := $(RELEASE_1_0_DIR)/final/$(TOP).gds
 BASE_LAYERS = $(PYTHON) scripts/base_layers.py --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	--threads $(THREADS) --reference $(FINAL_GDS)
+	--threads $(THREADS) --reference $(RELEASE_1_0_GDS)
 
 define eco_variant
 $(ECO_DIR)/$(1)/eco_changes.tcl: $(2) flow/eco_changes.py
@@ -243,23 +252,23 @@ $(ECO_DIR)/$(1)/final/$(TOP).gds: $(ECO_DIR)/$(1)/final/$(TOP).merged.gds $(ECO_
 		(cat $(ECO_DIR)/$(1)/fill.log; exit 1)
 endef
 
-$(eval $(call eco_variant,revision_0x02,$(ECO_CASES)/revision_0x02.json))
+$(eval $(call eco_variant,release_1_0,eco/release-1.0.json))
 $(eval $(call eco_variant,resize,$(ECO_CASES)/resize.json))
 
-.PHONY: eco-checks eco-unchanged eco-unchanged-bad eco-base-layers eco-base-layers-bad eco-metal-only-bad \
-	eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad
+.PHONY: eco-checks eco-unchanged eco-unchanged-bad eco-release-1.0 eco-release-1.0-bad eco-base-layers \
+	eco-base-layers-bad eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad
 
-eco-checks: eco-unchanged eco-unchanged-bad eco-base-layers eco-base-layers-bad eco-metal-only-bad eco-names-bad \
-	eco-spare-reset-bad eco-equivalence eco-equivalence-bad
+eco-checks: eco-unchanged eco-unchanged-bad eco-release-1.0 eco-release-1.0-bad eco-base-layers eco-base-layers-bad \
+	eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad
 
-# The release list is empty, so the final DEF must equal the routed one, comment lines aside.
+# With the empty list of release 1.0, the final DEF must equal the routed one, comment lines aside.
 # before, after, work folder
 same_def = mkdir -p $(3) && sed '/^\#/d' $(1) > $(3)/before.def && sed '/^\#/d' $(2) > $(3)/after.def && \
 	test -s $(3)/before.def && if cmp -s $(3)/before.def $(3)/after.def; then echo "$(2) equals $(1)"; \
 	else diff $(3)/before.def $(3)/after.def | head -n 20; echo "error: $(2) differs from $(1)"; exit 1; fi
 
-eco-unchanged: $(FLOW_DIR)/13_final.def $(FINAL_DEF)
-	$(call same_def,$(FLOW_DIR)/13_final.def,$(FINAL_DEF),$(ECO_DIR)/unchanged)
+eco-unchanged: $(FLOW_DIR)/13_final.def $(RELEASE_1_0_DIR)/final/$(TOP).def
+	$(call same_def,$(FLOW_DIR)/13_final.def,$(RELEASE_1_0_DIR)/final/$(TOP).def,$(ECO_DIR)/unchanged)
 
 # one SRAM moved by a site
 eco-unchanged-bad: $(FLOW_DIR)/13_final.def
@@ -268,11 +277,24 @@ eco-unchanged-bad: $(FLOW_DIR)/13_final.def
 		> $(ECO_DIR)/unchanged-bad/moved.def
 	$(call expect_failure,$(call same_def,$(FLOW_DIR)/13_final.def,$(ECO_DIR)/unchanged-bad/moved.def,$(ECO_DIR)/unchanged-bad))
 
-# the metal-only revision change leaves every base layer as released, and a resize does not
-eco-base-layers: $(FINAL_GDS) $(ECO_DIR)/revision_0x02/final/$(TOP).gds scripts/base_layers.py
-	$(BASE_LAYERS) --layout $(ECO_DIR)/revision_0x02/final/$(TOP).gds
+# The GDS of release 1.0, built from this tree with the empty list, has the SHA-256 of the release
+# record, so the layouts compared below stand on the released base. The 1.1 GDS must differ.
+RELEASE_1_0_SHA256 := eco/release-1.0.sha256
+same_sha256 = expected=$$(awk '$$2 == "$(TOP).gds" { print $$1 }' $(RELEASE_1_0_SHA256)) && \
+	actual=$$(sha256sum $(1) | cut -d' ' -f1) && echo "$(1): $$actual" && test -n "$$expected" && \
+	if [ "$$actual" = "$$expected" ]; then echo "equals release 1.0"; else echo "error: release 1.0 is $$expected"; exit 1; fi
 
-eco-base-layers-bad: $(FINAL_GDS) $(ECO_DIR)/resize/final/$(TOP).gds scripts/base_layers.py
+eco-release-1.0: $(RELEASE_1_0_GDS)
+	$(call same_sha256,$(RELEASE_1_0_GDS))
+
+eco-release-1.0-bad: $(FINAL_GDS)
+	$(call expect_failure,$(call same_sha256,$(FINAL_GDS)))
+
+# the metal-only change leaves every base layer of release 1.0 as it was, and a resize does not
+eco-base-layers: $(FINAL_GDS) $(RELEASE_1_0_GDS) scripts/base_layers.py
+	$(BASE_LAYERS) --layout $(FINAL_GDS)
+
+eco-base-layers-bad: $(RELEASE_1_0_GDS) $(ECO_DIR)/resize/final/$(TOP).gds scripts/base_layers.py
 	$(call expect_failure,$(BASE_LAYERS) --layout $(ECO_DIR)/resize/final/$(TOP).gds)
 
 eco-metal-only-bad:
@@ -313,18 +335,18 @@ eco-spare-reset-bad: $(FLOW_DIR)/13_final.odb
 	grep -q "^eco refused: tie_1000_net, the new reset of spare_input_0_flop_0, is a tie" $$dir/14_eco.log || exit 1; \
 	! test -e $$dir/14_eco.odb
 
-# The revision change against the RTL with its patch, and against the RTL as released, which
-# must fail. Folder of the change, patch, run name.
-eco_equivalence = dir=$(1)/$(3); rm -rf $$dir && mkdir -p $$dir/in && cp -r rtl $$dir/rtl && \
+# The final netlist of release 1.1 against the RTL with the change's patch, and against the RTL of
+# release 1.0, which must fail. Work folder, patch, netlist.
+eco_equivalence = dir=$(1); rm -rf $$dir && mkdir -p $$dir/in && cp -r rtl $$dir/rtl && \
 	$(if $(2),patch -d $$dir -p1 < $(2) &&) \
-	$(let RTL_FILES,$(patsubst rtl/%,$(1)/$(3)/rtl/%,$(RTL_FILES)),$(call reference,$(1)/$(3)/in/reference.v)) && \
-	$(PYTHON) flow/strip_port.py scan_out < $(1)/final/$(TOP).v > $$dir/in/netlist.v && \
-	$(call equivalence,$(1)/$(3))
+	$(let RTL_FILES,$(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)),$(call reference,$(1)/in/reference.v)) && \
+	$(PYTHON) flow/strip_port.py scan_out < $(3) > $$dir/in/netlist.v && \
+	$(call equivalence,$(1))
 
-eco-equivalence: $(ECO_DIR)/revision_0x02/final/$(TOP).def
-	$(call eco_equivalence,$(ECO_DIR)/revision_0x02,$(ECO_CASES)/revision_0x02.patch,equivalence)
+eco-equivalence: $(FINAL_DEF)
+	$(call eco_equivalence,$(ECO_DIR)/equivalence,$(RELEASE_PATCH),$(FINAL_DIR)/$(TOP).v)
 
 # A check that runs out of time fails too, so only a difference found counts here.
-eco-equivalence-bad: $(ECO_DIR)/revision_0x02/final/$(TOP).def
-	( $(call eco_equivalence,$(ECO_DIR)/revision_0x02,,equivalence-bad) ); status=$$?; \
-		echo "equivalence against the released RTL: status $$status"; test $$status -eq $(equivalence_differs)
+eco-equivalence-bad: $(FINAL_DEF)
+	( $(call eco_equivalence,$(ECO_DIR)/equivalence-bad,,$(FINAL_DIR)/$(TOP).v) ); status=$$?; \
+		echo "equivalence against the RTL of release 1.0: status $$status"; test $$status -eq $(equivalence_differs)

@@ -85,8 +85,8 @@ def reference(net):
     return f"dut.{net}"
 
 
-def design_json():
-    return json.loads(Path("design.json").read_text())
+def design_json(path="design.json"):
+    return json.loads(Path(path).read_text())
 
 
 def write_files(args):
@@ -101,7 +101,7 @@ def write_files(args):
             defines.append(f"`define {macro} {reference(net)}")
     (out / "defines.sv").write_text("".join(line + "\n" for line in defines))
 
-    design = design_json()
+    design = design_json(args.design)
     sources = [str(out / "defines.sv")]
     if args.netlist:
         sources.append(args.netlist)
@@ -216,6 +216,7 @@ def main():
     files.add_argument("--out", required=True)
     files.add_argument("--netlist")
     files.add_argument("--bench", action="store_true")
+    files.add_argument("--design", default="design.json", help="design description that names the RTL")
     files.add_argument("--source", action="append", default=[])
     files.add_argument("--replace", action="append", default=[])
     files.add_argument("--define", action="append", default=[])

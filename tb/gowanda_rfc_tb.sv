@@ -1439,7 +1439,8 @@ module gowanda_rfc_tb;
     drain(20000.0, "words after power-on reset");
     reg_expect(REG_CTRL, 32'h0, 32'h0000_0103, "CTRL after power-on reset");
     reg_expect(REG_OVERFLOW_COUNT, 32'h0, 32'h0000_FFFF, "OVERFLOW_COUNT after power-on reset");
-    reg_expect(REG_BYPASS_COUNT, 32'(bypass_seen - bypass_before), 32'h0000_FFFF, "BYPASS_COUNT after power-on reset");
+    reg_expect(REG_BYPASS_COUNT, count_after(32'h0, bypass_seen - bypass_before), 32'h0000_FFFF,
+               "BYPASS_COUNT after power-on reset");
     setup_tones(2, 8, 1'b1);
     traffic_start(2, 2);
     wait (traffic_sent >= 400);
@@ -1784,13 +1785,13 @@ module gowanda_rfc_tb;
       if (bypass_seen == bypass_words_before) begin
         fail("no word took the bypass beyond the repeat bound");
       end
-      if (16'(overflow_after - overflow_before) != 16'(bypass_seen - bypass_words_before)) begin
-        fail($sformatf("OVERFLOW_COUNT rose by %0d, %0d words took the bypass", 16'(overflow_after - overflow_before),
-                       bypass_seen - bypass_words_before));
+      if (overflow_after[15:0] !== count_after(overflow_before, bypass_seen - bypass_words_before)) begin
+        fail($sformatf("OVERFLOW_COUNT went from %0d to %0d, %0d words took the bypass", overflow_before[15:0],
+                       overflow_after[15:0], bypass_seen - bypass_words_before));
       end
-      if (16'(bypass_after - bypass_before) != 16'(bypass_seen - bypass_words_before)) begin
-        fail($sformatf("BYPASS_COUNT rose by %0d, %0d words took the bypass", 16'(bypass_after - bypass_before),
-                       bypass_seen - bypass_words_before));
+      if (bypass_after[15:0] !== count_after(bypass_before, bypass_seen - bypass_words_before)) begin
+        fail($sformatf("BYPASS_COUNT went from %0d to %0d, %0d words took the bypass", bypass_before[15:0],
+                       bypass_after[15:0], bypass_seen - bypass_words_before));
       end
     end
     reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.overflow");
@@ -3031,7 +3032,7 @@ module gowanda_rfc_tb;
     wait (traffic_sent >= 100);
     drain(5000.0, "force_bypass words");
     bypass_expected = 1'b0;
-    reg_expect(REG_BYPASS_COUNT, value + 100, 32'hFFFF, "BYPASS_COUNT after 100 forced words");
+    reg_expect(REG_BYPASS_COUNT, count_after(value, 100), 32'hFFFF, "BYPASS_COUNT after 100 forced words");
     reg_expect(REG_OVERFLOW_COUNT, 32'h0, 32'hFFFF, "OVERFLOW_COUNT unchanged by force_bypass");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1, "no overflow from force_bypass");
     ctrl_value = '0;
@@ -3144,6 +3145,220 @@ module gowanda_rfc_tb;
     end
   endtask
 
+  // counters past 0xFFFF
+  localparam int SATURATION_FORCED = 300;
+  localparam int SATURATION_MARGIN = 16;
+  localparam int SATURATION_MORE = 128;
+  localparam int SATURATION_RISE = 64;
+  localparam int SMALL_FORCED = 5;
+  localparam int SMALL_OVERFLOWS = 4;
+  localparam int INPUT_FIFO_WORDS = 512;
+  localparam int COUNT_SLACK = 8;
+
+  // A count read while words arrive may lag the words seen at tone_out by the synchronizer and the transfer, and may
+  // lead them by the words between the input register and tone_out, so it is held to the events seen before and after
+  // the read, COUNT_SLACK either way.
+  task automatic count_in_traffic(input logic [11:0] address, input string name, input string events,
+                                  input longint base, output logic [31:0] value);
+    longint      seen;
+    logic [31:0] low;
+    logic [31:0] high;
+    seen = bypass_seen - base;
+    low = count_after(32'h0, seen > COUNT_SLACK ? seen - COUNT_SLACK : 0);
+    reg_read(address, value);
+    high = count_after(32'h0, bypass_seen - base + COUNT_SLACK);
+    if ($isunknown(value) || value < low || value > high) begin
+      if (low == high) begin
+        fail($sformatf("%s reads %h after %0d %s, expected %h", name, value, seen, events, low));
+      end else begin
+        fail($sformatf("%s reads %h after %0d %s, expected %h to %h", name, value, seen, events, low, high));
+      end
+    end
+  endtask
+
+  // A saturated count read from the first cycle after rst_apb_n: the register bank's copy is
+  // cleared by that reset, so it reads 0 until the retained count has crossed again, within four
+  // clk_apb cycles of the release, and 0xFFFF from then on.
+  task automatic read_after_apb_reset(logic [11:0] address, string name);
+    realtime released;
+    realtime last_zero;
+    logic [31:0] data;
+    bit full_seen;
+    released = $realtime;
+    last_zero = -1.0;
+    full_seen = 0;
+    for (int read = 0; read < 6; read++) begin
+      reg_read(address, data);
+      if (data === 32'h0000_FFFF) begin
+        full_seen = 1;
+      end else if (data === 32'h0 && !full_seen) begin
+        last_zero = $realtime;
+      end else begin
+        fail($sformatf("%s reads %h in read %0d after rst_apb_n at saturation, expected 0 then 0000ffff", name, data, read));
+      end
+    end
+    if (!full_seen) begin
+      fail($sformatf("%s reads 0 for 6 reads after rst_apb_n at saturation", name));
+    end
+    if (last_zero >= 0.0 && last_zero - released > 6.0 * apb_period) begin
+      fail($sformatf("%s read 0 at %.1f ns after rst_apb_n, later than four clk_apb cycles and the read itself",
+                     name, last_zero - released));
+    end
+    $display("saturation: %s after rst_apb_n, last 0 at %.1f ns, then 0000ffff", name,
+             last_zero < 0.0 ? -1.0 : last_zero - released);
+  endtask
+
+  task automatic expect_counts(longint overflows, longint bypass_words, string what);
+    reg_expect(REG_OVERFLOW_COUNT, count_after(32'h0, overflows), 32'hFFFF_FFFF, {"OVERFLOW_COUNT ", what});
+    reg_expect(REG_BYPASS_COUNT, count_after(32'h0, bypass_words), 32'hFFFF_FFFF, {"BYPASS_COUNT ", what});
+  endtask
+
+  // force_bypass words at the highest rate
+  task automatic forced_words(int count);
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b1;
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b0, 5000.0, "force_bypass");
+    bypass_expected = 1'b1;
+    traffic_start(2, 2);
+    traffic_limit = count;
+    wait (traffic_sent == count);
+    drain(5000.0, "force_bypass words");
+    bypass_expected = 1'b0;
+  endtask
+
+  // issue hold keeps the input FIFO full with the engine path open, so every later word overflows
+  task automatic hold_with_path_open();
+    ctrl_value[CTRL_FORCE_BYPASS] = 1'b0;
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_PATH_OPEN, 1'b1, 5000.0, "path open under issue hold");
+  endtask
+
+  task automatic release_hold(longint engine_before, string what);
+    ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
+    reg_write(REG_CTRL, ctrl_value);
+    drain(40000.0, what);
+    if (engine_seen - engine_before != INPUT_FIFO_WORDS) begin
+      fail($sformatf("%s: %0d engine words left the input FIFO, expected %0d", what, engine_seen - engine_before,
+                     INPUT_FIFO_WORDS));
+    end
+  endtask
+
+  task automatic test_saturation();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    longint      bypass_base;
+    longint      overflow_base;
+    longint      engine_before;
+    longint      bypass_before;
+    int          order[3] = '{CORE, FFT, APB};
+    string       names[3] = '{"rst_core_n", "rst_fft_n", "rst_apb_n"};
+
+    // ID is read last, so that a design of another revision fails on its counts
+    power_on_reset(200.0);
+    bypass_base = bypass_seen;
+    read_capability("saturation");
+    wait_clear_done("saturation state clear");
+    setup_tones(4, 16, 1'b0);
+    expect_counts(0, 0, "after power-on reset");
+
+    // BYPASS_COUNT leads by the forced words
+    forced_words(SATURATION_FORCED);
+    expect_counts(0, bypass_seen - bypass_base, "after force_bypass words");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1, "no overflow from force_bypass");
+
+    // BYPASS_COUNT holds 0xFFFF while OVERFLOW_COUNT still rises
+    hold_with_path_open();
+    overflow_base = bypass_seen;
+    engine_before = engine_seen;
+    traffic_start(2, 2);
+    wait (bypass_seen - bypass_base >= COUNT_FULL + SATURATION_MARGIN);
+    count_in_traffic(REG_BYPASS_COUNT, "BYPASS_COUNT", "bypass words", bypass_base, value);
+    count_in_traffic(REG_OVERFLOW_COUNT, "OVERFLOW_COUNT", "overflows", overflow_base, first);
+    fft_cycles(2 * SATURATION_RISE);
+    count_in_traffic(REG_OVERFLOW_COUNT, "OVERFLOW_COUNT", "overflows", overflow_base, second);
+    count_in_traffic(REG_BYPASS_COUNT, "BYPASS_COUNT", "bypass words", bypass_base, value);
+    $display("saturation: BYPASS_COUNT %h, OVERFLOW_COUNT %h then %h", value, first, second);
+    if (!(first < COUNT_FULL && second < COUNT_FULL && second > first)) begin
+      fail($sformatf("OVERFLOW_COUNT read %h then %h while BYPASS_COUNT held ffff, expected it below ffff and rising",
+                     first, second));
+    end
+
+    // both held, and still held after further overflows
+    wait (bypass_seen - overflow_base >= COUNT_FULL + SATURATION_MARGIN);
+    count_in_traffic(REG_OVERFLOW_COUNT, "OVERFLOW_COUNT", "overflows", overflow_base, value);
+    count_in_traffic(REG_BYPASS_COUNT, "BYPASS_COUNT", "bypass words", bypass_base, value);
+    traffic_limit = traffic_sent + SATURATION_MORE;
+    wait (traffic_sent == traffic_limit);
+    traffic_pause();
+    apb_cycles(8);
+    $display("saturation: %0d overflows, %0d bypass words", bypass_seen - overflow_base, bypass_seen - bypass_base);
+    expect_counts(bypass_seen - overflow_base, bypass_seen - bypass_base, "after further overflows");
+
+    // IRQ_STATUS.overflow is set again by an overflow past saturation
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1, "IRQ_STATUS.overflow cleared at saturation");
+    apb_cycles(2);
+    if (irq !== 1'b0) begin
+      fail("irq high after IRQ_STATUS.overflow was cleared");
+    end
+    bypass_before = bypass_seen;
+    send_word(next_traffic_word());
+    apb_cycles(12);
+    if (bypass_seen != bypass_before + 1) begin
+      fail($sformatf("%0d words took the bypass after one word into a full input FIFO", bypass_seen - bypass_before));
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.overflow from an overflow past saturation");
+    if (irq !== 1'b1) begin
+      fail("irq not raised by an overflow past saturation");
+    end
+    expect_counts(bypass_seen - overflow_base, bypass_seen - bypass_base, "after an overflow past saturation");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    release_hold(engine_before, "input FIFO after saturation");
+
+    // each domain reset alone, in traffic, at its minimum length
+    traffic_start(2, 2);
+    order.shuffle();
+    foreach (order[i]) begin
+      wait_ns(random_real(500.0, 1500.0));
+      pulse_reset(order[i], minimum_reset(order[i]));
+      if (order[i] == APB) begin
+        read_after_apb_reset(REG_OVERFLOW_COUNT, "OVERFLOW_COUNT");
+        read_after_apb_reset(REG_BYPASS_COUNT, "BYPASS_COUNT");
+      end
+      apb_cycles(8);
+      expect_counts(bypass_seen - overflow_base, bypass_seen - bypass_base, {"after ", names[order[i]]});
+    end
+    drain(20000.0, "domain resets at saturation");
+
+    // rst_por_n clears both, and they count again from 0
+    power_on_reset(80.0);
+    bypass_base = bypass_seen;
+    expect_counts(0, 0, "after power-on reset at saturation");
+    wait_clear_done("state clear after power-on reset");
+    forced_words(SMALL_FORCED);
+    hold_with_path_open();
+    overflow_base = bypass_seen;
+    engine_before = engine_seen;
+    traffic_start(2, 2);
+    traffic_limit = INPUT_FIFO_WORDS + SMALL_OVERFLOWS;
+    wait (traffic_sent == traffic_limit);
+    traffic_pause();
+    apb_cycles(8);
+    if (bypass_seen - overflow_base != SMALL_OVERFLOWS) begin
+      fail($sformatf("%0d of %0d words took the bypass into a full input FIFO, expected %0d", bypass_seen - overflow_base,
+                     traffic_limit, SMALL_OVERFLOWS));
+    end
+    expect_counts(bypass_seen - overflow_base, bypass_seen - bypass_base, "after a few words from 0");
+    release_hold(engine_before, "input FIFO after the count from 0");
+
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+  endtask
+
   // main
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -3210,6 +3425,7 @@ module gowanda_rfc_tb;
 
     case (test_name)
       "stress": watchdog_ns = 1500000.0;
+      "saturation": watchdog_ns = 2600000.0;
       default: watchdog_ns = 1000000.0;
     endcase
 
@@ -3242,6 +3458,7 @@ module gowanda_rfc_tb;
       "window": test_window();
       "stops": test_stops();
       "registers": test_registers();
+      "saturation": test_saturation();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

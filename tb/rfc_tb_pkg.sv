@@ -19,7 +19,7 @@ package rfc_tb_pkg;
   localparam logic [11:0] REG_WINDOW_RDATA_HI = 12'h034;
   localparam logic [11:0] REG_CAPABILITY = 12'h038;
 
-  localparam logic [31:0] ID_VALUE = 32'h5246_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5246_4302;
   localparam logic [31:0] CAPABILITY_VALUE = 32'h0000_040C;
   localparam int LINE_COUNT = 4;
 
@@ -38,6 +38,9 @@ package rfc_tb_pkg;
   localparam int IRQ_OVERFLOW = 0;
   localparam int IRQ_CLEAR_DONE = 1;
   localparam int IRQ_WINDOW_ERROR = 2;
+
+  // OVERFLOW_COUNT and BYPASS_COUNT hold at this value until rst_por_n
+  localparam longint COUNT_FULL = 64'hFFFF;
 
   // tone_in fields
   localparam int IN_DM_I = 0;
@@ -132,6 +135,16 @@ package rfc_tb_pkg;
     out[OUT_LINE +: 2] = word[IN_LINE +: 2];
     out[OUT_SYMBOL_START] = word[IN_SYMBOL_START];
     return out;
+  endfunction
+
+  // a count that read previous, after events more
+  function automatic logic [31:0] count_after(logic [31:0] previous, longint events);
+    longint total;
+    total = longint'(previous[15:0]) + events;
+    if (total > COUNT_FULL) begin
+      total = COUNT_FULL;
+    end
+    return 32'(total);
   endfunction
 
   // update arithmetic

@@ -7,7 +7,7 @@ BENCH_DIR ?= build/signoff/bench
 .PHONY: bench mutants model early ci signoff-function signoff
 
 # testbench on the RTL, as sign-off runs it
-bench:
+bench: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BENCH_DIR)
 
 # the bench's issue cases with cover counts from the issue and commit registers, which the
@@ -16,9 +16,9 @@ BENCH_COVER_DIR ?= $(CHECK_DIR)/bench-cover
 BENCH_COVER_TESTS := symbols window
 
 .PHONY: bench-cover
-bench-cover:
+bench-cover: $(RELEASE_DESIGN)
 	for count in 8 12; do \
-		$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_COVER_DIR)/$$count --bench \
+		$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_COVER_DIR)/$$count --design $(RELEASE_DESIGN) --bench \
 			--define RFC_BENCH_PROBES --define RFC_MULT_COUNT=$$count || exit 1; \
 		for test in $(BENCH_COVER_TESTS); do \
 			log=$(BENCH_COVER_DIR)/$$count/$$test.log; \
@@ -40,38 +40,58 @@ run_rate = timeout $(CHECK_TIMEOUT) $(call simulate_zero_delay,$(1)/files.f,$(SI
 	status=$$?; grep -E '^(rate|BENCH)|CAPABILITY' $(1)/simulation.log; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/simulation.log
 
-bench-rate:
+bench-rate: $(RELEASE_DESIGN)
 	for count in 8 12; do \
-		$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)/$$count --bench \
+		$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)/$$count --design $(RELEASE_DESIGN) --bench \
 			--define RFC_MULT_COUNT=$$count || exit 1; \
 		( $(call run_rate,$(BENCH_RATE_DIR)/$$count,$(BENCH_RATE_ARGS)) ) || { echo "MULT_COUNT $$count: FAIL"; exit 1; }; \
 		grep -q "from 85 MHz and MULT_COUNT $$count$$" $(BENCH_RATE_DIR)/$$count/simulation.log || exit 1; \
 	done
 
 # clk_core at 11.780 ns, 0.13% under 85 MHz, then a sequencer that refuses one tone slot in 1024
-bench-rate-bad:
-	$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)-bad/clock --bench
+bench-rate-bad: $(RELEASE_DESIGN)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)-bad/clock --design $(RELEASE_DESIGN) --bench
 	$(call expect_failure,$(call run_rate,$(BENCH_RATE_DIR)-bad/clock,$(BENCH_RATE_ARGS) +period_ns=11.780))
 	grep "^BENCH FAIL: update rate .* is under 63.7500" $(BENCH_RATE_DIR)-bad/clock/simulation.log
 	mkdir -p $(BENCH_RATE_DIR)-bad/slot
 	patch -s -o - rtl/rfc_sequencer.sv tests/cases/rate/sequencer_lost_slot.patch > $(BENCH_RATE_DIR)-bad/slot/rfc_sequencer.sv
-	$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)-bad/slot --bench \
-		--replace rtl/rfc_sequencer.sv=$(BENCH_RATE_DIR)-bad/slot/rfc_sequencer.sv
+	$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)-bad/slot --design $(RELEASE_DESIGN) --bench \
+		--replace $(RELEASE_DIR)/rtl/rfc_sequencer.sv=$(BENCH_RATE_DIR)-bad/slot/rfc_sequencer.sv
 	$(call expect_failure,$(call run_rate,$(BENCH_RATE_DIR)-bad/slot,$(BENCH_RATE_ARGS)))
 	grep "^BENCH FAIL: update rate .* is under 63.7500" $(BENCH_RATE_DIR)-bad/slot/simulation.log
 
 # a sequencer whose window interlock misses tone bit 9 in table entry 8, so a window read returns the
 # state before an update that was in flight when the read arrived
-bench-window-mutant-bad:
+bench-window-mutant-bad: $(RELEASE_DESIGN)
 	mkdir -p $(CHECK_DIR)/$@
 	patch -s -o - rtl/rfc_sequencer.sv tests/cases/mutants/sequencer_window_match_entry8_bit9.patch > $(CHECK_DIR)/$@/rfc_sequencer.sv
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --bench \
-		--replace rtl/rfc_sequencer.sv=$(CHECK_DIR)/$@/rfc_sequencer.sv
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design $(RELEASE_DESIGN) --bench \
+		--replace $(RELEASE_DIR)/rtl/rfc_sequencer.sv=$(CHECK_DIR)/$@/rfc_sequencer.sv
 	$(call expect_failure,$(call run_rate,$(CHECK_DIR)/$@,+test=window +seed=7))
 	grep "^BENCH FAIL: window read of line .* came after [01] of 2 updates" $(CHECK_DIR)/$@/simulation.log
 
+# counters held at 0xFFFF: the release's RTL and final netlist must pass, and the 1.0 netlist, whose
+# counters wrap, must fail on BYPASS_COUNT
+RELEASE_1_0_NETLIST ?= $(FLOW_DIR)/eco/release_1_0/final/$(TOP).v
+SATURATION_ARGS := +test=saturation +seed=12
+
+.PHONY: bench-saturation bench-saturation-netlist bench-saturation-bad
+
+bench-saturation: $(RELEASE_DESIGN)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --bench --design $(RELEASE_DESIGN)
+	$(call run_rate,$(CHECK_DIR)/$@,$(SATURATION_ARGS))
+
+bench-saturation-netlist: $(CHECK_NETLIST)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(CHECK_NETLIST) --bench
+	$(call run_rate,$(CHECK_DIR)/$@,$(SATURATION_ARGS))
+
+bench-saturation-bad: $(RELEASE_1_0_NETLIST)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(RELEASE_1_0_NETLIST) --bench
+	$(call expect_failure,$(call run_rate,$(CHECK_DIR)/$@,$(SATURATION_ARGS)))
+	grep "^BENCH FAIL: BYPASS_COUNT reads 0000.... after [0-9]* bypass words, expected 0000ffff" $(CHECK_DIR)/$@/simulation.log
+
 # testbench with mutants and coverage
-signoff-function:
+signoff-function: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # protocol models, outside CI
@@ -79,17 +99,18 @@ model:
 	sh models/run.sh
 
 # constraints and taps on the placed design
-early: $(FLOW_DIR)/placed.def
+early: $(FLOW_DIR)/placed.def $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # what every landing must pass
 ci: signoff-function ci-place early
 
 # the whole layout, sign-off, one at a time on the machine, and the project's own checks
-signoff: final views
+signoff: final views release-synth $(RELEASE_1_0_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/gowanda_rfc
 	$(MAKE) CHECK_PARASITICS=build/signoff/gowanda_rfc/parasitics stress-rtl stress-netlist scan-shift xcheck \
-		clock-tree recovery-removal pulse-width utilization mutant-proofs eco-unchanged density fill-check
+		clock-tree recovery-removal pulse-width utilization mutant-proofs eco-unchanged eco-release-1.0 \
+		eco-base-layers density fill-check
 
 # own simulation checks at zero delay, on the RTL and on the flow's final netlist
 CHECK_DIR := build/checks
@@ -121,8 +142,8 @@ expect_failure = if ( $(1) ); then echo "error: the check passed on a bad input"
 STRESS_TOPS := gowanda_rfc_tb stress_record
 STRESS_ARGS := +test=stress +seed=$(STRESS_SEED)
 
-stress-rtl:
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --bench \
+stress-rtl: $(RELEASE_DESIGN)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design $(RELEASE_DESIGN) --bench \
 		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR
 	$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,rtl)
 
@@ -131,10 +152,10 @@ stress-netlist: $(CHECK_NETLIST)
 		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR --gated-clocks $(CHECK_NETLIST)
 	$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,netlist)
 
-stress-rtl-bad:
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --bench \
+stress-rtl-bad: $(RELEASE_DESIGN)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design $(RELEASE_DESIGN) --bench \
 		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR \
-		--replace rtl/rfc_clock_gate.sv=tests/cases/clock_gate_unlatched.sv
+		--replace $(RELEASE_DIR)/rtl/rfc_clock_gate.sv=tests/cases/clock_gate_unlatched.sv
 	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,rtl))
 
 stress-netlist-bad: $(CHECK_NETLIST)
@@ -185,8 +206,8 @@ scan-shift-bad: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_DESCRIPTION)
 # four-state run from unknown values through every reset at its minimum length
 xcheck: xcheck-rtl xcheck-netlist
 
-xcheck-rtl:
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --source tests/xcheck_tb.sv
+xcheck-rtl: $(RELEASE_DESIGN)
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design $(RELEASE_DESIGN) --source tests/xcheck_tb.sv
 	$(call run_check,$(CHECK_DIR)/$@,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,rtl)
 
 xcheck-netlist: $(CHECK_NETLIST)
