@@ -9,7 +9,7 @@ gds = "build/flow/final/gowanda_rfc.gds"
 
 # release 1.1 is a metal-only change on the routed database of release 1.0
 [frozen]
-start = "build/flow/13_final.odb"
+start = "build/flow/13_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2"]
 reason = "masks for the base layers of release 1.0 exist, so release 1.1 changes wires on Metal1 to Metal5 alone; the supply grid on TopMetal1 stays as released"
