@@ -76,6 +76,19 @@ $(RELEASE_DIR)/synth/inputs.hash: FORCE $(RELEASE_DESIGN)
 $(RELEASE_NETLIST): $(RELEASE_DIR)/synth/inputs.hash
 	$(let RTL_FILES,$(RELEASE_RTL_FILES),$(call synthesize,$(RELEASE_DIR)/synth))
 
+# The golden netlist of the change is the 1.0 synthesis with the change made in gates. A fresh
+# synthesis of the patched RTL restructures the multipliers' registers otherwise than the one that
+# was laid out, and sign-off's equivalence check left 27 engine registers undecided against it.
+RELEASE_GOLDEN := $(RELEASE_DIR)/golden/$(TOP).synth.v
+RELEASE_GOLDEN_CHANGES := eco/release-1.1.golden
+
+.PHONY: release-golden
+release-golden: $(RELEASE_GOLDEN)
+
+$(RELEASE_GOLDEN): $(NETLIST) $(RELEASE_GOLDEN_CHANGES) scripts/synth_patch.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/synth_patch.py --netlist $(NETLIST) --top $(TOP) $$(cat $(RELEASE_GOLDEN_CHANGES)) --out $@
+
 # cell count of every implemented MULT_COUNT, with the same synthesis settings
 MULT_COUNTS := 8 12
 COUNT_DIR := build/count

@@ -281,9 +281,12 @@ The procedure for a change is:
    RTL as released, which must fail.
 #. Commit the patch as the ``RELEASE_PATCH`` of the Makefile and the list as
    ``eco/changes.json``, then run ``make final``, ``make views`` and ``make signoff``. The
-   sign-off configuration names the patched RTL (``make release-rtl``) and its synthesis
-   (``make release-synth``), keeps the same limits, and its [frozen] table starts from the
-   routed database of the release. Compare the new scan description with the release's (its
+   sign-off configuration names the patched RTL (``make release-rtl``) and the change's golden
+   netlist, keeps the same limits, and its [frozen] table starts from the routed DEF of the
+   release. The golden netlist is the release's synthesis with the change made in gates by
+   ``scripts/synth_patch.py`` (``make release-golden``), since a fresh synthesis of the patched
+   RTL (``make release-synth``) restructures the multipliers' registers otherwise, and
+   sign-off's equivalence check left 27 of them undecided against it. Compare the new scan description with the release's (its
    SHA-256 stands in the release record) and list every difference in the record of the change.
 
 The checks of the stage are run by ``make eco-checks``:
@@ -309,6 +312,8 @@ eco-spare-reset-bad     a spare flop taken into use with its reset on the tie mu
 eco-equivalence         the final netlist of release 1.1 equals the RTL with
                         ``eco/release-1.1.patch``
 eco-equivalence-bad     the same netlist against the RTL of release 1.0 must fail
+eco-golden-equivalence  the golden netlist (``make release-golden``) equals the RTL with
+                        ``eco/release-1.1.patch``; ``-bad``: not the RTL of release 1.0
 ======================= ===================================================================
 
 The base layers are every layer of the GDS outside the metal stack (Metal1 to TopMetal2, their

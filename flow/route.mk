@@ -256,10 +256,12 @@ $(eval $(call eco_variant,release_1_0,eco/release-1.0.json))
 $(eval $(call eco_variant,resize,$(ECO_CASES)/resize.json))
 
 .PHONY: eco-checks eco-unchanged eco-unchanged-bad eco-release-1.0 eco-release-1.0-bad eco-base-layers \
-	eco-base-layers-bad eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad
+	eco-base-layers-bad eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad \
+	eco-golden-equivalence eco-golden-equivalence-bad
 
 eco-checks: eco-unchanged eco-unchanged-bad eco-release-1.0 eco-release-1.0-bad eco-base-layers eco-base-layers-bad \
-	eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad
+	eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad eco-golden-equivalence \
+	eco-golden-equivalence-bad
 
 # With the empty list of release 1.0, the final DEF must equal the routed one, comment lines aside.
 # before, after, work folder
@@ -345,6 +347,14 @@ eco_equivalence = dir=$(1); rm -rf $$dir && mkdir -p $$dir/in && cp -r rtl $$dir
 
 eco-equivalence: $(FINAL_DEF)
 	$(call eco_equivalence,$(ECO_DIR)/equivalence,$(RELEASE_PATCH),$(FINAL_DIR)/$(TOP).v)
+
+# the golden netlist that sign-off's equivalence check reads, against the same two RTLs
+eco-golden-equivalence: $(RELEASE_GOLDEN)
+	$(call eco_equivalence,$(ECO_DIR)/golden-equivalence,$(RELEASE_PATCH),$(RELEASE_GOLDEN))
+
+eco-golden-equivalence-bad: $(RELEASE_GOLDEN)
+	( $(call eco_equivalence,$(ECO_DIR)/golden-equivalence-bad,,$(RELEASE_GOLDEN)) ); status=$$?; \
+		echo "golden netlist against the RTL of release 1.0: status $$status"; test $$status -eq $(equivalence_differs)
 
 # A check that runs out of time fails too, so only a difference found counts here.
 eco-equivalence-bad: $(FINAL_DEF)
