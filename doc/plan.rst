@@ -447,7 +447,7 @@ Metal only. Masks for the base layers of release 1.0 exist, so the change is mad
 
 The other loads of _24526_ and _24533_ (the bypass word and bypass_valid) and of net2076 stay where they are. The longest new wires are eco_byp_full between the two groups (about 320 um), the new branches of u_input.overflow_count[15] and _25047_ to spare_input_0_nand_0 (about 210 and 190 um), eco_ovf_n (about 175 um) and the eco_ovf_count tree (about 200 um). At the antenna rule's worst case, a whole run on one layer at minimum width, eco_byp_full reaches a ratio of about 140 against the limit of 200, so the group's diode is not used. The stage's antenna report and the slack through the changed nets are read for the change's record. The revision byte is changed as in *Identification*: the load of revision bit 0 moves to the tie-low cell of bit 1 and the load of bit 1 to the tie-high cell of bit 0. Net and pin names are those of the 1.0 netlist, so the list holds only for the 1.0 layout. The spare flops are not used, so the scan chains and the clock trees stay as released.
 
-Checks. The function checks run on the patched RTL, and a directed bench run drives each counter past 65,535 events and reads it over APB, after further events, after each domain reset alone and after rst_por_n; it fails on the 1.0 netlist. The layout checks show the base layers of the 1.1 GDS equal to those of the 1.0 GDS, the 1.0 GDS built from this tree equal to the release record, and the 1.1 netlist equivalent to the patched RTL and not to the 1.0 RTL. The change is signed off under a configuration whose [frozen] table starts from the 1.0 routed database. Its golden netlist, against which sign-off's equivalence check compares the final netlist, is the 1.0 synthesis with the change made in gates (each count and Gray register holds while its count is 0xFFFF, and the revision loads are swapped), which eqcheck proves equal to the patched RTL. The procedure is that of the integration notes under *Engineering changes*.
+Checks. The function checks run on the patched RTL, and a directed bench run drives each counter past 65,535 events and reads it over APB, after further events, after each domain reset alone and after rst_por_n; it fails on the 1.0 netlist. The layout checks show the base layers of the 1.1 GDS equal to those of the 1.0 GDS, the 1.0 GDS built from this tree equal to the release record, and the 1.1 netlist equivalent to the patched RTL and not to the 1.0 RTL. The change is signed off under a configuration whose [frozen] table starts from the 1.0 routed database. Its golden netlist, against which sign-off's equivalence check compares the final netlist, is the 1.0 synthesis with the change made in gates (each count and Gray register holds while its count is 0xFFFF, and the revision loads are swapped). The final netlist is proved equal to the patched RTL by the project's equivalence check, so the golden netlist equals it too. The procedure is that of the integration notes under *Engineering changes*.
 
 Fill
 ====

@@ -110,7 +110,7 @@ signoff: final views $(RELEASE_GOLDEN) $(RELEASE_1_0_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/gowanda_rfc
 	$(MAKE) CHECK_PARASITICS=build/signoff/gowanda_rfc/parasitics stress-rtl stress-netlist scan-shift xcheck \
 		clock-tree recovery-removal pulse-width utilization mutant-proofs eco-unchanged eco-release-1.0 \
-		eco-base-layers eco-golden-equivalence eco-slack bench-saturation-netlist density fill-check
+		eco-base-layers eco-equivalence eco-slack bench-saturation-netlist density fill-check
 
 # own simulation checks at zero delay, on the RTL and on the flow's final netlist
 CHECK_DIR := build/checks
