@@ -106,7 +106,7 @@ early: $(FLOW_DIR)/placed.def $(RELEASE_DESIGN)
 ci: signoff-function ci-place early
 
 # the whole layout, sign-off, one at a time on the machine, and the project's own checks
-signoff: final views $(RELEASE_GOLDEN) $(RELEASE_1_0_GDS)
+signoff: final views $(RELEASE_DESIGN) $(RELEASE_GOLDEN) $(RELEASE_1_0_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/gowanda_rfc
 	$(MAKE) CHECK_PARASITICS=build/signoff/gowanda_rfc/parasitics stress-rtl stress-netlist scan-shift xcheck \
 		clock-tree recovery-removal pulse-width utilization mutant-proofs eco-unchanged eco-release-1.0 \
