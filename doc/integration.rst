@@ -296,9 +296,9 @@ Target                  Check
 ======================= ===================================================================
 eco-unchanged           with the empty list of release 1.0, the final DEF equals 13_final.def
 eco-unchanged-bad       a copy of 13_final.def with one SRAM moved by a site must differ
-eco-release-1.0         the GDS of release 1.0, built with the empty list, has the SHA-256
-                        of the release record (``eco/release-1.0.sha256``)
-eco-release-1.0-bad     the GDS of release 1.1 must not
+eco-release-1.0         the GDS and netlist of release 1.0, built with the empty list, have
+                        the SHA-256 of the release record (``eco/release-1.0.sha256``)
+eco-release-1.0-bad     those of release 1.1 must not
 eco-base-layers         the change list of release 1.1 leaves every layer below Metal1 of
                         the GDS as in release 1.0
 eco-base-layers-bad     a resize (tests/cases/eco/resize.json) must change them

@@ -6,7 +6,7 @@ routed database. It holds the change of release 1.1 (saturating OVERFLOW_COUNT a
 revision 0x02), made by metal alone on the routed database of release 1.0, and
 ``release-1.1.patch`` is the same change in the RTL. ``release-1.0.json`` is the empty list, with
 which the stage leaves the routed layout as it is and the tree builds release 1.0, whose GDS
-checksum is ``release-1.0.sha256``. ``flow/eco_changes.py`` checks a list and writes it as Tcl
+and netlist checksums are in ``release-1.0.sha256``. ``flow/eco_changes.py`` checks a list and writes it as Tcl
 for the stage, and the stage refuses a list that names an instance, pin, net or master that the
 design lacks, or a new name that it already has.
 

@@ -279,18 +279,17 @@ eco-unchanged-bad: $(FLOW_DIR)/13_final.def
 		> $(ECO_DIR)/unchanged-bad/moved.def
 	$(call expect_failure,$(call same_def,$(FLOW_DIR)/13_final.def,$(ECO_DIR)/unchanged-bad/moved.def,$(ECO_DIR)/unchanged-bad))
 
-# The GDS of release 1.0, built from this tree with the empty list, has the SHA-256 of the release
-# record, so the layouts compared below stand on the released base. The 1.1 GDS must differ.
+# The GDS and netlist of release 1.0, built from this tree with the empty list, have the SHA-256 of
+# the release record, so the layouts compared below stand on the released base. Those of 1.1 must
+# differ.
 RELEASE_1_0_SHA256 := eco/release-1.0.sha256
-same_sha256 = expected=$$(awk '$$2 == "$(TOP).gds" { print $$1 }' $(RELEASE_1_0_SHA256)) && \
-	actual=$$(sha256sum $(1) | cut -d' ' -f1) && echo "$(1): $$actual" && test -n "$$expected" && \
-	if [ "$$actual" = "$$expected" ]; then echo "equals release 1.0"; else echo "error: release 1.0 is $$expected"; exit 1; fi
+same_sha256 = cd $(1) && sha256sum --check $(abspath $(RELEASE_1_0_SHA256))
 
 eco-release-1.0: $(RELEASE_1_0_GDS)
-	$(call same_sha256,$(RELEASE_1_0_GDS))
+	$(call same_sha256,$(RELEASE_1_0_DIR)/final)
 
 eco-release-1.0-bad: $(FINAL_GDS)
-	$(call expect_failure,$(call same_sha256,$(FINAL_GDS)))
+	$(call expect_failure,$(call same_sha256,$(FINAL_DIR)))
 
 # the metal-only change leaves every base layer of release 1.0 as it was, and a resize does not
 eco-base-layers: $(FINAL_GDS) $(RELEASE_1_0_GDS) scripts/base_layers.py

@@ -187,7 +187,7 @@ for name, shapes, removed, (global_min, global_max), local in LAYERS:
     span = f"{global_min:.0%}-{global_max:.0%}" if global_max is not None else f">= {global_min:.0%}"
     text = "FAIL " + "; ".join(verdict) if verdict else "pass"
     place = f"({low[1]:.0f}, {low[2]:.0f})" if local else "-"
-    lines.append(f"{name:<10} {density:>7.1%} {span:>13} "
+    lines.append(f"{name:<10} {density:>7.2%} {span:>13} "
                  f"{(f'{low[0]:.1%}' if local else '-'):>10} {place:>12} {(f'{high[0]:.1%}' if local else '-'):>10} "
                  f"{(f'{window:.0f}' if local else '-'):>7}  {text}")
     if verdict:
