@@ -32,4 +32,8 @@ Run                                  State                 Stage reached  WNS (n
                                      53e8e63
 `0014 <0014-release-1.0.rst>`_       clean clone of        SIGNOFF PASS   +0.884     0          +0.038     none                         0     601,521
                                      53e8e63, --release
+`0015 <0015-release-1.1.rst>`_       clean clone of        SIGNOFF PASS   +0.884     0          +0.038     none                         0     601,521
+                                     8419302, release 1.1
+`0016 <0015-release-1.1.rst>`_       clean clone of        SIGNOFF PASS   +0.884     0          +0.038     none                         0     601,521
+                                     8419302, --release
 ==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============

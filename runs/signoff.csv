@@ -6,11 +6,11 @@ gowanda_rfc,core_area_um2,3.45462e+06
 gowanda_rfc,die_area_um2,3.60347e+06
 gowanda_rfc,excepted_endpoints,686
 gowanda_rfc,exceptions,18
-gowanda_rfc,hold_slack_ns,0.038318
+gowanda_rfc,hold_slack_ns,0.038035
 gowanda_rfc,max_delays_ns,25.917
 gowanda_rfc,period_ns,11.764
-gowanda_rfc,power_mw,32.3296
+gowanda_rfc,power_mw,32.3308
 gowanda_rfc,setup_slack_ns,0.883928
-gowanda_rfc,synth_cells,29718
+gowanda_rfc,synth_cells,29792
 gowanda_rfc,timed_endpoints,21843
-gowanda_rfc,wire_length_um,2.28631e+06
+gowanda_rfc,wire_length_um,2.28788e+06
