@@ -22,8 +22,8 @@ design lacks, or a new name that it already has.
 
 ``metal_only`` is true from the release on. It refuses every change that adds, removes, resizes
 or moves a cell, and the stage fails if a cell changes all the same (the router cures antennas
-by metal alone then). Changes are applied in their order. Each may carry a ``reason``, which
-the stage prints.
+by metal alone then). Changes are applied in their order. Each carries a ``reason`` for the
+record of the change, which the list check only requires to be text.
 
 ============== ============================== ========== ==================================================
 Kind           Fields                         Metal-only Effect
