@@ -233,6 +233,8 @@ The kit's extra rules, which the release run leaves out, ran and passed on the s
 0015. The hand-off files of this clone equal, byte for byte, those built in the working tree of
 999590f, whose layout inputs are the same.
 
+CI (``.ci/run``, ``make ci``) passed on a clean clone of 004bbaa with an empty HOME in 255 s.
+
 Not run or not checked
 ----------------------
 
