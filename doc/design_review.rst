@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The plan for the revision ties, spare cells, the ECO stage, fill and the scan hand-off was reviewed before its scripts in the same way, as E-1 to E-10, working a change that needs a flop of another domain, a spare flop's effect on the trees, fill beside a clock net at the fast corner, revision changes read through APB and the scan description after a change. The plan of release 1.1 (saturating counters, revision 0x02, made by metal alone) was reviewed before its change list by one reviewer who had only the requirements, the specification and the change, as C-1 to C-5. It worked each counter at 0xFFFE and 0xFFFF with an event on the patched RTL and on the 1.0 netlist with the planned moves, the Gray copy at saturation, the overflow toggle after saturation, each reset while saturated, the other loads of every moved net, and the new wires' length, antenna ratio and slack at both corners from the 1.0 parasitics. The last column names the test or run that covers each finding and its state in this repository.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The plan for the revision ties, spare cells, the ECO stage, fill and the scan hand-off was reviewed before its scripts in the same way, as E-1 to E-10, working a change that needs a flop of another domain, a spare flop's effect on the trees, fill beside a clock net at the fast corner, revision changes read through APB and the scan description after a change. The plan of release 1.1 (saturating counters, revision 0x02, made by metal alone) was reviewed before its change list from the requirements, the specification and the change alone, as C-1 to C-5. It worked each counter at 0xFFFE and 0xFFFF with an event on the patched RTL and on the 1.0 netlist with the planned moves, the Gray copy at saturation, the overflow toggle after saturation, each reset while saturated, the other loads of every moved net, and the new wires' length, antenna ratio and slack at both corners from the 1.0 parasitics. The last column names the test or run that covers each finding and its state in this repository.
 
 .. list-table::
    :header-rows: 1

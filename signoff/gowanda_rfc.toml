@@ -3,7 +3,7 @@ design = "build/release/design.json"
 patience = 3
 
 # synth is the golden netlist of release 1.1, the 1.0 synthesis with the change made in gates
-# (make release-golden), which eqcheck proves equal to the patched RTL (make eco-golden-equivalence)
+# (make release-golden), which the equivalence check proves equal to the patched RTL (make eco-golden-equivalence)
 [files]
 synth = "build/release/golden/gowanda_rfc.synth.v"
 def = "build/flow/final/gowanda_rfc.def"
