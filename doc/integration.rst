@@ -230,9 +230,10 @@ TopMetal1   15.3%             42.5%             -                25-70%
 TopMetal2   0%                0%                -                the chip's
 =========== ================= ================= ================ ===========================
 
-Metal2 meets its global minimum by 0.1 point. The SRAMs, two thirds of the die, hold 39% to 41%
-Metal2 of their own, and outside them the routing leaves little room once the spacing to every
-wire is kept, so a change that adds Metal2 routing can tip it either way.
+Metal2 meets its global minimum by 0.04 point (35.04% in releases 1.0 and 1.1). The SRAMs, two
+thirds of the die, hold 39% to 41% Metal2 of their own, and outside them the routing leaves
+little room once the spacing to every wire is kept, so a change that adds Metal2 routing can tip
+it either way.
 
 Metal5 and TopMetal1 are filled over the SRAMs, whose layouts end at Metal4, as the block's own
 straps on those layers are. Without that fill Metal5 reaches only 22.4% and TopMetal1 22.0%,
@@ -323,3 +324,39 @@ labels are not compared. Each variant is filled as the release is before the com
 
 The lists name pins and nets of the 1.0 layout, so they must be written again whenever the
 block is laid out anew.
+
+Releases
+--------
+
+Each release is tagged in the repository.
+
+=========== ============= ======== ============== ==================================================
+Release     Tag           Commit   Sign-off runs  Content
+=========== ============= ======== ============== ==================================================
+1.0         release-1.0   53e8e63  0013, 0014     the routed database with the empty list
+                                                  ``eco/release-1.0.json``
+1.1         release-1.1   8419302  0015, 0016     the same database with ``eco/changes.json``, made
+                                                  by metal alone: OVERFLOW_COUNT and BYPASS_COUNT
+                                                  saturate at 0xFFFF and the revision byte is 0x02
+=========== ============= ======== ============== ==================================================
+
+A release is built from a clean checkout of its tag by ``make views``, then signed off by ``make
+signoff`` and by the release run ``signoff run signoff/gowanda_rfc.toml --release --out
+build/signoff_release``. At the default 8 threads ``make views`` takes about ten minutes,
+``make signoff`` about an hour and a quarter and the release run half an hour. The hand-off is
+written to ``build/handoff``, and the records of runs 0014 and 0015 list its files with their
+sizes and SHA-256. The LEF and the constraints of 1.1 equal those of 1.0.
+
+The RTL of release 1.1 is ``rtl/`` with ``eco/release-1.1.patch``, which ``make release-rtl``
+writes to ``build/release``. Sign-off's function, rtl and equivalence checks judge it. The
+change and its reason are given in the design plan under *Release 1.1*, and the record of run
+0015 lists the spare cells that it used.
+
+A checkout of release 1.1 also builds the layout of 1.0 (``make
+build/flow/eco/release_1_0/final/gowanda_rfc.gds``), and ``make eco-release-1.0`` shows its GDS
+and netlist equal to the release record. The full hand-off of 1.0 and its sign-off as released
+need a checkout of release-1.0.
+
+The commits from 8419302 to 46a12de change documents and comments, the density report's
+precision, the release 1.0 check (which now compares the netlist too) and the reasons in the
+change list. None of them reaches the layout of release 1.1.

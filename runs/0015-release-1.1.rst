@@ -28,6 +28,13 @@ SIGNOFF_RECORD=--record`` ran on a clean clone of 8419302 in an empty build fold
 The record was renewed because figures moved slightly with the change: hold_slack_ns from 0.038318 to 0.038035 ns, power_mw from 32.3296 to 32.3308, wire_length_um from 2,286,310 to 2,287,880, and synth_cells from 29,718 to 29,792, since files.synth is now the golden netlist with its 74 added gates. Every other
 recorded figure is unchanged.
 
+The project's own checks passed in the same call: the stress run on the RTL and the final
+netlist, scan shift through all eight chains with the scan description, the four-state reset
+check, insertion delay and skew, recovery and removal, clock pulse width, utilization, the
+mutant proofs, the release 1.0 build against its record, the base layers against release 1.0,
+the final netlist against the patched RTL, the slack through the changed nets, the saturation
+run on the final netlist, fill density and the fill rules.
+
 Two earlier attempts on the way did not pass, and the fixes are in the commits that followed.
 The first attempt, on a clean clone of 999590f, failed ``frozen`` and ``equiv``.
 The frozen check could not read its start, ``build/flow/13_final.odb``: the sign-off command's
@@ -139,6 +146,9 @@ clk_core skew                              0.6 ns       0.575 ns              0.
 Metal2 fill density                        35%          35.04%                35.04%
 ========================================== ============ ===================== =====================
 
+The Metal2 density of both releases was measured to a hundredth of a point after this run, on
+the filled GDS of each, by ``scripts/density.py``.
+
 The nets that the change routed again reach 126 timing endpoints, all registers of
 rfc_input. Worst slack on the worst path through a changed net to each group of endpoints, on
 sign-off's parasitics (``make eco-slack``, ``build/flow/reports/eco_slack.txt``):
@@ -173,7 +183,8 @@ clk_apb   +8.455 ns (428 pins)   +0.822 ns (426 pins)   +10.388 ns             +
 ========= ====================== ====================== ====================== ======================
 
 Release 1.0 had the same figures within 5 ps (worst removal +0.279 ns, clk_fft, fast). No spare
-flop was taken into use, so no reset pin was added.
+flop was taken into use, so no reset pin was added. Sign-off's own slack check, which includes
+recovery and removal, passed at every corner and in both modes.
 
 Stress run (``make stress-netlist``, seed 11): each stoppable clock was stopped and restarted 16 times and each domain reset alone 4 times at random phases within 50,000 core cycles; 14,882 words were sent, 13,666 went through the engine, 1,209 took the bypass and 7 were dropped inside clk_fft resets as the specification allows, every delivered word matched the model, and no gated pulse was shorter than 50% of its period over 51,906 gated clk_core and 42,995 gated clk_fft pulses (limit 45%). The RTL run gave the same counts. Clock pulses with the tree's delays are at least 49.3% of the period (``make pulse-width``), insertion delays 1.995, 1.861 and 1.842 ns and skews 0.575, 0.188 and 0.075 ns for clk_core, clk_fft and clk_apb at the slow corner (``make clock-tree``; 1.857 ns and 0.186 ns for clk_fft in 1.0, with the tree's cells and places unchanged, as the frozen check shows, and only the wiring around them new), and the starting and routed utilization 53.0% and 68.0%.
 

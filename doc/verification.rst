@@ -1,0 +1,127 @@
+Verification
+============
+
+The block is judged by the installed sign-off command, configured in
+``signoff/gowanda_rfc.toml``, and by short checks of the project's own for what the command
+does not measure. Every own check has a ``-bad`` target that runs it on a broken input and
+passes only if the check fails there.
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command that CI runs through ``.ci/run`` on every landing. It runs:
+
+- the sign-off command on the RTL (lock, design, testbench, coverage and mutants)
+- the flow through placement with its checks, which fail on an unconstrained endpoint, a
+  constraint that matches nothing, an illegal macro, an unconnected supply, or a breach of the
+  floorplan and scan rules in ``scripts/check_floorplan.py``
+- the equivalence check of the placed netlist against the RTL
+- the sign-off command's early check of the placed design
+
+Sign-off
+--------
+
+``make signoff`` builds every stage from synthesis to the filled GDS and the hand-off views,
+runs the sign-off command on the result, and then runs the own checks in one call:
+
+- the stress run on the RTL and on the final netlist
+- scan shift through all eight chains, with the scan description checked against the final
+  netlist
+- the four-state reset check of the RTL and the final netlist
+- insertion delay and skew, recovery and removal, clock pulse width and utilization
+- the proofs of the surviving mutants
+- the empty change list against the routed DEF, and the release 1.0 GDS built by the tree
+  against its record
+- the base layers of the release 1.1 GDS against release 1.0
+- the final netlist against the patched RTL, and the slack through the nets that the change
+  routed again
+- the saturation run on the final netlist
+- fill density and the fill rules
+
+The release run, ``signoff run signoff/gowanda_rfc.toml --release``, is made on the same layout
+with an empty pending list and measures every figure of ``runs/signoff.csv`` again.
+
+Check targets
+-------------
+
+=========================== ====================================================================
+Target                      Content
+=========================== ====================================================================
+``make stress-rtl``         stress run with the gated pulse monitor; also ``stress-netlist``
+``make scan-shift``         shift through every scan chain of the final netlist
+``make xcheck``             four-state reset check of the RTL and the final netlist
+``make clock-tree``         insertion delay and skew per domain; also ``recovery-removal``,
+                            ``pulse-width`` and ``utilization``
+``make cell-count``         synthesis of every implemented MULT_COUNT and the size table
+``make mutant-proofs``      proofs that the surviving mutants equal the design (SBY)
+``make unit``               unit benches of the engine, sequencer, FIFOs, resets, registers and
+                            banks, and the smoke bench of the block from all ones
+``make eco-checks``         the ECO stage's checks: release 1.0 rebuilt to its record, base
+                            layers of 1.1 against 1.0, refused names, the spare flop reset rule,
+                            equivalence of the 1.1 and golden netlists with the patched RTL
+``make release-rtl``        the RTL of release 1.1 in ``build/release``; ``release-golden`` its
+                            golden netlist, ``release-synth`` a fresh synthesis of it
+``make eco-slack``          slack of every endpoint that a changed net reaches, at both corners
+``make bench-saturation``   the saturation run on the 1.1 RTL; also ``-netlist`` on the final
+                            netlist, and ``-bad``, which must fail on the 1.0 netlist
+``make bench-rate``         the update rate at MULT_COUNT 8 and 12; ``bench-window-mutant-bad``
+                            shows the window test catching a blind interlock entry
+``make fill-check``         fill placement rules; also ``density``
+``make antenna-strict``     the kit's antenna deck without diodes joined only through a higher
+                            metal (about 15 minutes, outside ``make signoff``)
+=========================== ====================================================================
+
+The pulse width check holds every register, latch and macro clock pin of the routed layout to
+45% of its period, high and low, with the tree's own delays and 5% OCV on sign-off's parasitics,
+at both corners.
+
+Open points
+-----------
+
+The following are known and stay open or are only partly checked.
+
+Clock skew. The clk_core skew of 0.575 ns lies 25 ps inside its limit. It is set by the SRAM
+clock pins, which the tree takes early for their input hold, against the latest engine
+registers. The spare flops added 21 ps.
+
+Mutant survivors. Sign-off's mutant check leaves one drawn and two control survivors, which no
+bench can show at the ports. The drawn one is the second stage of the core reset synchronizer
+without its reset, which the next clk_core edge clears while the power-on reset still holds the
+first stage. The two control ones are registers of the output FIFO. ``make mutant-proofs``
+proves each equal to the design at every net that leaves the units around it, with free inputs,
+from reset and in functional mode. The proofs were not run on the whole block.
+
+Window order. The window test's strict order checks rest on the crossing delays of the issue
+hold and the window request as the plan gives them. The issue register entry (table entry 0) is
+reached only inside the band where either order is accepted.
+
+Register comparison. Sign-off's register-by-register comparison of the final netlist with the
+RTL rests on 20,000 random cycles for 308 compare points, which synthesis restructures. The
+equivalence check of the placed netlist against the RTL proves them.
+
+Metal2 density. Metal2 meets its density minimum by a few hundredths of a point, so more Metal2
+routing can tip it. Sign-off's density deck is left off, and the integration notes give the
+reason under *Densities*, together with the coupling of fill that sign-off's extraction leaves
+out.
+
+Equivalence of release 1.1. Sign-off's equivalence check compares the final netlist of release
+1.1 with a golden netlist made from the 1.0 synthesis by changing gates (``make
+release-golden``), not with a fresh synthesis of the patched RTL (``make release-synth``).
+Against the fresh synthesis, which restructures the multipliers' registers otherwise, it left 27
+engine product registers undecided after 2004 s. ``make eco-equivalence`` proves the final
+netlist equal to the patched RTL. The golden netlist's own proof (``make
+eco-golden-equivalence``) decides EQUIVALENT against the patched RTL and NOT-EQUIVALENT against
+the 1.0 RTL, but takes about half an hour and is left out of ``make signoff``.
+
+Saturation run. The run reads the counts within a window of eight events while words flow, so
+it does not pin the edge at which 0xFFFE becomes 0xFFFF, nor the synchronizer's lag. After
+saturation no force_bypass word is sent, rst_por_n is applied with the traffic paused, and the
+run covers no clock stop and only MULT_COUNT 12. The unit benches run on the RTL of release 1.0
+(``rtl/``), which the patch changes only in the counters and the ID constant.
+
+MULT_COUNT. Only 8 and 12 are implemented, and 9 to 11 are not (see *Update arithmetic*,
+*MULT_COUNT*).
+
+Models and SRAMs. The protocol models leave out MULT_COUNT 8, the multiplier groups,
+force_bypass, the issue hold, the configuration set and APB (see *Protocol models*). The SRAMs
+are the kit's behavioural models in every simulation.
