@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The plan for the revision ties, spare cells, the ECO stage, fill and the scan hand-off was reviewed before its scripts in the same way, as E-1 to E-10, working a change that needs a flop of another domain, a spare flop's effect on the trees, fill beside a clock net at the fast corner, revision changes read through APB and the scan description after a change. The plan of release 1.1 (saturating counters, revision 0x02, made by metal alone) was reviewed before its change list from the requirements, the specification and the change alone, as C-1 to C-5. It worked each counter at 0xFFFE and 0xFFFF with an event on the patched RTL and on the 1.0 netlist with the planned moves, the Gray copy at saturation, the overflow toggle after saturation, each reset while saturated, the other loads of every moved net, and the new wires' length, antenna ratio and slack at both corners from the 1.0 parasitics. The last column names the test or run that covers each finding and its state in this repository.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The plan for the revision ties, spare cells, the ECO stage, fill and the scan hand-off was reviewed before its scripts in the same way, as E-1 to E-10, working a change that needs a flop of another domain, a spare flop's effect on the trees, fill beside a clock net at the fast corner, revision changes read through APB and the scan description after a change. The plan of release 1.1 (saturating counters, revision 0x02, made by metal alone) was reviewed before its change list from the requirements, the specification and the change alone, as C-1 to C-5. It worked each counter at 0xFFFE and 0xFFFF with an event on the patched RTL and on the 1.0 netlist with the planned moves, the Gray copy at saturation, the overflow toggle after saturation, each reset while saturated, the other loads of every moved net, and the new wires' length, antenna ratio and slack at both corners from the 1.0 parasitics. The power plan of release 1.2 (clock gates for every engine stage and multiplier group) was reviewed before its RTL in the same way, from the requirements, the specification and the plan's changed sections alone, as P-1 to P-5. It worked a gated stage across a clk_core stop and restart, each domain reset with a gate closed, scan shift through every gated register, the gating checks' setup at the slow corner and hold at the fast corner, a window access and a clear step on an idle engine, the pulse rule at every new gate, the multiplier gate's enable list and the recovery estimate against the breakdown. The last column names the test or run that covers each finding and its state in this repository.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +233,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - After the change the tie named gen_bit[0] drives ID bit 1 and the one named gen_bit[1] drives bit 0, so a later change that picks a tie by its name would take the wrong level.
      - *Identification* records the swap and says that a later change follows the load.
      - ID read of the registers and saturation runs (0x52464302) on the patched RTL and the final netlist.
+   * - P-1
+     - high
+     - The plan named issue_valid both as the enable of the sequencer's issue register and as the enable of stage gate 1. Read either way, one use is a cycle off: either the issue register keeps an earlier operation's fields under a new valid bit, or stage 1 loads the previous operation.
+     - The plan states that stage gate 1 is enabled by the engine's issue_valid input, the valid bit of the sequencer's issue register, so that the stage 1 registers load at the edge at which valid[1] rises, and that the issue register itself is not gated.
+     - Engine unit bench: every gate output is compared edge by edge with the gate's due pulses, with operations 0 to 40 idle cycles apart (make unit-engine-8, unit-engine-12, and unit-engine-gating-bad on a gate that is always open); sign-off bench and gatesim.
+   * - P-2
+     - medium
+     - A stage register now keeps a stale operation's fields after the stage empties. A reader outside the stage chain that takes a field without the stage's valid bit (commit enables, the window wait, the repeat interlock, seq_idle) would write a word twice or wait for ever on an idle engine.
+     - The plan lists the readers: the commit register's bank and FIFO enables and its pop are valid[14] ANDed with the operation, and the sequencer and the banks use commit_op, commit_line and commit_tone only with commit_valid or a write enable. The sequencer's interlock and idle report use its own records, not the engine's stage registers.
+     - Engine unit bench: one tone operation before and after 1,000 idle cycles on the same line and tone, and window writes and clear steps among the operations; sign-off bench window and stress runs.
+   * - P-3
+     - medium
+     - Padding at a gate's clock pin only adds delay. With the gates on trunk leaves, their registers came last, so either the clk_core skew passes 0.500 ns or every other sink is padded towards the insertion limit of 2.7 ns.
+     - The layout clones each engine gate for every trunk leaf near some of its registers, each clone fed by a tap on its leaf, and pads every gate's and tap's tree to the latest one. The derivation is in *Power*, under Clock tree.
+     - make clock-tree on the routed database (skew and insertion delay per domain at both corners).
+   * - P-4
+     - low
+     - The hold of a gating check is not assured by the gate's clock being early: the enable's register can sit at the early end of the skew, so the check can come out about -0.2 ns at the fast corner.
+     - The plan states the condition and that hold repair treats the gating checks like any other hold check; the setup side has about 9 ns in hand.
+     - Sign-off's slack check, which includes the clock gating checks, at the fast corner in both modes.
+   * - P-5
+     - low
+     - The recovery estimate took 85% for the product registers and counted updates only, while a multiplier gate is open about three times as often as a stage gate, and the state clear after reset opens the same gates.
+     - Figures corrected in *Power* (82% of the stage registers' power and 58% of the product registers', about 9 mW before any credit for the tree).
+     - Sign-off's power check on the release 1.2 layout, with the per-group figures of scripts/power_breakdown.py in the run record.

@@ -79,7 +79,7 @@ Clocks
      - tester, on all three clock pins, scan shift only
      - gates held open
 
-The functional clocks are mutually asynchronous. Each stoppable clock passes through one root gate (rfc_clock_gate around sg13g2_slgcp_1) beside its pin. The gate enable comes from a register on the ungated clock, so it changes only just after a rising edge, while the gate's latch is closed, and every gated pulse is a whole pulse of the source clock. The test enable of both gates is scan_en. The stop controllers, the reset synchronizers, the window responder, core_accepting, the quiet report and the engine-path state run on the ungated clocks. Everything else of clk_core and clk_fft runs on the gated clocks.
+The functional clocks are mutually asynchronous. Each stoppable clock passes through one root gate (rfc_clock_gate around sg13g2_slgcp_1) beside its pin. The gate enable comes from a register on the ungated clock, so it changes only just after a rising edge, while the gate's latch is closed, and every gated pulse is a whole pulse of the source clock. The test enable of both gates is scan_en. Inside the engine, further gates clock each pipeline stage only when it takes an operation (see *Power*). The stop controllers, the reset synchronizers, the window responder, core_accepting, the quiet report and the engine-path state run on the ungated clocks. Everything else of clk_core and clk_fft runs on the gated clocks.
 
 Resets
 ======
@@ -448,6 +448,57 @@ Metal only. Masks for the base layers of release 1.0 exist, so the change is mad
 The other loads of _24526_ and _24533_ (the bypass word and bypass_valid) and of net2076 stay where they are. The longest new wires are eco_byp_full between the two groups (about 320 um), the new branches of u_input.overflow_count[15] and _25047_ to spare_input_0_nand_0 (about 210 and 190 um), eco_ovf_n (about 175 um) and the eco_ovf_count tree (about 200 um). At the antenna rule's worst case, a whole run on one layer at minimum width, eco_byp_full reaches a ratio of about 140 against the limit of 200, so the group's diode is not used. The stage's antenna report and the slack through the changed nets are read for the change's record. The revision byte is changed as in *Identification*: the load of revision bit 0 moves to the tie-low cell of bit 1 and the load of bit 1 to the tie-high cell of bit 0. Net and pin names are those of the 1.0 netlist, so the list holds only for the 1.0 layout. The spare flops are not used, so the scan chains and the clock trees stay as released.
 
 Checks. The function checks run on the patched RTL, and a directed bench run drives each counter past 65,535 events and reads it over APB, after further events, after each domain reset alone and after rst_por_n; it fails on the 1.0 netlist. The layout checks show the base layers of the 1.1 GDS equal to those of the 1.0 GDS, the 1.0 GDS built from this tree equal to the release record, and the 1.1 netlist equivalent to the patched RTL and not to the 1.0 RTL. The change is signed off under a configuration whose [frozen] table starts from the 1.0 routed database. Its golden netlist, against which sign-off's equivalence check compares the final netlist, is the 1.0 synthesis with the change made in gates (each count and Gray register holds while its count is 0xFFFF, and the revision loads are swapped). The final netlist is proved equal to the patched RTL by the project's equivalence check, so the golden netlist equals it too. The procedure is that of the integration notes under *Engineering changes*.
+
+Power
+=====
+
+Sign-off's power check computes the power at the typical corner (1.20 V, 25 C) on the extracted layout, with the switching activity of the workload run of the testbench (433.9 us, 36,881 clk_core cycles, 4,533 updates). scripts/power_breakdown.py sorts its per-instance table by group, clock domain, unit and instance group. On the layout of release 1.1 (run 0015) the total is 32.33 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Share
+   * - registers
+     - 18.02
+     - 55.7%
+   * - clock tree
+     - 6.85
+     - 21.2%
+   * - combinational
+     - 5.03
+     - 15.6%
+   * - SRAMs
+     - 2.42
+     - 7.5%
+   * - leakage
+     - 0.02
+     - 0.0%
+
+By domain, clk_core takes 26.98 mW (83.5%), clk_fft 2.69 mW, clk_apb 1.33 mW and the two-clock FIFOs 0.87 mW. By unit the engine takes 15.73 mW (48.6%), the clock trees 6.85 mW, and no other unit more than 1.75 mW. The largest instance groups are the engine's pipeline registers (9.65 mW), the clk_core tree (5.54 mW) and the multipliers with their product registers (4.61 mW, of which the 384 product registers take 1.87 mW). The engine's registers load in every cycle and have no hold multiplexers, so almost all of their power is the internal power of the clock pin, about 3.5 uW per flop, and their data inputs rarely switch. The workload issues about 6,600 operations in 36,881 cycles (4,533 updates, the state clear of 2,048 steps that follows rst_por_n, and the window accesses), one in about 5.6 cycles, and an operation spends one cycle in each of the 15 register levels from the engine's issue input to the commit register, so each stage register holds a live operation in about one cycle in 5.6 and takes a clock pulse in every cycle.
+
+Measure. Each engine stage is clocked through a clock gate of its own, enabled by the valid bit of the stage before it: the registers of stage s (the [s] index of the RTL) load only at an edge at which stage s - 1 holds an operation. For s = 1 the enable is the engine's issue_valid input, the valid bit of the sequencer's issue register, so the first stage registers load at the edge at which the sequencer's issue register holds an operation, which is the edge at which valid[1] rises. The sequencer's issue register itself is not gated. Each group of four multipliers is gated by the valid bits of the stages that use it (1, 3, 6, 7, 9, 11 and 12) for an operation of that group. A stage register that keeps its value in a cycle without an operation is read by no later stage, because stage s + 1 reads it only in the cycle after stage s held an operation, and in that cycle the register was loaded. Outside the chain, every reader of a stage field takes it together with the stage's valid bit: the commit register's bank and FIFO write enables and its pop are valid[14] ANDed with the operation, and the sequencer and the banks use commit_op, commit_line and commit_tone only with commit_valid or a write enable. No other unit reads the engine's stage registers. The valid chain and the commit control register stay on gclk_core, because they must shift zeros and are reset. With an operation in one cycle of 5.6, a stage gate is open 18% of the time and a multiplier gate (seven cycles per operation of its group, a third of the operations) 42%. The estimated recovery is 82% of the stage registers' 9.65 mW and 58% of the product registers' 1.87 mW, 9.0 mW, before any credit for the gated part of the clk_core tree, against the 4.85 mW needed. The other units are left as they are: none takes more than 5.4%, and gating their registers would recover less than the margin below the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+   * - stage gate s, s = 1 to 14
+     - issue_valid for s = 1, valid[s - 1] otherwise
+     - the [s] registers of the control and data pipeline, and the stage's working registers (power_man and power_shift at 3, u_align at 4, recip_in at 5, the reciprocal's table and result registers at 6 and 7, estimate at 8, smooth_diff at 13, sum_i, sum_q and smooth_new at 14)
+   * - stage gate 15
+     - valid[14]
+     - commit_fifo_wdata and commit_bank_wdata
+   * - multiplier gate g, g = 0 to MULT_COUNT / 4 - 1
+     - an operation of group g in stage 1, 3, 6, 7, 9, 11 or 12
+     - the product registers of group g
+
+Clock gates. Every gate is rfc_clock_gate, a latch-based gate cell whose test enable is scan_en, so scan shift clocks every register. The enables are registers on gclk_core (valid, group) or the sequencer's issue register, with at most a comparator and an OR between the register and the gate. A gate's enable is timed against the gate's clock pin at the slow corner for setup and at the fast corner for hold, and sign-off's timing check includes these clock gating checks. The gate's clock pin is about one gate delay and the depth of its subtree (about 1.0 ns at the slow corner) earlier than the registers that launch the enable, so the hold check has that much in hand, and the setup check loses it from a period of 11.764 ns. Hold repair treats the gating checks like any other hold check. A domain reset clears the valid chain asynchronously. An enable that falls while the clock is low is taken by the latch before the next rising edge, and one that falls while the clock is high changes nothing until the clock falls, so the gated clock never carries a partial pulse. The engine is empty before clk_core stops, so every engine gate is closed during a stop, and the first operation after the restart opens them stage by stage. Window accesses and state clear steps pass through the same stages with their valid bits, so they open the same gates.
+
+Clock tree. The registers of one stage are spread over the whole engine, so the tree below a gate is about five buffer levels deep, about 1.0 ns at the slow corner, against 0.2 to 0.6 ns below a trunk leaf's tap. A gate hung on a trunk leaf (1.13 ns) would put its registers at about 2.4 ns, 0.6 ns after the latest ungated register, and padding the rest up to it would take the insertion delay to about 2.6 ns after routing. The gates therefore take their clock from a buffer of their own on the trunk's first buffer (0.67 ns at the gate pins), which puts their registers at 1.9 to 2.2 ns. The tree below every gate, like every tap's, is then padded at its root to the latest register tree, about 2.2 ns before routing, so the insertion delay stays near 2.35 ns after routing, inside the limit of 2.7 ns, and the skew among the registers is that of the padding's tolerance (0.1 ns) and the routing.
 
 Fill
 ====
