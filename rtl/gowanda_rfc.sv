@@ -273,6 +273,7 @@ module gowanda_rfc #(
   ) u_engine (
     .clk                  (gclk_core),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .issue_valid          (issue_valid),
     .issue_op             (issue_op),
     .issue_group          (issue_group),

@@ -5,6 +5,7 @@ module rfc_engine
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // issue from the sequencer, issue slots only
   input  logic              issue_valid,
@@ -80,6 +81,10 @@ module rfc_engine
   logic               in_range [1:2];
   logic               write_state [3:LAST];
 
+  // stage clocks, each open only in a cycle in which its stage takes an operation
+  logic               stage_enable [1:ENGINE_DEPTH];
+  logic               stage_clk [1:ENGINE_DEPTH];
+
   // input values
   logic [23:0]        diff_mode [1:8];
   logic [23:0]        common_mode [1:6];
@@ -139,6 +144,9 @@ module rfc_engine
     logic             owner_7;
     logic             owner_9;
     logic             owner_11;
+    logic             owner_12;
+    logic             mult_enable;
+    logic             mult_clk;
 
     assign owner_1 = valid[1] && group[1] == 2'(group_index);
     assign owner_3 = valid[3] && group[3] == 2'(group_index);
@@ -146,6 +154,15 @@ module rfc_engine
     assign owner_7 = valid[7] && group[7] == 2'(group_index);
     assign owner_9 = valid[9] && group[9] == 2'(group_index);
     assign owner_11 = valid[11] && group[11] == 2'(group_index);
+    assign owner_12 = valid[12] && group[12] == 2'(group_index);
+    assign mult_enable = owner_1 | owner_3 | owner_6 | owner_7 | owner_9 | owner_11 | owner_12;
+
+    rfc_clock_gate u_mult_gate (
+      .clk(clk),
+      .enable(mult_enable),
+      .scan_en(scan_en),
+      .gclk(mult_clk)
+    );
 
     // operand select, the k e products of cycle 12 when no other stage owns the multiplier
     always_comb begin
@@ -205,7 +222,7 @@ module rfc_engine
         .A_WIDTH(16),
         .B_WIDTH(16)
       ) u_mult (
-        .clk(clk),
+        .clk(mult_clk),
         .a(mult_a[mult_index]),
         .b(mult_b[mult_index]),
         .product(mult_p[group_index][mult_index])
@@ -227,30 +244,61 @@ module rfc_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage gates
+  assign stage_enable[1] = issue_valid;
+
+  for (genvar stage = 2; stage <= ENGINE_DEPTH; stage++) begin : g_stage_enable
+    assign stage_enable[stage] = valid[stage-1];
+  end
+
+  for (genvar stage = 1; stage <= ENGINE_DEPTH; stage++) begin : g_stage_gate
+    rfc_clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_enable[stage]),
+      .scan_en(scan_en),
+      .gclk(stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     op[1] <= issue_op;
     group[1] <= issue_group;
     line[1] <= issue_line;
     tone[1] <= issue_tone;
     symbol_start[1] <= issue_word[IN_SYMBOL_START];
     in_range[1] <= issue_in_range;
-    in_range[2] <= in_range[1];
     diff_mode[1] <= {issue_word[IN_DM_Q +: 12], issue_word[IN_DM_I +: 12]};
     common_mode[1] <= {issue_word[IN_CM_Q +: 12], issue_word[IN_CM_I +: 12]};
-    for (int stage = 2; stage <= LAST; stage++) begin
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    in_range[2] <= in_range[1];
+  end
+
+  for (genvar stage = 2; stage <= LAST; stage++) begin : g_control
+    always_ff @(posedge stage_clk[stage]) begin
       op[stage] <= op[stage-1];
       line[stage] <= line[stage-1];
       tone[stage] <= tone[stage-1];
       symbol_start[stage] <= symbol_start[stage-1];
     end
-    for (int stage = 2; stage <= 13; stage++) begin
-      group[stage] <= group[stage-1];
+
+    if (stage <= 13) begin : g_group
+      always_ff @(posedge stage_clk[stage]) begin
+        group[stage] <= group[stage-1];
+      end
     end
-    for (int stage = 2; stage <= 8; stage++) begin
-      diff_mode[stage] <= diff_mode[stage-1];
+
+    if (stage <= 8) begin : g_diff_mode
+      always_ff @(posedge stage_clk[stage]) begin
+        diff_mode[stage] <= diff_mode[stage-1];
+      end
     end
-    for (int stage = 2; stage <= 6; stage++) begin
-      common_mode[stage] <= common_mode[stage-1];
+
+    if (stage <= 6) begin : g_common_mode
+      always_ff @(posedge stage_clk[stage]) begin
+        common_mode[stage] <= common_mode[stage-1];
+      end
     end
   end
 
@@ -273,7 +321,7 @@ module rfc_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     write_state[3] <= active;
     weight[3] <= active ? state_word[STATE_W_I +: 32] : 32'd0;
     p_frac[3] <= state_word[STATE_P_FRAC +: P_FRAC_WIDTH];
@@ -281,23 +329,35 @@ module rfc_engine
     smooth[3] <= state_word[STATE_S +: S_WIDTH];
     power_man <= 15'(power >> power_shift_next);
     power_shift <= power_shift_next;
-    for (int stage = 4; stage <= LAST; stage++) begin
+  end
+
+  for (genvar stage = 4; stage <= LAST; stage++) begin : g_state
+    always_ff @(posedge stage_clk[stage]) begin
       write_state[stage] <= write_state[stage-1];
       weight[stage] <= weight[stage-1];
     end
-    for (int stage = 4; stage <= 7; stage++) begin
-      p_frac[stage] <= p_frac[stage-1];
+
+    if (stage <= 7) begin : g_p_frac
+      always_ff @(posedge stage_clk[stage]) begin
+        p_frac[stage] <= p_frac[stage-1];
+      end
     end
-    for (int stage = 4; stage <= 8; stage++) begin
-      p_exp[stage] <= p_exp[stage-1];
+
+    if (stage <= 8) begin : g_p_exp
+      always_ff @(posedge stage_clk[stage]) begin
+        p_exp[stage] <= p_exp[stage-1];
+      end
     end
-    for (int stage = 4; stage <= 13; stage++) begin
-      smooth[stage] <= smooth[stage-1];
+
+    if (stage <= 13) begin : g_smooth
+      always_ff @(posedge stage_clk[stage]) begin
+        smooth[stage] <= smooth[stage-1];
+      end
     end
   end
 
   // cycle 3: alignment of U
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     u_align <= 6'(power_shift) - 6'(p_exp[3]) + 6'd31;
   end
 
@@ -310,19 +370,20 @@ module rfc_engine
   assign u_wide = {36'd0, u_product} << u_align;
   assign lambda_fixed = 25'h1000000 - (25'h1000000 >> cfg_lambda_shift);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     recip_in <= 49'(u_wide >> 19) + 49'(lambda_fixed);
   end
 
   // cycles 5 and 6: g = 1 / v
   rfc_recip u_recip (
-    .clk(clk),
+    .clk_table(stage_clk[6]),
+    .clk_result(stage_clk[7]),
     .value(recip_in),
     .recip(recip),
     .exponent(recip_exp[7])
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     recip_exp[8] <= recip_exp[7];
   end
 
@@ -341,10 +402,13 @@ module rfc_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     cm_norm[7] <= {common_mode[6][23:12] << cm_shift_next, common_mode[6][11:0] << cm_shift_next};
     cm_shift[7] <= cm_shift_next;
-    for (int stage = 8; stage <= 9; stage++) begin
+  end
+
+  for (genvar stage = 8; stage <= 9; stage++) begin : g_cm_norm
+    always_ff @(posedge stage_clk[stage]) begin
       cm_norm[stage] <= cm_norm[stage-1];
       cm_shift[stage] <= cm_shift[stage-1];
     end
@@ -361,7 +425,7 @@ module rfc_engine
   assign estimate_round_i = 17'((estimate_full_i + 29'sd2048) >>> 12);
   assign estimate_round_q = 17'((estimate_full_q + 29'sd2048) >>> 12);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     estimate <= {saturate_16(34'(estimate_round_q)), saturate_16(34'(estimate_round_i))};
   end
 
@@ -391,7 +455,7 @@ module rfc_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[9]) begin
     if (p_exp_next[6] || (p_exp_next == 7'd0 && p_frac_next != 12'd0)) begin
       p_new_frac[9] <= 12'd0;
       p_new_exp[9] <= 5'd0;
@@ -402,7 +466,10 @@ module rfc_engine
       p_new_frac[9] <= p_frac_next;
       p_new_exp[9] <= p_exp_next[4:0];
     end
-    for (int stage = 10; stage <= LAST; stage++) begin
+  end
+
+  for (genvar stage = 10; stage <= LAST; stage++) begin : g_p_new
+    always_ff @(posedge stage_clk[stage]) begin
       p_new_frac[stage] <= p_new_frac[stage-1];
       p_new_exp[stage] <= p_new_exp[stage-1];
     end
@@ -415,23 +482,32 @@ module rfc_engine
   assign error_full_i = 17'($signed(diff_mode[8][11:0])) - 17'($signed(estimate[15:0]));
   assign error_full_q = 17'($signed(diff_mode[8][23:12])) - 17'($signed(estimate[31:16]));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[9]) begin
     error16[9] <= {saturate_16(34'(error_full_q)), saturate_16(34'(error_full_i))};
     out_error[9] <= {saturate_12(error_full_q), saturate_12(error_full_i)};
     out_estimate[9] <= {saturate_12(17'($signed(estimate[31:16]))), saturate_12(17'($signed(estimate[15:0])))};
-    for (int stage = 10; stage <= 12; stage++) begin
-      error16[stage] <= error16[stage-1];
-    end
-    for (int stage = 10; stage <= LAST; stage++) begin
+  end
+
+  for (genvar stage = 10; stage <= LAST; stage++) begin : g_out
+    always_ff @(posedge stage_clk[stage]) begin
       out_error[stage] <= out_error[stage-1];
       out_estimate[stage] <= out_estimate[stage-1];
+    end
+
+    if (stage <= 12) begin : g_error16
+      always_ff @(posedge stage_clk[stage]) begin
+        error16[stage] <= error16[stage-1];
+      end
     end
   end
 
   // cycle 9: weight update shift less one
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[10]) begin
     weight_shift[10] <= 6'(p_new_exp[9]) + 6'(cm_shift[9]) - 6'd10;
-    for (int stage = 11; stage <= LAST; stage++) begin
+  end
+
+  for (genvar stage = 11; stage <= LAST; stage++) begin : g_weight_shift
+    always_ff @(posedge stage_clk[stage]) begin
       weight_shift[stage] <= weight_shift[stage-1];
     end
   end
@@ -443,8 +519,11 @@ module rfc_engine
   assign gain_round_i = 16'(($signed(group_product(mult_p, group[10], 2)) + 32'sd256) >>> 9);
   assign gain_round_q = 16'(($signed(group_product(mult_p, group[10], 3)) + 32'sd256) >>> 9);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[11]) begin
     gain[11] <= {gain_round_q, gain_round_i};
+  end
+
+  always_ff @(posedge stage_clk[12]) begin
     gain[12] <= gain[11];
   end
 
@@ -453,7 +532,7 @@ module rfc_engine
 
   assign r_power = 24'(group_product(mult_p, group[12], 2)) + 24'(group_product(mult_p, group[12], 3));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[13]) begin
     smooth_diff <= 26'(r_power) - 26'({smooth[12], 9'd0}) + 26'(1 << (5'(cfg_smooth_shift) + 5'd8));
   end
 
@@ -462,7 +541,7 @@ module rfc_engine
 
   assign smooth_sum = 17'(smooth[13]) + 17'(smooth_diff >>> (5'(cfg_smooth_shift) + 5'd9));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[14]) begin
     sum_i <= $signed(group_product(mult_p, group[13], 0)) - $signed(group_product(mult_p, group[13], 1));
     sum_q <= $signed(group_product(mult_p, group[13], 2)) + $signed(group_product(mult_p, group[13], 3));
     smooth_new <= (smooth_sum > 17'sd16383) ? 14'h3fff : smooth_sum[13:0];
@@ -539,7 +618,7 @@ module rfc_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[ENGINE_DEPTH]) begin
     commit_fifo_wdata <= out_word;
     if (op[LAST] == OP_WINDOW_WRITE) begin
       commit_bank_wdata <= win_wdata;

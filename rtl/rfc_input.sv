@@ -34,6 +34,8 @@ module rfc_input
   logic [15:0] bypass_count;
   logic [15:0] overflow_count_next;
   logic [15:0] bypass_count_next;
+  logic        overflow_count_full;
+  logic        bypass_count_full;
 
   // input register
   always_ff @(posedge gclk_fft or negedge fft_rst_n) begin
@@ -80,9 +82,11 @@ module rfc_input
 
   assign input_busy_fft = word_valid | bypass_valid;
 
-  // counters, read by the register bank through synchronizers
+  // counters, read by the register bank through synchronizers; each saturates at 0xFFFF
   assign overflow_count_next = overflow_count + 16'd1;
   assign bypass_count_next = bypass_count + 16'd1;
+  assign overflow_count_full = &overflow_count;
+  assign bypass_count_full = &bypass_count;
 
   always_ff @(posedge gclk_fft or negedge fft_por_n) begin
     if (!fft_por_n) begin
@@ -93,11 +97,13 @@ module rfc_input
       bypass_count_gray <= '0;
     end else begin
       if (overflow) begin
-        overflow_count <= overflow_count_next;
-        overflow_count_gray <= overflow_count_next ^ (overflow_count_next >> 1);
         overflow_toggle <= ~overflow_toggle;
       end
-      if (take_bypass) begin
+      if (overflow && !overflow_count_full) begin
+        overflow_count <= overflow_count_next;
+        overflow_count_gray <= overflow_count_next ^ (overflow_count_next >> 1);
+      end
+      if (take_bypass && !bypass_count_full) begin
         bypass_count <= bypass_count_next;
         bypass_count_gray <= bypass_count_next ^ (bypass_count_next >> 1);
       end

@@ -1,5 +1,6 @@
 module rfc_recip (
-  input  logic              clk,
+  input  logic              clk_table,
+  input  logic              clk_result,
   input  logic [48:0]       value,
   output logic [14:0]       recip,
   output logic signed [5:0] exponent
@@ -96,7 +97,7 @@ module rfc_recip (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_table) begin
     base <= entry[22:8];
     slope <= entry[7:0];
     delta <= mantissa[9:0];
@@ -107,7 +108,7 @@ module rfc_recip (
   assign step_product = slope * delta;
   assign step = 8'((step_product + 18'd512) >> 10);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_result) begin
     recip <= base - 15'(step);
     exponent <= exponent_table;
   end

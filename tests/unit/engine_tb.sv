@@ -32,6 +32,7 @@ module engine_tb #(
   logic [63:0]       commit_fifo_wdata;
   logic              commit_pop;
   logic              engine_busy;
+  logic              scan_en = 1'b0;
 
   rfc_engine #(
     .MULT_COUNT(MULT_COUNT)
@@ -207,6 +208,122 @@ module engine_tb #(
     end
   end
 
+  // clock gates
+  localparam int GROUPS = MULT_COUNT / 4;
+  localparam int RECORD = 32;
+  localparam int MULT_STAGES [7] = '{1, 3, 6, 7, 9, 11, 12};
+
+  longint     record_cycle [RECORD] = '{default: -1};
+  logic [1:0] record_group [RECORD];
+  longint     edges = 0;
+  int         scan_edges = 0;
+  bit         scan_edge = 1'b0;
+  bit         stage_due [1:D];
+  int         stage_pulses [1:D] = '{default: 0};
+  int         stage_seen [1:D] = '{default: 0};
+  int         stage_expected [1:D] = '{default: 0};
+  int         stage_wrong [1:D] = '{default: 0};
+  int         stage_scan [1:D] = '{default: 0};
+  bit         mult_due [GROUPS];
+  int         mult_pulses [GROUPS] = '{default: 0};
+  int         mult_seen [GROUPS] = '{default: 0};
+  int         mult_expected [GROUPS] = '{default: 0};
+  int         mult_wrong [GROUPS] = '{default: 0};
+  int         mult_scan [GROUPS] = '{default: 0};
+
+  function automatic bit issued(longint at_cycle, int group);
+    int index;
+    if (at_cycle < 0) begin
+      return 1'b0;
+    end
+    index = int'(at_cycle % RECORD);
+    return record_cycle[index] == at_cycle && (group < 0 || record_group[index] == 2'(group));
+  endfunction
+
+  // a reset empties the pipeline, so no op issued before it opens a gate again
+  always @(negedge rst_n) begin
+    foreach (record_cycle[index]) begin
+      record_cycle[index] = -1;
+    end
+  end
+
+  for (genvar stage = 1; stage <= D; stage++) begin : g_stage_pulses
+    always @(posedge dut.stage_clk[stage]) begin
+      stage_pulses[stage]++;
+    end
+  end
+
+  for (genvar group_index = 0; group_index < GROUPS; group_index++) begin : g_mult_pulses
+    always @(posedge dut.g_group[group_index].mult_clk) begin
+      mult_pulses[group_index]++;
+    end
+  end
+
+  // Edge n loads stage s for the op issued in cycle n - s, and the products of group g for an op
+  // of group g in stage 1, 3, 6, 7, 9, 11 or 12 in cycle n - 1. Here cycle still reads n - 1.
+  always @(posedge clk) begin
+    scan_edge = scan_en;
+    for (int stage = 1; stage <= D; stage++) begin
+      stage_due[stage] = scan_en || issued(cycle + 1 - stage, -1);
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      mult_due[group] = scan_en;
+      foreach (MULT_STAGES[index]) begin
+        if (issued(cycle - MULT_STAGES[index], group)) begin
+          mult_due[group] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The valid chain is unknown until the first edge under reset clears it, so the gates are
+  // judged from the second edge on.
+  always @(negedge clk) begin
+    if (cycle < 2) begin
+      stage_pulses = '{default: 0};
+      mult_pulses = '{default: 0};
+    end else begin
+      judge_edge();
+    end
+  end
+
+  function automatic void judge_edge();
+    edges++;
+    scan_edges += scan_edge;
+    for (int stage = 1; stage <= D; stage++) begin
+      int pulses;
+      pulses = stage_pulses[stage] - stage_seen[stage];
+      stage_seen[stage] = stage_pulses[stage];
+      stage_expected[stage] += stage_due[stage];
+      stage_wrong[stage] += pulses != int'(stage_due[stage]);
+      if (scan_edge) begin
+        stage_scan[stage] += pulses;
+      end
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      int pulses;
+      pulses = mult_pulses[group] - mult_seen[group];
+      mult_seen[group] = mult_pulses[group];
+      mult_expected[group] += mult_due[group];
+      mult_wrong[group] += pulses != int'(mult_due[group]);
+      if (scan_edge) begin
+        mult_scan[group] += pulses;
+      end
+    end
+  endfunction
+
+  task automatic check_gate(string name, int pulses, int expected, int wrong, int scan);
+    $display("gate %s: %0d pulses, %0d expected, %0d cycles wrong, %0d of %0d scan cycles", name, pulses,
+             expected, wrong, scan, scan_edges);
+    if (pulses != expected || wrong != 0 || scan != scan_edges) begin
+      fail($sformatf("gate %s pulsed %0d times, expected %0d, wrong in %0d cycles, %0d of %0d scan cycles",
+                     name, pulses, expected, wrong, scan, scan_edges));
+    end
+    if (expected <= scan_edges || expected >= edges) begin
+      fail($sformatf("gate %s is never closed or never open outside scan shift", name));
+    end
+  endtask
+
   // inputs change 1 ns after the edge, as from a register; outside an issue they carry noise
   task automatic next_cycle();
     @(posedge clk);
@@ -243,6 +360,8 @@ module engine_tb #(
     issue_in_range = in_range;
     read_state = state;
     issues_in_group[group_of(phase)]++;
+    record_cycle[cycle % RECORD] = cycle;
+    record_group[cycle % RECORD] = group_of(phase);
     want.issued = cycle;
     expected.push_back(want);
   endtask
@@ -374,6 +493,7 @@ module engine_tb #(
 
   initial begin
     int by_setting [$];
+    int last_tone;
 
     if (!(MULT_COUNT inside {8, 12})) begin
       $fatal(1, "MULT_COUNT %0d has no issue frame", MULT_COUNT);
@@ -453,6 +573,35 @@ module engine_tb #(
       maybe_idle(index + 5);
     end
 
+    // ops 0 to 40 idle cycles apart
+    for (int count = 0; count < 300; count++) begin
+      int index;
+      int kind;
+      repeat ($urandom_range(40)) next_cycle();
+      index = $urandom_range(vector_count - 1);
+      kind = $urandom_range(19);
+      if (kind == 0) begin
+        window_write(2'($urandom), 11'($urandom), {$urandom, $urandom});
+      end else if (kind == 1) begin
+        clear_step(11'($urandom));
+      end else begin
+        configure(vec_n[index], vec_m[index]);
+        tone_op(index);
+        last_tone = index;
+      end
+    end
+
+    // one line and tone before and after a long idle stretch
+    tone_op(last_tone);
+    repeat (1000) next_cycle();
+    tone_op(last_tone);
+
+    // scan shift opens every gate
+    drain();
+    scan_en = 1'b1;
+    repeat (16) next_cycle();
+    scan_en = 1'b0;
+
     drain();
     repeat (4) next_cycle();
     if (expected.size() != 0) begin
@@ -466,6 +615,17 @@ module engine_tb #(
       if (issues_in_group[group] == 0) begin
         fail($sformatf("group %0d never issued", group));
       end
+    end
+    for (int stage = 1; stage <= D; stage++) begin
+      check_gate($sformatf("stage_clk[%0d]", stage), stage_pulses[stage], stage_expected[stage], stage_wrong[stage],
+                 stage_scan[stage]);
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      check_gate($sformatf("g_group[%0d].mult_clk", group), mult_pulses[group], mult_expected[group],
+                 mult_wrong[group], mult_scan[group]);
+    end
+    if (scan_edges != 16) begin
+      fail($sformatf("%0d scan shift cycles, expected 16", scan_edges));
     end
     $display("engine_tb: MULT_COUNT %0d, %0d vectors, %0d commits, issues by group %0d %0d %0d, %0d errors",
              MULT_COUNT, vector_count, commits, issues_in_group[0], issues_in_group[1], issues_in_group[2], errors);
