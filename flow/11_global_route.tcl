@@ -14,6 +14,52 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $results/11_global_route.congestion.rpt
 
 estimate_parasitics -global_routing
+
+# The clock tree stage balances its roots on wires estimated from the placement. On the global
+# routes the trees below the engine's gates came out up to 0.3 ns later than the taps' trees, so
+# every root is balanced once more on the routes before timing repair.
+source flow/clock_balance.tcl
+set balance_parasitics -global_routing
+set balance_corner slow
+set core_roots {}
+set core_macros {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clk_core_tap_[0-9]+$} $name] || $name eq "clk_core_free"} {
+        lappend core_roots $name
+    } elseif {[string match clk_core_tap_u_* $name] && ![string match *_pad* $name]} {
+        lappend core_macros $name
+    } elseif {[[$inst getMaster] getName] eq $clock_gate_master && [string match u_engine.* $name]} {
+        lappend core_roots $name
+    }
+}
+# the tree cells are don't-touch for repair, which would also refuse the pads
+set kept {}
+foreach inst [[block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
+set latency [balance_roots clk_core $core_roots $core_macros 0.0]
+balance_roots clk_fft [list clk_fft_free u_clkrst.u_fft_gate.u_gate] {} $latency
+# the clk_apb tree's root is the first cell after the pads of the clock tree stage
+set apb_root [[lindex [[[block] findNet clk_apb] getITerms] 0] getInst]
+while {[string match *_pad* [$apb_root getName]]} {
+    foreach iterm [[output_net $apb_root] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set apb_root [$iterm getInst]
+        }
+    }
+}
+puts "clk_apb tree root [$apb_root getName]"
+balance_roots clk_apb [list [$apb_root getName]] {} $latency
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+set_dont_touch [get_cells *_pad*]
+estimate_parasitics -global_routing
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -3,13 +3,10 @@ source flow/route_settings.tcl
 source flow/corners.tcl
 source flow/report.tcl
 source $::env(FLOW_OUTLINE)
+source flow/clock_balance.tcl
 load_corners 7_repair
 
 set_routing_layers -signal $signal_layers
-
-proc to_microns {value} {
-    return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
-}
 
 proc iterm_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -97,8 +94,12 @@ lappend tree_nets [[dict get $gated_nets clk_fft] getName] clk_apb
 # insertion delay and 0.09 ns of skew.
 set gated [dict get $gated_nets clk_core]
 set loads {}
+set gate_loads {}
 foreach iterm [$gated getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
+        lappend gate_loads $iterm
+    } else {
         lappend loads $iterm
     }
 }
@@ -108,7 +109,8 @@ set trunk_right [lindex $floorplan_pocket 0]
 set span [expr {$trunk_right - $trunk_left}]
 puts [format "clk_core trunk from %.1f to %.1f at y %.1f" $trunk_left $trunk_right $trunk_y]
 
-set root [add_buffer clk_core_trunk $trunk_master [dict get $gate_xy clk_core] $gated]
+set trunk_net [add_buffer clk_core_trunk $trunk_master [dict get $gate_xy clk_core] $gated]
+set root $trunk_net
 set middle [expr {$trunk_left + $span / 2}]
 set root [add_buffer clk_core_trunk_feed $trunk_master [list [expr {($core_left + $middle) / 2}] $trunk_y] $root]
 set level [list [list $middle [add_buffer clk_core_trunk_0_0 $trunk_master [list $middle $trunk_y] $root]]]
@@ -127,6 +129,78 @@ for {set depth 1} {$depth <= $trunk_levels} {incr depth} {
     set level $next
 }
 set leaves $level
+
+# The engine's stage and multiplier gates each clock registers spread over the whole engine. One
+# tree below each gate came out five levels deep and its registers 0.6 ns after those of the
+# trunk's taps. Each gate is therefore cloned once for every trunk leaf that is nearest to some of
+# its registers: the clone takes the gate's enable and test enable, sits at the centre of its
+# registers and gets its clock from a tap on that leaf, so its tree is as local as a tap's. The
+# tree below every gate is a root of the balance below, like a tap's.
+proc nearest_leaf {x} {
+    set best 0
+    set best_gap 1e9
+    for {set i 0} {$i < [llength $::leaves]} {incr i} {
+        set gap [expr {abs($x - [lindex $::leaves $i 0])}]
+        if {$gap < $best_gap} {
+            set best $i
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+set stage_gates {}
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+foreach iterm $gate_loads {
+    set gate [$iterm getInst]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set groups {}
+    foreach sink [$gated_net getITerms] {
+        if {[$sink isOutputSignal]} continue
+        dict lappend groups [nearest_leaf [lindex [iterm_xy $sink] 0]] $sink
+    }
+    # a group of fewer than gate_group_min registers joins the larger of its neighbours
+    foreach leaf [lsort -integer [dict keys $groups]] {
+        if {[llength [dict get $groups $leaf]] >= $gate_group_min} continue
+        set best ""
+        foreach other [list [expr {$leaf - 1}] [expr {$leaf + 1}]] {
+            if {[dict exists $groups $other] && ($best eq "" || [llength [dict get $groups $other]] > [llength [dict get $groups $best]])} {
+                set best $other
+            }
+        }
+        if {$best ne ""} {
+            dict lappend groups $best {*}[dict get $groups $leaf]
+            dict unset groups $leaf
+        }
+    }
+    set order [lsort -integer -decreasing -index 1 [lmap leaf [dict keys $groups] { list $leaf [llength [dict get $groups $leaf]] }]]
+    foreach entry $order {
+        lassign $entry leaf count
+        set sinks [dict get $groups $leaf]
+        if {$entry eq [lindex $order 0]} {
+            set inst $gate
+            set net $gated_net
+        } else {
+            set inst [odb::dbInst_create [block] $gate_master [$gate getName]_leaf$leaf]
+            foreach pin {GATE SCE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create [block] [$inst getName]_gclk]
+            [$inst findITerm GCLK] connect $net
+            move_loads $sinks $net
+        }
+        $net setSigType CLOCK
+        lassign [centroid $sinks] x y
+        $inst setLocation [microns $x] [microns $y]
+        $inst setPlacementStatus PLACED
+        set tap [add_buffer clk_core_gate_tap_[llength $stage_gates] $tap_master [list $x $y] [lindex $leaves $leaf 1]]
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $tap
+        lappend tree_nets [$net getName]
+        lappend stage_gates [$inst getName]
+        puts "gate [$inst getName] on leaf $leaf: $count registers"
+    }
+}
 
 # each load to the nearest leaf in x; every macro clock pin gets a tap buffer of its own straight
 # from the leaf, so that it is clocked ahead of the registers (macro inputs need hold)
@@ -169,91 +243,15 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -sink_clusteri
     -max_skew $tree_max_skew -apply_ndr none
 report_cts -out_file $results/9_cts.tree.txt
 
-# The trees below the taps, the ungated registers and the macro taps are built apart, so each is
-# padded with delay cells at its root up to the latest register tree of clk_core. The other clocks
-# are padded to the same latency, because scan shifts every domain on one clock and the ports are
-# timed from the mean arrival of all registers in that mode. Macro taps stay ahead by
+# The trees below the taps, the gates, the ungated registers and the macro taps are built apart,
+# so each is padded with delay cells at its root up to the latest register tree of clk_core. The
+# other clocks are padded to the same latency, because scan shifts every domain on one clock and the
+# ports are timed from the mean arrival of all registers in that mode. Macro taps stay ahead by
 # macro_clock_lead, which the macros' input hold needs.
-proc is_tree_cell {inst} {
-    return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
-}
-
-proc tree_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_tree_cell $inst]} {
-            lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
-        } else {
-            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $sinks
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    error "[$inst getName] drives nothing"
-}
-
-proc root_input {root} {
-    set master [[[block] findInst $root] getMaster]
-    return $root/[expr {[$master getName] eq $::clock_gate_master ? "CLK" : "A"}]
-}
-
-proc tree_latency {root clock} {
-    set head "($clock ^) r "
-    set latest 0.0
-    foreach name [tree_sinks [output_net [[block] findInst $root]]] {
-        with_output_to_variable text [list report_arrival -scene $::balance_corner -digits 6 [get_pins $name]]
-        set at [string first $head $text]
-        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
-            set latest [expr {max($latest, ($early + $late) / 2)}]
-        }
-    }
-    return $latest
-}
-
-proc balance_roots {clock registers macros floor} {
-    for {set round 0} {$round < $::balance_rounds} {incr round} {
-        estimate_parasitics -placement
-        set latency {}
-        foreach root [concat $registers $macros] {
-            dict set latency $root [tree_latency $root $clock]
-        }
-        set target [tcl::mathfunc::max $floor {*}[lmap root $registers { dict get $latency $root }]]
-        set added 0
-        foreach root [concat $registers $macros] {
-            set aim [expr {$root in $macros ? $target - $::macro_clock_lead : $target}]
-            set short [expr {$aim - [dict get $latency $root]}]
-            if {$short < $::balance_tolerance} continue
-            set master [lindex $::pad_masters end]
-            foreach {limit candidate} $::pad_steps {
-                if {$short < $limit} {
-                    set master $candidate
-                    break
-                }
-            }
-            lassign [[[block] findInst $root] getLocation] x y
-            insert_buffer -buffer_cell $master -load_pins [get_pins [root_input $root]] \
-                -location [list [to_microns $x] [to_microns $y]] -buffer_name ${root}_pad -net_name ${root}_padded
-            incr added
-        }
-        puts [format "balance %s round %d: target %.3f ns, %d pad cells" $clock $round $target $added]
-        if {!$added} break
-    }
-    return $target
-}
-
 set balance_corner slow
 set core_registers [lmap leaf [dict keys $leaf_loads] { string cat clk_core_tap_ $leaf }]
 set core_macros [lsearch -all -inline -glob $clock_cells clk_core_tap_u_*]
-set latency [balance_roots clk_core [concat $core_registers clk_core_free] $core_macros 0.0]
+set latency [balance_roots clk_core [concat $core_registers $stage_gates clk_core_free] $core_macros 0.0]
 
 set fft_gate [[[dict get $gated_nets clk_fft] getFirstOutput] getInst]
 balance_roots clk_fft [list clk_fft_free [$fft_gate getName]] {} $latency

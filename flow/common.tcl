@@ -14,6 +14,12 @@ proc read_constraints {} {
     set ::flow_scan_free 1
     read_sdc $::sdc_func
     source $::rc_file
+    # Paths into the SRAMs are repaired with sram_hold_margin more hold margin than the rest: in
+    # release 1.1 they ended 0.06 ns worse in sign-off's extraction than in the flow's.
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_*" *] -filter "name =~ *_CLK"]
+    if {[llength $pins] && [info exists ::sram_hold_margin]} {
+        set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $pins
+    }
 }
 
 proc load_stage {name} {
