@@ -51,43 +51,31 @@ $(NETLIST): $(SYNTH_DIR)/inputs.hash
 
 $(AREA_REPORT): $(NETLIST)
 
-# release 1.1: the RTL with the change's patch, which the function checks judge, and its synthesis,
-# against which the equivalence check compares the final netlist
-RELEASE_PATCH := eco/release-1.1.patch
-RELEASE_DIR := build/release
-RELEASE_DESIGN := $(RELEASE_DIR)/design.json
-RELEASE_RTL_FILES := $(patsubst rtl/%,$(RELEASE_DIR)/rtl/%,$(RTL_FILES))
-RELEASE_NETLIST := $(RELEASE_DIR)/synth/$(TOP).synth.v
+# the routed database of release 1.1, built from its tag, against which sign-off's [frozen] table
+# holds the outline, ports, pins and pin order, and make floorplan-release the macro places and the
+# supply grid
+RELEASE_1_1_TAG := release-1.1
+RELEASE_1_1_DIR := build/release_1_1
+RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/flow/final/$(TOP).def
 
-.PHONY: release-rtl release-synth
+.PHONY: release-1.1-def floorplan-release floorplan-release-bad
+release-1.1-def: $(RELEASE_1_1_DEF)
 
-release-rtl: $(RELEASE_DESIGN)
-release-synth: $(RELEASE_NETLIST)
+$(RELEASE_1_1_DEF):
+	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1_TAG) | tar -x -C $(RELEASE_1_1_DIR)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_1_1_DIR) build/flow/final/$(TOP).def THREADS=$(THREADS) > $(RELEASE_1_1_DIR)/build.log 2>&1 || \
+		(tail -n 20 $(RELEASE_1_1_DIR)/build.log; exit 1)
 
-$(RELEASE_DIR)/inputs.hash: FORCE
-	@$(PYTHON) flow/stamp.py $@ design.json $(RTL_FILES) $(RELEASE_PATCH) scripts/release_design.py
+floorplan-release: $(RELEASE_1_1_DEF) $(FLOW_DIR)/final/$(TOP).def scripts/floorplan_release.py
+	$(PYTHON) scripts/floorplan_release.py $(RELEASE_1_1_DEF) $(FLOW_DIR)/final/$(TOP).def
 
-$(RELEASE_DESIGN): $(RELEASE_DIR)/inputs.hash
-	$(PYTHON) scripts/release_design.py --patch $(RELEASE_PATCH) --out $(RELEASE_DIR)
-
-$(RELEASE_DIR)/synth/inputs.hash: FORCE $(RELEASE_DESIGN)
-	@$(PYTHON) flow/stamp.py $@ $(RELEASE_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
-
-$(RELEASE_NETLIST): $(RELEASE_DIR)/synth/inputs.hash
-	$(let RTL_FILES,$(RELEASE_RTL_FILES),$(call synthesize,$(RELEASE_DIR)/synth))
-
-# The golden netlist of the change is the 1.0 synthesis with the change made in gates. A fresh
-# synthesis of the patched RTL restructures the multipliers' registers otherwise than the one that
-# was laid out, and sign-off's equivalence check left 27 engine registers undecided against it.
-RELEASE_GOLDEN := $(RELEASE_DIR)/golden/$(TOP).synth.v
-RELEASE_GOLDEN_CHANGES := eco/release-1.1.golden
-
-.PHONY: release-golden
-release-golden: $(RELEASE_GOLDEN)
-
-$(RELEASE_GOLDEN): $(NETLIST) $(RELEASE_GOLDEN_CHANGES) scripts/synth_patch.py
-	mkdir -p $(@D)
-	$(PYTHON) scripts/synth_patch.py --netlist $(NETLIST) --top $(TOP) $$(cat $(RELEASE_GOLDEN_CHANGES)) --out $@
+# one SRAM moved by a site
+floorplan-release-bad: $(RELEASE_1_1_DEF) $(FLOW_DIR)/final/$(TOP).def scripts/floorplan_release.py
+	mkdir -p $(FLOW_DIR)/floorplan-release-bad
+	awk -v instance=u_bank0.u_sram.u_sram -f tests/cases/eco/move_instance.awk $(FLOW_DIR)/final/$(TOP).def \
+		> $(FLOW_DIR)/floorplan-release-bad/moved.def
+	$(call expect_failure,$(PYTHON) scripts/floorplan_release.py $(RELEASE_1_1_DEF) $(FLOW_DIR)/floorplan-release-bad/moved.def)
 
 # cell count of every implemented MULT_COUNT, with the same synthesis settings
 MULT_COUNTS := 8 12

@@ -47,7 +47,8 @@ Check targets
 =========================== ====================================================================
 Target                      Content
 =========================== ====================================================================
-``make stress-rtl``         stress run with the gated pulse monitor; also ``stress-netlist``
+``make stress-rtl``         stress run with a pulse monitor on every clock gate, including the
+                            layout's clones in ``stress-netlist``
 ``make scan-shift``         shift through every scan chain of the final netlist
 ``make xcheck``             four-state reset check of the RTL and the final netlist
 ``make clock-tree``         insertion delay and skew per domain; also ``recovery-removal``,

@@ -1,5 +1,5 @@
 # clock tree, routing, GDS and the sign-off views
-ROUTE_COMMON := flow/route_settings.tcl flow/corners.tcl flow/report.tcl
+ROUTE_COMMON := flow/route_settings.tcl flow/corners.tcl flow/report.tcl flow/clock_balance.tcl
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
@@ -218,13 +218,13 @@ power-sources: $(FINAL_DEF)
 	$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) --pitch 200 --offset 50
 
 # engineering changes: a change list is applied to the release's routed database in a folder of
-# its own, name and list. Release 1.0 is the routed database with the empty list.
+# its own, name and list. Release 1.2 is the routed database with the empty list.
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_CASES := tests/cases/eco
-RELEASE_1_0_DIR := $(ECO_DIR)/release_1_0
-RELEASE_1_0_GDS := $(RELEASE_1_0_DIR)/final/$(TOP).gds
+RELEASE_BASE_DIR := $(ECO_DIR)/release_1_2
+RELEASE_BASE_GDS := $(RELEASE_BASE_DIR)/final/$(TOP).gds
 BASE_LAYERS = $(PYTHON) scripts/base_layers.py --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	--threads $(THREADS) --reference $(RELEASE_1_0_GDS)
+	--threads $(THREADS) --reference $(RELEASE_BASE_GDS)
 
 define eco_variant
 $(ECO_DIR)/$(1)/eco_changes.tcl: $(2) flow/eco_changes.py
@@ -252,25 +252,23 @@ $(ECO_DIR)/$(1)/final/$(TOP).gds: $(ECO_DIR)/$(1)/final/$(TOP).merged.gds $(ECO_
 		(cat $(ECO_DIR)/$(1)/fill.log; exit 1)
 endef
 
-$(eval $(call eco_variant,release_1_0,eco/release-1.0.json))
+$(eval $(call eco_variant,release_1_2,eco/release-1.2.json))
 $(eval $(call eco_variant,resize,$(ECO_CASES)/resize.json))
 
-.PHONY: eco-checks eco-unchanged eco-unchanged-bad eco-release-1.0 eco-release-1.0-bad eco-base-layers \
-	eco-base-layers-bad eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad \
-	eco-golden-equivalence eco-golden-equivalence-bad
+.PHONY: eco-checks eco-unchanged eco-unchanged-bad eco-release eco-release-bad eco-base-layers \
+	eco-base-layers-bad eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad
 
-eco-checks: eco-unchanged eco-unchanged-bad eco-release-1.0 eco-release-1.0-bad eco-base-layers eco-base-layers-bad \
-	eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad eco-golden-equivalence \
-	eco-golden-equivalence-bad
+eco-checks: eco-unchanged eco-unchanged-bad eco-release eco-release-bad eco-base-layers eco-base-layers-bad \
+	eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad
 
-# With the empty list of release 1.0, the final DEF must equal the routed one, comment lines aside.
+# With the empty list of release 1.2, the final DEF must equal the routed one, comment lines aside.
 # before, after, work folder
 same_def = mkdir -p $(3) && sed '/^\#/d' $(1) > $(3)/before.def && sed '/^\#/d' $(2) > $(3)/after.def && \
 	test -s $(3)/before.def && if cmp -s $(3)/before.def $(3)/after.def; then echo "$(2) equals $(1)"; \
 	else diff $(3)/before.def $(3)/after.def | head -n 20; echo "error: $(2) differs from $(1)"; exit 1; fi
 
-eco-unchanged: $(FLOW_DIR)/13_final.def $(RELEASE_1_0_DIR)/final/$(TOP).def
-	$(call same_def,$(FLOW_DIR)/13_final.def,$(RELEASE_1_0_DIR)/final/$(TOP).def,$(ECO_DIR)/unchanged)
+eco-unchanged: $(FLOW_DIR)/13_final.def $(RELEASE_BASE_DIR)/final/$(TOP).def
+	$(call same_def,$(FLOW_DIR)/13_final.def,$(RELEASE_BASE_DIR)/final/$(TOP).def,$(ECO_DIR)/unchanged)
 
 # one SRAM moved by a site
 eco-unchanged-bad: $(FLOW_DIR)/13_final.def
@@ -279,23 +277,23 @@ eco-unchanged-bad: $(FLOW_DIR)/13_final.def
 		> $(ECO_DIR)/unchanged-bad/moved.def
 	$(call expect_failure,$(call same_def,$(FLOW_DIR)/13_final.def,$(ECO_DIR)/unchanged-bad/moved.def,$(ECO_DIR)/unchanged-bad))
 
-# The GDS and netlist of release 1.0, built from this tree with the empty list, have the SHA-256 of
-# the release record, so the layouts compared below stand on the released base. Those of 1.1 must
-# differ.
-RELEASE_1_0_SHA256 := eco/release-1.0.sha256
-same_sha256 = cd $(1) && sha256sum --check $(abspath $(RELEASE_1_0_SHA256))
+# The GDS and netlist of release 1.2, built from this tree with the empty list, have the SHA-256 of
+# the release record, so the layouts compared below stand on the released base. A resized layout
+# must differ.
+RELEASE_SHA256 := eco/release-1.2.sha256
+same_sha256 = cd $(1) && sha256sum --check $(abspath $(RELEASE_SHA256))
 
-eco-release-1.0: $(RELEASE_1_0_GDS)
-	$(call same_sha256,$(RELEASE_1_0_DIR)/final)
+eco-release: $(RELEASE_BASE_GDS)
+	$(call same_sha256,$(RELEASE_BASE_DIR)/final)
 
-eco-release-1.0-bad: $(FINAL_GDS)
-	$(call expect_failure,$(call same_sha256,$(FINAL_DIR)))
+eco-release-bad: $(ECO_DIR)/resize/final/$(TOP).gds
+	$(call expect_failure,$(call same_sha256,$(ECO_DIR)/resize/final))
 
-# the metal-only change leaves every base layer of release 1.0 as it was, and a resize does not
-eco-base-layers: $(FINAL_GDS) $(RELEASE_1_0_GDS) scripts/base_layers.py
+# a metal-only change leaves every base layer of the release as it was, and a resize does not
+eco-base-layers: $(FINAL_GDS) $(RELEASE_BASE_GDS) scripts/base_layers.py
 	$(BASE_LAYERS) --layout $(FINAL_GDS)
 
-eco-base-layers-bad: $(RELEASE_1_0_GDS) $(ECO_DIR)/resize/final/$(TOP).gds scripts/base_layers.py
+eco-base-layers-bad: $(RELEASE_BASE_GDS) $(ECO_DIR)/resize/final/$(TOP).gds scripts/base_layers.py
 	$(call expect_failure,$(BASE_LAYERS) --layout $(ECO_DIR)/resize/final/$(TOP).gds)
 
 eco-metal-only-bad:
@@ -336,26 +334,20 @@ eco-spare-reset-bad: $(FLOW_DIR)/13_final.odb
 	grep -q "^eco refused: tie_1000_net, the new reset of spare_input_0_flop_0, is a tie" $$dir/14_eco.log || exit 1; \
 	! test -e $$dir/14_eco.odb
 
-# The final netlist of release 1.1 against the RTL with the change's patch, and against the RTL of
-# release 1.0, which must fail. Work folder, patch, netlist.
+# The final netlist against the RTL, and against the RTL with the saturating counters of release 1.1
+# taken out, which must fail. Work folder, patch options, netlist.
 eco_equivalence = dir=$(1); rm -rf $$dir && mkdir -p $$dir/in && cp -r rtl $$dir/rtl && \
-	$(if $(2),patch -d $$dir -p1 < $(2) &&) \
+	$(if $(2),patch -d $$dir -p1 $(2) &&) \
 	$(let RTL_FILES,$(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)),$(call reference,$(1)/in/reference.v)) && \
 	$(PYTHON) flow/strip_port.py scan_out < $(3) > $$dir/in/netlist.v && \
 	$(call equivalence,$(1))
 
+SATURATION_PATCH := eco/release-1.1.patch
+
 eco-equivalence: $(FINAL_DEF)
-	$(call eco_equivalence,$(ECO_DIR)/equivalence,$(RELEASE_PATCH),$(FINAL_DIR)/$(TOP).v)
-
-# the golden netlist that sign-off's equivalence check reads, against the same two RTLs
-eco-golden-equivalence: $(RELEASE_GOLDEN)
-	$(call eco_equivalence,$(ECO_DIR)/golden-equivalence,$(RELEASE_PATCH),$(RELEASE_GOLDEN))
-
-eco-golden-equivalence-bad: $(RELEASE_GOLDEN)
-	( $(call eco_equivalence,$(ECO_DIR)/golden-equivalence-bad,,$(RELEASE_GOLDEN)) ); status=$$?; \
-		echo "golden netlist against the RTL of release 1.0: status $$status"; test $$status -eq $(equivalence_differs)
+	$(call eco_equivalence,$(ECO_DIR)/equivalence,,$(FINAL_DIR)/$(TOP).v)
 
 # A check that runs out of time fails too, so only a difference found counts here.
 eco-equivalence-bad: $(FINAL_DEF)
-	( $(call eco_equivalence,$(ECO_DIR)/equivalence-bad,,$(FINAL_DIR)/$(TOP).v) ); status=$$?; \
-		echo "equivalence against the RTL of release 1.0: status $$status"; test $$status -eq $(equivalence_differs)
+	( $(call eco_equivalence,$(ECO_DIR)/equivalence-bad,-R < $(SATURATION_PATCH),$(FINAL_DIR)/$(TOP).v) ); status=$$?; \
+		echo "equivalence against the RTL with wrapping counters: status $$status"; test $$status -eq $(equivalence_differs)

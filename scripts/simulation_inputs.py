@@ -68,6 +68,18 @@ class Netlist:
                 fail(f"expected one {CLOCK_GATE} driven from {port}, found {len(gates.get(port, []))}")
         return {port: gates[port][0] for port in ("clk_core", "clk_fft")}
 
+    def gate_clocks(self):
+        # the port behind every clock gate, through buffers and the gates in front of it
+        clocks = {}
+        for cell, name, pins, span in self.instances:
+            if cell != CLOCK_GATE:
+                continue
+            net, driver = self.source(pins["CLK"])
+            while driver is not None and driver[0] == CLOCK_GATE:
+                net, driver = self.source(driver[2]["CLK"])
+            clocks[name.lstrip("\\")] = None if driver is not None else net
+        return clocks
+
 
 def spaced(name):
     # an escaped name ends at white space

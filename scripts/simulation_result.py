@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+from simulation_inputs import Netlist
+
 
 class Judge:
     def __init__(self, args):
@@ -95,7 +97,79 @@ def stress(args):
     if pulses:
         print(f"  bench monitor: {pulses.group(1)} and {pulses.group(2)} pulses, "
               f"{len(gate_failures)} under 45% or unknown")
+    clock_gates(judge, args)
     judge.finish(f"stress-{args.design}")
+
+
+def expected_gates(judge, args):
+    # gate counts by clock, and in a netlist the name and clock of each gate
+    if args.netlist:
+        clocks = Netlist(args.netlist).gate_clocks()
+        stray = sorted(name for name, port in clocks.items() if port not in ("clk_core", "clk_fft"))
+        if stray:
+            judge.problems.append(f"{len(stray)} clock gates are not reached from clk_core or clk_fft through "
+                                  f"buffers and gates, {stray[0]} among them")
+        counts = {port: list(clocks.values()).count(port) for port in ("clk_core", "clk_fft")}
+        return counts, {f"gowanda_rfc_tb.dut.{name}": port or "no clock" for name, port in clocks.items()}
+    if args.design != "rtl":
+        judge.problems.append("no netlist to count the clock gates of")
+        return None, None
+    design = judge.find(r"^record design: MULT_COUNT (\d+), ENGINE_DEPTH (\d+)$", "MULT_COUNT of the RTL")
+    if design is None:
+        return None, None
+    # root gate of clk_core, one gate per engine stage and one per group of four multipliers
+    mult_count, depth = int(design.group(1)), int(design.group(2))
+    return {"clk_core": 1 + depth + mult_count // 4, "clk_fft": 1}, None
+
+
+def clock_gates(judge, args):
+    gates = re.findall(r"^record gate (\S+) on (clk_core|clk_fft): (\d+) pulses, shortest high ([\d.]+) and low ([\d.]+) "
+                       r"of the period, (\d+) unknown$", judge.text, re.M)
+    summary = judge.find(r"^record gates: (\d+) monitored, (\d+) on clk_core, (\d+) on clk_fft, (\d+) pulses", "gate summary")
+    shortest = judge.find(r"^record gates shortest: ([\d.]+) of the period, (\w+) phase of (\S+) ending at ([\d.]+) ns",
+                          "shortest gate phase")
+    expected, named = expected_gates(judge, args)
+
+    faults = []
+    for name, clock, count, high, low, unknown in gates:
+        if int(count) == 0:
+            faults.append(f"clock gate {name} on {clock} never pulsed while armed, so it was not exercised")
+        for phase, share in (("high", float(high)), ("low", float(low))):
+            if share < 0.45:
+                faults.append(f"clock gate {name} on {clock} has a {phase} phase of {share:.4f} of its period, under 0.45")
+        if int(unknown):
+            faults.append(f"clock gate {name} on {clock} was unknown {unknown} times while armed")
+    for fault in faults[:10]:
+        print(f"  {fault}")
+    if faults:
+        judge.problems.append(f"{len(faults)} clock gate faults")
+
+    names = [gate[0] for gate in gates]
+    if len(set(names)) != len(names):
+        judge.problems.append(f"{len(names) - len(set(names))} clock gates monitored twice")
+    counts = {clock: [gate[1] for gate in gates].count(clock) for clock in ("clk_core", "clk_fft")}
+    if summary and [int(value) for value in summary.groups()[:3]] != [len(gates), counts["clk_core"], counts["clk_fft"]]:
+        judge.problems.append("the gate summary does not match the gate lines")
+    if expected is not None and counts != expected:
+        judge.problems.append(f"{counts['clk_core']} clk_core and {counts['clk_fft']} clk_fft gates monitored, "
+                              f"the design has {expected['clk_core']} and {expected['clk_fft']}")
+    if named is not None:
+        logged = {gate[0]: gate[1] for gate in gates}
+        differ = [f"clock gate {name} of the netlist has no monitor" for name in sorted(named.keys() - logged.keys())]
+        differ += [f"monitor of {name} matches no clock gate of the netlist" for name in sorted(logged.keys() - named.keys())]
+        differ += [f"clock gate {name} was judged on {logged[name]}, but the netlist clocks it from {named[name]}"
+                   for name in sorted(named.keys() & logged.keys())
+                   if named[name] in ("clk_core", "clk_fft") and named[name] != logged[name]]
+        for line in differ[:10]:
+            print(f"  {line}")
+        if differ:
+            judge.problems.append(f"{len(differ)} clock gates differ between the netlist and the monitors")
+    total = sum(int(gate[2]) for gate in gates)
+    print(f"  clock gates: {len(gates)} monitored ({counts['clk_core']} on clk_core, {counts['clk_fft']} on clk_fft), "
+          f"{total} pulses, {len(faults)} faults")
+    if shortest:
+        print(f"  shortest gate phase {100 * float(shortest.group(1)):.2f}% of the period, {shortest.group(2)} phase of "
+              f"{shortest.group(3)} ending at {shortest.group(4)} ns")
 
 
 def scan(args):
@@ -159,6 +233,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--seed", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--netlist", help="netlist whose clock gates the stress run must have monitored")
     args = parser.parse_args()
     {"stress": stress, "scan": scan, "xcheck": xcheck}[args.check](args)
 

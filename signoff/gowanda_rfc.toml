@@ -1,20 +1,18 @@
 include = ["signoff/gowanda_rfc.limits.toml", "signoff/coverage.toml"]
-design = "build/release/design.json"
+design = "design.json"
 patience = 3
 
-# synth is the golden netlist of release 1.1, the 1.0 synthesis with the change made in gates
-# (make release-golden), which the equivalence check proves equal to the patched RTL (make eco-golden-equivalence)
 [files]
-synth = "build/release/golden/gowanda_rfc.synth.v"
+synth = "build/synth/gowanda_rfc.synth.v"
 def = "build/flow/final/gowanda_rfc.def"
 gds = "build/flow/final/gowanda_rfc.gds"
 
-# release 1.1 is a metal-only change on the routed database of release 1.0
+# release 1.2 is a new layout of every layer on the outline, pins and pin order of release 1.1,
+# whose routed database is built from the release-1.1 tag (make release-1.1-def)
 [frozen]
-start = "build/flow/13_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2"]
-reason = "masks for the base layers of release 1.0 exist, so release 1.1 changes wires on Metal1 to Metal5 alone; the supply grid on TopMetal1 stays as released"
+start = "build/release_1_1/build/flow/final/gowanda_rfc.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip's floorplan holds the block's outline and pins as released; the macro places and the supply grid are compared with release 1.1 by make floorplan-release"
 
 [[mode]]
 name = "func"
@@ -89,3 +87,8 @@ reason = "the interface ignores APB protection, so the port has no load"
 [[retimed]]
 registers = ["u_engine.*"]
 reason = "synthesis restructures the multipliers' partial-product registers and merges the one-hot bank write enables of the commit register; the equivalence check of the placed netlist against the RTL proves the engine"
+
+# release 1.2: 15% below the 32.33 mW of release 1.1 at the workload run, [power] settings unchanged
+[[goal]]
+figure = "power_mw"
+max = 27.48

@@ -7,7 +7,7 @@ BENCH_DIR ?= build/signoff/bench
 .PHONY: bench mutants model early ci signoff-function signoff
 
 # testbench on the RTL, as sign-off runs it
-bench: $(RELEASE_DESIGN)
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BENCH_DIR)
 
 # the bench's issue cases with cover counts from the issue and commit registers, which the
@@ -16,9 +16,9 @@ BENCH_COVER_DIR ?= $(CHECK_DIR)/bench-cover
 BENCH_COVER_TESTS := symbols window
 
 .PHONY: bench-cover
-bench-cover: $(RELEASE_DESIGN)
+bench-cover:
 	for count in 8 12; do \
-		$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_COVER_DIR)/$$count --design $(RELEASE_DESIGN) --bench \
+		$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_COVER_DIR)/$$count --design design.json --bench \
 			--define RFC_BENCH_PROBES --define RFC_MULT_COUNT=$$count || exit 1; \
 		for test in $(BENCH_COVER_TESTS); do \
 			log=$(BENCH_COVER_DIR)/$$count/$$test.log; \
@@ -40,58 +40,60 @@ run_rate = timeout $(CHECK_TIMEOUT) $(call simulate_zero_delay,$(1)/files.f,$(SI
 	status=$$?; grep -E '^(rate|BENCH)|CAPABILITY' $(1)/simulation.log; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/simulation.log
 
-bench-rate: $(RELEASE_DESIGN)
+bench-rate:
 	for count in 8 12; do \
-		$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)/$$count --design $(RELEASE_DESIGN) --bench \
+		$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)/$$count --design design.json --bench \
 			--define RFC_MULT_COUNT=$$count || exit 1; \
 		( $(call run_rate,$(BENCH_RATE_DIR)/$$count,$(BENCH_RATE_ARGS)) ) || { echo "MULT_COUNT $$count: FAIL"; exit 1; }; \
 		grep -q "from 85 MHz and MULT_COUNT $$count$$" $(BENCH_RATE_DIR)/$$count/simulation.log || exit 1; \
 	done
 
 # clk_core at 11.780 ns, 0.13% under 85 MHz, then a sequencer that refuses one tone slot in 1024
-bench-rate-bad: $(RELEASE_DESIGN)
-	$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)-bad/clock --design $(RELEASE_DESIGN) --bench
+bench-rate-bad:
+	$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)-bad/clock --design design.json --bench
 	$(call expect_failure,$(call run_rate,$(BENCH_RATE_DIR)-bad/clock,$(BENCH_RATE_ARGS) +period_ns=11.780))
 	grep "^BENCH FAIL: update rate .* is under 63.7500" $(BENCH_RATE_DIR)-bad/clock/simulation.log
 	mkdir -p $(BENCH_RATE_DIR)-bad/slot
 	patch -s -o - rtl/rfc_sequencer.sv tests/cases/rate/sequencer_lost_slot.patch > $(BENCH_RATE_DIR)-bad/slot/rfc_sequencer.sv
-	$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)-bad/slot --design $(RELEASE_DESIGN) --bench \
-		--replace $(RELEASE_DIR)/rtl/rfc_sequencer.sv=$(BENCH_RATE_DIR)-bad/slot/rfc_sequencer.sv
+	$(PYTHON) scripts/simulation_inputs.py files --out $(BENCH_RATE_DIR)-bad/slot --design design.json --bench \
+		--replace rtl/rfc_sequencer.sv=$(BENCH_RATE_DIR)-bad/slot/rfc_sequencer.sv
 	$(call expect_failure,$(call run_rate,$(BENCH_RATE_DIR)-bad/slot,$(BENCH_RATE_ARGS)))
 	grep "^BENCH FAIL: update rate .* is under 63.7500" $(BENCH_RATE_DIR)-bad/slot/simulation.log
 
 # a sequencer whose window interlock misses tone bit 9 in table entry 8, so a window read returns the
 # state before an update that was in flight when the read arrived
-bench-window-mutant-bad: $(RELEASE_DESIGN)
+bench-window-mutant-bad:
 	mkdir -p $(CHECK_DIR)/$@
 	patch -s -o - rtl/rfc_sequencer.sv tests/cases/mutants/sequencer_window_match_entry8_bit9.patch > $(CHECK_DIR)/$@/rfc_sequencer.sv
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design $(RELEASE_DESIGN) --bench \
-		--replace $(RELEASE_DIR)/rtl/rfc_sequencer.sv=$(CHECK_DIR)/$@/rfc_sequencer.sv
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design design.json --bench \
+		--replace rtl/rfc_sequencer.sv=$(CHECK_DIR)/$@/rfc_sequencer.sv
 	$(call expect_failure,$(call run_rate,$(CHECK_DIR)/$@,+test=window +seed=7))
 	grep "^BENCH FAIL: window read of line .* came after [01] of 2 updates" $(CHECK_DIR)/$@/simulation.log
 
-# counters held at 0xFFFF: the release's RTL and final netlist must pass, and the 1.0 netlist, whose
-# counters wrap, must fail on BYPASS_COUNT
-RELEASE_1_0_NETLIST ?= $(FLOW_DIR)/eco/release_1_0/final/$(TOP).v
+# counters held at 0xFFFF: the RTL and the final netlist must pass, and the RTL with the saturation
+# of release 1.1 taken out, whose counters wrap, must fail on BYPASS_COUNT
 SATURATION_ARGS := +test=saturation +seed=12
 
 .PHONY: bench-saturation bench-saturation-netlist bench-saturation-bad
 
-bench-saturation: $(RELEASE_DESIGN)
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --bench --design $(RELEASE_DESIGN)
+bench-saturation:
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --bench --design design.json
 	$(call run_rate,$(CHECK_DIR)/$@,$(SATURATION_ARGS))
 
 bench-saturation-netlist: $(CHECK_NETLIST)
 	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(CHECK_NETLIST) --bench
 	$(call run_rate,$(CHECK_DIR)/$@,$(SATURATION_ARGS))
 
-bench-saturation-bad: $(RELEASE_1_0_NETLIST)
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(RELEASE_1_0_NETLIST) --bench
+bench-saturation-bad:
+	rm -rf $(CHECK_DIR)/$@ && mkdir -p $(CHECK_DIR)/$@ && cp -r rtl $(CHECK_DIR)/$@/rtl
+	patch -s -d $(CHECK_DIR)/$@ -p1 -R < eco/release-1.1.patch
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design design.json --bench \
+		--replace rtl/rfc_input.sv=$(CHECK_DIR)/$@/rtl/rfc_input.sv --replace rtl/rfc_regs.sv=$(CHECK_DIR)/$@/rtl/rfc_regs.sv
 	$(call expect_failure,$(call run_rate,$(CHECK_DIR)/$@,$(SATURATION_ARGS)))
 	grep "^BENCH FAIL: BYPASS_COUNT reads 0000.... after [0-9]* bypass words, expected 0000ffff" $(CHECK_DIR)/$@/simulation.log
 
 # testbench with mutants and coverage
-signoff-function: $(RELEASE_DESIGN)
+signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # protocol models, outside CI
@@ -99,18 +101,18 @@ model:
 	sh models/run.sh
 
 # constraints and taps on the placed design
-early: $(FLOW_DIR)/placed.def $(RELEASE_DESIGN)
+early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # what every landing must pass
 ci: signoff-function ci-place early
 
 # the whole layout, sign-off, one at a time on the machine, and the project's own checks
-signoff: final views $(RELEASE_DESIGN) $(RELEASE_GOLDEN) $(RELEASE_1_0_GDS)
+signoff: final views $(RELEASE_1_1_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/gowanda_rfc
 	$(MAKE) CHECK_PARASITICS=build/signoff/gowanda_rfc/parasitics stress-rtl stress-netlist scan-shift xcheck \
-		clock-tree recovery-removal pulse-width utilization mutant-proofs eco-unchanged eco-release-1.0 \
-		eco-base-layers eco-equivalence eco-slack bench-saturation-netlist density fill-check
+		clock-tree recovery-removal pulse-width utilization mutant-proofs unit eco-unchanged eco-release \
+		eco-base-layers eco-equivalence bench-saturation-netlist density fill-check floorplan-release
 
 # own simulation checks at zero delay, on the RTL and on the flow's final netlist
 CHECK_DIR := build/checks
@@ -138,31 +140,36 @@ run_check = start=$$(date +%s); timeout $(CHECK_TIMEOUT) \
 # a bad input must make the check fail
 expect_failure = if ( $(1) ); then echo "error: the check passed on a bad input"; exit 1; fi
 
-# stress run with the gated-clock monitor on both root gates
+# stress run with the gated-clock monitor on both root gates, and a pulse monitor on every clock
+# gate, which in a netlist is every gate cell
 STRESS_TOPS := gowanda_rfc_tb stress_record
 STRESS_ARGS := +test=stress +seed=$(STRESS_SEED)
 
-stress-rtl: $(RELEASE_DESIGN)
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design $(RELEASE_DESIGN) --bench \
+stress-rtl:
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design design.json --bench \
 		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR
 	$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,rtl)
 
 stress-netlist: $(CHECK_NETLIST)
 	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(CHECK_NETLIST) --bench \
-		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR --gated-clocks $(CHECK_NETLIST)
-	$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,netlist)
+		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR --define STRESS_GATE_CELLS \
+		--gated-clocks $(CHECK_NETLIST)
+	$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,netlist,--netlist $(CHECK_NETLIST))
 
-stress-rtl-bad: $(RELEASE_DESIGN)
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design $(RELEASE_DESIGN) --bench \
+# unlatched gates, which the engine gates' monitors must see as well as the bench
+stress-rtl-bad:
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design design.json --bench \
 		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR \
-		--replace $(RELEASE_DIR)/rtl/rfc_clock_gate.sv=tests/cases/clock_gate_unlatched.sv
+		--replace rtl/rfc_clock_gate.sv=tests/cases/clock_gate_unlatched.sv
 	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,rtl))
+	grep -q "clock gate .*u_engine.* has a high phase of .* under 0.45" $(CHECK_DIR)/$@/result.txt
 
 stress-netlist-bad: $(CHECK_NETLIST)
 	$(PYTHON) scripts/simulation_inputs.py unlatched-gates --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/$@/$(TOP).v
 	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(CHECK_DIR)/$@/$(TOP).v --bench \
-		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR --gated-clocks $(CHECK_NETLIST)
-	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,netlist))
+		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR --define STRESS_GATE_CELLS \
+		--gated-clocks $(CHECK_NETLIST)
+	$(call expect_failure,$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,netlist,--netlist $(CHECK_DIR)/$@/$(TOP).v))
 
 # the hand-off scan description against the final netlist and the stitching record, then every
 # chain shifted in shift mode against the description's lengths
@@ -206,8 +213,8 @@ scan-shift-bad: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_DESCRIPTION)
 # four-state run from unknown values through every reset at its minimum length
 xcheck: xcheck-rtl xcheck-netlist
 
-xcheck-rtl: $(RELEASE_DESIGN)
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design $(RELEASE_DESIGN) --source tests/xcheck_tb.sv
+xcheck-rtl:
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design design.json --source tests/xcheck_tb.sv
 	$(call run_check,$(CHECK_DIR)/$@,xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED),xcheck,rtl)
 
 xcheck-netlist: $(CHECK_NETLIST)
@@ -272,7 +279,7 @@ UNIT_DIR ?= build/unit
 UNIT_SEED ?= 1
 UNIT_BENCHES := engine-8 engine-12 seq-8 seq-12 crossing clkrst-reset regs sram state-bank top-smoke top-smoke-ones
 
-.PHONY: unit unit-bad $(addprefix unit-,$(UNIT_BENCHES))
+.PHONY: unit unit-bad unit-engine-gating-bad $(addprefix unit-,$(UNIT_BENCHES))
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 
@@ -311,10 +318,15 @@ unit-top-smoke:
 unit-top-smoke-ones:
 	$(call run_unit,$(UNIT_DIR)/top-smoke-ones,tests/unit/top_smoke_tb.sv,top_smoke_tb,$(SIMULATION_ONES_START) +seed=$(UNIT_SEED),TOP SMOKE PASS)
 
+# engine clock gates that pass every edge, which the data checks do not see
+unit-engine-gating-bad:
+	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/engine-gating-bad,tests/unit/engine_tb.sv,engine_8_tb,+seed=$(UNIT_SEED),BENCH PASS,--replace rtl/rfc_clock_gate.sv=tests/cases/clock_gate_always_open.sv))
+	grep -q "^BENCH FAIL.* gate stage_clk\[1\] pulsed" $(UNIT_DIR)/engine-gating-bad/simulation.log
+
 # a wrong expected word, an engine that hides its bank writes from the sequencer, a read and a
 # write in one cycle at a state bank, where the port assertion must fire, a core reset released
-# early, and a start from all ones with no state clear after rst_por_n
-unit-bad:
+# early, a start from all ones with no state clear after rst_por_n, and always open engine gates
+unit-bad: unit-engine-gating-bad
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/engine-bad,tests/unit/engine_tb.sv,engine_12_tb,+corrupt=5,BENCH PASS))
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/seq-bad,tests/unit/engine_mock.sv tests/unit/seq_tb.sv,seq_12_tb,+hide_bank_writes,BENCH PASS))
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/state-bank-bad,tests/unit/state_bank_tb.sv,state_bank_tb,+test=collide,TEST PASSED))

@@ -361,7 +361,7 @@ module regs_tb;
     apb_rst_n = 1'b1;
 
     // reset values; the clear and the first set are under way
-    check_reg(12'h000, 32'h5246_4301);
+    check_reg(12'h000, 32'h5246_4302);
     check_reg(12'h004, 32'h0000_0100);
     check_reg(12'h008, 32'h0405_0800);
     check_reg(12'h00C, 32'h0000_0001, 32'h0000_0041);
@@ -398,7 +398,7 @@ module regs_tb;
 
     // read-only registers ignore writes without error
     write_reg(12'h000, 32'h1234_5678);
-    check_reg(12'h000, 32'h5246_4301);
+    check_reg(12'h000, 32'h5246_4302);
     write_reg(12'h00C, 32'hFFFF_FFFF);
     write_reg(12'h018, 32'hFFFF_FFFF);
     check_reg(12'h018, 32'h0);
@@ -628,7 +628,7 @@ module regs_tb;
       end
       wait_states++;
     end
-    if (!apb_pready || apb_prdata != 32'h5246_4301 || apb_pslverr) begin
+    if (!apb_pready || apb_prdata != 32'h5246_4302 || apb_pslverr) begin
       fail("read held across a reset did not end cleanly");
     end
     #1;
@@ -637,7 +637,7 @@ module regs_tb;
 
     // a transfer in the first cycle after reset
     apb_reset(4);
-    check_reg(12'h000, 32'h5246_4301);
+    check_reg(12'h000, 32'h5246_4302);
     check_reg(12'h018, 32'd300);
 
     if (errors == 0) begin
