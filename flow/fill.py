@@ -14,9 +14,13 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--nets", required=True)
 parser.add_argument("--outline", required=True)
 parser.add_argument("--macros", nargs="+", required=True)
-# clock nets and SRAM inputs keep this far from fill on their own layer and the ones above and
-# below, so that fill adds next to nothing to the clock branches and the SRAM input paths
-parser.add_argument("--keepout", type=float, default=2.0)
+# clock nets keep this far from fill on their own layer, and the second distance on the layers
+# above and below, which are 0.55 um away already, so that fill adds little to the clock branches
+parser.add_argument("--keepout", type=float, default=1.0)
+parser.add_argument("--adjacent-keepout", type=float, default=0.5)
+# SRAM inputs keep only the drawn spacing: the flow repairs their hold with 0.1 ns more margin,
+# which covers the coupling of fill at that spacing
+parser.add_argument("--sram-keepout", type=float, default=0.0)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -124,12 +128,14 @@ def layer_region(number, datatypes=(0, 2, NOFILL), skip_macros=False, top_only=F
 
 
 # keep-out nets: their routed shapes from the DEF on each metal layer
-names = set()
+names = {}
 kinds = {}
 with open(args.nets) as handle:
     for line in handle:
         kind, name = line.split()
-        names.add(name)
+        # an SRAM clock pin's net is both, and keeps the clock's distance
+        if names.get(name) != "clock":
+            names[name] = kind
         kinds[kind] = kinds.get(kind, 0) + 1
 technology = db.Technology()
 technology.load(args.tech)
@@ -142,7 +148,7 @@ routed = db.Layout()
 routed.read(args.def_file, options)
 routed_top = routed.top_cell()
 scale = db.ICplxTrans(routed.dbu / dbu)
-net_shapes = {name: db.Region() for name in STACK}
+net_shapes = {kind: {name: db.Region() for name in STACK} for kind in kinds}
 found = set()
 for index in routed.layer_indexes():
     number = routed.get_info(index).layer
@@ -153,11 +159,13 @@ for index in routed.layer_indexes():
         net = shape.property("net")
         if net in names:
             found.add(net)
-            net_shapes[layer_name].insert(shape.polygon.transformed(scale))
-if len(names - found) > len(names) // 10:
-    sys.exit(f"{len(names - found)} of {len(names)} keep-out nets have no wires in {args.def_file}")
+            net_shapes[names[net]][layer_name].insert(shape.polygon.transformed(scale))
+if len(set(names) - found) > len(names) // 10:
+    sys.exit(f"{len(set(names) - found)} of {len(names)} keep-out nets have no wires in {args.def_file}")
+margins = {kind: (args.sram_keepout, args.sram_keepout) if kind == "sram" else (args.keepout, args.adjacent_keepout)
+           for kind in kinds}
 counts = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
-log(f"keep-out nets: {counts}, {len(found)} routed, {args.keepout} um on their own and adjacent layers")
+log(f"keep-out nets: {counts}, {len(found)} routed; margins on their own layer and the adjacent ones {margins}")
 
 
 def fill(region, number, patterns, space, name):
@@ -209,15 +217,21 @@ for position, layer_name in enumerate(STACK):
     if in_macros:
         blocked += macro_region.sized(um(MACRO_MARGIN))
     for neighbour in STACK[max(position - 1, 0):position + 2]:
-        blocked += net_shapes[neighbour].sized(um(args.keepout))
-    allowed = die.sized(-um(to_drawn)) - pll.sized(um(to_drawn)) - blocked
-    record(layer_name, number, fill(allowed.flatten().merged(), number, patterns, space, layer_name))
+        for kind, (own, adjacent) in margins.items():
+            margin = own if neighbour == layer_name else adjacent
+            if margin > 0:
+                blocked += net_shapes[kind][neighbour].sized(um(margin))
+    allowed = (die.sized(-um(to_drawn)) - pll.sized(um(to_drawn)) - blocked).flatten().merged()
+    log(f"{layer_name}: {allowed.area() * dbu * dbu:.0f} um2 open to fill")
+    record(layer_name, number, fill(allowed, number, patterns, space, layer_name))
 
 # Activ, then GatPoly where Activ fill did not fit
 blocked = (cell_region + macro_region).sized(um(CELL_MARGIN)) + pll.sized(um(CELL_MARGIN))
 for number, space in FRONT_SPACES:
     blocked += layer_region(number, top_only=True).sized(um(space))
-blocked += net_shapes["Metal1"].sized(um(args.keepout))
+for kind, (own, adjacent) in margins.items():
+    if own > 0:
+        blocked += net_shapes[kind]["Metal1"].sized(um(own))
 allowed = (die.sized(-um(CELL_MARGIN)) - blocked).flatten().merged()
 placed = fill(allowed, ACTIV, ACTIV_PATTERNS, ACTIV_SPACE, "Activ")
 record("Activ", ACTIV, placed)

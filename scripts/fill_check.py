@@ -13,7 +13,9 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--nets", required=True)
 parser.add_argument("--outline", required=True)
 parser.add_argument("--macros", nargs="+", required=True)
-parser.add_argument("--keepout", type=float, default=2.0)
+# clock nets: distance on the wire's own layer and on the layers next to it
+parser.add_argument("--keepout", type=float, default=1.0)
+parser.add_argument("--adjacent-keepout", type=float, default=0.5)
 args = parser.parse_args()
 
 FILLER = 22
@@ -61,7 +63,9 @@ if all(region.is_empty() for region in fill.values()):
     sys.exit(f"error: {args.gds} holds no fill")
 
 # keep-out nets' wires from the DEF
-names = {line.split()[1] for line in open(args.nets) if line.strip()}
+names = {line.split()[1] for line in open(args.nets) if line.strip() and line.split()[0] == "clock"}
+if not names:
+    sys.exit(f"error: no clock net in {args.nets}")
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
@@ -91,11 +95,11 @@ findings += [(f"{name} fill over a cell outline", fill[name].interacting(cells).
 findings += [(f"{name} fill over a macro", fill[name].interacting(macros).count()) for name in MACRO_LAYERS]
 
 # the keep-out is kept if no fill comes within it, less one grid step
-reach = um(args.keepout) - um(0.005)
 for net_layer, neighbours in NEIGHBOURS.items():
-    zone = wires[net_layer].sized(reach)
     for name in neighbours:
-        findings.append((f"{name} fill within {args.keepout} um of a keep-out net on {net_layer}",
+        distance = args.keepout if name == net_layer else args.adjacent_keepout
+        zone = wires[net_layer].sized(um(distance) - um(0.005))
+        findings.append((f"{name} fill within {distance} um of a clock net on {net_layer}",
                          fill[name].interacting(zone).count()))
 
 print(f"fill of {args.gds}: " + ", ".join(f"{name} {region.count()}" for name, region in fill.items()))

@@ -143,7 +143,7 @@ module top_smoke_tb;
       fail("state clear never finished");
     end
     apb(0, 12'h000, 0, rdata, err);
-    if (rdata != 32'h5246_4301) begin
+    if (rdata != 32'h5246_4302) begin
       fail("ID");
     end
 

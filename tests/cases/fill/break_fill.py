@@ -38,8 +38,8 @@ for instance in top.each_inst():
         top.shapes(filler(5)).insert(db.Box(instance.bbox().center(), instance.bbox().center()).enlarged(um(0.5), um(0.5)))
         break
 
-# Metal2 fill 1 um beside a wire of a keep-out net
-names = {line.split()[1] for line in open(args.nets) if line.strip()}
+# Metal2 fill 0.5 um beside a wire of a clock net
+names = {line.split()[1] for line in open(args.nets) if line.strip() and line.split()[0] == "clock"}
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
@@ -51,7 +51,7 @@ routed = db.Layout()
 routed.read(args.def_file, options)
 wire = next(shape.bbox() for index in routed.layer_indexes() if routed.get_info(index).layer == 10
             for shape in routed.top_cell().shapes(index).each() if shape.property("net") in names)
-beside = um(1.0) + wire.right
+beside = um(0.5) + wire.right
 top.shapes(filler(10)).insert(db.Box(beside, wire.center().y - um(0.5), beside + um(1), wire.center().y + um(0.5)))
 
 # fill in a cell of its own below the top
