@@ -125,10 +125,11 @@ clk_apb     20.0         1.81 / 1.13 / 0.75        tree from the pin
 =========== ============ ========================= ===========================================
 
 The latencies are the mean arrival at the registers, from the clock pin and through the root
-gate, as sign-off measured them on the routed layout. The timing views carry the same delays,
-so the chip's tree is balanced against them and stays within the insertion delay of 2.7 ns
-that the specification allows the block. The SRAM clock pins are clocked up to 0.5 ns ahead
-of the registers to meet the SRAMs' input hold.
+gate, as sign-off measured them on the routed layout of release 1.1. Release 1.2 pads every tree
+to the gated trees of the engine, so its latencies are higher, and its release record gives
+them. The timing views carry the same delays, so the chip's tree is balanced against them and
+stays within the insertion delay of 2.7 ns that the specification allows the block. The SRAM
+clock pins are clocked about 0.3 ns ahead of the registers to meet the SRAMs' input hold.
 
 Resets and modes
 ----------------
@@ -175,17 +176,16 @@ pattern as Metal1 would take it over the 60% global maximum.
 Keep-out of clock nets and SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Fill keeps 2.0 um from every wire of a clock net and of an SRAM input net, on the wire's own
-layer and on the layers above and below it, Activ and GatPoly counting as the layers under
-Metal1. flow/fill_nets.tcl lists these nets from the final DEF: the timer's clock network and
-every net that the tree builder marked as a clock (836 nets), and every net on an input pin of
-an SRAM (1,245 nets).
+Fill keeps 1.0 um from every wire of a clock net on the wire's own layer and 0.5 um on the
+layers above and below it, Activ and GatPoly keeping 1.0 um from clock wires on Metal1.
+flow/fill_nets.tcl lists these nets from the final DEF: the timer's clock network and every net
+that the tree builder marked as a clock (1,710 nets in release 1.2, 836 in release 1.1). It also
+lists every net on an input pin of an SRAM, which keeps only the drawn spacing of 0.43 um.
 
 Sign-off extracts the routed database, not the GDS, so its parasitics do not include fill. The
-fast-corner hold margin (0.038 ns at the release, run 0013) has to absorb what fill adds to the
-clock branches. The
-sidewall coupling between a wire and a fill edge at distance s is about e0 er t / s, with the
-metal thickness t of 0.45 um and er of about 4.1:
+fast-corner hold margin (0.038 ns at release 1.0, run 0013) has to absorb what fill adds to the
+clock branches. The sidewall coupling between a wire and a fill edge at distance s is about
+e0 er t / s, with the metal thickness t of 0.45 um and er of about 4.1:
 
 ======== ==============
 s (um)   Per side
@@ -195,18 +195,24 @@ s (um)   Per side
 2.0      0.008 fF/um
 ======== ==============
 
-With fill at the kit's spacing, 18.6 mm of the block's 88.2 mm of clock wiring would have fill
-within 0.5 um, and the worst clock net (clknet_1_0_0__00619_) would have 353 um of wire within
-1 um. That adds about 13 fF to one branch, 3 ps behind an sg13g2_buf_8 and 12 ps behind an
-sg13g2_buf_2 at the fast corner (0.22 and 0.89 ns/pF). A launch and capture pair whose branches
-split over two or three such nets can lose a third of the hold margin. At 2.0 um the coupling
-is a fifth of that, a few picoseconds at most on any path. The layers above and below lie about
-0.55 um away, so a fill edge 2.0 um to the side of a wire is about 2.1 um from it, and the same
-distance serves there. The SRAM inputs keep the same distance, because floating fill between
-two wires also couples them, and their hold at the SRAM pins is the block's tightest.
+With fill at the kit's spacing on the layout of release 1.0, 18.6 mm of the block's 88.2 mm of
+clock wiring would have had fill within 0.5 um, and the worst clock net (clknet_1_0_0__00619_)
+353 um of wire within 1 um. That adds about 13 fF to one branch, 3 ps behind an sg13g2_buf_8
+and 12 ps behind an sg13g2_buf_2 at the fast corner (0.22 and 0.89 ns/pF), and a launch and
+capture pair whose branches split over two or three such nets can lose a third of the hold
+margin. At 1.0 um the coupling is about 40% of that at 0.43 um, a few picoseconds on such a
+branch. The layers above and below lie about 0.55 um away, so a fill edge 0.5 um to the side of
+a wire on them is about 0.75 um or more from it.
 
-The keep-out costs little fill: 17,000 um2 on Metal2 and 47,000 um2 on Metal4, the layers most
-used by the clock trunks and the SRAM buses.
+The SRAM input nets keep only the drawn spacing, at which fill couples 0.038 fF/um per side.
+The flow repairs the paths into the SRAMs with 0.1 ns more hold margin than the other paths,
+which covers that coupling. The margin is a hold uncertainty on the SRAM clock pins in the flow
+alone, and the delivered constraints are unchanged.
+
+Until release 1.1 both kinds of net kept 2.0 um on all three layers. The gated clock trees of
+release 1.2 add clock wiring, and with that keep-out Metal2 reached 34.95% on the 1.2 layout,
+under the kit's global minimum of 35%. On the same layout the Metal2 fill is 181,000 um2 with
+the old keep-out and 197,550 um2 with the new one.
 
 Densities
 ~~~~~~~~~
@@ -214,7 +220,8 @@ Densities
 scripts/density.py reads the kit's density values and judges each filled layer over the die and
 in every 800 um window stepped by 400 um, with the last row and column of windows on the die's
 top and right edges, as the kit's density deck places them. ``make density`` runs it on the
-filled GDS, and ``make density-bad`` on the merged GDS without fill, which must fail.
+filled GDS, and ``make density-bad`` on the merged GDS without fill, which must fail. The table
+gives the figures of releases 1.0 and 1.1, and the release record those of release 1.2.
 
 =========== ================= ================= ================ ===========================
 Layer       Without fill      With fill         Lowest window    Kit's range (global, local)
@@ -230,10 +237,11 @@ TopMetal1   15.3%             42.5%             -                25-70%
 TopMetal2   0%                0%                -                the chip's
 =========== ================= ================= ================ ===========================
 
-Metal2 meets its global minimum by 0.04 point (35.04% in releases 1.0 and 1.1). The SRAMs, two
+In releases 1.0 and 1.1 Metal2 met its global minimum by 0.04 point (35.04%). The SRAMs, two
 thirds of the die, hold 39% to 41% Metal2 of their own, and outside them the routing leaves
 little room once the spacing to every wire is kept, so a change that adds Metal2 routing can tip
-it either way.
+it either way. The clock trees of release 1.2 took it under with the old keep-out, which is why
+the keep-out is now narrower (see above).
 
 Metal5 and TopMetal1 are filled over the SRAMs, whose layouts end at Metal4, as the block's own
 straps on those layers are. Without that fill Metal5 reaches only 22.4% and TopMetal1 22.0%,
@@ -243,9 +251,9 @@ The kit's density deck on the filled GDS passes every rule but TM2.c, the 25% gl
 TopMetal2, which only the chip's straps and fill can meet. Sign-off therefore runs without the
 density rules ([decks] density is left off), and scripts/density.py judges the block's layers.
 
-``make fill-check`` holds the filled GDS to the rules of this section: no fill within 2.0 um of
-a keep-out net on the layers named above, none in the PLL keep-out, on TopMetal2 or below the
-top cell, no Activ or GatPoly over a cell, and none over an SRAM below Metal5.
+``make fill-check`` holds the filled GDS to the rules of this section: no fill within the
+keep-out of a clock net on the layers named above, none in the PLL keep-out, on TopMetal2 or
+below the top cell, no Activ or GatPoly over a cell, and none over an SRAM below Metal5.
 ``make fill-check-bad`` breaks each rule once in a copy of the filled GDS.
 
 Engineering changes
@@ -255,9 +263,10 @@ A change after the release is made on the routed database, so that every cell st
 was signed off. The flow's last layout stage, 14_eco, reads the routed database with its filler
 cells (13_final.odb), applies the committed change list ``eco/changes.json`` and writes the final
 DEF, netlists and parasitics, from which the GDS and the views follow. The list's format is
-given in ``eco/README.rst``. Release 1.0 is the routed database with the empty list
-``eco/release-1.0.json``, whose final DEF equals the routed one. Release 1.1 is the same database
-with the list of its change, described in the design plan under *Release 1.1*.
+given in ``eco/README.rst``. A change is made on release 1.2, which is the routed database with
+the empty list ``eco/release-1.2.json`` and whose final DEF equals the routed one.
+``eco/changes.json`` is empty as well. Release 1.1 was the routed database of release 1.0 with
+the list of its change, described in the design plan under *Release 1.1*.
 
 A functional change is made by metal alone. It reconnects revision ties, spare cells
 (``spare_*``) and existing pins, and the change list sets ``metal_only``, which refuses any
@@ -280,29 +289,30 @@ The procedure for a change is:
    ``flow/route.mk``), and run the checks below on it: the base layers against the released GDS
    for a metal-only change, and the equivalence check against the patched RTL and against the
    RTL as released, which must fail.
-#. Commit the patch as the ``RELEASE_PATCH`` of the Makefile and the list as
-   ``eco/changes.json``, then run ``make final``, ``make views`` and ``make signoff``. The
-   sign-off configuration names the patched RTL (``make release-rtl``) and the change's golden
-   netlist, keeps the same limits, and its [frozen] table starts from the routed DEF of the
-   release. The golden netlist is the release's synthesis with the change made in gates by
-   ``scripts/synth_patch.py`` (``make release-golden``), since a fresh synthesis of the patched
-   RTL (``make release-synth``) restructures the multipliers' registers otherwise, and
-   sign-off's equivalence check left 27 of them undecided against it. Compare the new scan description with the release's (its
-   SHA-256 stands in the release record) and list every difference in the record of the change.
+#. Commit the patch and the list as ``eco/changes.json``, then run ``make final``, ``make
+   views`` and ``make signoff``. Sign-off's function, rtl and equivalence checks must judge the
+   patched RTL, with the same limits, and its [frozen] table starts from the routed DEF of the
+   release. For release 1.1 the configuration named a patched copy of ``rtl/`` and a golden
+   netlist, the release's synthesis with the change made in gates, because a fresh synthesis of
+   the patched RTL restructured the multipliers' registers and sign-off's equivalence check left
+   27 of them undecided against it. The targets that built both (``make release-rtl`` and
+   ``make release-golden``) stand in the tree of the tag release-1.1. Compare the new scan
+   description with the release's (its SHA-256 stands in the release record) and list every
+   difference in the record of the change.
 
 The checks of the stage are run by ``make eco-checks``:
 
 ======================= ===================================================================
 Target                  Check
 ======================= ===================================================================
-eco-unchanged           with the empty list of release 1.0, the final DEF equals 13_final.def
+eco-unchanged           with the empty list of release 1.2, the final DEF equals 13_final.def
 eco-unchanged-bad       a copy of 13_final.def with one SRAM moved by a site must differ
-eco-release-1.0         the GDS and netlist of release 1.0, built with the empty list, have
-                        the SHA-256 of the release record (``eco/release-1.0.sha256``)
-eco-release-1.0-bad     those of release 1.1 must not
-eco-base-layers         the change list of release 1.1 leaves every layer below Metal1 of
-                        the GDS as in release 1.0
-eco-base-layers-bad     a resize (tests/cases/eco/resize.json) must change them
+eco-release             the GDS and netlist of release 1.2, built with the empty list, have
+                        the SHA-256 of the release record (``eco/release-1.2.sha256``)
+eco-release-bad         those of a resize (tests/cases/eco/resize.json) must not
+eco-base-layers         the change list leaves every layer below Metal1 of the GDS as in
+                        release 1.2
+eco-base-layers-bad     a resize must change them
 eco-metal-only-bad      a metal-only list with a resize must be refused
 eco-names-bad           lists that name a missing instance, pin, net or master must be
                         refused by the stage before any edit
@@ -310,11 +320,9 @@ eco-spare-reset-bad     a spare flop taken into use with its reset on the tie mu
                         refused by the list check; the stage must accept a clk_apb reset
                         net for a clk_apb spare flop and refuse a clk_core reset net and a
                         tie (tests/cases/eco/spare_flop_reset_*.json)
-eco-equivalence         the final netlist of release 1.1 equals the RTL with
-                        ``eco/release-1.1.patch``
-eco-equivalence-bad     the same netlist against the RTL of release 1.0 must fail
-eco-golden-equivalence  the golden netlist (``make release-golden``) equals the RTL with
-                        ``eco/release-1.1.patch``; ``-bad``: not the RTL of release 1.0
+eco-equivalence         the final netlist equals the RTL of ``rtl/``
+eco-equivalence-bad     the same netlist against ``rtl/`` with ``eco/release-1.1.patch``
+                        taken out, whose counters wrap, must fail
 ======================= ===================================================================
 
 The base layers are every layer of the GDS outside the metal stack (Metal1 to TopMetal2, their
@@ -322,8 +330,9 @@ vias, MIM and Passiv), compared by an XOR of the flattened shapes. On this block
 and GatPoly with their fill, Cont, pSD, NWell, DigiBnd, SRAM, Recog, prBoundary and TEXT, whose
 labels are not compared. Each variant is filled as the release is before the comparison.
 
-The lists name pins and nets of the 1.0 layout, so they must be written again whenever the
-block is laid out anew.
+A list names pins and nets of one layout, so it must be written again whenever the block is
+laid out anew. The list of release 1.1 holds only for the 1.0 layout and stands in the tree of
+the tag release-1.1.
 
 Releases
 --------
@@ -333,11 +342,11 @@ Each release is tagged in the repository.
 =========== ============= ======== ============== ==================================================
 Release     Tag           Commit   Sign-off runs  Content
 =========== ============= ======== ============== ==================================================
-1.0         release-1.0   53e8e63  0013, 0014     the routed database with the empty list
-                                                  ``eco/release-1.0.json``
-1.1         release-1.1   8419302  0015, 0016     the same database with ``eco/changes.json``, made
-                                                  by metal alone: OVERFLOW_COUNT and BYPASS_COUNT
-                                                  saturate at 0xFFFF and the revision byte is 0x02
+1.0         release-1.0   53e8e63  0013, 0014     the routed database with an empty change list
+1.1         release-1.1   8419302  0015, 0016     the same database with the change list of its
+                                                  tag, made by metal alone: OVERFLOW_COUNT and
+                                                  BYPASS_COUNT saturate at 0xFFFF and the revision
+                                                  byte is 0x02
 =========== ============= ======== ============== ==================================================
 
 A release is built from a clean checkout of its tag by ``make views``, then signed off by ``make
@@ -347,10 +356,16 @@ build/signoff_release``. At the default 8 threads ``make views`` takes about ten
 written to ``build/handoff``, and the records of runs 0014 and 0015 list its files with their
 sizes and SHA-256. The LEF and the constraints of 1.1 equal those of 1.0.
 
-The RTL of release 1.1 is ``rtl/`` with ``eco/release-1.1.patch``, which ``make release-rtl``
-writes to ``build/release``. Sign-off's function, rtl and equivalence checks judge it. The
-change and its reason are given in the design plan under *Release 1.1*, and the record of run
-0015 lists the spare cells that it used.
+Releases 1.0 and 1.1 are no longer built from the current tree, only from their tags
+(release-1.0 or release-1.1)::
+
+    git checkout release-1.1
+    make views
+
+The RTL of release 1.1 is the RTL of 1.0 with ``eco/release-1.1.patch``, which ``make
+release-rtl`` at the tag release-1.1 writes to ``build/release``. Sign-off of 1.1 judged it in
+its function, rtl and equivalence checks. The change and its reason are given in the design plan
+under *Release 1.1*, and the record of run 0015 lists the spare cells that it used.
 
 A checkout of release 1.1 also builds the layout of 1.0 (``make
 build/flow/eco/release_1_0/final/gowanda_rfc.gds``), and ``make eco-release-1.0`` shows its GDS
@@ -360,3 +375,9 @@ need a checkout of release-1.0.
 The commits from 8419302 to 46a12de change documents and comments, the density report's
 precision, the release 1.0 check (which now compares the netlist too) and the reasons in the
 change list. None of them reaches the layout of release 1.1.
+
+Release 1.2 is a new layout of every layer with the function, register map and ports of 1.1,
+on its outline, macro places, pins, pin order and supply grid (see the design plan under
+*Release 1.2*). It is built from the current tree with the empty list ``eco/release-1.2.json``,
+and its GDS and netlist checksums are in ``eco/release-1.2.sha256``. The ID register reads
+0x52464302 as in 1.1, so the release record, not the register, tells the two layouts apart.

@@ -247,7 +247,7 @@ Registers
      - RO
      - 31:0
      - 0x52464302
-     - Bits 31:8 identify the block (0x524643). Bits 7:0 are the revision, 0x02 in release 1.1 (0x01 in release 1.0), which a metal-only change may alter.
+     - Bits 31:8 identify the block (0x524643). Bits 7:0 are the revision, 0x01 in release 1.0 and 0x02 in releases 1.1 and 1.2, which a metal-only change may alter. The revision names the function that software sees. Release 1.2 is a new layout of the function of 1.1, so it keeps the revision and CAPABILITY keeps its value, and the release record tells the layouts apart.
    * - 0x004
      - CTRL
      - RW

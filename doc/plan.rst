@@ -79,7 +79,7 @@ Clocks
      - tester, on all three clock pins, scan shift only
      - gates held open
 
-The functional clocks are mutually asynchronous. Each stoppable clock passes through one root gate (rfc_clock_gate around sg13g2_slgcp_1) beside its pin. The gate enable comes from a register on the ungated clock, so it changes only just after a rising edge, while the gate's latch is closed, and every gated pulse is a whole pulse of the source clock. The test enable of both gates is scan_en. Inside the engine, further gates clock each pipeline stage only when it takes an operation (see *Power*). The stop controllers, the reset synchronizers, the window responder, core_accepting, the quiet report and the engine-path state run on the ungated clocks. Everything else of clk_core and clk_fft runs on the gated clocks.
+The functional clocks are mutually asynchronous. Each stoppable clock passes through one root gate (rfc_clock_gate around sg13g2_slgcp_1) beside its pin. The gate enable comes from a register on the ungated clock, so it changes only just after a rising edge, while the gate's latch is closed, and every gated pulse is a whole pulse of the source clock. The test enable of both gates is scan_en. Inside the engine, further gates clock each pipeline stage only when it takes an operation, and the layout clones each of them once for every trunk leaf near its registers (see *Power*). The stop controllers, the reset synchronizers, the window responder, core_accepting, the quiet report and the engine-path state run on the ungated clocks. Everything else of clk_core and clk_fft runs on the gated clocks.
 
 Resets
 ======
@@ -341,7 +341,7 @@ Eight scan chains, each inside one clock domain and balanced within it, so no lo
 Identification
 ==============
 
-The ID register reads 0x524643 in bits 31:8 and the revision in bits 7:0 (0x01 in release 1.0, 0x02 in release 1.1). Each revision bit comes from one tie cell of its own in rfc_revision, a wrapper that synthesis keeps and the layout leaves in place and untouched, so a later revision can be set by a metal-only change. A bit is changed by moving its load from its own tie cell to a tie cell of the other level, either a revision bit's or one of the spare ties beside the register bank. Release 1.1 swapped the loads of bits 0 and 1, so the tie named gen_bit[0] now drives bit 1 and the one named gen_bit[1] drives bit 0; a later change follows the load, not the tie's name.
+The ID register reads 0x524643 in bits 31:8 and the revision in bits 7:0 (0x01 in release 1.0, 0x02 in releases 1.1 and 1.2). Each revision bit comes from one tie cell of its own in rfc_revision, a wrapper that synthesis keeps and the layout leaves in place and untouched, so a later revision can be set by a metal-only change. A bit is changed by moving its load from its own tie cell to a tie cell of the other level, either a revision bit's or one of the spare ties beside the register bank. Release 1.1 swapped the loads of bits 0 and 1 on the 1.0 layout, so there the tie named gen_bit[0] drives bit 1 and the one named gen_bit[1] drives bit 0. Release 1.2 is synthesized from RTL whose revision is 0x02, so each of its ties drives the bit of its own name. A change follows the load, not the tie's name.
 
 The CAPABILITY register gives MULT_COUNT and the line count as built (see *Registers* in the interface specification), so that driver software and the testbench read the update rate's factor from the design itself.
 
@@ -396,7 +396,9 @@ The spare flops do not join the scan chains. A chain through a spare flop would 
 Engineering changes
 ===================
 
-The flow's last layout stage (14_eco) applies a committed change list, eco/changes.json, to the routed database. It takes timing changes (resizing a named instance, inserting a buffer on a named net for named loads) and functional changes (connecting or disconnecting pins of spare cells, revision ties and existing cells). A Python script checks the list and turns it into OpenROAD commands, and the stage refuses a list that names a missing instance, pin, net or master, or that takes a spare flop into use without moving its reset input to a domain reset. With the metal-only switch set, it also refuses any change that adds, removes, resizes or moves a cell, and a check compares every layer below Metal1 of the new GDS with the release's. The stage then re-routes the changed nets incrementally, extracts parasitics, and writes the final DEF, netlist and parasitics, from which the GDS, fill and views follow. The list of release 1.0 is empty, and the stage then re-routes nothing, so its DEF equals the routed stage's DEF line for line apart from the header. Release 1.1 is described below. After a change, the scan description is generated again and compared with the release's, and every difference is listed in the change's record. The procedure for a change, from an RTL patch to sign-off, is given in the integration notes.
+The flow's last layout stage (14_eco) applies a committed change list, eco/changes.json, to the routed database. It takes timing changes (resizing a named instance, inserting a buffer on a named net for named loads) and functional changes (connecting or disconnecting pins of spare cells, revision ties and existing cells). A Python script checks the list and turns it into OpenROAD commands, and the stage refuses a list that names a missing instance, pin, net or master, or that takes a spare flop into use without moving its reset input to a domain reset. With the metal-only switch set, it also refuses any change that adds, removes, resizes or moves a cell, and a check compares every layer below Metal1 of the new GDS with the release's. The stage then re-routes the changed nets incrementally, extracts parasitics, and writes the final DEF, netlist and parasitics, from which the GDS, fill and views follow. After a change, the scan description is generated again and compared with the release's, and every difference is listed in the change's record. The procedure for a change, from an RTL patch to sign-off, is given in the integration notes.
+
+A change is made on release 1.2. The flow variant release_1_2 is its routed database with the empty list eco/release-1.2.json, and its GDS and netlist must have the SHA-256 of the release record eco/release-1.2.sha256 (make eco-release), which a resized layout must not (make eco-release-bad). With an empty list the stage re-routes nothing, so its DEF equals the routed stage's DEF line for line apart from the header. make eco-base-layers compares the base layers of the final GDS with those of release 1.2. make eco-equivalence proves the final netlist equal to rtl/, and make eco-equivalence-bad must find it different from rtl/ without the saturating counters of release 1.1. Releases 1.0 and 1.1 are no longer built from this tree but from their tags (git checkout release-1.0 or release-1.1, then make views). Release 1.1, the one change made so far, is described below.
 
 Release 1.1
 ===========
@@ -405,7 +407,7 @@ Release 1.1 makes OVERFLOW_COUNT and BYPASS_COUNT saturate at 0xFFFF and sets th
 
 Reason. In release 1.0 both counters wrap at 16 bits. At the highest word rate, one tone word every other clk_fft cycle (70.656 MHz / 2 = 35.3 M words/s), a counter wraps every 65,536 / 35.3 M = 1.86 ms, and with force_bypass every word counts, so driver software that reads the counters at any longer interval cannot tell a small count from a wrapped one. A saturated count tells it that the interval was too long.
 
-RTL. The change is the patch eco/release-1.1.patch against rfc_input and rfc_regs. In rfc_input, the binary count and its Gray-coded copy of each counter load only while the count is not 0xFFFF (the new signals overflow_count_full and bypass_count_full are the AND of the count's 16 bits); overflow_toggle still toggles on every overflow. Both counters stay in the clk_fft register that rst_por_n alone clears, and the Gray copy of a saturated count holds 0x8000, so the clk_apb synchronizers see a constant. In rfc_regs the ID constant becomes 0x52464302. Sign-off's function checks and its rtl and equiv checks judge the patched RTL.
+RTL. The change is the patch eco/release-1.1.patch against rfc_input and rfc_regs. In rfc_input, the binary count and its Gray-coded copy of each counter load only while the count is not 0xFFFF (the new signals overflow_count_full and bypass_count_full are the AND of the count's 16 bits); overflow_toggle still toggles on every overflow. Both counters stay in the clk_fft register that rst_por_n alone clears, and the Gray copy of a saturated count holds 0x8000, so the clk_apb synchronizers see a constant. In rfc_regs the ID constant becomes 0x52464302. Sign-off of release 1.1 judged the patched RTL in its function checks and its rtl and equiv checks.
 
 Metal only. Masks for the base layers of release 1.0 exist, so the change is made by metal alone on the 1.0 routed database: it adds, removes, resizes and moves no cell, and uses spare cells of the clk_fft input region and nets that the 1.0 netlist already has. The 1.0 netlist computes each counter's increment as a carry chain whose term for bits 14:0 is one net (_25047_ for the overflow count, _25002_ for the bypass count, both free of the count enables), and each counter's enable is one net or a pair of nets that feeds the count and its Gray copy through buffers. The change builds the saturated enable from spare gates and moves the enable's loads, except the overflow toggle, to it:
 
@@ -447,7 +449,14 @@ Metal only. Masks for the base layers of release 1.0 exist, so the change is mad
 
 The other loads of _24526_ and _24533_ (the bypass word and bypass_valid) and of net2076 stay where they are. The longest new wires are eco_byp_full between the two groups (about 320 um), the new branches of u_input.overflow_count[15] and _25047_ to spare_input_0_nand_0 (about 210 and 190 um), eco_ovf_n (about 175 um) and the eco_ovf_count tree (about 200 um). At the antenna rule's worst case, a whole run on one layer at minimum width, eco_byp_full reaches a ratio of about 140 against the limit of 200, so the group's diode is not used. The stage's antenna report and the slack through the changed nets are read for the change's record. The revision byte is changed as in *Identification*: the load of revision bit 0 moves to the tie-low cell of bit 1 and the load of bit 1 to the tie-high cell of bit 0. Net and pin names are those of the 1.0 netlist, so the list holds only for the 1.0 layout. The spare flops are not used, so the scan chains and the clock trees stay as released.
 
-Checks. The function checks run on the patched RTL, and a directed bench run drives each counter past 65,535 events and reads it over APB, after further events, after each domain reset alone and after rst_por_n; it fails on the 1.0 netlist. The layout checks show the base layers of the 1.1 GDS equal to those of the 1.0 GDS, the 1.0 GDS built from this tree equal to the release record, and the 1.1 netlist equivalent to the patched RTL and not to the 1.0 RTL. The change is signed off under a configuration whose [frozen] table starts from the 1.0 routed database. Its golden netlist, against which sign-off's equivalence check compares the final netlist, is the 1.0 synthesis with the change made in gates (each count and Gray register holds while its count is 0xFFFF, and the revision loads are swapped). The final netlist is proved equal to the patched RTL by the project's equivalence check, so the golden netlist equals it too. The procedure is that of the integration notes under *Engineering changes*.
+Checks. The function checks run on the patched RTL, and a directed bench run drives each counter past 65,535 events and reads it over APB, after further events, after each domain reset alone and after rst_por_n; it fails on the 1.0 netlist. The layout checks show the base layers of the 1.1 GDS equal to those of the 1.0 GDS, the 1.0 GDS built from the tree of release 1.1 equal to the release record, and the 1.1 netlist equivalent to the patched RTL and not to the 1.0 RTL. The change was signed off under a configuration whose [frozen] table started from the 1.0 routed database. Its golden netlist, against which sign-off's equivalence check compared the final netlist, was the 1.0 synthesis with the change made in gates (each count and Gray register holds while its count is 0xFFFF, and the revision loads are swapped). The final netlist was proved equal to the patched RTL by the project's equivalence check, so the golden netlist equals it too. The procedure is that of the integration notes under *Engineering changes*.
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of every layer with the function, register map and ports of release 1.1, made to lower the power by gating the engine's clocks (see *Power*). Its RTL holds the change of 1.1, so eco/release-1.1.patch is kept only as the record of that change and as the bad case of two checks, make eco-equivalence-bad and make bench-saturation-bad, which apply it in reverse. The ID register and CAPABILITY keep their values (see *Identification*).
+
+The outline, the macro places, the pins, the pin order and the supply grid are those of 1.1. make release-1.1-def builds the routed DEF of 1.1 from the tag release-1.1. Sign-off's [frozen] table holds the ports, pins, pin order and outline to it, and make floorplan-release compares the macro places, the die area and the supply grid with it. The change list eco/changes.json is empty, so the ECO stage passes the routed 1.2 layout through unchanged, and the netlist that sign-off's equivalence check compares with the RTL (files.synth) is again a fresh synthesis of rtl/.
 
 Power
 =====
@@ -498,12 +507,79 @@ Measure. Each engine stage is clocked through a clock gate of its own, enabled b
 
 Clock gates. Every gate is rfc_clock_gate, a latch-based gate cell whose test enable is scan_en, so scan shift clocks every register. The enables are registers on gclk_core (valid, group) or the sequencer's issue register, with at most a comparator and an OR between the register and the gate. A gate's enable is timed against the gate's clock pin at the slow corner for setup and at the fast corner for hold, and sign-off's timing check includes these clock gating checks. The gate's clock pin is about one gate delay and the depth of its subtree (about 1.0 ns at the slow corner) earlier than the registers that launch the enable, so the hold check has that much in hand, and the setup check loses it from a period of 11.764 ns. Hold repair treats the gating checks like any other hold check. A domain reset clears the valid chain asynchronously. An enable that falls while the clock is low is taken by the latch before the next rising edge, and one that falls while the clock is high changes nothing until the clock falls, so the gated clock never carries a partial pulse. The engine is empty before clk_core stops, so every engine gate is closed during a stop, and the first operation after the restart opens them stage by stage. Window accesses and state clear steps pass through the same stages with their valid bits, so they open the same gates.
 
-Clock tree. The registers of one stage are spread over the whole engine, so the tree below a gate is about five buffer levels deep, about 1.0 ns at the slow corner, against 0.2 to 0.6 ns below a trunk leaf's tap. A gate hung on a trunk leaf (1.13 ns) would put its registers at about 2.4 ns, 0.6 ns after the latest ungated register, and padding the rest up to it would take the insertion delay to about 2.6 ns after routing. The gates therefore take their clock from a buffer of their own on the trunk's first buffer (0.67 ns at the gate pins), which puts their registers at 1.9 to 2.2 ns. The tree below every gate, like every tap's, is then padded at its root to the latest register tree, about 2.2 ns before routing, so the insertion delay stays near 2.35 ns after routing, inside the limit of 2.7 ns, and the skew among the registers is that of the padding's tolerance (0.1 ns) and the routing.
+Clock tree. The registers of one gate are spread over the whole engine, which lies along the central channel, so a single tree below a gate came out about five buffer levels deep and its registers 0.6 ns after those of the trunk's taps. Feeding the gates from a buffer of their own on the trunk's first stage still left them 0.4 ns late, and the 18 trees across the channel overflowed the global route. The clock tree stage therefore clones each engine gate once for every trunk leaf that is nearest in x to some of its registers. A group of fewer than 12 registers (gate_group_min in flow/route_settings.tcl) joins the larger of the neighbouring leaves' groups. Each clone takes the gate's enable and test enable, is placed at the centre of its registers and is clocked from a tap on its leaf, so its tree is as local as a tap's. The 18 gates of the RTL become 85 gate cells, 87 in the netlist with the two root gates.
+
+Every root below the trunk (the taps, the gates and their clones, and the buffer of the ungated registers) is padded with delay cells up to the latest register tree, and clk_fft and clk_apb are padded to the same latency. The clock tree stage balances the roots on wires estimated from the placement, and the global route stage balances them once more on the global routes, both with flow/clock_balance.tcl. The second balance is needed because on the routes the gates' trees came out up to 0.3 ns later than the taps' trees, and the clk_core skew was 0.54 ns.
+
+The SRAM taps lead the registers by 0.3 ns (macro_clock_lead, 0.4 ns in release 1.1), so that the skew, which counts the SRAM clock pins, stays under 0.5 ns. The hold that the smaller lead costs at the SRAM inputs is recovered by repairing the paths into the SRAMs with 0.1 ns more hold margin than the others (sram_hold_margin). The flow applies it as a hold uncertainty on the SRAM clock pins, and the delivered constraints are unchanged. The general hold margin of the repair is 0.07 ns (0.1 ns in release 1.1). With 0.1 ns and the gates, hold repair added over 1,000 buffers, most of them on the direct register-to-register paths between neighbouring stage trees and on scan paths, and the global route overflowed.
+
+make clock-tree on the flow's final database gives at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Skew (ns), 1.1
+     - Skew (ns), 1.2
+     - Insertion (ns), 1.1
+     - Insertion (ns), 1.2
+   * - clk_core
+     - 0.575
+     - 0.404
+     - 1.995
+     - 2.446
+   * - clk_fft
+     - 0.188
+     - 0.241
+     - 1.861
+     - 2.456
+   * - clk_apb
+     - 0.075
+     - 0.139
+     - 1.842
+     - 2.379
+
+The insertion delay is higher than in release 1.1 because every tree is padded to the gated trees, and it stays inside the limit of 2.7 ns.
+
+Result. On the layout of release 1.2, with the same workload activity, the power is 23.06 mW, 28.7% below the 32.33 mW of release 1.1, against the goal of at most 27.48 mW. The figures below come from a flow build of that layout before sign-off, with sign-off's power check run alone. The release record gives the signed-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - registers
+     - 18.02
+     - 10.44
+   * - clock tree
+     - 6.85
+     - 7.54
+   * - combinational
+     - 5.03
+     - 3.11
+   * - SRAMs
+     - 2.42
+     - 1.95
+   * - leakage
+     - 0.02
+     - 0.015
+   * - total
+     - 32.33
+     - 23.06
+   * - engine pipeline registers
+     - 9.65
+     - 3.20
+   * - multipliers with product registers
+     - 4.61
+     - 2.37
+
+The clock tree takes more than in release 1.1 because it now holds the engine gates, their clones and the balance pads.
 
 Fill
 ====
 
-The block is filled on the layers that it owns: Activ and GatPoly outside the standard cells, and Metal1 to Metal5 and TopMetal1 wherever their spacing rules allow. TopMetal2 belongs to the chip. No layer is filled inside the PLL keep-out, and Metal1 to Metal4, which the SRAMs use, are not filled over a macro's footprint. Metal5 and TopMetal1 are filled over the SRAMs, since without that they stay far under their density minimum. Fill is added to the GDS by a scripted stage after the merge, on the kit's filler layers, in tiles sized by the kit's filler rules. The clock nets are taken from the routed database, and fill keeps 2 um from their wires on the wire's own layer and on the layers directly above and below, so the coupling that fill adds to a clock net is a small fraction of its wire capacitance and does not eat the fast-corner hold margin. The SRAM input nets keep the same distance. Sign-off extracts the routed database, not the GDS, so its parasitics do not include fill. The added coupling at these distances is estimated in the integration notes.
+The block is filled on the layers that it owns: Activ and GatPoly outside the standard cells, and Metal1 to Metal5 and TopMetal1 wherever their spacing rules allow. TopMetal2 belongs to the chip. No layer is filled inside the PLL keep-out, and Metal1 to Metal4, which the SRAMs use, are not filled over a macro's footprint. Metal5 and TopMetal1 are filled over the SRAMs, since without that they stay far under their density minimum. Fill is added to the GDS by a scripted stage after the merge, on the kit's filler layers, in tiles sized by the kit's filler rules. The clock nets are taken from the routed database, and fill keeps 1.0 um from their wires on the wire's own layer and 0.5 um on the layers directly above and below, so the coupling that fill adds to a clock net is a small fraction of its wire capacitance and does not eat the fast-corner hold margin. The SRAM input nets keep only the drawn spacing, because the flow repairs the paths into the SRAMs with 0.1 ns more hold margin than the others (see *Power*, Clock tree), which covers the coupling of fill at that spacing. Until release 1.1 both kinds of net kept 2.0 um on all three layers. The gated clock trees of release 1.2 more than double the clock nets, and with the old keep-out Metal2 stayed under its global density minimum. Sign-off extracts the routed database, not the GDS, so its parasitics do not include fill. The added coupling at these distances, and the densities, are given in the integration notes.
 
 Scan hand-off
 =============

@@ -2,13 +2,13 @@ Change list
 ===========
 
 ``changes.json`` is the change list that the flow's last layout stage (14_eco) applies to the
-routed database. It holds the change of release 1.1 (saturating OVERFLOW_COUNT and BYPASS_COUNT,
-revision 0x02), made by metal alone on the routed database of release 1.0, and
-``release-1.1.patch`` is the same change in the RTL. ``release-1.0.json`` is the empty list, with
-which the stage leaves the routed layout as it is and the tree builds release 1.0, whose GDS
-and netlist checksums are in ``release-1.0.sha256``. ``flow/eco_changes.py`` checks a list and writes it as Tcl
-for the stage, and the stage refuses a list that names an instance, pin, net or master that the
-design lacks, or a new name that it already has.
+routed database. It is empty in release 1.2, as is ``release-1.2.json``, the list of the flow
+variant release_1_2, which is the base of every later change. The GDS and netlist checksums of
+that variant are in ``release-1.2.sha256`` (``make eco-release``). ``flow/eco_changes.py``
+checks a list and writes it as Tcl for the stage, and the stage refuses a list that names an
+instance, pin, net or master that the design lacks, or a new name that it already has.
+
+An entry of the list of release 1.1, which named the nets of the 1.0 layout:
 
 .. code-block:: json
 
@@ -48,6 +48,11 @@ Names are those of the final netlist: instances are flat, with the hierarchy joi
 ``u_regs.u_revision.gen_bit[N].gen_high.u_tie`` or ``gen_low.u_tie``, and the spare cells are
 ``spare_*``. Both, and the tie nets, are dont_touch, which the stage lifts for the edit alone.
 
-The RTL change that goes with the list is kept here as a patch against the repository
-(``git diff`` format), which make applies to a copy of ``rtl/`` (``make release-rtl``). The
-procedure, from the patch to sign-off, is in the integration notes under *Engineering changes*.
+The RTL change that goes with a list is kept here as a patch against the repository (``git
+diff`` format), which make applies to a copy of ``rtl/``. ``release-1.1.patch`` is the change of
+release 1.1 (saturating OVERFLOW_COUNT and BYPASS_COUNT, revision 0x02), which the RTL of 1.2
+already holds. It is kept as the record of that change and as the bad case of ``make
+eco-equivalence-bad`` and ``make bench-saturation-bad``, which apply it in reverse. Releases 1.0
+and 1.1, with the list of 1.1, are built from their tags (``git checkout release-1.0`` or
+``release-1.1``, then ``make views``). The procedure, from the patch to sign-off, is in the integration notes under
+*Engineering changes*.
