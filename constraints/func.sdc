@@ -128,22 +128,37 @@ set_false_path -hold -to $async_outputs
 # synchronizer. The bound is the smaller period, so no two Gray bits part by more than one
 # capture cycle. The synchronizer resolves the arrival, so there is no hold check.
 set_max_delay 11.764 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fft]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fft]
 set_max_delay 11.764 -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_fft] -to [get_clocks clk_core]
 
 # crossings between clk_core and clk_apb
 # Configuration and status cross by a request and acknowledge handshake, whose data is stable
 # while the synchronized request travels. The bound is the smaller period. No hold check.
 set_max_delay 11.764 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_max_delay 11.764 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 
 # crossings between clk_fft and clk_apb
 # Counters, status and the stop handshake cross by handshake or into a synchronizer. The bound
 # is the smaller period. No hold check.
 set_max_delay 14.153 -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_apb]
-set_false_path -hold -from [get_clocks clk_fft] -to [get_clocks clk_apb]
 set_max_delay 14.153 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_fft]
-set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_fft]
+
+# hold of the crossings
+# The synchronizers resolve the arrival, so no crossing has a hold check. In scan shift, though,
+# every clock pin carries the one scan clock and each crossing is a path with a hold check, so
+# the layout's repair stages hold every crossing instead to a data path of at least 0.25 ns, more
+# than the skew between the domains' trees at the fast corner.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fft]
+    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_core]
+    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_apb]
+    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_fft]
+} else {
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fft]
+    set_false_path -hold -from [get_clocks clk_fft] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
+    set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_fft] -to [get_clocks clk_apb]
+    set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_fft]
+}

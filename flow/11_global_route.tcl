@@ -42,7 +42,13 @@ foreach inst [[block] getInsts] {
     }
 }
 set latency [balance_roots clk_core $core_roots $core_macros 0.0]
-balance_roots clk_fft [list clk_fft_free u_clkrst.u_fft_gate.u_gate] {} $latency
+set fft_macros {}
+foreach inst [[block] getInsts] {
+    if {[string match clk_fft_tap_u_* [$inst getName]] && ![string match *_pad* [$inst getName]]} {
+        lappend fft_macros [$inst getName]
+    }
+}
+balance_roots clk_fft [list clk_fft_free u_clkrst.u_fft_gate.u_gate] $fft_macros $latency
 # the clk_apb tree's root is the first cell after the pads of the clock tree stage
 set apb_root [[lindex [[[block] findNet clk_apb] getITerms] 0] getInst]
 while {[string match *_pad* [$apb_root getName]]} {
@@ -60,6 +66,9 @@ foreach inst $kept {
 set_dont_touch [get_cells *_pad*]
 estimate_parasitics -global_routing
 
+# Sign-off's slow corner takes the extracted capacitance times 1.12, so slew and capacitance are
+# repaired on the routes with a margin that covers it.
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

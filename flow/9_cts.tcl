@@ -85,7 +85,27 @@ foreach port {clk_core clk_fft} {
     dict set gate_xy $port [list [expr {$core_left + 4}] $pin_y]
 }
 
-# clk_fft and clk_apb: trees from the gate and from the pin
+# clk_fft and clk_apb: trees from the gate and from the pin. The SRAM clock pins of clk_fft get
+# taps of their own straight from the gate, as those of clk_core do from the trunk: inside the
+# gate's tree the tree builder put them up to 0.6 ns ahead of the registers. The taps hang on a
+# buffer beside the gate, which alone drives their long wires to the FIFO rows.
+set fft_macros {}
+set fft_macro_pins {}
+foreach iterm [[dict get $gated_nets clk_fft] getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend fft_macro_pins $iterm
+    }
+}
+if {[llength $fft_macro_pins]} {
+    set fft_macro_feed [add_buffer clk_fft_macro_feed $trunk_master [dict get $gate_xy clk_fft] [dict get $gated_nets clk_fft]]
+}
+foreach iterm $fft_macro_pins {
+    set name clk_fft_tap_[string map {. _ / _} [[$iterm getInst] getName]]
+    set tap [add_buffer $name $macro_tap_master [iterm_xy $iterm] $fft_macro_feed]
+    move_loads [list $iterm] $tap
+    lappend fft_macros $name
+    puts "macro tap $name: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
 lappend tree_nets [[dict get $gated_nets clk_fft] getName] clk_apb
 
 # clk_core trunk on the centre line of the central channel: a buffer beside the gate feeds the
@@ -150,6 +170,7 @@ proc nearest_leaf {x} {
 }
 
 set stage_gates {}
+set leaf_gates {}
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
 foreach iterm $gate_loads {
     set gate [$iterm getInst]
@@ -193,12 +214,22 @@ foreach iterm $gate_loads {
         lassign [centroid $sinks] x y
         $inst setLocation [microns $x] [microns $y]
         $inst setPlacementStatus PLACED
-        set tap [add_buffer clk_core_gate_tap_[llength $stage_gates] $tap_master [list $x $y] [lindex $leaves $leaf 1]]
-        [$inst findITerm CLK] disconnect
-        [$inst findITerm CLK] connect $tap
+        dict lappend leaf_gates $leaf [list $y $inst]
         lappend tree_nets [$net getName]
         lappend stage_gates [$inst getName]
         puts "gate [$inst getName] on leaf $leaf: $count registers"
+    }
+}
+
+# The gates of a leaf hang on feed buffers of at most gate_feed_fanout gates each, taken in the
+# order of their height, so that no leaf drives more than the fanout limit.
+dict for {leaf entries} $leaf_gates {
+    set entries [lsort -real -index 0 $entries]
+    for {set first 0} {$first < [llength $entries]} {incr first $gate_feed_fanout} {
+        set insts [lmap entry [lrange $entries $first [expr {$first + $gate_feed_fanout - 1}]] { lindex $entry 1 }]
+        set pins [lmap inst $insts { $inst findITerm CLK }]
+        set feed [add_buffer clk_core_gate_feed_${leaf}_[expr {$first / $gate_feed_fanout}] $tap_master [centroid $pins] [lindex $leaves $leaf 1]]
+        move_loads $pins $feed
     }
 }
 
@@ -254,7 +285,7 @@ set core_macros [lsearch -all -inline -glob $clock_cells clk_core_tap_u_*]
 set latency [balance_roots clk_core [concat $core_registers $stage_gates clk_core_free] $core_macros 0.0]
 
 set fft_gate [[[dict get $gated_nets clk_fft] getFirstOutput] getInst]
-balance_roots clk_fft [list clk_fft_free [$fft_gate getName]] {} $latency
+balance_roots clk_fft [list clk_fft_free [$fft_gate getName]] $fft_macros $latency
 
 # The tree builder can leave several buffers at the clk_apb pin. One buffer in front of them
 # gives the balance below a single root.

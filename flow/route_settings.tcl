@@ -22,6 +22,7 @@ set tree_max_skew 0.2
 set trunk_levels 3
 set macro_clock_lead 0.3
 set gate_group_min 12
+set gate_feed_fanout 6
 set balance_rounds 8
 set balance_tolerance 0.1
 set pad_steps {0.25 sg13g2_buf_2 0.4 sg13g2_dlygate4sd1_1 0.6 sg13g2_dlygate4sd2_1}
@@ -30,7 +31,8 @@ set pad_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_d
 # timing repair behind the tree
 set hold_margin 0.07
 set sram_hold_margin 0.1
-set setup_margin 0.0
+set route_electrical_margin 15
+set setup_margin 0.3
 
 # routing
 set detail_layers {Metal1 Metal5}
