@@ -29,14 +29,13 @@ runs the sign-off command on the result, and then runs the own checks in one cal
   netlist
 - the four-state reset check of the RTL and the final netlist
 - insertion delay and skew, recovery and removal, clock pulse width and utilization
-- the proofs of the surviving mutants
-- the empty change list against the routed DEF, and the release 1.0 GDS built by the tree
-  against its record
-- the base layers of the release 1.1 GDS against release 1.0
-- the final netlist against the patched RTL, and the slack through the nets that the change
-  routed again
+- the proofs of the surviving mutants, and the unit benches on the RTL
+- the empty change list against the routed DEF, and the release 1.2 GDS and netlist built with
+  the empty list against their record
+- the base layers of the final GDS against release 1.2, and the final netlist against rtl/
 - the saturation run on the final netlist
 - fill density and the fill rules
+- the macro places, die area and supply grid against release 1.1
 
 The release run, ``signoff run signoff/gowanda_rfc.toml --release``, is made on the same layout
 with an empty pending list and measures every figure of ``runs/signoff.csv`` again.
@@ -57,14 +56,15 @@ Target                      Content
 ``make mutant-proofs``      proofs that the surviving mutants equal the design (SBY)
 ``make unit``               unit benches of the engine, sequencer, FIFOs, resets, registers and
                             banks, and the smoke bench of the block from all ones
-``make eco-checks``         the ECO stage's checks: release 1.0 rebuilt to its record, base
-                            layers of 1.1 against 1.0, refused names, the spare flop reset rule,
-                            equivalence of the 1.1 and golden netlists with the patched RTL
-``make release-rtl``        the RTL of release 1.1 in ``build/release``; ``release-golden`` its
-                            golden netlist, ``release-synth`` a fresh synthesis of it
-``make eco-slack``          slack of every endpoint that a changed net reaches, at both corners
-``make bench-saturation``   the saturation run on the 1.1 RTL; also ``-netlist`` on the final
-                            netlist, and ``-bad``, which must fail on the 1.0 netlist
+``make eco-checks``         the ECO stage's checks: release 1.2 rebuilt with the empty list to
+                            its record, base layers against 1.2, refused names, the spare flop
+                            reset rule, the final netlist equivalent to rtl/
+``make eco-slack``          slack of every endpoint that a changed net reaches, at both corners,
+                            for a change list (outside ``make signoff`` while the list is empty)
+``make floorplan-release``  macro places, die area and supply grid against the routed DEF of
+                            release 1.1, built from its tag by ``release-1.1-def``
+``make bench-saturation``   the saturation run on the RTL; also ``-netlist`` on the final
+                            netlist, and ``-bad``, which must fail on the RTL whose counters wrap
 ``make bench-rate``         the update rate at MULT_COUNT 8 and 12; ``bench-window-mutant-bad``
                             shows the window test catching a blind interlock entry
 ``make fill-check``         fill placement rules; also ``density``
