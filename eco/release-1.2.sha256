@@ -1,2 +1,2 @@
-c62e18b55235d5289057de9085d51d7ec1f051aac1abfba7d31d855f4ee6a542  gowanda_rfc.gds
-0824092d1df46b9f807b987d0920334ab791d164e0368e6281d2fb19ff52a264  gowanda_rfc.v
+7fa00a69bd08397f21948624fd070d1e888c07535ab46db88d3cc1e0a1f86195  gowanda_rfc.gds
+3c3238592ee924cc50d7ec41d3621565bbc27a44ed20bbba7a346be29c88995f  gowanda_rfc.v

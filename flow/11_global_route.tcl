@@ -42,13 +42,9 @@ foreach inst [[block] getInsts] {
     }
 }
 set latency [balance_roots clk_core $core_roots $core_macros 0.0]
-set fft_macros {}
-foreach inst [[block] getInsts] {
-    if {[string match clk_fft_tap_u_* [$inst getName]] && ![string match *_pad* [$inst getName]]} {
-        lappend fft_macros [$inst getName]
-    }
-}
-balance_roots clk_fft [list clk_fft_free u_clkrst.u_fft_gate.u_gate] $fft_macros $latency
+# The SRAM taps of clk_fft keep the balance of the clock tree stage. Padded here, the FIFO rows'
+# taps came out up to 0.7 ns later routed than the global routes showed.
+balance_roots clk_fft [list clk_fft_free u_clkrst.u_fft_gate.u_gate] {} $latency
 # the clk_apb tree's root is the first cell after the pads of the clock tree stage
 set apb_root [[lindex [[[block] findNet clk_apb] getITerms] 0] getInst]
 while {[string match *_pad* [$apb_root getName]]} {

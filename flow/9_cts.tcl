@@ -88,7 +88,9 @@ foreach port {clk_core clk_fft} {
 # clk_fft and clk_apb: trees from the gate and from the pin. The SRAM clock pins of clk_fft get
 # taps of their own straight from the gate, as those of clk_core do from the trunk: inside the
 # gate's tree the tree builder put them up to 0.6 ns ahead of the registers. The taps hang on a
-# buffer beside the gate, which alone drives their long wires to the FIFO rows.
+# buffer beside the gate, which alone drives their long wires to the FIFO rows. That buffer joins
+# the gate's output only after the tree is built, or the tree builder would hang it three levels
+# down the tree like a register.
 set fft_macros {}
 set fft_macro_pins {}
 foreach iterm [[dict get $gated_nets clk_fft] getITerms] {
@@ -96,8 +98,10 @@ foreach iterm [[dict get $gated_nets clk_fft] getITerms] {
         lappend fft_macro_pins $iterm
     }
 }
+set fft_gate_inst [[[dict get $gated_nets clk_fft] getFirstOutput] getInst]
 if {[llength $fft_macro_pins]} {
-    set fft_macro_feed [add_buffer clk_fft_macro_feed $trunk_master [dict get $gate_xy clk_fft] [dict get $gated_nets clk_fft]]
+    set fft_feed_input [odb::dbNet_create [block] clk_fft_macro_feed_input]
+    set fft_macro_feed [add_buffer clk_fft_macro_feed $trunk_master [dict get $gate_xy clk_fft] $fft_feed_input]
 }
 foreach iterm $fft_macro_pins {
     set name clk_fft_tap_[string map {. _ / _} [[$iterm getInst] getName]]
@@ -273,6 +277,13 @@ global_connect
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size \
     -max_skew $tree_max_skew -apply_ndr none
 report_cts -out_file $results/9_cts.tree.txt
+
+if {[llength $fft_macro_pins]} {
+    set feed_pin [[[block] findInst clk_fft_macro_feed] findITerm A]
+    $feed_pin disconnect
+    $feed_pin connect [[$fft_gate_inst findITerm GCLK] getNet]
+    odb::dbNet_destroy $fft_feed_input
+}
 
 # The trees below the taps, the gates, the ungated registers and the macro taps are built apart,
 # so each is padded with delay cells at its root up to the latest register tree of clk_core. The

@@ -20,7 +20,7 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_cluster_size 8
 set tree_max_skew 0.2
 set trunk_levels 3
-set macro_clock_lead 0.3
+set macro_clock_lead 0.25
 set gate_group_min 12
 set gate_feed_fanout 6
 set balance_rounds 8

@@ -28,7 +28,7 @@ SPARE_REGIONS = {
     "fifo_out": (2, "clk_core", True, ("u_fifo_out.",)),
     "registers": (5, "clk_apb", False, ("u_regs.",)),
     "clkrst_core": (4, "clk_core", False, ("u_clkrst.",)),
-    "clkrst_fft": (1, "clk_fft", False, ("u_clkrst.",)),
+    "clkrst_fft": (5, "clk_fft", False, ("u_clkrst.",)),
     "clkrst_apb": (1, "clk_apb", False, ("u_clkrst.",)),
 }
 SPARE_GROUP = {"sg13g2_inv_2": 2, "sg13g2_nand2_2": 2, "sg13g2_nor2_2": 2, "sg13g2_mux2_2": 1,
