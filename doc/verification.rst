@@ -81,9 +81,17 @@ Open points
 
 The following are known and stay open or are only partly checked.
 
-Clock skew. The clk_core skew of 0.575 ns lies 25 ps inside its limit. It is set by the SRAM
-clock pins, which the tree takes early for their input hold, against the latest engine
-registers. The spare flops added 21 ps.
+Clock skew. The clk_core skew is set by the SRAM clock pins, which the tree takes early for
+their input hold (0.25 ns in release 1.2), against the latest engine registers. Release 1.2
+brings it from 0.575 ns to the figure of its record. The clock trees of release 1.2 proved
+sensitive to small changes of the layout: between runs of the work that led to it the clk_core
+skew ranged from 0.383 to 0.538 ns and the clk_fft insertion delay from 2.37 to 3.02 ns, so a
+change to the layout must read ``make clock-tree`` again.
+
+Hold margin. Release 1.2 aimed at +0.050 ns of hold at the fast corner and is listed open in
+``signoff/pending`` with its figure. The worst paths are the west tone inputs into the input
+register and scan hops between neighbouring engine stage trees. A larger repair margin added
+hold buffers by the thousand and overflowed the global route.
 
 Mutant survivors. Sign-off's mutant check leaves one drawn and two control survivors, which no
 bench can show at the ports. The drawn one is the second stage of the core reset synchronizer
@@ -100,25 +108,27 @@ Register comparison. Sign-off's register-by-register comparison of the final net
 RTL rests on 20,000 random cycles for 308 compare points, which synthesis restructures. The
 equivalence check of the placed netlist against the RTL proves them.
 
-Metal2 density. Metal2 meets its density minimum by a few hundredths of a point, so more Metal2
-routing can tip it. Sign-off's density deck is left off, and the integration notes give the
+Metal2 density. Metal2 meets its density minimum of 35% by about a quarter of a point in release
+1.2, under the 35.5% that the release aimed at, which is listed open in ``signoff/pending``. The
+SRAMs hold 68% of the die and take no fill on Metal2. Sign-off's density deck is left off, and the integration notes give the
 reason under *Densities*, together with the coupling of fill that sign-off's extraction leaves
 out.
 
-Equivalence of release 1.1. Sign-off's equivalence check compares the final netlist of release
-1.1 with a golden netlist made from the 1.0 synthesis by changing gates (``make
-release-golden``), not with a fresh synthesis of the patched RTL (``make release-synth``).
-Against the fresh synthesis, which restructures the multipliers' registers otherwise, it left 27
-engine product registers undecided after 2004 s. ``make eco-equivalence`` proves the final
-netlist equal to the patched RTL. The golden netlist's own proof (``make
-eco-golden-equivalence``) decides EQUIVALENT against the patched RTL and NOT-EQUIVALENT against
-the 1.0 RTL, but takes about half an hour and is left out of ``make signoff``.
+Equivalence. Sign-off's equivalence check compares the final netlist with a fresh synthesis of
+``rtl/`` again in release 1.2. Release 1.1 compared it with a golden netlist made from the 1.0
+synthesis by changing gates, because against a fresh synthesis of the patched RTL the check left
+27 engine product registers undecided after 2004 s; the record of release 1.2 says whether every
+point was decided.
 
 Saturation run. The run reads the counts within a window of eight events while words flow, so
 it does not pin the edge at which 0xFFFE becomes 0xFFFF, nor the synchronizer's lag. After
 saturation no force_bypass word is sent, rst_por_n is applied with the traffic paused, and the
-run covers no clock stop and only MULT_COUNT 12. The unit benches run on the RTL of release 1.0
-(``rtl/``), which the patch changes only in the counters and the ID constant.
+run covers no clock stop and only MULT_COUNT 12.
+
+Clock gates. The engine unit bench checks every gate output edge by edge against the operations
+it issued, and the stress runs hold every gate cell to the pulse rule, but no check ties each
+register to the gate that the plan gives it: a register moved back to the ungated clock keeps
+the function and costs only power, and only sign-off's power figure would show it.
 
 MULT_COUNT. Only 8 and 12 are implemented, and 9 to 11 are not (see *Update arithmetic*,
 *MULT_COUNT*).
