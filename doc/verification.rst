@@ -100,6 +100,13 @@ first stage. The two control ones are registers of the output FIFO. ``make mutan
 proves each equal to the design at every net that leaves the units around it, with free inputs,
 from reset and in functional mode. The proofs were not run on the whole block.
 
+The current RTL leaves three more. Two are the write enables of the FIFO SRAM wrappers with
+scan_en left out, which the top-level testbench cannot show because it never enters shift mode.
+The SRAM unit bench writes in shift mode and fails on both (``make unit-bad``). The third clears
+fft_stop_ack in STOP_RUN, where it is always low already, because the controller raises it only
+on entering STOP_CLOSED and clears it on leaving. ``make mutant-proofs`` proves it equal to the
+design in the clock and reset control miter, which holds that relation as part of its state.
+
 Window order. The window test's strict order checks rest on the crossing delays of the issue
 hold and the window request as the plan gives them. The issue register entry (table entry 0) is
 reached only inside the band where either order is accepted.

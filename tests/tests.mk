@@ -244,7 +244,7 @@ xcheck-bad: $(CHECK_NETLIST)
 # reset, then visible mutants in the same miters, which must fail
 MUTANT_PROOF_DIR ?= $(CHECK_DIR)/mutant-proofs
 MUTANT_PROOFS := room:rfc_fifo_out:out_room_never_reset skid:rfc_fifo_out:skid_valid_never_reset \
-	reset:rfc_clkrst:core_reset_sync_stage2_never_reset
+	reset:rfc_clkrst:core_reset_sync_stage2_never_reset stop_ack:rfc_clkrst:fft_stop_ack_cleared_in_run
 MUTANT_PROOFS_BAD := room_bad:rfc_fifo_out:out_room_stuck_low skid_bad:rfc_fifo_out:skid_valid_held_in_reset \
 	reset_bad:rfc_clkrst:core_reset_sync_stage2_reset_high
 
@@ -279,7 +279,8 @@ UNIT_DIR ?= build/unit
 UNIT_SEED ?= 1
 UNIT_BENCHES := engine-8 engine-12 seq-8 seq-12 crossing clkrst-reset regs sram state-bank top-smoke top-smoke-ones
 
-.PHONY: unit unit-bad unit-engine-gating-bad $(addprefix unit-,$(UNIT_BENCHES))
+.PHONY: unit unit-bad unit-engine-gating-bad unit-sram-bad-256x32 unit-sram-bad-512x32 \
+	$(addprefix unit-,$(UNIT_BENCHES))
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 
@@ -323,10 +324,19 @@ unit-engine-gating-bad:
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/engine-gating-bad,tests/unit/engine_tb.sv,engine_8_tb,+seed=$(UNIT_SEED),BENCH PASS,--replace rtl/rfc_clock_gate.sv=tests/cases/clock_gate_always_open.sv))
 	grep -q "^BENCH FAIL.* gate stage_clk\[1\] pulsed" $(UNIT_DIR)/engine-gating-bad/simulation.log
 
+# FIFO SRAM wrappers whose write port ignores scan_en, so the write in shift mode lands
+unit-sram-bad-256x32 unit-sram-bad-512x32: unit-sram-bad-%:
+	mkdir -p $(UNIT_DIR)/sram-bad-$*
+	patch -s -o - rtl/rfc_sram_2p_$*.sv tests/cases/mutants/sram_2p_$*_write_in_shift.patch \
+		> $(UNIT_DIR)/sram-bad-$*/rfc_sram_2p_$*.sv
+	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/sram-bad-$*,tests/unit/sram_tb.sv,sram_tb,+seed=$(UNIT_SEED),TEST PASSED,--replace rtl/rfc_sram_2p_$*.sv=$(UNIT_DIR)/sram-bad-$*/rfc_sram_2p_$*.sv))
+	grep -q "^ERROR write in shift: rfc_sram_2p_$* read ffffffff" $(UNIT_DIR)/sram-bad-$*/simulation.log
+
 # a wrong expected word, an engine that hides its bank writes from the sequencer, a read and a
 # write in one cycle at a state bank, where the port assertion must fire, a core reset released
-# early, a start from all ones with no state clear after rst_por_n, and always open engine gates
-unit-bad: unit-engine-gating-bad
+# early, a start from all ones with no state clear after rst_por_n, always open engine gates, and
+# FIFO SRAMs written in scan shift
+unit-bad: unit-engine-gating-bad unit-sram-bad-256x32 unit-sram-bad-512x32
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/engine-bad,tests/unit/engine_tb.sv,engine_12_tb,+corrupt=5,BENCH PASS))
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/seq-bad,tests/unit/engine_mock.sv tests/unit/seq_tb.sv,seq_12_tb,+hide_bank_writes,BENCH PASS))
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/state-bank-bad,tests/unit/state_bank_tb.sv,state_bank_tb,+test=collide,TEST PASSED))

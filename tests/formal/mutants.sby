@@ -1,7 +1,7 @@
 [tasks]
 room room_bad: room_scope
 skid skid_bad: skid_scope
-reset reset_bad: reset_scope
+reset reset_bad stop_ack: reset_scope
 room_bad skid_bad reset_bad: bad
 
 [options]

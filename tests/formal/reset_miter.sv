@@ -85,9 +85,12 @@ module mutant_miter (
   // Both copies hold the same state apart from the second stage of the core reset synchronizer,
   // which can differ only while the core power-on reset holds the first stage at 0. The next
   // clk_core edge then loads 0 into both, while the output register stays in reset.
+  // fft_stop_ack is high in STOP_CLOSED alone, so a mutant that clears it in STOP_RUN holds the
+  // same state too.
   `define SAME(path) (design_``path == mutant_``path)
 
   assign relation =
+    (design_clkrst.fft_stop_ack == (design_clkrst.fft_state == 2'd2)) &&
     `SAME(clkrst.apb_reset_q) && `SAME(clkrst.core_accepting) && `SAME(clkrst.core_drained_q) &&
     `SAME(clkrst.core_gate_enable) && `SAME(clkrst.core_reset_q) && `SAME(clkrst.core_state) &&
     `SAME(clkrst.core_stop_ack) && `SAME(clkrst.fft_drained_count) && `SAME(clkrst.fft_gate_enable) &&

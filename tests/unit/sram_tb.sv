@@ -77,9 +77,17 @@ module sram_tb;
   endtask
 
   task automatic expect_data(input logic [63:0] value, input string what);
-    if (read_data !== value || in_read_data !== value[31:0] || out_read_data !== value[31:0]) begin
+    if (read_data !== value) begin
       errors++;
-      $display("ERROR %s: %h %h %h, expected %h", what, read_data, in_read_data, out_read_data, value);
+      $display("ERROR %s: rfc_sram_1p_2048x64 read %h, expected %h", what, read_data, value);
+    end
+    if (in_read_data !== value[31:0]) begin
+      errors++;
+      $display("ERROR %s: rfc_sram_2p_512x32 read %h, expected %h", what, in_read_data, value[31:0]);
+    end
+    if (out_read_data !== value[31:0]) begin
+      errors++;
+      $display("ERROR %s: rfc_sram_2p_256x32 read %h, expected %h", what, out_read_data, value[31:0]);
     end
   endtask
 
