@@ -109,7 +109,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	$(LAYOUT_ENV) $$(call run_layout,flow/$(1).tcl,$(LOGS)/$(1).log)
 endef
 
-$(eval $(call stage,1_floorplan,$(NETLIST) $(OUTLINE)))
+$(eval $(call stage,1_floorplan,$(NETLIST) $(OUTLINE) flow/release_pins.tcl))
 $(eval $(call stage,2_scan_swap,$(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl))
 $(eval $(call stage,3_pdn,$(FLOW_DIR)/2_scan_swap.odb))
 $(eval $(call stage,4_global_place,$(FLOW_DIR)/3_pdn.odb flow/ties.tcl flow/spares.tcl))

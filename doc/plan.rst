@@ -387,9 +387,9 @@ Spare cells allow a metal-only change to the logic after the release. They are p
      - clk_apb
      - 1
 
-A group holds two inverters (sg13g2_inv_2), two NAND2 and two NOR2 (drive 2), one MUX2 (sg13g2_mux2_2), one XOR2 (sg13g2_xor2_1), two flip-flops with reset (sg13g2_dfrbp_1), three tie-low cells and one tie-high cell for their inputs, and one antenna diode (sg13g2_antennanp), 15 cells. The 41 groups of releases 1.0 and 1.1 add 615 cells, 2.1% of the synthesized cells, and about 9,500 um2, which the starting utilization of *RTL freeze* does not count. Release 1.2 has 45 groups and 675 cells.
+A group holds two inverters (sg13g2_inv_2), two NAND2 and two NOR2 (drive 2), one MUX2 (sg13g2_mux2_2), one XOR2 (sg13g2_xor2_1), two flip-flops with reset (sg13g2_dfrbp_1), three tie-low cells and one tie-high cell for their inputs, and one antenna diode (sg13g2_antennanp), 15 cells. The 41 groups of releases 1.0 and 1.1 add 615 cells, 2.1% of the synthesized cells, and about 9,500 um2, which the starting utilization of *RTL freeze* does not count. Release 1.2 has 46 groups and 690 cells.
 
-The groups of a region are created after global placement at the centres of as many clusters of the region's cells, and are legalized with the rest. Every cell of a region must lie within 250 um of a group whose flops run on that region's clock, so that a gate taken into use adds a short wire. The ungated clk_core region needs four groups because the window responder's read-data registers stand by the bank rows, far from the rest of rfc_clkrst. In release 1.2 the ungated clk_fft region needs five: its 22 flops lie in five places (the stop controller in the central channel, the reset synchronizers by the west clock pins, the power-on reset synchronizer by the rst_por_n pin on the north edge, path_open, and the quiet report's synchronizer), and one group left the power-on reset synchronizer 727 um away. Every input is tied, the flops' data inputs low and their reset inputs high, and every output is left open, as is the diode's pin. Tie cells drive at most six inputs each. The gates are marked don't-touch. The spare flops' clock pins are connected by the insertion script to their region's clock net, the output of the root gate for a gated clock and the clock port's net otherwise, and the flops are left free, so that the clock tree builder hangs each one on its tree like any other sink. A metal-only change that uses one then needs no new clock route. The 82 spare flops (90 in release 1.2) add about 1% to the sinks of the gated clk_core tree, 3% to the gated clk_fft and clk_apb trees and up to 9% to the small ungated trees of rfc_clkrst, and they are leaves under the tree's buffers, so the root gates' load does not change. The diode lets a metal-only change protect a long new input wire without adding a cell.
+The groups of a region are created after global placement at the centres of as many clusters of the region's cells, and are legalized with the rest. Every cell of a region must lie within 250 um of a group whose flops run on that region's clock, so that a gate taken into use adds a short wire. The ungated clk_core region needs four groups because the window responder's read-data registers stand by the bank rows, far from the rest of rfc_clkrst. In release 1.2 the ungated clk_fft region needs five: its 22 flops lie in five places (the stop controller in the central channel, the reset synchronizers by the west clock pins, the power-on reset synchronizer by the rst_por_n pin on the north edge, path_open, and the quiet report's synchronizer), and one group left the power-on reset synchronizer 727 um away. The clk_apb region of rfc_clkrst needs two, because its reset register (apb_reset_q) stands 348 um from its other flops. Every input is tied, the flops' data inputs low and their reset inputs high, and every output is left open, as is the diode's pin. Tie cells drive at most six inputs each. The gates are marked don't-touch. The spare flops' clock pins are connected by the insertion script to their region's clock net, the output of the root gate for a gated clock and the clock port's net otherwise, and the flops are left free, so that the clock tree builder hangs each one on its tree like any other sink. A metal-only change that uses one then needs no new clock route. The 82 spare flops (92 in release 1.2) add about 1% to the sinks of the gated clk_core tree, 3% to the gated clk_fft and clk_apb trees and up to 9% to the small ungated trees of rfc_clkrst, and they are leaves under the tree's buffers, so the root gates' load does not change. The diode lets a metal-only change protect a long new input wire without adding a cell.
 
 The spare flops do not join the scan chains. A chain through a spare flop would have to be rewired by every change that uses it, which would change the chains' order after the release, and a spare flop with tied inputs and an open output gains nothing from scan. A spare flop that a change takes into use is therefore not scanned, and the change's record must say so. Such a change must also move the flop's reset input from its tie to the reset of its domain, so that a domain reset still clears every register of the domain. The recovery and removal check is then run again at both corners. A crossing added by a change takes two flops of the receiving clock from the nearest group with that clock.
 
@@ -456,7 +456,7 @@ Release 1.2
 
 Release 1.2 is a new layout of every layer with the function, register map and ports of release 1.1, made to lower the power by gating the engine's clocks (see *Power*). Its RTL holds the change of 1.1, so eco/release-1.1.patch is kept only as the record of that change and as the bad case of two checks, make eco-equivalence-bad and make bench-saturation-bad, which apply it in reverse. The ID register and CAPABILITY keep their values (see *Identification*).
 
-The outline, the macro places, the pins, the pin order and the supply grid are those of 1.1. make release-1.1-def builds the routed DEF of 1.1 from the tag release-1.1. Sign-off's [frozen] table holds the ports, pins, pin order and outline to it, and make floorplan-release compares the macro places, the die area and the supply grid with it. The change list eco/changes.json is empty, so the ECO stage passes the routed 1.2 layout through unchanged, and the netlist that sign-off's equivalence check compares with the RTL (files.synth) is again a fresh synthesis of rtl/.
+The outline, the macro places, the pins, the pin order and the supply grid are those of 1.1. make release-1.1-def builds the routed DEF of 1.1 from the tag release-1.1. The floorplan stage places every signal pin where that DEF has it, from flow/release_pins.tcl, which flow/pins_from_def.py generated from it; placed by the pin placer instead, 238 pins moved with the new netlist. Sign-off's [frozen] table holds the ports, pins, pin order and outline to it, and make floorplan-release compares the macro places, the die area and the supply grid with it. The change list eco/changes.json is empty, so the ECO stage passes the routed 1.2 layout through unchanged, and the netlist that sign-off's equivalence check compares with the RTL (files.synth) is again a fresh synthesis of rtl/.
 
 Power
 =====

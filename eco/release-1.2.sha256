@@ -1,2 +1,2 @@
-7fa00a69bd08397f21948624fd070d1e888c07535ab46db88d3cc1e0a1f86195  gowanda_rfc.gds
-3c3238592ee924cc50d7ec41d3621565bbc27a44ed20bbba7a346be29c88995f  gowanda_rfc.v
+65a170f10e62653c5a7f038235b94ebaf3104e2dd56b77d2633aa0161b4fee40  gowanda_rfc.gds
+0567caf09912dec20ff33f2dc7814a71112a430e17c6792d17454588313978b8  gowanda_rfc.v

@@ -11,7 +11,9 @@ set_routing_layers -signal $signal_layers
 buffer_ports
 
 estimate_parasitics -placement
-repair_design
+# Sign-off's slow corner takes the extracted capacitance times 1.12, so slew and capacitance are
+# repaired with a margin that covers it.
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 
 # setup at the slow corner, hold at both
 repair_timing -setup -setup_margin $setup_margin

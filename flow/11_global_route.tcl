@@ -62,9 +62,6 @@ foreach inst $kept {
 set_dont_touch [get_cells *_pad*]
 estimate_parasitics -global_routing
 
-# Sign-off's slow corner takes the extracted capacitance times 1.12, so slew and capacitance are
-# repaired on the routes with a margin that covers it.
-repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

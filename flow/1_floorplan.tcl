@@ -104,37 +104,9 @@ foreach row [[block] getRows] {
     }
 }
 
-# pins: signals on the west and north edges only
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
-}
-
-set die_height [lindex $floorplan_die 3]
-set die_width [lindex $floorplan_die 2]
-foreach clock {clk_core clk_fft} {
-    set at [dict get $floorplan_pins $clock at]
-    set_io_pin_constraint -pin_names $clock -region left:[expr {$at - 2}]-[expr {$at + 2}]
-}
-dict with floorplan_pins tone_out {
-    set_io_pin_constraint -pin_names [port_names {tone_out_*}] -region left:$from-$to
-}
-dict with floorplan_pins tone_in {
-    set_io_pin_constraint -pin_names [port_names {tone_in_*}] -region left:$from-$to
-}
-dict with floorplan_pins north {
-    set north [port_names {clk_apb apb_* irq rst_* *_stop_* scan_*}]
-    set_io_pin_constraint -pin_names $north -region top:$from-$to
-}
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical \
-    -exclude bottom:* -exclude right:*
+# pins: signals on the west and north edges only, where release 1.1 has them, since the chip's
+# floorplan holds the block's pins as released (flow/release_pins.tcl, made from the routed DEF
+# of release 1.1 by flow/pins_from_def.py)
+source flow/release_pins.tcl
 
 save_stage 1_floorplan

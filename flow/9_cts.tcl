@@ -253,6 +253,7 @@ foreach iterm $loads {
     }
     dict lappend leaf_loads $best $iterm
 }
+set core_registers {}
 dict for {i iterms} $leaf_loads {
     set leaf_net [lindex $leaves $i 1]
     set registers {}
@@ -266,9 +267,14 @@ dict for {i iterms} $leaf_loads {
             lappend registers $iterm
         }
     }
+    if {![llength $registers]} {
+        puts "leaf $i at [format %.1f [lindex $leaves $i 0]]: no registers"
+        continue
+    }
     set tap [add_buffer clk_core_tap_$i $tap_master [centroid $registers] $leaf_net]
     move_loads $registers $tap
     lappend tree_nets [$tap getName]
+    lappend core_registers clk_core_tap_$i
     puts "leaf $i at [format %.1f [lindex $leaves $i 0]]: [llength $registers] registers"
 }
 $gated setSigType CLOCK
@@ -291,7 +297,6 @@ if {[llength $fft_macro_pins]} {
 # ports are timed from the mean arrival of all registers in that mode. Macro taps stay ahead by
 # macro_clock_lead, which the macros' input hold needs.
 set balance_corner slow
-set core_registers [lmap leaf [dict keys $leaf_loads] { string cat clk_core_tap_ $leaf }]
 set core_macros [lsearch -all -inline -glob $clock_cells clk_core_tap_u_*]
 set latency [balance_roots clk_core [concat $core_registers $stage_gates clk_core_free] $core_macros 0.0]
 

@@ -29,7 +29,7 @@ set pad_steps {0.25 sg13g2_buf_2 0.4 sg13g2_dlygate4sd1_1 0.6 sg13g2_dlygate4sd2
 set pad_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # timing repair behind the tree
-set hold_margin 0.07
+set hold_margin 0.085
 set sram_hold_margin 0.1
 set route_electrical_margin 15
 set setup_margin 0.3

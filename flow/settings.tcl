@@ -77,7 +77,7 @@ set spare_regions {
     registers {groups 5 clock clk_apb units {u_regs.*}}
     clkrst_core {groups 4 clock clk_core units {u_clkrst.*}}
     clkrst_fft {groups 5 clock clk_fft units {u_clkrst.*}}
-    clkrst_apb {groups 1 clock clk_apb units {u_clkrst.*}}
+    clkrst_apb {groups 2 clock clk_apb units {u_clkrst.*}}
 }
 set spare_cover 175.0
 set spare_reach 250.0

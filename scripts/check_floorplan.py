@@ -29,7 +29,7 @@ SPARE_REGIONS = {
     "registers": (5, "clk_apb", False, ("u_regs.",)),
     "clkrst_core": (4, "clk_core", False, ("u_clkrst.",)),
     "clkrst_fft": (5, "clk_fft", False, ("u_clkrst.",)),
-    "clkrst_apb": (1, "clk_apb", False, ("u_clkrst.",)),
+    "clkrst_apb": (2, "clk_apb", False, ("u_clkrst.",)),
 }
 SPARE_GROUP = {"sg13g2_inv_2": 2, "sg13g2_nand2_2": 2, "sg13g2_nor2_2": 2, "sg13g2_mux2_2": 1,
                "sg13g2_xor2_1": 1, "sg13g2_dfrbp_1": 2, "sg13g2_tielo": 3, "sg13g2_tiehi": 1,

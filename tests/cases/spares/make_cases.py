@@ -21,7 +21,7 @@ REGIONS = {
     "registers": (5, "clk_apb", (500, 1450), ["u_regs.control_reg", "u_regs.status_reg"]),
     "clkrst_core": (4, "clk_core", (300, 1400), ["u_clkrst.core_state_reg"]),
     "clkrst_fft": (5, "clk_fft", (280, 1350), ["u_clkrst.fft_state_reg"]),
-    "clkrst_apb": (1, "clk_apb", (320, 1500), ["u_clkrst.apb_ack_reg"]),
+    "clkrst_apb": (2, "clk_apb", (320, 1500), ["u_clkrst.apb_ack_reg"]),
 }
 GATES = {"gated_core": ("u_clkrst.u_core_gate.u_gate", "clk_core"),
          "gated_fft": ("u_clkrst.u_fft_gate.u_gate", "clk_fft")}
