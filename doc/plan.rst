@@ -507,11 +507,11 @@ Measure. Each engine stage is clocked through a clock gate of its own, enabled b
 
 Clock gates. Every gate is rfc_clock_gate, a latch-based gate cell whose test enable is scan_en, so scan shift clocks every register. The enables are registers on gclk_core (valid, group) or the sequencer's issue register, with at most a comparator and an OR between the register and the gate. A gate's enable is timed against the gate's clock pin at the slow corner for setup and at the fast corner for hold, and sign-off's timing check includes these clock gating checks. The gate's clock pin is about one gate delay and the depth of its subtree (0.3 to 0.6 ns at the slow corner for the clones of the layout) earlier than the registers that launch the enable, so the hold check has that much in hand, and the setup check loses it from a period of 11.764 ns. Hold repair treats the gating checks like any other hold check. A domain reset clears the valid chain asynchronously. An enable that falls while the clock is low is taken by the latch before the next rising edge, and one that falls while the clock is high changes nothing until the clock falls, so the gated clock never carries a partial pulse. The engine is empty before clk_core stops, so every engine gate is closed during a stop, and the first operation after the restart opens them stage by stage. Window accesses and state clear steps pass through the same stages with their valid bits, so they open the same gates.
 
-Clock tree. The registers of one gate are spread over the whole engine, which lies along the central channel, so a single tree below a gate came out about five buffer levels deep and its registers 0.6 ns after those of the trunk's taps. Feeding the gates from a buffer of their own on the trunk's first stage still left them 0.4 ns late, and the 18 trees across the channel overflowed the global route. The clock tree stage therefore clones each engine gate once for every trunk leaf that is nearest in x to some of its registers. A group of fewer than 12 registers (gate_group_min in flow/route_settings.tcl) joins the larger of the neighbouring leaves' groups. Each clone takes the gate's enable and test enable and is placed at the centre of its registers, so its tree is as local as a tap's. The gates of a leaf hang, in the order of their height, on feed buffers of at most six (gate_feed_fanout), so that no trunk leaf drives more than the fanout limit of eight. The 18 gates of the RTL become about 85 gate cells in the netlist besides the two root gates. The SRAM clock pins of clk_fft get taps of their own too, on a buffer beside the clk_fft root gate that joins the gate's output only after the tree is built, because the tree builder otherwise hung that buffer three levels down the gate's tree.
+Clock tree. The registers of one gate are spread over the whole engine, which lies along the central channel, so a single tree below a gate came out about five buffer levels deep and its registers 0.6 ns after those of the trunk's taps. Feeding the gates from a buffer of their own on the trunk's first stage still left them 0.4 ns late, and the 18 trees across the channel overflowed the global route. The clock tree stage therefore clones each engine gate once for every trunk leaf that is nearest in x to some of its registers. A group of fewer than 12 registers (gate_group_min in flow/route_settings.tcl) joins the larger of the neighbouring leaves' groups. Each clone takes the gate's enable and test enable and is placed at the centre of its registers, so its tree is as local as a tap's. The gates of a leaf hang, in the order of their height, on feed buffers of at most six (gate_feed_fanout), so that no trunk leaf drives more than the fanout limit of eight. The 18 gates of the RTL become 86 gate cells in the netlist of release 1.2, 88 with the two root gates. The SRAM clock pins of clk_fft get taps of their own too, on a buffer beside the clk_fft root gate that joins the gate's output only after the tree is built, because the tree builder otherwise hung that buffer three levels down the gate's tree.
 
 Every root below the trunk (the taps, the gates and their clones, and the buffer of the ungated registers) is padded with delay cells up to the latest register tree, and clk_fft and clk_apb are padded to the same latency. The clock tree stage balances the roots on wires estimated from the placement, and the global route stage balances them once more on the global routes, both with flow/clock_balance.tcl. The second balance is needed because on the routes the gates' trees came out up to 0.3 ns later than the taps' trees, and the clk_core skew was 0.54 ns.
 
-The SRAM taps lead the registers by 0.25 ns (macro_clock_lead, 0.4 ns in release 1.1), so that the skew, which counts the SRAM clock pins, stays under 0.5 ns. The hold that the smaller lead costs at the SRAM inputs is recovered by repairing the paths into the SRAMs with 0.1 ns more hold margin than the others (sram_hold_margin). The flow applies it as a hold uncertainty on the SRAM clock pins, and the delivered constraints are unchanged. In scan shift one clock reaches every register, so the crossings between the domains become timed paths with a hold check. The repair stages hold each crossing to a data path of at least 0.25 ns, which covers the skew between the domains' trees, while the delivered constraints keep no hold check on them. The general hold margin of the repair is 0.07 ns (0.1 ns in release 1.1). With 0.1 ns and the gates, hold repair added over 1,000 buffers, most of them on the direct register-to-register paths between neighbouring stage trees and on scan paths, and the global route overflowed.
+The SRAM taps lead the registers by 0.25 ns (macro_clock_lead, 0.4 ns in release 1.1), so that the skew, which counts the SRAM clock pins, stays under 0.5 ns. The hold that the smaller lead costs at the SRAM inputs is recovered by repairing the paths into the SRAMs with 0.1 ns more hold margin than the others (sram_hold_margin). The flow applies it as a hold uncertainty on the SRAM clock pins, and the delivered constraints are unchanged. In scan shift one clock reaches every register, so the crossings between the domains become timed paths with a hold check. The repair stages hold each crossing to a data path of at least 0.25 ns, which covers the skew between the domains' trees, while the delivered constraints keep no hold check on them. The general hold margin of the repair is 0.085 ns (0.1 ns in release 1.1). With 0.1 ns and the gates, hold repair added over 1,000 buffers, most of them on the direct register-to-register paths between neighbouring stage trees and on scan paths, and the global route overflowed, and with 0.07 ns some paths that the repair had met on the global routes missed by up to 0.11 ns once routed. Slew and capacitance are repaired at the clock tree stage with a 15% margin (route_electrical_margin), since sign-off's slow corner takes the extracted capacitance times 1.12. Repaired on the routes instead, the same margin buffered 220 nets there and overflowed the global route.
 
 make clock-tree on the flow's final database gives at the slow corner:
 
@@ -525,19 +525,19 @@ make clock-tree on the flow's final database gives at the slow corner:
      - Insertion (ns), 1.2
    * - clk_core
      - 0.575
-     - 0.383
+     - 0.498
      - 1.995
-     - 2.490
+     - 2.655
    * - clk_fft
      - 0.188
-     - 0.458
+     - 0.372
      - 1.861
-     - 2.571
+     - 2.490
    * - clk_apb
      - 0.075
-     - 0.147
+     - 0.278
      - 1.842
-     - 2.295
+     - 2.602
 
 The insertion delay is higher than in release 1.1 because every tree is padded to the gated trees, and it stays inside the limit of 2.7 ns.
 
