@@ -88,10 +88,9 @@ sensitive to small changes of the layout: between runs of the work that led to i
 skew ranged from 0.383 to 0.538 ns and the clk_fft insertion delay from 2.37 to 3.02 ns, so a
 change to the layout must read ``make clock-tree`` again.
 
-Hold margin. Release 1.2 aimed at +0.050 ns of hold at the fast corner and is listed open in
-``signoff/pending`` with its figure. The worst paths are the west tone inputs into the input
-register and scan hops between neighbouring engine stage trees. A larger repair margin added
-hold buffers by the thousand and overflowed the global route.
+Hold margin. Release 1.2 reaches +0.063 ns of hold at the fast corner, over the +0.050 ns that
+it aimed at. The hold repair runs at 0.085 ns: a larger margin added hold buffers by the thousand
+and overflowed the global route, and a smaller one left routed paths short of the target.
 
 Mutant survivors. Sign-off's mutant check leaves one drawn and two control survivors, which no
 bench can show at the ports. The drawn one is the second stage of the core reset synchronizer
@@ -115,7 +114,7 @@ Register comparison. Sign-off's register-by-register comparison of the final net
 RTL rests on 20,000 random cycles for 308 compare points, which synthesis restructures. The
 equivalence check of the placed netlist against the RTL proves them.
 
-Metal2 density. Metal2 meets its density minimum of 35% by about a quarter of a point in release
+Metal2 density. Metal2 meets its density minimum of 35% by a third of a point (35.34%) in release
 1.2, under the 35.5% that the release aimed at, which is listed open in ``signoff/pending``. The
 SRAMs hold 68% of the die and take no fill on Metal2. Sign-off's density deck is left off, and the integration notes give the
 reason under *Densities*, together with the coupling of fill that sign-off's extraction leaves
