@@ -539,7 +539,7 @@ make clock-tree on the flow's final database gives at the slow corner:
      - 1.842
      - 2.602
 
-The insertion delay is higher than in release 1.1 because every tree is padded to the gated trees, and it stays inside the limit of 2.7 ns.
+The insertion delay is higher than in release 1.1 because every tree is padded to the gated trees. These figures rest on the flow's own extraction. On sign-off's parasitics (run 0017) the same layout gives a clk_core skew of 0.602 ns and insertion delays of 2.828, 2.609 and 2.839 ns, over the limits of 0.6 and 2.7 ns for clk_core and clk_apb, so release 1.2 does not yet meet its clock targets.
 
 Result. On the layout of release 1.2, with the same workload activity, the power is 23.06 mW, 28.7% below the 32.33 mW of release 1.1, against the goal of at most 27.48 mW. The figures below come from a flow build of that layout before sign-off, with sign-off's power check run alone. The release record gives the signed-off figure.
 

@@ -82,8 +82,9 @@ Open points
 The following are known and stay open or are only partly checked.
 
 Clock skew. The clk_core skew is set by the SRAM clock pins, which the tree takes early for
-their input hold (0.25 ns in release 1.2), against the latest engine registers. Release 1.2
-brings it from 0.575 ns to the figure of its record. The clock trees of release 1.2 proved
+their input hold (0.25 ns in release 1.2), against the latest engine registers. In release 1.2
+it is 0.498 ns on the flow's own parasitics but 0.602 ns on sign-off's (run 0017), over its
+limit, and the clk_core and clk_apb insertion delays (2.828 and 2.839 ns) are over 2.7 ns. The clock trees of release 1.2 proved
 sensitive to small changes of the layout: between runs of the work that led to it the clk_core
 skew ranged from 0.383 to 0.538 ns and the clk_fft insertion delay from 2.37 to 3.02 ns, so a
 change to the layout must read ``make clock-tree`` again.

@@ -36,4 +36,6 @@ Run                                  State                 Stage reached  WNS (n
                                      8419302, release 1.1
 `0016 <0015-release-1.1.rst>`_       clean clone of        SIGNOFF PASS   +0.884     0          +0.038     none                         0     601,521
                                      8419302, --release
+`0017 <0017-release-1.2.rst>`_       clean clone of        sign-off       +0.241     0          +0.063     none (GRT edges over the     0     n/a
+                                     2a2c152, release 1.2  FAIL (rtl)                                      adjusted capacity only)
 ==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
