@@ -41,10 +41,9 @@ the empty change list against the routed DEF, the release build against
 ``eco/release-1.2.sha256``, the base layers against release 1.2 (12 layers identical), the
 saturation run on the final netlist, fill density (Metal2 35.34%, no layer failing) and the 27
 fill rules, and the macro places, die area and supply grid against release 1.1 passed. ``make
-clock-tree`` failed (see *Layout*). ``make eco-equivalence``, meant to stand in for the rtl check, had
-not finished when this record was written: the equivalence tool was at 1,140 s of its 2,400 s
-budget at 4 threads, beside the other checks. On an earlier 1.2 layout the same check ended
-INCONCLUSIVE at its budget, with 159 compare points of the engine undecided. So the final netlist
+clock-tree`` failed (see *Layout*). ``make eco-equivalence``, meant to stand in for the rtl check, ended
+INCONCLUSIVE at its 2,400 s budget at 4 threads, with 129 compare points of the engine
+undecided (159 on an earlier 1.2 layout), which counts as a failure. So the final netlist
 is not proved equal to ``rtl/``: sign-off's equiv proves it equal to the fresh synthesis of
 ``rtl/`` (every point decided), and gatesim passes the bench on both netlists.
 
