@@ -71,29 +71,31 @@ module rfc_engine
     return value[11:0];
   endfunction
 
-  // control pipeline, indexed by the cycle in which a register holds the op
+  // control pipeline, indexed by the cycle in which a register holds the op; the stage arrays
+  // are packed, since each element is written under its own stage clock and an unpacked array
+  // of them reads as one memory with many write clocks
   logic               valid [1:LAST];
-  op_t                op [1:LAST];
-  logic [1:0]         group [1:13];
-  logic [1:0]         line [1:LAST];
-  logic [10:0]        tone [1:LAST];
-  logic               symbol_start [1:LAST];
-  logic               in_range [1:2];
-  logic               write_state [3:LAST];
+  op_t [LAST:1]       op;
+  logic [13:1][1:0]   group;
+  logic [LAST:1][1:0] line;
+  logic [LAST:1][10:0] tone;
+  logic [LAST:1]      symbol_start;
+  logic [2:1]         in_range;
+  logic [LAST:3]      write_state;
 
   // stage clocks, each open only in a cycle in which its stage takes an operation
   logic               stage_enable [1:ENGINE_DEPTH];
   logic               stage_clk [1:ENGINE_DEPTH];
 
   // input values
-  logic [23:0]        diff_mode [1:8];
-  logic [23:0]        common_mode [1:6];
+  logic [8:1][23:0]   diff_mode;
+  logic [6:1][23:0]   common_mode;
 
   // state fields
-  logic [31:0]        weight [3:LAST];
-  logic [11:0]        p_frac [3:7];
-  logic [4:0]         p_exp [3:8];
-  logic [13:0]        smooth [3:13];
+  logic [LAST:3][31:0] weight;
+  logic [7:3][11:0]   p_frac;
+  logic [8:3][4:0]    p_exp;
+  logic [13:3][13:0]  smooth;
 
   // inverse power path
   logic [14:0]        power_man;
@@ -102,18 +104,18 @@ module rfc_engine
   logic [48:0]        recip_in;
   logic [14:0]        recip;
   logic signed [5:0]  recip_exp [7:8];
-  logic [11:0]        p_new_frac [9:LAST];
-  logic [4:0]         p_new_exp [9:LAST];
+  logic [LAST:9][11:0] p_new_frac;
+  logic [LAST:9][4:0] p_new_exp;
 
   // estimate, error and gain path
-  logic [23:0]        cm_norm [7:9];
-  logic [3:0]         cm_shift [7:9];
+  logic [9:7][23:0]   cm_norm;
+  logic [9:7][3:0]    cm_shift;
   logic [31:0]        estimate;
-  logic [31:0]        error16 [9:12];
-  logic [23:0]        out_error [9:LAST];
-  logic [23:0]        out_estimate [9:LAST];
-  logic [5:0]         weight_shift [10:LAST];
-  logic [31:0]        gain [11:12];
+  logic [12:9][31:0]  error16;
+  logic [LAST:9][23:0] out_error;
+  logic [LAST:9][23:0] out_estimate;
+  logic [LAST:10][5:0] weight_shift;
+  logic [12:11][31:0] gain;
   logic signed [25:0] smooth_diff;
   logic [13:0]        smooth_new;
   logic signed [31:0] sum_i;
