@@ -319,7 +319,9 @@ eco-names-bad           lists that name a missing instance, pin, net or master m
 eco-spare-reset-bad     a spare flop taken into use with its reset on the tie must be
                         refused by the list check; the stage must accept a clk_apb reset
                         net for a clk_apb spare flop and refuse a clk_core reset net and a
-                        tie (tests/cases/eco/spare_flop_reset_*.json)
+                        tie (tests/cases/eco/spare_flop_reset_kept.json, and a list that
+                        tests/cases/eco/spare_reset_case.py writes from the layout, since
+                        the reset nets have made-up names)
 eco-equivalence         the final netlist equals the RTL of ``rtl/``
 eco-equivalence-bad     the same netlist against ``rtl/`` with ``eco/release-1.1.patch``
                         taken out, whose counters wrap, must fail

@@ -318,20 +318,22 @@ eco-names-bad: $(FLOW_DIR)/13_final.odb
 
 # A spare flop taken into use with its reset left on the tie is refused by the list check. The
 # stage then takes a clk_apb flop's reset from a clk_apb reset net, and refuses a clk_core reset
-# net and a tie.
-eco-spare-reset-bad: $(FLOW_DIR)/13_final.odb
+# net and a tie. The reset nets have made-up names, so the second list is written from the layout.
+eco-spare-reset-bad: $(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_final.def $(ECO_CASES)/spare_reset_case.py
 	dir=$(ECO_DIR)/spare-reset-kept; rm -rf $$dir; mkdir -p $$dir; \
 	$(call expect_failure,$(PYTHON) flow/eco_changes.py $(ECO_CASES)/spare_flop_reset_kept.json \
 		--out $$dir/eco_changes.tcl 2> $$dir/refusal.txt); \
 	cat $$dir/refusal.txt; grep -q "spare_registers_0_flop_0 is taken into use" $$dir/refusal.txt
 	dir=$(ECO_DIR)/spare-reset-domains; rm -rf $$dir; mkdir -p $$dir; \
-	$(PYTHON) flow/eco_changes.py $(ECO_CASES)/spare_flop_reset_domains.json --out $$dir/eco_changes.tcl || exit 1; \
+	$(PYTHON) $(ECO_CASES)/spare_reset_case.py $(FLOW_DIR)/13_final.def $$dir/changes.json || exit 1; \
+	core_net=$$($(PYTHON) -c 'import json, sys; print(json.load(sys.stdin)["changes"][2]["net"])' < $$dir/changes.json); \
+	$(PYTHON) flow/eco_changes.py $$dir/changes.json --out $$dir/eco_changes.tcl || exit 1; \
 	ln -sfn $(abspath $(FLOW_DIR)/13_final.odb) $$dir/13_final.odb; \
 	$(call expect_failure,$(LAYOUT_ENV) FLOW_RESULTS=$$dir $(call run_layout,flow/14_eco.tcl,$$dir/14_eco.log)); \
 	grep "^eco refused" $$dir/14_eco.log; \
 	test $$(grep -c "^eco refused" $$dir/14_eco.log) -eq 2 || exit 1; \
-	grep -q "^eco refused: net1595 resets no register of the clock of spare_registers_0_flop_1" $$dir/14_eco.log || exit 1; \
-	grep -q "^eco refused: tie_1000_net, the new reset of spare_input_0_flop_0, is a tie" $$dir/14_eco.log || exit 1; \
+	grep -q "^eco refused: $$core_net resets no register of the clock of spare_registers_0_flop_1" $$dir/14_eco.log || exit 1; \
+	grep -q "^eco refused: spare_registers_0_high_0, the new reset of spare_input_0_flop_0, is a tie" $$dir/14_eco.log || exit 1; \
 	! test -e $$dir/14_eco.odb
 
 # The final netlist against the RTL, and against the RTL with the saturating counters of release 1.1
