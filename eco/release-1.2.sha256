@@ -1,2 +1,2 @@
-65a170f10e62653c5a7f038235b94ebaf3104e2dd56b77d2633aa0161b4fee40  gowanda_rfc.gds
-0567caf09912dec20ff33f2dc7814a71112a430e17c6792d17454588313978b8  gowanda_rfc.v
+a85bf22e9b85231ff8ec08cddab009f2e7e4cd7ac04820e1772a677d390f04c2  gowanda_rfc.gds
+f53b2df616bb41c92cfdf225aa39795fa32084bae358d2915ca714c06790659d  gowanda_rfc.v
