@@ -63,6 +63,11 @@ set_dont_touch [get_cells *_pad*]
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin
+# Setup repair on the routes adds buffers, and the routes run longer than the placement estimate
+# that the repair before the tree read: a 900 um stage-to-stage net ended at 300 fF in the flow's
+# extraction and 327 fF in sign-off's, which reads maximum capacitance 12% over the nominal. Slew
+# and capacitance are repaired once more with the margin, ahead of the hold repair.
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
