@@ -24,6 +24,9 @@ equivalence = cp -r $(SYNTH_DIR)/stages $(1)/in/stages && \
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' -e "s|@LIBS@|$(equivalence_libs)|g" \
 	tools/equivalence.yaml > $(1)/job.yaml && \
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1
+# a netlist taken as the reference of an equivalence run, with no black boxes beyond the macros
+# of the Liberty files: $(1) netlist, $(2) reference
+netlist_reference = cp $(1) $(2) && : > $(2).boxes
 # exit status of a found difference, apart from 2 for no answer within the budget
 equivalence_differs := 1
 
