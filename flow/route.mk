@@ -256,10 +256,12 @@ $(eval $(call eco_variant,release_1_2,eco/release-1.2.json))
 $(eval $(call eco_variant,resize,$(ECO_CASES)/resize.json))
 
 .PHONY: eco-checks eco-unchanged eco-unchanged-bad eco-release eco-release-bad eco-base-layers \
-	eco-base-layers-bad eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad
+	eco-base-layers-bad eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad \
+	eco-equivalence-layout-bad
 
 eco-checks: eco-unchanged eco-unchanged-bad eco-release eco-release-bad eco-base-layers eco-base-layers-bad \
-	eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad
+	eco-metal-only-bad eco-names-bad eco-spare-reset-bad eco-equivalence eco-equivalence-bad \
+	eco-equivalence-layout-bad
 
 # With the empty list of release 1.2, the final DEF must equal the routed one, comment lines aside.
 # before, after, work folder
@@ -337,19 +339,37 @@ eco-spare-reset-bad: $(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_final.def $(ECO_CAS
 	! test -e $$dir/14_eco.odb
 
 # The final netlist against the RTL, and against the RTL with the saturating counters of release 1.1
-# taken out, which must fail. Work folder, patch options, netlist.
-eco_equivalence = dir=$(1); rm -rf $$dir && mkdir -p $$dir/in && cp -r rtl $$dir/rtl && \
+# taken out, which must fail. Work folder, patch options, netlist. The proof runs in two steps, the
+# RTL against the synthesis netlist of rtl/ and that netlist against the final one, since in one
+# step the prover left up to 159 engine compare points undecided at its budget; both steps are
+# full proofs, so the final netlist equals the RTL.
+eco_equivalence = dir=$(1); rm -rf $$dir && mkdir -p $$dir/rtl_synthesis/in $$dir/synthesis_layout/in && \
+	cp -r rtl $$dir/rtl && \
 	$(if $(2),patch -d $$dir -p1 $(2) &&) \
-	$(let RTL_FILES,$(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)),$(call reference,$(1)/in/reference.v)) && \
-	$(PYTHON) flow/strip_port.py scan_out < $(3) > $$dir/in/netlist.v && \
-	$(call equivalence,$(1))
+	$(let RTL_FILES,$(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)),$(call reference,$(1)/rtl_synthesis/in/reference.v)) && \
+	$(PYTHON) flow/strip_port.py scan_out < $(NETLIST) > $$dir/rtl_synthesis/in/netlist.v && \
+	( $(call equivalence,$(1)/rtl_synthesis) ) && echo "$(1): the RTL equals the synthesis netlist" && \
+	$(PYTHON) flow/strip_port.py scan_out < $(NETLIST) > $$dir/synthesis_layout/reference.v && \
+	$(call netlist_reference,$$dir/synthesis_layout/reference.v,$$dir/synthesis_layout/in/reference.v) && \
+	$(PYTHON) flow/strip_port.py scan_out < $(3) > $$dir/synthesis_layout/in/netlist.v && \
+	( $(call equivalence,$(1)/synthesis_layout) ) && echo "$(1): the synthesis netlist equals $(3)"
 
 SATURATION_PATCH := eco/release-1.1.patch
 
-eco-equivalence: $(FINAL_DEF)
+eco-equivalence: $(FINAL_DEF) $(NETLIST)
 	$(call eco_equivalence,$(ECO_DIR)/equivalence,,$(FINAL_DIR)/$(TOP).v)
 
 # A check that runs out of time fails too, so only a difference found counts here.
-eco-equivalence-bad: $(FINAL_DEF)
+eco-equivalence-bad: $(FINAL_DEF) $(NETLIST)
 	( $(call eco_equivalence,$(ECO_DIR)/equivalence-bad,-R < $(SATURATION_PATCH),$(FINAL_DIR)/$(TOP).v) ); status=$$?; \
 		echo "equivalence against the RTL with wrapping counters: status $$status"; test $$status -eq $(equivalence_differs)
+
+# The second step must find a final netlist with one register's input tied to 0.
+eco-equivalence-layout-bad: $(FINAL_DEF) $(NETLIST) $(ECO_CASES)/tie_register_input.py
+	mkdir -p $(ECO_DIR)/equivalence-layout-bad
+	$(PYTHON) $(ECO_CASES)/tie_register_input.py 'u_regs.force_bypass$$_DFFE_PP0P_' < $(FINAL_DIR)/$(TOP).v \
+		> $(ECO_DIR)/equivalence-layout-bad/tied.v
+	( $(call eco_equivalence,$(ECO_DIR)/equivalence-layout-bad/check,,$(ECO_DIR)/equivalence-layout-bad/tied.v) ) \
+		> $(ECO_DIR)/equivalence-layout-bad/steps.txt; status=$$?; cat $(ECO_DIR)/equivalence-layout-bad/steps.txt; \
+		echo "equivalence against a final netlist with one register input tied: status $$status"; \
+		test $$status -eq $(equivalence_differs) && grep -q "the RTL equals the synthesis netlist" $(ECO_DIR)/equivalence-layout-bad/steps.txt
