@@ -1,2 +1,2 @@
-a85bf22e9b85231ff8ec08cddab009f2e7e4cd7ac04820e1772a677d390f04c2  gowanda_rfc.gds
-f53b2df616bb41c92cfdf225aa39795fa32084bae358d2915ca714c06790659d  gowanda_rfc.v
+63312d7f31a95b4081615a3c6000451629fd6e7d62610570b9c0f30b5d14e2fe  gowanda_rfc.gds
+949e3475c50e04e706982d8b2667e0030b6f9a1c8c9fbafb2fb01addebea2863  gowanda_rfc.v
