@@ -302,30 +302,34 @@ The procedure for a change is:
 
 The checks of the stage are run by ``make eco-checks``:
 
-======================= ===================================================================
-Target                  Check
-======================= ===================================================================
-eco-unchanged           with the empty list of release 1.2, the final DEF equals 13_final.def
-eco-unchanged-bad       a copy of 13_final.def with one SRAM moved by a site must differ
-eco-release             the GDS and netlist of release 1.2, built with the empty list, have
-                        the SHA-256 of the release record (``eco/release-1.2.sha256``)
-eco-release-bad         those of a resize (tests/cases/eco/resize.json) must not
-eco-base-layers         the change list leaves every layer below Metal1 of the GDS as in
-                        release 1.2
-eco-base-layers-bad     a resize must change them
-eco-metal-only-bad      a metal-only list with a resize must be refused
-eco-names-bad           lists that name a missing instance, pin, net or master must be
-                        refused by the stage before any edit
-eco-spare-reset-bad     a spare flop taken into use with its reset on the tie must be
-                        refused by the list check; the stage must accept a clk_apb reset
-                        net for a clk_apb spare flop and refuse a clk_core reset net and a
-                        tie (tests/cases/eco/spare_flop_reset_kept.json, and a list that
-                        tests/cases/eco/spare_reset_case.py writes from the layout, since
-                        the reset nets have made-up names)
-eco-equivalence         the final netlist equals the RTL of ``rtl/``
-eco-equivalence-bad     the same netlist against ``rtl/`` with ``eco/release-1.1.patch``
-                        taken out, whose counters wrap, must fail
-======================= ===================================================================
+============================ ===================================================================
+Target                       Check
+============================ ===================================================================
+eco-unchanged                with the empty list of release 1.2, the final DEF equals 13_final.def
+eco-unchanged-bad            a copy of 13_final.def with one SRAM moved by a site must differ
+eco-release                  the GDS and netlist of release 1.2, built with the empty list, have
+                             the SHA-256 of the release record (``eco/release-1.2.sha256``)
+eco-release-bad              those of a resize (tests/cases/eco/resize.json) must not
+eco-base-layers              the change list leaves every layer below Metal1 of the GDS as in
+                             release 1.2
+eco-base-layers-bad          a resize must change them
+eco-metal-only-bad           a metal-only list with a resize must be refused
+eco-names-bad                lists that name a missing instance, pin, net or master must be
+                             refused by the stage before any edit
+eco-spare-reset-bad          a spare flop taken into use with its reset on the tie must be
+                             refused by the list check; the stage must accept a clk_apb reset
+                             net for a clk_apb spare flop and refuse a clk_core reset net and a
+                             tie (tests/cases/eco/spare_flop_reset_kept.json, and a list that
+                             tests/cases/eco/spare_reset_case.py writes from the layout, since
+                             the reset nets have made-up names)
+eco-equivalence              the final netlist equals the RTL of ``rtl/``, proved in two steps:
+                             ``rtl/`` against the synthesis netlist, and that netlist against the
+                             final one (in one step the proof left engine points undecided)
+eco-equivalence-bad          the same netlist against ``rtl/`` with ``eco/release-1.1.patch``
+                             taken out, whose counters wrap, must fail
+eco-equivalence-layout-bad   a final netlist with the input of one register (force_bypass) tied
+                             to 0 must fail the second step
+============================ ===================================================================
 
 The base layers are every layer of the GDS outside the metal stack (Metal1 to TopMetal2, their
 vias, MIM and Passiv), compared by an XOR of the flattened shapes. On this block they are Activ

@@ -398,7 +398,7 @@ Engineering changes
 
 The flow's last layout stage (14_eco) applies a committed change list, eco/changes.json, to the routed database. It takes timing changes (resizing a named instance, inserting a buffer on a named net for named loads) and functional changes (connecting or disconnecting pins of spare cells, revision ties and existing cells). A Python script checks the list and turns it into OpenROAD commands, and the stage refuses a list that names a missing instance, pin, net or master, or that takes a spare flop into use without moving its reset input to a domain reset. With the metal-only switch set, it also refuses any change that adds, removes, resizes or moves a cell, and a check compares every layer below Metal1 of the new GDS with the release's. The stage then re-routes the changed nets incrementally, extracts parasitics, and writes the final DEF, netlist and parasitics, from which the GDS, fill and views follow. After a change, the scan description is generated again and compared with the release's, and every difference is listed in the change's record. The procedure for a change, from an RTL patch to sign-off, is given in the integration notes.
 
-A change is made on release 1.2. The flow variant release_1_2 is its routed database with the empty list eco/release-1.2.json, and its GDS and netlist must have the SHA-256 of the release record eco/release-1.2.sha256 (make eco-release), which a resized layout must not (make eco-release-bad). With an empty list the stage re-routes nothing, so its DEF equals the routed stage's DEF line for line apart from the header. make eco-base-layers compares the base layers of the final GDS with those of release 1.2. make eco-equivalence proves the final netlist equal to rtl/, and make eco-equivalence-bad must find it different from rtl/ without the saturating counters of release 1.1. Releases 1.0 and 1.1 are no longer built from this tree but from their tags (git checkout release-1.0 or release-1.1, then make views). Release 1.1, the one change made so far, is described below.
+A change is made on release 1.2. The flow variant release_1_2 is its routed database with the empty list eco/release-1.2.json, and its GDS and netlist must have the SHA-256 of the release record eco/release-1.2.sha256 (make eco-release), which a resized layout must not (make eco-release-bad). With an empty list the stage re-routes nothing, so its DEF equals the routed stage's DEF line for line apart from the header. make eco-base-layers compares the base layers of the final GDS with those of release 1.2. make eco-equivalence proves the final netlist equal to rtl/ through the synthesis netlist of rtl/ (rtl/ against that netlist, then that netlist against the final one), make eco-equivalence-bad must find it different from rtl/ without the saturating counters of release 1.1, and make eco-equivalence-layout-bad must find a final netlist with one register input tied to 0. Releases 1.0 and 1.1 are no longer built from this tree but from their tags (git checkout release-1.0 or release-1.1, then make views). Release 1.1, the one change made so far, is described below.
 
 Release 1.1
 ===========
