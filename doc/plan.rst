@@ -525,23 +525,25 @@ make clock-tree on the flow's final database gives at the slow corner:
      - Insertion (ns), 1.2
    * - clk_core
      - 0.575
-     - 0.498
+     - 0.420
      - 1.995
-     - 2.655
+     - 2.417
    * - clk_fft
      - 0.188
-     - 0.372
+     - 0.152
      - 1.861
-     - 2.490
+     - 2.330
    * - clk_apb
      - 0.075
-     - 0.278
+     - 0.039
      - 1.842
-     - 2.602
+     - 2.168
 
-The insertion delay is higher than in release 1.1 because every tree is padded to the gated trees. These figures rest on the flow's own extraction. On sign-off's parasitics (run 0017) the same layout gives a clk_core skew of 0.602 ns and insertion delays of 2.828, 2.609 and 2.839 ns, over the limits of 0.6 and 2.7 ns for clk_core and clk_apb, so release 1.2 does not yet meet its clock targets.
+The insertion delay is higher than in release 1.1 because every tree is padded to the gated trees. These figures rest on the flow's own extraction. On sign-off's parasitics (make clock-tree in run 0018) the released layout gives skews of 0.507, 0.170 and 0.042 ns and insertion delays of 2.570, 2.404 and 2.205 ns (clk_core, clk_fft, clk_apb), within the limits of 0.6 and 2.7 ns; the clk_core skew misses the 0.500 ns that release 1.2 aimed at by 7 ps. An earlier layout of the same tree settings (run 0017) read 0.602 ns and 2.828 ns there: the trees move by 0.1 to 0.2 ns between layouts, so every layout is read again on sign-off's parasitics.
 
-Result. On the layout of release 1.2, with the same workload activity, the power is 23.06 mW, 28.7% below the 32.33 mW of release 1.1, against the goal of at most 27.48 mW. The figures below come from a flow build of that layout before sign-off, with sign-off's power check run alone. The release record gives the signed-off figure.
+The global route stage repairs slew and capacitance once more after its setup repair, with the same 15% margin as the repair after the tree. Without it, a stage-to-stage net of 900 um and a setup repair buffer reached 327 and 316 fF in sign-off's extraction, which reads maximum capacitance 12% above the nominal, against the limit of 300 fF.
+
+Result. On the layout of release 1.2, with the same workload activity, sign-off's power check of run 0018 gives 22.13 mW, 31.6% below the 32.33 mW of release 1.1, against the goal of at most 27.48 mW.
 
 .. list-table::
    :header-rows: 1
@@ -551,13 +553,13 @@ Result. On the layout of release 1.2, with the same workload activity, the power
      - Release 1.2 (mW)
    * - registers
      - 18.02
-     - 10.44
+     - 10.53
    * - clock tree
      - 6.85
-     - 7.54
+     - 6.59
    * - combinational
      - 5.03
-     - 3.11
+     - 3.04
    * - SRAMs
      - 2.42
      - 1.95
@@ -566,15 +568,18 @@ Result. On the layout of release 1.2, with the same workload activity, the power
      - 0.015
    * - total
      - 32.33
-     - 23.06
+     - 22.13
    * - engine pipeline registers
      - 9.65
-     - 3.20
+     - 3.23
    * - multipliers with product registers
      - 4.61
-     - 2.37
+     - 2.36
+   * - clock tree of clk_core
+     - 5.54
+     - 5.41
 
-The clock tree takes more than in release 1.1 because it now holds the engine gates, their clones and the balance pads.
+The clock tree holds the engine gates, their clones and the balance pads, whose leaf nets below a closed gate do not switch. It takes 6.59 mW, against 6.85 mW in release 1.1 and 7.01 mW on the earlier layout of run 0017.
 
 Fill
 ====

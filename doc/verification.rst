@@ -82,16 +82,19 @@ Open points
 The following are known and stay open or are only partly checked.
 
 Clock skew. The clk_core skew is set by the SRAM clock pins, which the tree takes early for
-their input hold (0.25 ns in release 1.2), against the latest engine registers. In release 1.2
-it is 0.498 ns on the flow's own parasitics but 0.602 ns on sign-off's (run 0017), over its
-limit, and the clk_core and clk_apb insertion delays (2.828 and 2.839 ns) are over 2.7 ns. The clock trees of release 1.2 proved
-sensitive to small changes of the layout: between runs of the work that led to it the clk_core
-skew ranged from 0.383 to 0.538 ns and the clk_fft insertion delay from 2.37 to 3.02 ns, so a
-change to the layout must read ``make clock-tree`` again.
+their input hold (0.25 ns in release 1.2), against the latest engine registers. On the released
+layout it is 0.420 ns on the flow's own parasitics and 0.507 ns on sign-off's (run 0018), within
+the 0.6 ns limit but 7 ps over the 0.500 ns that release 1.2 aimed at, which is listed open in
+``signoff/pending``; the insertion delays are 2.570, 2.404 and 2.205 ns. The clock trees of
+release 1.2 proved sensitive to small changes of the layout: between layouts of the work that led
+to it the clk_core skew on the flow's parasitics ranged from 0.338 to 0.538 ns, and an earlier
+layout of the same settings read 0.602 ns and 2.828 ns on sign-off's (run 0017), so a change to
+the layout must read ``make clock-tree`` on sign-off's parasitics again.
 
-Hold margin. Release 1.2 reaches +0.063 ns of hold at the fast corner, over the +0.050 ns that
-it aimed at. The hold repair runs at 0.085 ns: a larger margin added hold buffers by the thousand
-and overflowed the global route, and a smaller one left routed paths short of the target.
+Hold margin. Release 1.2 reaches +0.050019 ns of hold at the fast corner (run 0018), just at the
++0.050 ns that it aimed at. The hold repair runs at 0.085 ns: a larger margin added hold buffers
+by the thousand and overflowed the global route, and a smaller one left routed paths short of the
+target.
 
 Mutant survivors. Sign-off's mutant check leaves one drawn and two control survivors, which no
 bench can show at the ports. The drawn one is the second stage of the core reset synchronizer
@@ -100,32 +103,40 @@ first stage. The two control ones are registers of the output FIFO. ``make mutan
 proves each equal to the design at every net that leaves the units around it, with free inputs,
 from reset and in functional mode. The proofs were not run on the whole block.
 
-The current RTL leaves three more. Two are the write enables of the FIFO SRAM wrappers with
-scan_en left out, which the top-level testbench cannot show because it never enters shift mode.
-The SRAM unit bench writes in shift mode and fails on both (``make unit-bad``). The third clears
-fft_stop_ack in STOP_RUN, where it is always low already, because the controller raises it only
-on entering STOP_CLOSED and clears it on leaving. ``make mutant-proofs`` proves it equal to the
-design in the clock and reset control miter, which holds that relation as part of its state.
+Three more mutants of release 1.2 are handled apart. Two are the write enables of the FIFO SRAM
+wrappers with scan_en left out, which the top-level testbench cannot show because it never enters
+shift mode; the SRAM unit bench writes in shift mode and fails on both (``make unit-bad``), and
+since run 0018 the sign-off command sets them aside by its rule for scan-mode changes. The third
+clears fft_stop_ack in STOP_RUN, where it is always low already, because the controller raises it
+only on entering STOP_CLOSED and clears it on leaving. The sign-off command proves it equivalent
+(run 0018), and ``make mutant-proofs`` proves it equal to the design in the clock and reset
+control miter, which holds that relation as part of its state. In run 0018 the mutant check
+caught 29 of 30 drawn mutants (96.7%) and 18 of 20 control mutants (90%).
 
 Window order. The window test's strict order checks rest on the crossing delays of the issue
 hold and the window request as the plan gives them. The issue register entry (table entry 0) is
 reached only inside the band where either order is accepted.
 
-Register comparison. Sign-off's register-by-register comparison of the final netlist with the
-RTL rests on 20,000 random cycles for 308 compare points, which synthesis restructures. The
-equivalence check of the placed netlist against the RTL proves them.
+Register comparison. Sign-off's rtl check compares the final netlist with the RTL and rests on
+20,000 random cycles for 613 of its 7,458 compare points (run 0018), the data inputs of the
+output FIFO's SRAMs among them. ``make eco-equivalence`` proves the final netlist equal to the
+RTL in two steps, through the synthesis netlist of ``rtl/``; in one step the proof left 90 to 159
+engine compare points undecided at its 2,400 s budget. Up to run 0017 the rtl check could not
+read the engine at all, whose stage arrays, each element written on its own gated clock, its RTL
+reader took for memories with many write clocks; the arrays are packed since.
 
-Metal2 density. Metal2 meets its density minimum of 35% by a third of a point (35.34%) in release
-1.2, under the 35.5% that the release aimed at, which is listed open in ``signoff/pending``. The
-SRAMs hold 68% of the die and take no fill on Metal2. Sign-off's density deck is left off, and the integration notes give the
+Metal2 density. Metal2 meets its density minimum of 35% by half a point (35.47%, run 0018) in
+release 1.2, under the 35.5% that the release aimed at, which is listed open in
+``signoff/pending``. The SRAMs hold 68% of the die and take no fill on Metal2, the fill keeps only
+the kit's filler spacing to drawn Metal2, and narrower filler, which would reach the channels of
+three free tracks, breaks the kit's minimum filler width of 1.0 um. Sign-off's density deck is left off, and the integration notes give the
 reason under *Densities*, together with the coupling of fill that sign-off's extraction leaves
 out.
 
 Equivalence. Sign-off's equivalence check compares the final netlist with a fresh synthesis of
-``rtl/`` again in release 1.2. Release 1.1 compared it with a golden netlist made from the 1.0
-synthesis by changing gates, because against a fresh synthesis of the patched RTL the check left
-27 engine product registers undecided after 2004 s; the record of release 1.2 says whether every
-point was decided.
+``rtl/`` again in release 1.2, and decided every point (run 0018). Release 1.1 compared it with a
+golden netlist made from the 1.0 synthesis by changing gates, because against a fresh synthesis
+of the patched RTL the check left 27 engine product registers undecided after 2004 s.
 
 Saturation run. The run reads the counts within a window of eight events while words flow, so
 it does not pin the edge at which 0xFFFE becomes 0xFFFF, nor the synchronizer's lag. After
