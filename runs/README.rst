@@ -38,4 +38,8 @@ Run                                  State                 Stage reached  WNS (n
                                      8419302, --release
 `0017 <0017-release-1.2.rst>`_       clean clone of        sign-off       +0.241     0          +0.063     none (GRT edges over the     0     n/a
                                      2a2c152, release 1.2  FAIL (rtl)                                      adjusted capacity only)
+`0018 <0018-release-1.2.rst>`_       clean clone of        SIGNOFF PASS   +0.186     0          +0.050     none (GRT edges over the     0     625,378
+                                     5319a5f, release 1.2                                                  adjusted capacity only)
+`0019 <0018-release-1.2.rst>`_       clean clone of        SIGNOFF PASS   +0.186     0          +0.050     none (GRT edges over the     0     625,378
+                                     5319a5f, --release                                                    adjusted capacity only)
 ==================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
