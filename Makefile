@@ -13,6 +13,8 @@ kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT_REF)/$(3)/$(1
 SRAM_MASTERS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
+# clk_core period that synthesis and the layout aim at, from the flow's settings
+LAYOUT_CORE_PERIOD := $(shell sed -n 's/^set layout_core_period //p' flow/settings.tcl)
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SYNTH_DIR := build/synth
@@ -41,7 +43,7 @@ space := $(empty) $(empty)
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.hash: FORCE
-	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(SDC_FUNC) flow/settings.tcl tools/synth.tcl tools/tools.mk
 
 $(NETLIST): $(SYNTH_DIR)/inputs.hash
 	@test -n "$(RTL_FILES)" || (echo "error: no RTL files (design.json)" >&2; exit 1)
@@ -51,31 +53,31 @@ $(NETLIST): $(SYNTH_DIR)/inputs.hash
 
 $(AREA_REPORT): $(NETLIST)
 
-# the routed database of release 1.1, built from its tag, against which sign-off's [frozen] table
-# holds the outline, ports, pins and pin order, and make floorplan-release the macro places and the
-# supply grid
-RELEASE_1_1_TAG := release-1.1
-RELEASE_1_1_DIR := build/release_1_1
-RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/flow/final/$(TOP).def
+# the routed database of release 1.2, built from the commit of its tag, against which sign-off's
+# [frozen] table holds the outline, ports, pins and pin order, and make floorplan-release the macro
+# places and the supply grid
+RELEASE_BASE_COMMIT := 7edf9a3
+RELEASE_BASE_TREE := build/release_1_2
+RELEASE_BASE_DEF := $(RELEASE_BASE_TREE)/build/flow/final/$(TOP).def
 
-.PHONY: release-1.1-def floorplan-release floorplan-release-bad
-release-1.1-def: $(RELEASE_1_1_DEF)
+.PHONY: release-1.2-def floorplan-release floorplan-release-bad
+release-1.2-def: $(RELEASE_BASE_DEF)
 
-$(RELEASE_1_1_DEF):
-	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)
-	git archive $(RELEASE_1_1_TAG) | tar -x -C $(RELEASE_1_1_DIR)
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_1_1_DIR) build/flow/final/$(TOP).def THREADS=$(THREADS) > $(RELEASE_1_1_DIR)/build.log 2>&1 || \
-		(tail -n 20 $(RELEASE_1_1_DIR)/build.log; exit 1)
+$(RELEASE_BASE_DEF):
+	rm -rf $(RELEASE_BASE_TREE) && mkdir -p $(RELEASE_BASE_TREE)
+	git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(RELEASE_BASE_TREE)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_BASE_TREE) build/flow/final/$(TOP).def THREADS=$(THREADS) > $(RELEASE_BASE_TREE)/build.log 2>&1 || \
+		(tail -n 20 $(RELEASE_BASE_TREE)/build.log; exit 1)
 
-floorplan-release: $(RELEASE_1_1_DEF) $(FLOW_DIR)/final/$(TOP).def scripts/floorplan_release.py
-	$(PYTHON) scripts/floorplan_release.py $(RELEASE_1_1_DEF) $(FLOW_DIR)/final/$(TOP).def
+floorplan-release: $(RELEASE_BASE_DEF) $(FLOW_DIR)/final/$(TOP).def scripts/floorplan_release.py
+	$(PYTHON) scripts/floorplan_release.py $(RELEASE_BASE_DEF) $(FLOW_DIR)/final/$(TOP).def
 
 # one SRAM moved by a site
-floorplan-release-bad: $(RELEASE_1_1_DEF) $(FLOW_DIR)/final/$(TOP).def scripts/floorplan_release.py
+floorplan-release-bad: $(RELEASE_BASE_DEF) $(FLOW_DIR)/final/$(TOP).def scripts/floorplan_release.py
 	mkdir -p $(FLOW_DIR)/floorplan-release-bad
 	awk -v instance=u_bank0.u_sram.u_sram -f tests/cases/eco/move_instance.awk $(FLOW_DIR)/final/$(TOP).def \
 		> $(FLOW_DIR)/floorplan-release-bad/moved.def
-	$(call expect_failure,$(PYTHON) scripts/floorplan_release.py $(RELEASE_1_1_DEF) $(FLOW_DIR)/floorplan-release-bad/moved.def)
+	$(call expect_failure,$(PYTHON) scripts/floorplan_release.py $(RELEASE_BASE_DEF) $(FLOW_DIR)/floorplan-release-bad/moved.def)
 
 # cell count of every implemented MULT_COUNT, with the same synthesis settings
 MULT_COUNTS := 8 12
@@ -86,7 +88,7 @@ cell-count: $(foreach m,$(MULT_COUNTS),$(COUNT_DIR)/m$(m)/area.txt)
 
 $(COUNT_DIR)/m%/inputs.hash: FORCE
 	@mkdir -p $(dir $@)
-	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(SDC_FUNC) flow/settings.tcl tools/synth.tcl tools/tools.mk
 
 $(COUNT_DIR)/m%/area.txt: $(COUNT_DIR)/m%/inputs.hash
 	SYNTH_PARAMETERS=MULT_COUNT=$* $(call synthesize,$(COUNT_DIR)/m$*)

@@ -1,7 +1,14 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk_core -period 11.764 [get_ports clk_core]
+# The clk_core period is that of the speed grade, 85 MHz unless CORE_PERIOD gives the 100 MHz
+# grade's 10.0 ns. Every bound below that counts in core cycles follows it.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 11.764
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fft -period 14.153 [get_ports clk_fft]
 create_clock -name clk_apb -period 20.0 [get_ports clk_apb]
 
@@ -9,6 +16,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# 3% of the 85 MHz period at both grades, since 3% of 10 ns would be less
 set_clock_uncertainty -setup 0.353 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.425 [get_clocks clk_fft]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_apb]
@@ -109,7 +117,7 @@ set_input_delay -clock clk_core 0.0 [get_ports {rst_por_n rst_core_n core_stop_r
 set_input_delay -clock clk_fft 0.0 [get_ports {rst_fft_n fft_stop_req}]
 set_input_delay -clock clk_apb 0.0 [get_ports rst_apb_n]
 set async_inputs [get_ports {rst_por_n rst_core_n rst_fft_n rst_apb_n core_stop_req fft_stop_req}]
-set_max_delay 11.764 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 # In scan shift the same inputs are held to a hold check against the scan clock, so the layout's
 # repair stages keep that check here too.
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
@@ -120,21 +128,21 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
 # The stop acknowledges are levels that the power manager synchronizes. Each is bounded by one
 # clk_core period from its register, and has no hold check.
 set async_outputs [get_ports {core_stop_ack fft_stop_ack}]
-set_max_delay 11.764 -ignore_clock_latency -to $async_outputs
+set_max_delay $core_period -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
 
 # crossings between clk_core and clk_fft
 # The FIFO pointers cross in Gray code and the path state crosses as a level, each into a
 # synchronizer. The bound is the smaller period, so no two Gray bits part by more than one
 # capture cycle. The synchronizer resolves the arrival, so there is no hold check.
-set_max_delay 11.764 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fft]
-set_max_delay 11.764 -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fft]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_core]
 
 # crossings between clk_core and clk_apb
 # Configuration and status cross by a request and acknowledge handshake, whose data is stable
 # while the synchronized request travels. The bound is the smaller period. No hold check.
-set_max_delay 11.764 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
-set_max_delay 11.764 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 
 # crossings between clk_fft and clk_apb
 # Counters, status and the stop handshake cross by handshake or into a synchronizer. The bound

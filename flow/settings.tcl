@@ -27,6 +27,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 # constraints
 set sdc_func [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
 set sdc_shift constraints/shift.sdc
+# The layout is built for the 100 MHz grade of clk_core and signed off at both grades. A check
+# that sets CORE_PERIOD itself times the other.
+set layout_core_period 10.0
+if {![info exists ::env(CORE_PERIOD)]} {
+    set ::env(CORE_PERIOD) $layout_core_period
+}
 
 # floorplan
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -1,26 +1,22 @@
-include = ["signoff/gowanda_rfc.limits.toml", "signoff/coverage.toml"]
-design = "design.json"
+include = ["signoff/gowanda_rfc.limits.toml", "signoff/coverage.toml", "signoff/grade-$grade.toml"]
+name = "gowanda_rfc-$grade"
 patience = 3
+
+# clk_core speed grade in MHz: 85, or 100 with -D grade=100
+[vars]
+grade = "85"
 
 [files]
 synth = "build/synth/gowanda_rfc.synth.v"
 def = "build/flow/final/gowanda_rfc.def"
 gds = "build/flow/final/gowanda_rfc.gds"
 
-# release 1.2 is a new layout of every layer on the outline, pins and pin order of release 1.1,
-# whose routed database is built from the release-1.1 tag (make release-1.1-def)
+# release 1.3 is a new layout of every layer on the outline, pins and pin order of release 1.2,
+# whose routed database is built from the commit of the release-1.2 tag (make release-1.2-def)
 [frozen]
-start = "build/release_1_1/build/flow/final/gowanda_rfc.def"
+start = "build/release_1_2/build/flow/final/gowanda_rfc.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip's floorplan holds the block's outline and pins as released; the macro places and the supply grid are compared with release 1.1 by make floorplan-release"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+reason = "the chip's floorplan holds the block's outline and pins as released; the macro places and the supply grid are compared with release 1.2 by make floorplan-release"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

@@ -109,7 +109,7 @@ ci: signoff-function ci-place early
 
 # the whole layout, sign-off, one at a time on the machine, and the project's own checks, each of
 # which runs even where another fails (-k); make still ends with the failure
-signoff: final views $(RELEASE_1_1_DEF)
+signoff: final views $(RELEASE_BASE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/gowanda_rfc
 	$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc/parasitics stress-rtl stress-netlist scan-shift xcheck \
 		clock-tree recovery-removal pulse-width utilization mutant-proofs unit eco-unchanged eco-release \
