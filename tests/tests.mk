@@ -104,6 +104,12 @@ model:
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# design description of the 100 MHz grade, which signoff/grade-100.toml names
+GRADE_100_DESIGN := build/grade-100/design.json
+$(GRADE_100_DESIGN): design.json scripts/design_grade.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/design_grade.py --period 10.0 --out $@
+
 # what every landing must pass
 ci: signoff-function ci-place early
 
