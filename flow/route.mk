@@ -8,7 +8,7 @@ REPORT_DIR := $(FLOW_DIR)/reports
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 ECO_CHANGES := eco/changes.json
 
-.PHONY: cts global_route route final views views-check views-check-bad antenna-strict antenna-strict-bad signoff-timing signoff-route clock-tree clock-tree-bad \
+.PHONY: timing-study cts global_route route final views views-check views-check-bad antenna-strict antenna-strict-bad signoff-timing signoff-route clock-tree clock-tree-bad \
 	recovery-removal recovery-removal-bad eco-slack eco-slack-bad utilization utilization-bad pulse-width pulse-width-bad eco density density-bad \
 	fill-check fill-check-bad
 
@@ -190,6 +190,20 @@ pulse-width: $(FLOW_DIR)/14_eco.odb scripts/pulse_width.tcl scripts/load_layout.
 
 utilization: $(FLOW_DIR)/14_eco.odb scripts/utilization.tcl
 	$(LAYOUT_ENV) CHECK_AREA=$(AREA_REPORT) $(call run_layout,scripts/utilization.tcl,$(LOGS)/utilization.log)
+
+# setup endpoints by path group at both grades, from the functional mode at the slow corner; the
+# 100 MHz grade against the 85 MHz one
+STUDY_DIR := build/study
+STUDY_PERIODS := 11.764 10.0
+timing-study: $(FLOW_DIR)/14_eco.odb scripts/timing_study.tcl scripts/timing_study.py scripts/load_layout.tcl
+	for period in $(STUDY_PERIODS); do \
+		$(LAYOUT_ENV) $(CHECK_SPEF) CORE_PERIOD=$$period STUDY_OUT=$(STUDY_DIR)/$$period \
+			$(call run_layout,scripts/timing_study.tcl,$(LOGS)/timing_study_$$period.log) || exit 1; \
+	done
+	$(PYTHON) scripts/timing_study.py --at $(STUDY_DIR)/10.0/endpoints.tsv --base $(STUDY_DIR)/11.764/endpoints.tsv \
+		| tee $(STUDY_DIR)/groups.txt
+	$(PYTHON) scripts/wire_by_unit.py $(FINAL_DEF) | tee $(STUDY_DIR)/wire.txt
+	$(PYTHON) scripts/engine_stages.py $(FINAL_DEF) --png $(STUDY_DIR)/engine_stages.png | tee $(STUDY_DIR)/stages.txt
 
 # each check must refuse a layout that misses its limit, here limits that no layout of this
 # design meets: 50 ps of skew, 5 ns of recovery and removal slack, 60% starting utilization and
