@@ -581,6 +581,153 @@ Result. On the layout of release 1.2, with the same workload activity, sign-off'
 
 The clock tree holds the engine gates, their clones and the balance pads, whose leaf nets below a closed gate do not switch. It takes 6.59 mW, against 6.85 mW in release 1.1 and 7.01 mW on the earlier layout of run 0017.
 
+Speed grade
+===========
+
+Release 1.3 adds a 100 MHz grade of clk_core (10.000 ns) to the 85 MHz of the earlier releases. One layout and one GDS are signed off at both, so a chip can run the slice's core at either. clk_fft, clk_apb, the scan clock, the port budgets, the outline and the memories are unchanged. Function, register map and ports are those of release 1.2, and the ID register keeps 0x52464302, because nothing that software reads changes: the deeper pipeline below moves only the latency, which stays inside the bound, and no register or field.
+
+Timing of release 1.2
+---------------------
+
+Run 0020 timed the routed layout of release 1.2 with sign-off's slow-corner parasitics at both periods (scripts/timing_study.tcl and scripts/timing_study.py). Its worst paths by group, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slack at 11.764
+     - Slack at 10.000
+     - Failing endpoints at 10.000
+   * - engine multipliers (operand select and product)
+     - +0.185
+     - -1.579
+     - 85
+   * - bank SRAM read into the capture register
+     - +0.825
+     - -0.939
+     - 256
+   * - engine stage to stage
+     - +0.940
+     - -0.824
+     - 41
+   * - sequencer into the engine
+     - +1.681
+     - -0.083
+     - 2
+   * - engine into the sequencer and FIFOs
+     - +2.325
+     - +0.561
+     - 0
+   * - FIFO SRAM reads
+     - above +2.5
+     - +1.451
+     - 0
+   * - ports
+     - +2.069
+     - +2.069
+     - 0
+   * - clock gate enables, crossing bounds
+     - above +2.5
+     - above +2.5
+     - 0
+
+Release 1.2 lost 0.70 ns of setup against release 1.1 on the same path, a weight register of cycle 6 into a multiplier's product register. With the flow's own parasitics the loss is 0.53 ns: the launch clock passes the stage gate and the capture clock the multiplier group's gate, which together leave the capture 0.04 ns earlier against the launch, and the data path is 0.48 ns longer, because each weight bit drives the operand selects of all twelve multipliers, spread over 1.6 mm of the channel, through a repair buffer of the smallest drive (1.04 ns on 185 fF). Sign-off's extraction reads this longer net 0.17 ns slower again. The wire length rose by 250,000 um (11%), of which 141,000 um are nets between engine registers and gates and 64,000 um the clock tree, whose gates are cloned at every trunk leaf and whose enables run the length of the channel. The registers of every engine stage lie spread over the whole channel in both releases, so the net between two stage registers can cross it, and in release 1.2 the stages 9 to 14 also fill the strips beside the input and output FIFOs. The 900 um net of release 1.2 was such a stage-to-stage net.
+
+Budgets at 10 ns
+----------------
+
+Every register-to-register path of clk_core has 10.000 ns less 0.353 ns of setup uncertainty, about 0.25 ns of setup at the scan flop, and up to 0.2 ns between the launch and capture clocks after the OCV derates on their separate branches, so 9.2 ns of cell and wire delay. The groups are budgeted as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget at 10 ns
+     - Change
+   * - bank SRAM read
+     - two cycles, 19.4 ns of cell and wire
+     - the capture register loads at the second edge after the read (below)
+   * - engine multipliers
+     - 9.2 ns, of which 7.5 ns for the product
+     - operands registered at each multiplier, so the select and its fanout move into the cycle before
+   * - engine product selects
+     - 9.2 ns
+     - group tags held one-hot in every stage, so a product is taken by an AND-OR of registered selects
+   * - weight, state and output word
+     - 9.2 ns
+     - one more engine cycle between the weight step and the commit register
+   * - sequencer into the engine
+     - 9.2 ns
+     - placement only
+   * - FIFO SRAM reads, 6.6 ns and 5.3 ns at the slow corner
+     - 9.2 ns and 12.8 ns
+     - none
+   * - crossing bounds
+     - 10.000 ns from clk_core, 14.153 ns between clk_fft and clk_apb
+     - none
+   * - ports
+     - as in the limits
+     - none
+
+The bank SRAM gives its data 9.0 ns after the clock at the slow corner, 9.45 ns with the late derate. A one-cycle read at 10 ns leaves 10.000 - 9.45 - 0.353 - 0.25 = -0.05 ns before the SRAM clock's lead and the wire to the capture register. The lead is 0.25 ns at the tree, of which the derates leave about 0.12 ns between the SRAM and the capture register, and a larger lead spends the clock's 0.6 ns skew limit. The bank read is therefore a two-cycle path.
+
+Bank read in two cycles
+-----------------------
+
+The issue register presents a bank read in cycle 0 as before, and the SRAM reads at the edge that ends cycle 0. Its data is taken into the capture register at the edge that ends cycle 2, two edges later, and the capture register loads at no other edge. Its load enable is the read enable delayed by two cycles. The SRAM's output must not change at the edge in between:
+
+- The sequencer issues no tone word or window read into the slot right after a read of the same bank, so no read of that bank is presented in cycle 1.
+- A commit write may fall on the edge in between. A write drives A_REN low, and the kit's datasheet and model change A_DOUT only on a read or a write-through, so the data stays. Blocking writes there as well would halve the rate of a one-line stream, to 21 M/s at 85 MHz, below the fastest input.
+
+The state word is in the capture register in cycle 3. The engine takes its operations one cycle after issue, through an input register, so every engine cycle of *Update arithmetic* follows issue by one cycle more than in release 1.2, and the multipliers' ownership by phase is unchanged.
+
+The constraints give the path from each bank SRAM's clock pin to its capture register a setup multiplier of 2 and a hold multiplier of 1, so that its hold is checked at the launch edge, as for a one-cycle path. The bank's unit bench asserts, at every read, that no read of the bank is presented at the next edge and that the capture register changes only at the second edge, and both rules are also assertions in rfc_state_bank.
+
+Engine
+------
+
+ENGINE_DEPTH rises from 15 to 17: one cycle for the input register, and one between the weight step (rnd_h(T) and w') and the packing of the state word, the output word and the bank write enables, which come one cycle later from registered sums. The commit register holds an operation in cycle 17 after issue and writes the bank at the edge that ends it. The banks that the commit register writes in the next cycle (commit_bank_we_next) come from the registers of cycle 16.
+
+Each multiplier takes its two operands from registers of its own, loaded at the end of the cycle before its product from the values that its stage registers take at that edge, with the owner decoded from the stage before. A product is then the operand registers' product alone. The stage tag that names a product's group is carried one-hot through the stages, and the stage that uses a product takes it by an AND-OR of its one-hot tag. These registers are copies of stage registers under other names and serve the timing alone.
+
+Schedule and rates
+~~~~~~~~~~~~~~~~~~
+
+With issue to commit write 18 cycles, the commit writes of operations issued in phases 0, 1 and 2 fall in phases 2, 3 and 0. The tone sequencer's rules of *Bank conflicts* stay, with the rule above added. A schedule model of issue slots, bank reads, commit writes and the interlock (model/issue_schedule.py) gives these rates at 85 MHz and MULT_COUNT 12, with the input FIFO never empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Release 1.2, M/s
+     - Release 1.3, M/s
+   * - four lines in rotation
+     - 63.75
+     - 63.75
+   * - one line
+     - 42.5
+     - 42.5
+   * - 8 line and tone pairs, worst of 300 random orders each of 4 lines x 2 tones, 2 x 4 and 1 x 8
+     - 39.7
+     - 37.9
+   * - 9 to 12 pairs, worst of 300 random orders each of 3 x 3, 2 x 5 and 4 x 3
+     - 42.7
+     - 42.5
+
+Rates at 100 MHz are these times 100 / 85, so four lines in rotation give 75.0 M/s. A stream of lines in rotation never stalls, as in release 1.2. The same line and tone can issue again 18 cycles after its last issue, and with the new read rule a few more conflict stalls can fall between, so the worst-case argument of *Interlock* no longer gives a whole bound by itself. The bound of at least 8 active line and tone pairs stays, because the model's worst order found at 8 pairs sustains 37.9 M/s at 85 MHz against the fastest input of 35.3 M/s, and 44.5 M/s at 100 MHz.
+
+The output FIFO gate of *Output FIFO room* follows the depth: out_room_core is high while more than ENGINE_DEPTH + 3 = 20 entries are free. The latency adds two clk_core cycles, 454.4 ns at 85 MHz and 403.2 ns at 100 MHz (27 + 2 core cycles of 10 ns and 8 clk_fft cycles), against 600 ns. The minimum reset lengths in clk_core cycles are unchanged: 4 cycles, 47.1 ns at 85 MHz and 40.0 ns at 100 MHz, and rst_por_n stays at 80 ns, set by clk_apb. A clk_core stop drains the two added cycles like the others, and the stop rules are unchanged. Each gated pulse loses the same time at the gate as before, about 0.14 ns at the slow corner, so the shortest pulse at 10 ns is about 48.6% of the period against 45%.
+
+Constraints by grade
+--------------------
+
+The functional SDC takes the clk_core period from the variable CORE_PERIOD, 11.764 ns unless set, and the flow and sign-off set it to 10.0 for the 100 MHz grade. Every bound that counts in core periods follows it: the crossings between clk_core and the other clocks, the asynchronous inputs and the stop acknowledges. The setup uncertainty of clk_core stays 0.353 ns at both grades, 3% of 11.764 ns, which is more than 3% of 10 ns. The shift mode has no clk_core period. The hand-off carries the SDC of both grades.
+
+Layout
+------
+
+One layout is built with clk_core at 10 ns and signed off at both periods. The outline, macro places, pins, pin order and supply grid are those of release 1.2, and sign-off's [frozen] table and make floorplan-release compare them with the routed DEF of release 1.2 built from its tag. The engine is placed in the order of its data flow along the central channel: its input and early stages beside the sequencer at the channel's west end, the multiplier groups in the middle of the stages that use them, and its late stages and commit register toward the output FIFO, so that no stage-to-stage net crosses the channel. Clock trees, gate clones and spare cells follow the plans of releases 1.0 and 1.2.
+
 Fill
 ====
 
