@@ -1,6 +1,5 @@
 module rfc_recip (
-  input  logic              clk_table,
-  input  logic              clk_result,
+  input  logic              clk,
   input  logic [48:0]       value,
   output logic [14:0]       recip,
   output logic signed [5:0] exponent
@@ -12,7 +11,6 @@ module rfc_recip (
   logic [14:0] base;
   logic [7:0] slope;
   logic [9:0] delta;
-  logic signed [5:0] exponent_table;
   logic [17:0] step_product;
   logic [7:0] step;
 
@@ -97,20 +95,17 @@ module rfc_recip (
     endcase
   end
 
-  always_ff @(posedge clk_table) begin
+  always_ff @(posedge clk) begin
     base <= entry[22:8];
     slope <= entry[7:0];
     delta <= mantissa[9:0];
-    exponent_table <= $signed(lead - 6'd24);
+    exponent <= $signed(lead - 6'd24);
   end
 
-  // linear interpolation within the segment
+  // Linear interpolation within the segment. The result leaves unregistered, because the
+  // multiplier operand registers of the engine take it at the end of the same cycle.
   assign step_product = slope * delta;
   assign step = 8'((step_product + 18'd512) >> 10);
-
-  always_ff @(posedge clk_result) begin
-    recip <= base - 15'(step);
-    exponent <= exponent_table;
-  end
+  assign recip = base - 15'(step);
 
 endmodule

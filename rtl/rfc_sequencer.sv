@@ -202,24 +202,27 @@ module rfc_sequencer
   assign head_conflict = |head_match;
   assign window_conflict = |window_match;
 
-  // bank reads that would meet next cycle's commit write
+  // A bank read must meet no commit write of its bank, and must not follow a read of its bank at
+  // the next edge, because the capture register takes the SRAM output two edges after the read.
   logic head_bank_busy;
   logic window_bank_busy;
 
-  assign head_bank_busy = commit_bank_we_next[head_line];
-  assign window_bank_busy = !win_write && commit_bank_we_next[win_line];
+  assign head_bank_busy = commit_bank_we_next[head_line] || bank_read_en[head_line];
+  assign window_bank_busy = !win_write && (commit_bank_we_next[win_line] || bank_read_en[win_line]);
 
   // window read in flight until the capture register holds its word
   logic       read_stage1;
   logic       read_stage2;
+  logic       read_stage3;
   logic [1:0] read_line1;
   logic [1:0] read_line2;
+  logic [1:0] read_line3;
   logic       issue_window_read;
 
   // anything between issue and the end of its bank access
   logic in_flight;
 
-  assign in_flight = (|pend_valid) || issue_valid || issue_window_read || read_stage1 || read_stage2 || engine_busy;
+  assign in_flight = (|pend_valid) || issue_valid || issue_window_read || read_stage1 || read_stage2 || read_stage3 || engine_busy;
 
   // configuration set
   logic        cfg_valid;
@@ -415,13 +418,17 @@ module rfc_sequencer
     if (!core_rst_n) begin
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
+      read_stage3 <= 1'b0;
       read_line1 <= '0;
       read_line2 <= '0;
+      read_line3 <= '0;
     end else begin
       read_stage1 <= issue_window_read;
       read_stage2 <= read_stage1;
+      read_stage3 <= read_stage2;
       read_line1 <= issue_line;
       read_line2 <= read_line1;
+      read_line3 <= read_line2;
     end
   end
 
@@ -429,15 +436,15 @@ module rfc_sequencer
     if (!core_rst_n) begin
       win_done <= 1'b0;
     end else begin
-      win_done <= read_stage2 || (commit_valid && (commit_op == OP_WINDOW_WRITE));
+      win_done <= read_stage3 || (commit_valid && (commit_op == OP_WINDOW_WRITE));
     end
   end
 
   always_ff @(posedge gclk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       win_done_rdata <= '0;
-    end else if (read_stage2) begin
-      win_done_rdata <= bank_rdata[read_line2];
+    end else if (read_stage3) begin
+      win_done_rdata <= bank_rdata[read_line3];
     end
   end
 

@@ -143,7 +143,8 @@ module mutant_miter
     `SAME(sequencer.issue_op) && `SAME(sequencer.issue_group) && `SAME(sequencer.issue_line) &&
     `SAME(sequencer.issue_tone) && `SAME(sequencer.issue_in_range) && `SAME(sequencer.bank_read_en) &&
     `SAME(sequencer.issue_word) && `SAME(sequencer.read_stage1) && `SAME(sequencer.read_stage2) &&
-    `SAME(sequencer.read_line1) && `SAME(sequencer.read_line2) && `SAME(sequencer.win_done) &&
+    `SAME(sequencer.read_stage3) && `SAME(sequencer.read_line1) && `SAME(sequencer.read_line2) &&
+    `SAME(sequencer.read_line3) && `SAME(sequencer.win_done) &&
     `SAME(sequencer.win_done_rdata) && `SAME(sequencer.seq_idle) &&
     (!design_sequencer.cfg_valid || `SAME(fifo.out_room_core));
 

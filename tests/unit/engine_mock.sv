@@ -1,4 +1,4 @@
-// stands in for rfc_engine in the sequencer test: reads the bank in cycle 2, commits in cycle DEPTH
+// stands in for rfc_engine in the sequencer test: reads the bank in cycle 3, commits in cycle DEPTH
 // A tone in range writes its state word plus one, so a lost or doubled update shows in the bank.
 module engine_mock
   import rfc_pkg::*;
@@ -67,7 +67,7 @@ module engine_mock
         stage_range[i] <= stage_range[i-1];
         stage_state[i] <= stage_state[i-1];
       end
-      stage_state[3] <= bank_rdata[stage_line[2]];
+      stage_state[4] <= bank_rdata[stage_line[3]];
     end
   end
 

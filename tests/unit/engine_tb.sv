@@ -111,21 +111,23 @@ module engine_tb #(
     end
   end
 
-  // bank capture registers: the vector's state word on the op's line in cycle 2, noise elsewhere
+  // bank capture registers: the vector's state word on the op's line in cycle 3, noise elsewhere
   logic [63:0] read_state = 64'd0;
-  logic        read_valid = 1'b0;
-  logic [1:0]  read_line = 2'd0;
-  logic [63:0] read_word = 64'd0;
+  logic [2:1]  read_valid = 2'b00;
+  logic [1:0]  read_line [1:2] = '{2'd0, 2'd0};
+  logic [63:0] read_word [1:2] = '{64'd0, 64'd0};
 
   always @(posedge clk) begin
-    read_valid <= issue_valid && (issue_op == OP_TONE);
-    read_line <= issue_line;
-    read_word <= read_state;
+    read_valid <= {read_valid[1], issue_valid && (issue_op == OP_TONE)};
+    read_line[1] <= issue_line;
+    read_line[2] <= read_line[1];
+    read_word[1] <= read_state;
+    read_word[2] <= read_word[1];
     for (int index = 0; index < 4; index++) begin
       bank_rdata[index] <= {$urandom, $urandom};
     end
-    if (read_valid) begin
-      bank_rdata[read_line] <= read_word;
+    if (read_valid[2]) begin
+      bank_rdata[read_line[2]] <= read_word[2];
     end
   end
 
@@ -211,7 +213,7 @@ module engine_tb #(
   // clock gates
   localparam int GROUPS = MULT_COUNT / 4;
   localparam int RECORD = 32;
-  localparam int MULT_STAGES [7] = '{1, 3, 6, 7, 9, 11, 12};
+  localparam int MULT_STAGES [7] = '{2, 4, 7, 8, 10, 12, 13};
 
   longint     record_cycle [RECORD] = '{default: -1};
   logic [1:0] record_group [RECORD];
@@ -224,6 +226,12 @@ module engine_tb #(
   int         stage_expected [1:D] = '{default: 0};
   int         stage_wrong [1:D] = '{default: 0};
   int         stage_scan [1:D] = '{default: 0};
+  bit         operand_due [GROUPS];
+  int         operand_pulses [GROUPS] = '{default: 0};
+  int         operand_seen [GROUPS] = '{default: 0};
+  int         operand_expected [GROUPS] = '{default: 0};
+  int         operand_wrong [GROUPS] = '{default: 0};
+  int         operand_scan [GROUPS] = '{default: 0};
   bit         mult_due [GROUPS];
   int         mult_pulses [GROUPS] = '{default: 0};
   int         mult_seen [GROUPS] = '{default: 0};
@@ -254,21 +262,30 @@ module engine_tb #(
   end
 
   for (genvar group_index = 0; group_index < GROUPS; group_index++) begin : g_mult_pulses
-    always @(posedge dut.g_group[group_index].mult_clk) begin
+    always @(posedge dut.g_group[group_index].operand_clk) begin
+      operand_pulses[group_index]++;
+    end
+
+    always @(posedge dut.g_group[group_index].product_clk) begin
       mult_pulses[group_index]++;
     end
   end
 
-  // Edge n loads stage s for the op issued in cycle n - s, and the products of group g for an op
-  // of group g in stage 1, 3, 6, 7, 9, 11 or 12 in cycle n - 1. Here cycle still reads n - 1.
+  // Edge n loads stage s for the op issued in cycle n - s. For an op of group g in stage 2, 4, 7,
+  // 8, 10, 12 or 13 in cycle n, it loads the operand registers of group g, and for one there in
+  // cycle n - 1 the product registers. Here cycle still reads n - 1.
   always @(posedge clk) begin
     scan_edge = scan_en;
     for (int stage = 1; stage <= D; stage++) begin
       stage_due[stage] = scan_en || issued(cycle + 1 - stage, -1);
     end
     for (int group = 0; group < GROUPS; group++) begin
+      operand_due[group] = scan_en;
       mult_due[group] = scan_en;
       foreach (MULT_STAGES[index]) begin
+        if (issued(cycle + 1 - MULT_STAGES[index], group)) begin
+          operand_due[group] = 1'b1;
+        end
         if (issued(cycle - MULT_STAGES[index], group)) begin
           mult_due[group] = 1'b1;
         end
@@ -281,6 +298,7 @@ module engine_tb #(
   always @(negedge clk) begin
     if (cycle < 2) begin
       stage_pulses = '{default: 0};
+      operand_pulses = '{default: 0};
       mult_pulses = '{default: 0};
     end else begin
       judge_edge();
@@ -302,6 +320,13 @@ module engine_tb #(
     end
     for (int group = 0; group < GROUPS; group++) begin
       int pulses;
+      pulses = operand_pulses[group] - operand_seen[group];
+      operand_seen[group] = operand_pulses[group];
+      operand_expected[group] += operand_due[group];
+      operand_wrong[group] += pulses != int'(operand_due[group]);
+      if (scan_edge) begin
+        operand_scan[group] += pulses;
+      end
       pulses = mult_pulses[group] - mult_seen[group];
       mult_seen[group] = mult_pulses[group];
       mult_expected[group] += mult_due[group];
@@ -501,8 +526,8 @@ module engine_tb #(
     if (!$value$plusargs("corrupt=%d", corrupt)) begin
       corrupt = -1;
     end
-    if (D != 15) begin
-      fail($sformatf("ENGINE_DEPTH is %0d, the schedule gives 15", D));
+    if (D != 17) begin
+      fail($sformatf("ENGINE_DEPTH is %0d, the schedule gives 17", D));
     end
     read_vectors();
 
@@ -621,7 +646,9 @@ module engine_tb #(
                  stage_scan[stage]);
     end
     for (int group = 0; group < GROUPS; group++) begin
-      check_gate($sformatf("g_group[%0d].mult_clk", group), mult_pulses[group], mult_expected[group],
+      check_gate($sformatf("g_group[%0d].operand_clk", group), operand_pulses[group], operand_expected[group],
+                 operand_wrong[group], operand_scan[group]);
+      check_gate($sformatf("g_group[%0d].product_clk", group), mult_pulses[group], mult_expected[group],
                  mult_wrong[group], mult_scan[group]);
     end
     if (scan_edges != 16) begin
