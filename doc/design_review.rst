@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The plan for the revision ties, spare cells, the ECO stage, fill and the scan hand-off was reviewed before its scripts in the same way, as E-1 to E-10, working a change that needs a flop of another domain, a spare flop's effect on the trees, fill beside a clock net at the fast corner, revision changes read through APB and the scan description after a change. The plan of release 1.1 (saturating counters, revision 0x02, made by metal alone) was reviewed before its change list from the requirements, the specification and the change alone, as C-1 to C-5. It worked each counter at 0xFFFE and 0xFFFF with an event on the patched RTL and on the 1.0 netlist with the planned moves, the Gray copy at saturation, the overflow toggle after saturation, each reset while saturated, the other loads of every moved net, and the new wires' length, antenna ratio and slack at both corners from the 1.0 parasitics. The power plan of release 1.2 (clock gates for every engine stage and multiplier group) was reviewed before its RTL in the same way, from the requirements, the specification and the plan's changed sections alone, as P-1 to P-5. It worked a gated stage across a clk_core stop and restart, each domain reset with a gate closed, scan shift through every gated register, the gating checks' setup at the slow corner and hold at the fast corner, a window access and a clear step on an idle engine, the pulse rule at every new gate, the multiplier gate's enable list and the recovery estimate against the breakdown. The last column names the test or run that covers each finding and its state in this repository.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The plan for the revision ties, spare cells, the ECO stage, fill and the scan hand-off was reviewed before its scripts in the same way, as E-1 to E-10, working a change that needs a flop of another domain, a spare flop's effect on the trees, fill beside a clock net at the fast corner, revision changes read through APB and the scan description after a change. The plan of release 1.1 (saturating counters, revision 0x02, made by metal alone) was reviewed before its change list from the requirements, the specification and the change alone, as C-1 to C-5. It worked each counter at 0xFFFE and 0xFFFF with an event on the patched RTL and on the 1.0 netlist with the planned moves, the Gray copy at saturation, the overflow toggle after saturation, each reset while saturated, the other loads of every moved net, and the new wires' length, antenna ratio and slack at both corners from the 1.0 parasitics. The power plan of release 1.2 (clock gates for every engine stage and multiplier group) was reviewed before its RTL in the same way, from the requirements, the specification and the plan's changed sections alone, as P-1 to P-5. It worked a gated stage across a clk_core stop and restart, each domain reset with a gate closed, scan shift through every gated register, the gating checks' setup at the slow corner and hold at the fast corner, a window access and a clear step on an idle engine, the pulse rule at every new gate, the multiplier gate's enable list and the recovery estimate against the breakdown. The plan of release 1.3 (the 100 MHz grade: the bank read in two cycles, engine depth 17, registered multiplier operands) was reviewed before its RTL in the same way, from the requirements, the specification and the changed sections alone, as S-1 to S-4. It worked the deeper pipeline against the interlock with the shortest symbols and all four lines at both grades, a window write and a clear step against an update in flight, a clk_core stop with the longer drain, each domain reset alone and each reset's minimum length at both grades, the latency at 85 MHz, the two-cycle bank read and its hold at both corners, and the pulse rule at 10 ns. The last column names the test or run that covers each finding and its state in this repository.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +258,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The recovery estimate took 85% for the product registers and counted updates only, while a multiplier gate is open about three times as often as a stage gate, and the state clear after reset opens the same gates.
      - Figures corrected in *Power* (82% of the stage registers' power and 58% of the product registers', about 9 mW before any credit for the tree).
      - Sign-off's power check on the release 1.2 layout, with the per-group figures of scripts/power_breakdown.py in the run record.
+   * - S-1
+     - high
+     - The state word reaches the capture register in cycle 3, but *State window* still took a window read's word at the end of cycle 2. A tone read of line 0 in cycle 0 and a window read of line 0 in cycle 2 return the tone read's word to WINDOW_RDATA.
+     - A window read is done in cycle 3: the sequencer registers the capture register with win_done at the end of cycle 3 and keeps the read in flight until then.
+     - Sequencer unit bench (make unit-seq-12, unit-seq-8): window reads into lines in rotation behind tone reads of the same bank, win_done one cycle later and its data against the bank at its read, with a copy that takes the word in cycle 2 shown to fail; sign-off bench window run.
+   * - S-2
+     - medium
+     - "At least 8 active line and tone pairs" does not bound the repeat distance, because words may come in any line order. 4 lines of 2 tones with the line order reversed in every other symbol repeat one pair 2 words apart and sustain 22.7 M/s at 85 MHz (26.7 at 100 MHz, 28.4 in release 1.2) against 35.3 M/s arriving, so the input FIFO fills in about 41 us.
+     - The bound is stated as a distance: every line and tone recurs at least 9 words after its previous word at 85 MHz and 8 at 100 MHz (*Interlock*, and the interface's table of requests that meet), and the latency bound is stated not to hold for closer repeats. 8 pairs in the same order in every symbol keep it.
+     - make schedule-model: the worst of 2,000 random streams at that distance per grade, with the line order changed from symbol to symbol, must keep up with the fastest input (39.4 and 44.4 M/s); make schedule-model-bad must find a stream with a distance of 2 too slow. Sign-off bench symbols run (8 pairs in a fixed order, no overflow).
+   * - S-3
+     - medium
+     - The read rule was worded by slot. Read literally, it also blocks the phase 0 slot two cycles after a phase 2 read, and a one-line stream then runs at 31.9 M/s at 85 MHz, below the fastest input.
+     - The rule is stated by cycle: no read of a bank is presented in the cycle right after a cycle that presented a read of that bank.
+     - Sequencer unit bench: a read at the edge after a read of the same bank fails it, and its exact-choice model takes the rule by cycle (one line 42.5 M/s, 8 pairs 37.8 M/s at MULT_COUNT 12); the assertion read_after_read in rfc_state_bank.
+   * - S-4
+     - low
+     - Sections that the change left standing kept depth-15 values: a read in phase 2 never stalls (at depth 17 phases 1 and 2 stall, phase 0 never), a window wait of at most 18 cycles (a case of 19 was worked), the output FIFO threshold of 18 free entries in three places, the interlock's 7.48-word derivation, and D = 15 in *Update arithmetic*.
+     - Every section now gives the depth-17 values: stalls in phases 1 and 2, the window wait, the threshold of 20, the interlock derivation at both grades, commit_bank_we_next from cycle 16.
+     - Sequencer unit bench (stalls counted by phase, none at MULT_COUNT 8) and engine unit bench (depth 17, every stage and operand gate edge by edge).

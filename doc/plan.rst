@@ -197,7 +197,7 @@ Engine-path words leave in arrival order, and bypass words leave in arrival orde
 The tone sequencer
 ==================
 
-The sequencer issues operations into the issue slots of a four-cycle frame. Its issue phase counts 0 to 3 on every core cycle and is cleared by the core domain reset. At MULT_COUNT 12 the issue register may hold an operation in phases 0, 1 and 2, at MULT_COUNT 8 in phases 0 and 2 (see *Update arithmetic*, *Schedule*). The operation is chosen in the cycle before a slot and loaded into the issue register at the edge that ends it, and the issue register holds it for exactly one cycle, with the slot's multiplier group. An operation is a tone word, a state-window read, a state-window write or one step of the state clear. Issue registers the bank address and enable at the SRAM pins, so the state word is in the bank's capture register two cycles later. Tone words, whether in range or not, and window reads read the bank, and window writes and clear steps do not. The engine's commit register holds an operation ENGINE_DEPTH (15) cycles after issue and writes the bank at the edge that ends that cycle.
+The sequencer issues operations into the issue slots of a four-cycle frame. Its issue phase counts 0 to 3 on every core cycle and is cleared by the core domain reset. At MULT_COUNT 12 the issue register may hold an operation in phases 0, 1 and 2, at MULT_COUNT 8 in phases 0 and 2 (see *Update arithmetic*, *Schedule*). The operation is chosen in the cycle before a slot and loaded into the issue register at the edge that ends it, and the issue register holds it for exactly one cycle, with the slot's multiplier group. An operation is a tone word, a state-window read, a state-window write or one step of the state clear. Issue registers the bank address and enable at the SRAM pins, so the SRAM reads at the edge that ends the issue cycle, and the state word is in the bank's capture register three cycles after issue (see *Speed grade*). Tone words, whether in range or not, and window reads read the bank, and window writes and clear steps do not. The engine's commit register holds an operation ENGINE_DEPTH (17) cycles after issue and writes the bank at the edge that ends that cycle.
 
 The sequencer takes one word at a time from the input FIFO into its head register. in_pop_ready is high, from the first cycle after the core reset, while the head register is empty or its word issues in the same cycle, so a word that issues is replaced at that edge and the next word can issue in the next slot. The input FIFO's head buffer holds three words, enough to give one word in every cycle. A tone word issues in a slot only when all of these hold:
 
@@ -207,16 +207,16 @@ The sequencer takes one word at a time from the input FIFO into its head registe
 - no window access is waiting to issue,
 - no state clear is requested or in progress,
 - the word's line and tone match no entry of the in-flight table,
-- its bank read meets no commit write (see *Bank conflicts*).
+- its bank read meets no commit write and follows no read of its bank in the cycle before (see *Bank conflicts*).
 
 Within a slot a clear step comes first, then a window access, then a tone word. An operation is in flight from its issue until it has written the bank, and a window read until its word is in the capture register.
 
 Bank conflicts
 --------------
 
-A state bank has one port, so a state read must never meet a commit write in the same bank and cycle. The engine reports, from the registers of its last stage before the commit register, the banks that the commit register will write in the next cycle (commit_bank_we_next). A tone word or a window read whose line is among them does not issue in that slot, and it waits for the next slot, where the rule is checked again. A window write or a clear step reads no bank and never waits on this rule. The commit is never held.
+A state bank has one port, so a state read must never meet a commit write in the same bank and cycle. The engine reports, from the registers of its last stage before the commit register, the banks that the commit register will write in the next cycle (commit_bank_we_next). The bank's capture register takes the SRAM output at the second edge after the read (see *Speed grade*), so no read of a bank may be presented at the edge right after a read of the same bank. A tone word or a window read whose line is among the banks written in the next cycle, or whose bank the operation in the issue register reads, does not issue in that slot, and it waits for the next slot, where the rules are checked again. A window write or a clear step reads no bank and never waits on these rules. The commit is never held, and its write may fall on the edge between a read and its capture, because a write leaves the SRAM output as it is.
 
-At MULT_COUNT 8 the commit writes fall in phases 1 and 3 and the reads in phases 0 and 2, so the rule never stalls. At MULT_COUNT 12 the writes fall in phases 3, 0 and 1, so a read in phase 0 or 1 can stall, and a read in phase 2 never does. With every slot filled, the write in a cycle comes from the operation issued eleven operations before the read, so a stream whose lines rotate through all four (0, 1, 2, 3, 0, ...) never stalls and runs at 63.75 M/s. A stream of one line stalls in phases 0 and 1 whenever the operation fifteen cycles back wrote, and runs at 42.5 M/s. Other orders lie between the two as far as bank conflicts go, but the interlock lowers the rate of a stream with few line-tone pairs, because each pair can issue again only 16 cycles after its last issue. The peak at MULT_COUNT 12 needs at least 12 pairs in flight. At the bound of 8 pairs the rate is 42.5 M/s with lines in rotation (4 lines, 2 tones) and 39.7 M/s in the worst order found (2 lines, 4 tones, line by line), both above the fastest input of 35.3 M/s.
+At MULT_COUNT 8 the commit register holds its operations in phases 1 and 3, the reads fall in phases 0 and 2, and no two slots are adjacent, so neither rule ever stalls. At MULT_COUNT 12 the commit register holds operations in phases 1, 2 and 3, so a read in phase 1 or 2 can stall on a write, and a read in phase 1 or 2 also stalls when the slot before read its bank. A read in phase 0 never stalls. With every slot filled, the write in a cycle comes from the operation issued thirteen operations before the read, so a stream whose lines rotate through all four (0, 1, 2, 3, 0, ...) never stalls and runs at 63.75 M/s. A stream of one line issues in phases 0 and 2 only, because a read in phase 1 always follows a read of its bank, and runs at 42.5 M/s. Other orders can fall below the rate of one line, because the reads in a run of one line stall on the read rule and on that line's writes: two lines in runs of three (0, 0, 0, 2, 2, 2, ...) run at 37.4 M/s in the schedule model, above the fastest input of 35.3 M/s. The interlock also lowers the rate of a stream with few line-tone pairs, because each pair can issue again only 18 cycles after its last issue. The peak at MULT_COUNT 12 needs at least 14 pairs in flight. At the bound of 8 pairs the interlock allows eight words in 18 cycles, 37.8 M/s, which lines in rotation (4 lines, 2 tones) and two lines of four tones, line by line, both reach, above the fastest input of 35.3 M/s.
 
 A stalled word keeps its place. The head word waits, later words stay in the input FIFO behind it, and operations still leave the input FIFO in arrival order. Bypass words may leave ahead of engine-path words, as before, and nothing else changes order.
 
@@ -225,12 +225,14 @@ Interlock
 
 The sequencer keeps a shift register of the line and tone of every operation that enters the engine, that is every tone word, in range or not, every window write and every clear step. An entry is made when the operation is chosen and kept while the operation is in the issue register and in engine cycles 1 to ENGINE_DEPTH - 1, so it leaves the table when its operation is in the commit register. A word, or a window access, whose line and tone match an entry waits until that entry commits. A window read takes no entry, because it writes nothing, but it waits on a match like any other operation. Other words do not pass a waiting word, so words of every line leave the input FIFO in arrival order.
 
-With D = ENGINE_DEPTH = 15 cycles from issue to commit, the next operation on the same line and tone can be chosen while the first is in the commit register and issue in cycle D + 1 = 16, the same phase, 188.2 ns after the previous one. Bank conflict stalls add at most two cycles, because a read in phase 2 never stalls, so the next operation issues at most 18 cycles after the previous one. At the fastest input (one word every two clk_fft cycles, 28.306 ns) the same line and tone must therefore recur no more often than every 18 x 11.764 / 28.306 = 7.48 words, so active lines times tones per symbol must be at least 8. Closer repeats back up the input FIFO, and once it is full, words take the bypass and are counted as overflow.
+With D = ENGINE_DEPTH = 17 cycles from issue to commit, the next operation on the same line and tone can be chosen while the first is in the commit register and issue in cycle D + 1 = 18, two phases later, 211.8 ns after the previous one at 85 MHz. At MULT_COUNT 8 that cycle is always a slot without a bank stall. At MULT_COUNT 12 the bank rules and the empty phase 3 can add up to three cycles, because a read in phase 0 never stalls, so a single repeat can come 21 cycles after the previous one. At the fastest input (one word every two clk_fft cycles, 28.306 ns) a repeat every 18 x 11.764 / 28.306 = 7.48 words is the interlock's own limit at 85 MHz, and 6.36 words at 100 MHz, and the stalls do not fall on every repeat.
+
+The input is therefore sustained when every line and tone recurs at least 9 words after its previous word at 85 MHz, and at least 8 words at 100 MHz. Words may arrive in any line order, so the number of active pairs alone does not give the distance: 4 lines of 2 tones with the line order reversed in every other symbol repeat one pair 2 words apart and back up the input FIFO. At least 8 line and tone pairs in the same order in every symbol keep the distance at both grades. The schedule model of *Speed grade* checks the distance against random streams (make schedule-model). Closer repeats back up the input FIFO, once it is full words take the bypass and are counted as overflow, and the latency bound of *Latency* does not hold for them.
 
 Output FIFO room
 ----------------
 
-out_room_core is a register of the output FIFO on clk_core, cleared by the core domain reset. It is high while more than ENGINE_DEPTH + 3 = 18 of the 256 entries are free, counted from the write pointer and the synchronized commit pointer. The sequencer issues no tone word while it is low. Window accesses and clear steps write nothing into the output FIFO and are not held, and a commit is never held. At most one tone word can issue in each of the ENGINE_DEPTH + 1 cycles from the issue register to the commit register, and the flag's own register and the choice before the slot add two more, so at most 18 tone words can have been issued and not yet written when it falls, and the output FIFO never overflows. The gate is needed because the output FIFO can drain more slowly than the engine fills it, for example while bypass words take every other tone_out cycle, or while the clk_fft domain is held in reset with words waiting in the input FIFO. Tone words then wait in the input FIFO.
+out_room_core is a register of the output FIFO on clk_core, cleared by the core domain reset. It is high while more than ENGINE_DEPTH + 3 = 20 of the 256 entries are free, counted from the write pointer and the synchronized commit pointer. The sequencer issues no tone word while it is low. Window accesses and clear steps write nothing into the output FIFO and are not held, and a commit is never held. At most one tone word can issue in each of the ENGINE_DEPTH + 1 cycles from the issue register to the commit register, and the flag's own register and the choice before the slot add two more, so at most 20 tone words can have been issued and not yet written when it falls, and the output FIFO never overflows. The gate is needed because the output FIFO can drain more slowly than the engine fills it, for example while bypass words take every other tone_out cycle, or while the clk_fft domain is held in reset with words waiting in the input FIFO. Tone words then wait in the input FIFO.
 
 Issue hold
 ----------
@@ -251,7 +253,7 @@ State window
 
 An APB write to WINDOW_CMD starts one state read or state write. Once the previous window handshake has returned, the register bank copies the command, line, tone and write data into retained holding registers and raises win_req. The window responder in rfc_clkrst, on the ungated clk_core, answers every request. When it sees the synchronized request while idle, it answers at once with win_ack and win_err if the clk_core stop controller is not running, the synchronized core_stop_req is high, or the clk_core domain is in reset, and the bank is not touched. Otherwise it raises win_go, which passes the access to the sequencer.
 
-The sequencer gives a waiting window access priority over tone words. While it waits, no tone word issues, even one for another line and tone, so a stream of words for the window's line and tone cannot hold it off, and the wait is at most 18 core cycles after the state clear and the configuration set allow it. The access issues in a slot in which no state clear is requested or in progress, no configuration set is due and its line and tone match no in-flight entry. A read also waits while its bank read would meet a commit write (see *Bank conflicts*). A read is done when its word is in the capture register, in cycle 2 after its issue. At the end of that cycle the sequencer registers the capture register of the read's line together with win_done, and drives both from those registers, because at MULT_COUNT 12 a tone word can read the same bank in the next slot and replace the capture register's word one cycle later. A write passes through the engine and writes the window write data at its commit, and win_done pulses in the cycle after the commit. On win_done the responder drops win_go and raises win_ack without error, and for a read it loads its read-data register, which changes at no other time.
+The sequencer gives a waiting window access priority over tone words. While it waits, no tone word issues, even one for another line and tone, so a stream of words for the window's line and tone cannot hold it off, and the wait is at most 21 core cycles after the state clear and the configuration set allow it. The access issues in a slot in which no state clear is requested or in progress, no configuration set is due and its line and tone match no in-flight entry. A read also waits while its bank read would meet a commit write or follow a read of its bank (see *Bank conflicts*). A read is done when its word is in the capture register, in cycle 3 after its issue. At the end of that cycle the sequencer registers the capture register of the read's line together with win_done, and drives both from those registers, because at MULT_COUNT 12 a tone word can read the same bank two cycles after the window read and replace the capture register's word one cycle after win_done is registered. A write passes through the engine and writes the window write data at its commit, and win_done pulses in the cycle after the commit. On win_done the responder drops win_go and raises win_ack without error, and for a read it loads its read-data register, which changes at no other time.
 
 If the clk_core domain is reset while win_go is high, the responder drops win_go and answers with win_ack and win_err, and a write may or may not have been made, never partly. The responder clears win_ack and win_err when it sees win_req fall. The stop controller does not close the clk_core gate while win_go is high.
 
@@ -297,41 +299,50 @@ With the FIFOs not backed up, the latency from tone_in to tone_out is at most 60
    * - Stage
      - Clock
      - Cycles
-     - ns
+     - ns at 85 MHz
+     - ns at 100 MHz
    * - input register and FIFO write
      - clk_fft
      - 2
+     - 28.3
      - 28.3
    * - write pointer into clk_core
      - clk_core
      - 3
      - 35.3
+     - 30.0
    * - SRAM fetch, head buffer and pop
      - clk_core
      - 4
      - 47.1
+     - 40.0
    * - pop to commit register, at most
      - clk_core
-     - 19
-     - 223.5
+     - 21
+     - 247.1
+     - 210.0
    * - output FIFO write and write pointer
      - clk_core
      - 1
      - 11.8
+     - 10.0
    * - write pointer into clk_fft
      - clk_fft
      - 3
+     - 42.5
      - 42.5
    * - FIFO read and output register
      - clk_fft
      - 3
      - 42.5
+     - 42.5
    * - total
      -
      -
-     - 430.9
+     - 454.4
+     - 403.2
 
-The total, from the exact periods, is 8 clk_fft cycles and 27 clk_core cycles, 430.9 ns, which leaves 169.1 ns of the 600 ns requirement. The first three rows add up to 110.7 ns, the largest delay from tone_in to the pop measured in simulation. The output FIFO write pointer moves one core cycle after the commit register is loaded, at the edge that writes the SRAM. Of the 19 core cycles from the pop to the commit register, ENGINE_DEPTH (15) are taken by the engine, one by the head register and at most three by the wait for a slot without a bank conflict (one cycle at phase 3 and two stalls in phases 0 and 1). A word that meets no interlock and no conflict issues one or two cycles after its pop. The plan's budget allows 28 core cycles here.
+The total, from the exact periods, is 8 clk_fft cycles and 29 clk_core cycles, 454.4 ns at 85 MHz and 403.2 ns at 100 MHz, which leaves 145.6 ns of the 600 ns requirement at the slower grade. The first three rows add up to 110.7 ns at 85 MHz, the largest delay from tone_in to the pop measured in simulation. The output FIFO write pointer moves one core cycle after the commit register is loaded, at the edge that writes the SRAM. Of the 21 core cycles from the pop to the commit register, ENGINE_DEPTH (17) are taken by the engine, one by the head register and at most three by the wait for a slot without a bank stall (stalls in phases 1 and 2 and the empty phase 3). A word that meets no interlock and no stall issues one or two cycles after its pop. The plan's budget allows 28 core cycles here.
 
 Test
 ====
@@ -676,10 +687,10 @@ Bank read in two cycles
 
 The issue register presents a bank read in cycle 0 as before, and the SRAM reads at the edge that ends cycle 0. Its data is taken into the capture register at the edge that ends cycle 2, two edges later, and the capture register loads at no other edge. Its load enable is the read enable delayed by two cycles. The SRAM's output must not change at the edge in between:
 
-- The sequencer issues no tone word or window read into the slot right after a read of the same bank, so no read of that bank is presented in cycle 1.
+- No read of a bank is presented in the cycle right after a cycle that presented a read of that bank: a tone word or window read whose line the issue register is reading does not issue at the edge that ends that cycle. A slot two or more cycles later is free, because its read changes A_DOUT only after the capture edge. At MULT_COUNT 8 the slots are two cycles apart and the rule never binds.
 - A commit write may fall on the edge in between. A write drives A_REN low, and the kit's datasheet and model change A_DOUT only on a read or a write-through, so the data stays. Blocking writes there as well would halve the rate of a one-line stream, to 21 M/s at 85 MHz, below the fastest input.
 
-The state word is in the capture register in cycle 3. The engine takes its operations one cycle after issue, through an input register, so every engine cycle of *Update arithmetic* follows issue by one cycle more than in release 1.2, and the multipliers' ownership by phase is unchanged.
+The state word is in the capture register in cycle 3, and a window read is done there, in cycle 3 (see *State window*). The engine takes its operations one cycle after issue, through an input register, so every engine cycle of *Update arithmetic* follows issue by one cycle more than in release 1.2, and the multipliers' ownership by phase is unchanged.
 
 The constraints give the path from each bank SRAM's clock pin to its capture register a setup multiplier of 2 and a hold multiplier of 1, so that its hold is checked at the launch edge, as for a one-cycle path. The bank's unit bench asserts, at every read, that no read of the bank is presented at the next edge and that the capture register changes only at the second edge, and both rules are also assertions in rfc_state_bank.
 
@@ -693,7 +704,7 @@ Each multiplier takes its two operands from registers of its own, loaded at the 
 Schedule and rates
 ~~~~~~~~~~~~~~~~~~
 
-With issue to commit write 18 cycles, the commit writes of operations issued in phases 0, 1 and 2 fall in phases 2, 3 and 0. The tone sequencer's rules of *Bank conflicts* stay, with the rule above added. A schedule model of issue slots, bank reads, commit writes and the interlock (model/issue_schedule.py) gives these rates at 85 MHz and MULT_COUNT 12, with the input FIFO never empty:
+The commit register holds an operation 17 cycles after its issue, so the writes of operations issued in phases 0, 1 and 2 meet the reads presented in phases 1, 2 and 3 (the cycle in which the commit register holds the operation). At MULT_COUNT 12 reads in phases 1 and 2 can stall and a read in phase 0 never does, and at MULT_COUNT 8 no read meets a write. The tone sequencer's rules of *Bank conflicts* stay, with the rule above added. A schedule model of issue slots, bank reads, commit writes and the interlock (model/issue_schedule.py) gives these rates at 85 MHz and MULT_COUNT 12, with the input FIFO never empty:
 
 .. list-table::
    :header-rows: 1
@@ -714,7 +725,9 @@ With issue to commit write 18 cycles, the commit writes of operations issued in 
      - 42.7
      - 42.5
 
-Rates at 100 MHz are these times 100 / 85, so four lines in rotation give 75.0 M/s. A stream of lines in rotation never stalls, as in release 1.2. The same line and tone can issue again 18 cycles after its last issue, and with the new read rule a few more conflict stalls can fall between, so the worst-case argument of *Interlock* no longer gives a whole bound by itself. The bound of at least 8 active line and tone pairs stays, because the model's worst order found at 8 pairs sustains 37.9 M/s at 85 MHz against the fastest input of 35.3 M/s, and 44.5 M/s at 100 MHz.
+Rates at 100 MHz are these times 100 / 85, so four lines in rotation give 75.0 M/s. A stream of lines in rotation never stalls, as in release 1.2. The same line and tone can issue again 18 cycles after its last issue, and the bank rules can add stalls between, so the input's repeat bound is stated as a distance in words (see *Interlock*): every line and tone must recur at least 9 words after its previous word at 85 MHz, and 8 at 100 MHz. The schedule model's worst of 2,000 random streams that keep that distance, with the line order changed from symbol to symbol, sustains 39.4 M/s at 85 MHz and 44.4 M/s at 100 MHz against the fastest input of 35.3 M/s (make schedule-model). At least 8 line and tone pairs in the same order in every symbol keep the distance.
+
+A few outcomes that depend on the depth change. A window access that arrives while a second word for its line and tone waits on the interlock goes first, as before, but the second word now waits two cycles longer, so the access can come after one update where it came after both in release 1.2. A stream whose lines come in runs of three (AAABBB) stalls on the read rule and drains at 37.2 M/s at 85 MHz, below the one word every two cycles of release 1.2 but above the fastest input. Both stay within the specification, which leaves the order of such a window access free within its bounds and requires the fastest input only.
 
 The output FIFO gate of *Output FIFO room* follows the depth: out_room_core is high while more than ENGINE_DEPTH + 3 = 20 entries are free. The latency adds two clk_core cycles, 454.4 ns at 85 MHz and 403.2 ns at 100 MHz (27 + 2 core cycles of 10 ns and 8 clk_fft cycles), against 600 ns. The minimum reset lengths in clk_core cycles are unchanged: 4 cycles, 47.1 ns at 85 MHz and 40.0 ns at 100 MHz, and rst_por_n stays at 80 ns, set by clk_apb. A clk_core stop drains the two added cycles like the others, and the stop rules are unchanged. Each gated pulse loses the same time at the gate as before, about 0.14 ns at the slow corner, so the shortest pulse at 10 ns is about 48.6% of the period against 45%.
 
@@ -820,7 +833,7 @@ Signals between units, other than the operation fields of the engine's issue and
      - rfc_engine
      - rfc_sequencer
      - core
-     - banks that the commit register writes in the next cycle, from the registers of engine cycle 14
+     - banks that the commit register writes in the next cycle, from the registers of engine cycle 16
    * - commit_pop
      - rfc_engine
      - rfc_fifo_in
@@ -840,7 +853,7 @@ Signals between units, other than the operation fields of the engine's issue and
      - rfc_fifo_out
      - rfc_sequencer
      - core
-     - register, more than ENGINE_DEPTH + 3 (18) output FIFO entries free
+     - register, more than ENGINE_DEPTH + 3 (20) output FIFO entries free
    * - out_pop_valid, out_pop_data[63:0]
      - rfc_fifo_out
      - rfc_output

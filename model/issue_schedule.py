@@ -5,6 +5,7 @@ write's edge, and with the two-cycle read no read at the edge after a read of th
 
 import argparse
 import random
+import sys
 
 # releases: edges from issue to commit write, and whether a bank read blocks the next edge
 RELEASES = {"1.2": (16, False), "1.3": (18, True)}
@@ -50,13 +51,53 @@ def symbol_order(lines, tones, generator):
     return order
 
 
+def min_repeat(order):
+    """Fewest words between two words of one line and tone, the stream repeating order."""
+    last = {}
+    shortest = len(order)
+    for index, pair in enumerate(order + order):
+        if pair in last:
+            shortest = min(shortest, index - last[pair])
+        last[pair] = index
+    return shortest
+
+
+def check_repeat_bound(distance, mhz, mult_count, orders, seed):
+    """Worst rate of streams of 2 to 4 lines whose line order changes from symbol to symbol and in
+    which every line and tone recurs at least distance words later; 0 when the input is kept up."""
+    generator = random.Random(seed)
+    input_rate = 1000.0 / 28.306
+    worst = None
+    tried = 0
+    while tried < orders:
+        lines = generator.choice((2, 3, 4))
+        tones = generator.randint(1, 6)
+        order = []
+        for _ in range(generator.randint(2, 4)):
+            order += symbol_order(lines, tones, generator)
+        if min_repeat(order) < distance:
+            continue
+        tried += 1
+        value = rate(order, *RELEASES["1.3"], mult_count, mhz, words=600)
+        if worst is None or value < worst[0]:
+            worst = (value, lines, tones, order)
+    value, lines, tones, order = worst
+    print(f"repeat distance {distance} words at {mhz} MHz: worst of {orders} streams {value:.2f} M/s "
+          f"({lines} lines x {tones} tones), fastest input {input_rate:.2f} M/s")
+    return 0 if value >= input_rate else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mult-count", type=int, default=12, choices=sorted(SLOT_PHASES))
     parser.add_argument("--mhz", type=float, default=85.0)
     parser.add_argument("--orders", type=int, default=300, help="random orders per stream shape")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--repeat", type=int, help="check the bound of this repeat distance in words instead")
     args = parser.parse_args()
+
+    if args.repeat is not None:
+        return check_repeat_bound(args.repeat, args.mhz, args.mult_count, args.orders, args.seed)
 
     fixed = {
         "four lines in rotation": [(line, tone) for tone in range(64) for line in range(4)],
@@ -81,4 +122,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
