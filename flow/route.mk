@@ -99,18 +99,21 @@ fill-check-bad: $(FINAL_GDS) scripts/fill_check.py tests/cases/fill/break_fill.p
 # hand-off views, each written in a session of its own from VIEW_DB
 VIEW_DB ?= $(FLOW_DIR)/14_eco.odb
 VIEW_DIR ?= $(FLOW_DIR)/views
-VIEW_NAMES := parasitics abstract slow typ fast func shift
+VIEW_NAMES := parasitics abstract slow typ fast func func-100 shift
 VIEW_STAMPS := $(foreach v,$(VIEW_NAMES),$(VIEW_DIR)/.$(v))
 SPEF_CORNERS := slow typ fast
 SCAN_DESCRIPTION := $(HANDOFF_DIR)/$(TOP).scan.json
 HANDOFF_SDCS := $(HANDOFF_DIR)/$(TOP).func.sdc $(HANDOFF_DIR)/$(TOP).shift.sdc
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _typ.lib _fast.lib .v .scan.json .scan.rst \
-	$(foreach c,$(SPEF_CORNERS),_$(c).spef) .func.sdc .shift.sdc .func.resolved.sdc .shift.resolved.sdc)
+	$(foreach c,$(SPEF_CORNERS),_$(c).spef) .func.sdc .shift.sdc .func.resolved.sdc .func-100.resolved.sdc .shift.resolved.sdc)
+# clk_core period of each view: the resolved functional constraints of both speed grades
+VIEW_CORE_PERIOD_func := 11.764
+VIEW_CORE_PERIOD_func-100 := 10.0
 
 $(VIEW_DIR)/.%: $(VIEW_DB) flow/views.tcl
 	mkdir -p $(HANDOFF_DIR) $(VIEW_DIR)
-	$(LAYOUT_ENV) VIEW=$* VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-		$(call run_layout,flow/views.tcl,$(VIEW_DIR)/view_$*.log)
+	$(LAYOUT_ENV) $(if $(VIEW_CORE_PERIOD_$*),CORE_PERIOD=$(VIEW_CORE_PERIOD_$*)) VIEW=$* VIEW_DB=$(VIEW_DB) \
+		VIEW_DIR=$(VIEW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views.tcl,$(VIEW_DIR)/view_$*.log)
 	touch $@
 
 # Each timing view is timed on its own corner's parasitics. Capacitance is scaled from the
@@ -175,8 +178,11 @@ CHECK_SPEF := $(if $(CHECK_PARASITICS),CHECK_SPEF_SLOW=$(CHECK_PARASITICS)/slow_
 clock-tree: $(FLOW_DIR)/14_eco.odb scripts/clock_tree.tcl scripts/load_layout.tcl
 	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/clock_tree.tcl,$(LOGS)/clock_tree.log)
 
+# CHECK_CORE_PERIOD and CHECK_TAG time a check at one speed grade and name its report for it
+CHECK_GRADE = $(if $(CHECK_CORE_PERIOD),CORE_PERIOD=$(CHECK_CORE_PERIOD)) CHECK_TAG=$(CHECK_TAG)
+
 recovery-removal: $(FLOW_DIR)/14_eco.odb scripts/recovery_removal.tcl scripts/load_layout.tcl
-	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/recovery_removal.tcl,$(LOGS)/recovery_removal.log)
+	$(LAYOUT_ENV) $(CHECK_SPEF) $(CHECK_GRADE) $(call run_layout,scripts/recovery_removal.tcl,$(LOGS)/recovery_removal$(CHECK_TAG).log)
 
 eco-slack: $(FLOW_DIR)/14_eco.odb scripts/eco_slack.tcl scripts/load_layout.tcl
 	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/eco_slack.tcl,$(LOGS)/eco_slack.log)
@@ -186,7 +192,7 @@ eco-slack-bad: $(FLOW_DIR)/14_eco.odb
 	! ( $(LAYOUT_ENV) CHECK_MARGIN=5.0 $(call run_layout,scripts/eco_slack.tcl,$(LOGS)/eco_slack_bad.log) )
 
 pulse-width: $(FLOW_DIR)/14_eco.odb scripts/pulse_width.tcl scripts/load_layout.tcl
-	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/pulse_width.tcl,$(LOGS)/pulse_width.log)
+	$(LAYOUT_ENV) $(CHECK_SPEF) $(CHECK_GRADE) $(call run_layout,scripts/pulse_width.tcl,$(LOGS)/pulse_width$(CHECK_TAG).log)
 
 utilization: $(FLOW_DIR)/14_eco.odb scripts/utilization.tcl
 	$(LAYOUT_ENV) CHECK_AREA=$(AREA_REPORT) $(call run_layout,scripts/utilization.tcl,$(LOGS)/utilization.log)

@@ -44,7 +44,7 @@ switch $view {
     abstract {
         write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
     }
-    func - shift {
+    func - func-100 - shift {
         write_sdc -no_timestamp $handoff/$top.$view.resolved.sdc
     }
     default {

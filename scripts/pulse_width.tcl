@@ -37,7 +37,8 @@ foreach scene {slow fast} {
 }
 
 # worst width of each clock, corner and level, and every sink seen at both levels
-set report $report_dir/pulse_width.txt
+# one report for each speed grade that a check times
+set report $report_dir/pulse_width[expr {[info exists ::env(CHECK_TAG)] ? $::env(CHECK_TAG) : ""}].txt
 set out [open $report w]
 puts $out [format "%-9s %-6s %-5s %6s %9s %9s %7s  %s" clock corner level pins limit_ns worst_ns percent verdict]
 set misses 0

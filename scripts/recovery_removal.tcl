@@ -2,7 +2,8 @@ source scripts/load_layout.tcl
 
 # Worst recovery and removal slack of each clock domain at each corner, over every asynchronous
 # reset pin that the clock captures.
-set report $report_dir/recovery_removal.txt
+# one report for each speed grade that a check times
+set report $report_dir/recovery_removal[expr {[info exists ::env(CHECK_TAG)] ? $::env(CHECK_TAG) : ""}].txt
 set out [open $report w]
 puts $out [format "%-9s %-6s %-9s %9s %8s" domain corner check wns_ns pins]
 set margin [expr {[info exists ::env(CHECK_MARGIN)] ? $::env(CHECK_MARGIN) : 0.0}]

@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 BENCH_DIR ?= build/signoff/bench
 
-.PHONY: bench mutants model early ci signoff-function signoff
+.PHONY: bench mutants model schedule-model schedule-model-bad early ci signoff-function signoff
 
 # testbench on the RTL, as sign-off runs it
 bench:
@@ -100,6 +100,15 @@ signoff-function:
 model:
 	sh models/run.sh
 
+# the repeat bound of the interface against the issue schedule of release 1.3 at both grades, and a
+# stream whose pairs recur two words apart, which it must find too slow
+schedule-model:
+	$(PYTHON) model/issue_schedule.py --repeat 9 --mhz 85 --orders 2000
+	$(PYTHON) model/issue_schedule.py --repeat 8 --mhz 100 --orders 2000
+
+schedule-model-bad:
+	$(call expect_failure,$(PYTHON) model/issue_schedule.py --repeat 2 --mhz 85 --orders 300)
+
 # constraints and taps on the placed design
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -111,15 +120,27 @@ $(GRADE_100_DESIGN): design.json scripts/design_grade.py
 	$(PYTHON) scripts/design_grade.py --period 10.0 --out $@
 
 # what every landing must pass
-ci: signoff-function ci-place early
+ci: signoff-function ci-place early schedule-model schedule-model-bad
 
-# the whole layout, sign-off, one at a time on the machine, and the project's own checks, each of
-# which runs even where another fails (-k); make still ends with the failure
-signoff: final views $(RELEASE_BASE_DEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/gowanda_rfc
-	$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc/parasitics stress-rtl stress-netlist scan-shift xcheck \
-		clock-tree recovery-removal pulse-width utilization mutant-proofs unit eco-unchanged eco-release \
-		eco-base-layers eco-equivalence bench-saturation-netlist density fill-check floorplan-release
+# the whole layout, sign-off at each speed grade, one run at a time on the machine, and the project's
+# own checks, each of which runs even where another fails (-k); make still ends with the failure.
+# The checks that time the layout or simulate at the core period run once for each grade.
+SIGNOFF_GRADES := 85 100
+GRADE_PERIOD_85 := 11.764
+GRADE_PERIOD_100 := 10.0
+GRADE_CHECKS := stress-rtl stress-netlist recovery-removal pulse-width
+
+signoff: final views $(RELEASE_BASE_DEF) $(GRADE_100_DESIGN)
+	status=0; for grade in $(SIGNOFF_GRADES); do \
+		signoff run $(SIGNOFF_CONFIG) -D grade=$$grade -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+			--out build/signoff/gowanda_rfc-$$grade || status=1; \
+	done; \
+	$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-85/parasitics scan-shift xcheck clock-tree utilization \
+		mutant-proofs unit eco-unchanged eco-release eco-base-layers eco-equivalence bench-saturation-netlist \
+		density fill-check floorplan-release schedule-model schedule-model-bad || status=1; \
+	$(foreach grade,$(SIGNOFF_GRADES),$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-$(grade)/parasitics \
+		CHECK_TAG=-$(grade) CHECK_CORE_PERIOD=$(GRADE_PERIOD_$(grade)) $(GRADE_CHECKS) || status=1;) \
+	exit $$status
 
 # own simulation checks at zero delay, on the RTL and on the flow's final netlist
 CHECK_DIR := build/checks
@@ -150,18 +171,18 @@ expect_failure = if ( $(1) ); then echo "error: the check passed on a bad input"
 # stress run with the gated-clock monitor on both root gates, and a pulse monitor on every clock
 # gate, which in a netlist is every gate cell
 STRESS_TOPS := gowanda_rfc_tb stress_record
-STRESS_ARGS := +test=stress +seed=$(STRESS_SEED)
+STRESS_ARGS = +test=stress +seed=$(STRESS_SEED) $(if $(CHECK_CORE_PERIOD),+period_ns=$(CHECK_CORE_PERIOD))
 
 stress-rtl:
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design design.json --bench \
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@$(CHECK_TAG) --design design.json --bench \
 		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR
-	$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,rtl)
+	$(call run_check,$(CHECK_DIR)/$@$(CHECK_TAG),$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,rtl)
 
 stress-netlist: $(CHECK_NETLIST)
-	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --netlist $(CHECK_NETLIST) --bench \
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@$(CHECK_TAG) --netlist $(CHECK_NETLIST) --bench \
 		--source tests/stress_record.sv --define RFC_GATED_CLOCK_MONITOR --define STRESS_GATE_CELLS \
 		--gated-clocks $(CHECK_NETLIST)
-	$(call run_check,$(CHECK_DIR)/$@,$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,netlist,--netlist $(CHECK_NETLIST))
+	$(call run_check,$(CHECK_DIR)/$@$(CHECK_TAG),$(STRESS_TOPS),$(STRESS_SEED),$(STRESS_ARGS),stress,netlist,--netlist $(CHECK_NETLIST))
 
 # unlatched gates, which the engine gates' monitors must see as well as the bench
 stress-rtl-bad:
@@ -340,7 +361,8 @@ unit-sram-bad-256x32 unit-sram-bad-512x32: unit-sram-bad-%:
 	grep -q "^ERROR write in shift: rfc_sram_2p_$* read ffffffff" $(UNIT_DIR)/sram-bad-$*/simulation.log
 
 # a wrong expected word, an engine that hides its bank writes from the sequencer, a read and a
-# write in one cycle at a state bank, where the port assertion must fire, a core reset released
+# write in one cycle at a state bank, where the port assertion must fire, reads of a state bank in
+# two cycles in a row, where the read assertion must fire, a core reset released
 # early, a start from all ones with no state clear after rst_por_n, always open engine gates, and
 # FIFO SRAMs written in scan shift
 unit-bad: unit-engine-gating-bad unit-sram-bad-256x32 unit-sram-bad-512x32
@@ -348,6 +370,8 @@ unit-bad: unit-engine-gating-bad unit-sram-bad-256x32 unit-sram-bad-512x32
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/seq-bad,tests/unit/engine_mock.sv tests/unit/seq_tb.sv,seq_12_tb,+hide_bank_writes,BENCH PASS))
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/state-bank-bad,tests/unit/state_bank_tb.sv,state_bank_tb,+test=collide,TEST PASSED))
 	grep -q "port_shared" $(UNIT_DIR)/state-bank-bad/simulation.log
+	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/state-bank-read-bad,tests/unit/state_bank_tb.sv,state_bank_tb,+test=read_twice,TEST PASSED))
+	grep -q "read_after_read" $(UNIT_DIR)/state-bank-read-bad/simulation.log
 	mkdir -p $(UNIT_DIR)/clkrst-reset-bad
 	patch -s -o - rtl/rfc_clkrst.sv tests/cases/mutants/core_reset_sync_stage2_reset_high.patch \
 		> $(UNIT_DIR)/clkrst-reset-bad/rfc_clkrst.sv
