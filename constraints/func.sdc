@@ -164,15 +164,16 @@ set_max_delay 14.153 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_c
 # hold of the crossings
 # The synchronizers resolve the arrival, so no crossing has a hold check. In scan shift, though,
 # every clock pin carries the one scan clock and each crossing is a path with a hold check, so
-# the layout's repair stages hold every crossing instead to a data path of at least 0.25 ns, more
-# than the skew between the domains' trees at the fast corner.
+# the layout's repair stages hold every crossing instead to a data path of at least 0.32 ns, more
+# than the skew between the domains' trees at the fast corner with 0.05 ns to spare (0.25 ns left
+# a crossing 8 ps from a hold miss in shift mode on the layout of release 1.3).
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
-    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fft]
-    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_core]
-    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
-    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
-    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_apb]
-    set_min_delay 0.25 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_fft]
+    set_min_delay 0.32 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fft]
+    set_min_delay 0.32 -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_core]
+    set_min_delay 0.32 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+    set_min_delay 0.32 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+    set_min_delay 0.32 -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_apb]
+    set_min_delay 0.32 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_fft]
 } else {
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fft]
     set_false_path -hold -from [get_clocks clk_fft] -to [get_clocks clk_core]

@@ -117,12 +117,14 @@ The column between the south row and the keep-out, below the top of the keep-out
 placement blockage. Its only way out is north past the keep-out corner, and the cells that
 landed there in the first placement made the worst congestion of the die.
 
-The pocket above the keep-out, east of the south row and below the central channel, is a hard
-placement blockage and holds no cell, so no clk_core sink lies beyond the east end of the
-channel. No unit has its data flow there: the nearest bank pins lie on the channel's edges, and
-the placer filled the pocket with multiplier products and error registers of the engine when it
-was open. With the pocket open or blocked, the routed utilization of the free area was 67.0 and
-66.8%, so the free area allows it to stay empty (run 0009).
+The pocket above the keep-out, east of the south row and below the central channel, holds cells
+since release 1.3. Until release 1.2 it was a hard placement blockage, so that no clk_core sink
+lay beyond the east end of the channel (run 0009). The registers that release 1.3 adds for the
+100 MHz grade raise the placer's utilization of the free rows, with its padding, from 89% to 94%,
+and global routing then overflowed at the west end of the channel (about 28,000 over capacity).
+With the pocket open the utilization is 83% and the design routes. The clk_core trunk still ends
+at the pocket's west edge, and the pocket's registers hang on the tree's east leaves, which the
+clock tree check measures.
 
 Root clock gates
 ----------------

@@ -64,9 +64,8 @@ foreach name $obstruction_layers {
 # north past the keep-out corner, so it takes no cells.
 create_blockage -region $floorplan_column
 
-# The pocket above the keep-out takes no cells, so no clk_core sink lies beyond the channel. The
-# rest of the free area holds the cells at about two thirds.
-create_blockage -region $floorplan_pocket
+# The pocket above the keep-out holds cells since release 1.3, whose registers for the 100 MHz
+# grade no longer fit the rest of the free area at a routable density.
 
 # gaps between neighbouring macros take no cells
 set boxes [lmap inst [macro_insts] { $inst getBBox }]

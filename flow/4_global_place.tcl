@@ -53,7 +53,7 @@ foreach port $root_clock_ports {
 # the tie nets are split by place below, so placement must not buffer them
 set ties [tie_nets $tie_ports]
 set_dont_touch $ties
-global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # Tie cells by place, a few loads each, in place of one tie cell for each value with a buffer
 # tree across the die. The loads are SRAM bit-mask and BIST pins and the reset pins of flops

@@ -20,6 +20,14 @@ proc read_constraints {} {
     if {[llength $pins] && [info exists ::sram_hold_margin]} {
         set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $pins
     }
+    # The FIFO SRAMs' outputs drive at most 64 fF, and sign-off's extraction of the routed net of
+    # release 1.3's longest one (B_DOUT[5] of u_fifo_out_hi) read a third more than the flow's
+    # estimate, so repair holds them to fifo_output_cap.
+    set outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_2P_*" *] \
+        -filter "direction == output"]
+    if {[llength $outputs] && [info exists ::fifo_output_cap]} {
+        set_max_capacitance $::fifo_output_cap $outputs
+    }
 }
 
 proc load_stage {name} {

@@ -30,6 +30,9 @@ set sdc_shift constraints/shift.sdc
 # The layout is built for the 100 MHz grade of clk_core and signed off at both grades. A check
 # that sets CORE_PERIOD itself times the other.
 set layout_core_period 10.0
+# flow limit of the FIFO SRAM outputs (pF), under the Liberty's 0.064 by the spread between the
+# flow's estimate and sign-off's extraction
+set fifo_output_cap 0.045
 if {![info exists ::env(CORE_PERIOD)]} {
     set ::env(CORE_PERIOD) $layout_core_period
 }
