@@ -69,6 +69,11 @@ repair_timing -setup -setup_margin $setup_margin
 # and capacitance are repaired once more with the margin, ahead of the hold repair.
 repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 repair_timing -hold -hold_margin $hold_margin
+# Hold repair buffers the SRAM outputs and long nets after that, and the detailed routes run
+# longer again: in release 1.3 a FIFO SRAM output reached 84 fF of its 64 and two setup buffers
+# 376 fF of 300 in sign-off's extraction. Both are repaired once more after the hold repair. A
+# hold repair after this one left a buf_1 at 332 fF of 300 on the detailed routes.
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -31,7 +31,7 @@ set pad_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_d
 # timing repair behind the tree
 set hold_margin 0.085
 set sram_hold_margin 0.1
-set route_electrical_margin 15
+set route_electrical_margin 25
 set setup_margin 0.3
 
 # routing
