@@ -2,9 +2,10 @@ Change list
 ===========
 
 ``changes.json`` is the change list that the flow's last layout stage (14_eco) applies to the
-routed database. It is empty in release 1.2, as is ``release-1.2.json``, the list of the flow
-variant release_1_2, which is the base of every later change. The GDS and netlist checksums of
-that variant are in ``release-1.2.sha256`` (``make eco-release``). ``flow/eco_changes.py``
+routed database. It is empty in release 1.3, as is ``release-1.3.json``, the list of the flow
+variant release_1_3, which is the base of every later change. The GDS and netlist checksums of
+that variant are in ``release-1.3.sha256`` (``make eco-release``). ``release-1.2.json`` and
+``release-1.2.sha256`` are the record of release 1.2, whose tag builds them. ``flow/eco_changes.py``
 checks a list and writes it as Tcl for the stage, and the stage refuses a list that names an
 instance, pin, net or master that the design lacks, or a new name that it already has.
 

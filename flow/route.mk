@@ -238,10 +238,10 @@ power-sources: $(FINAL_DEF)
 	$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) --pitch 200 --offset 50
 
 # engineering changes: a change list is applied to the release's routed database in a folder of
-# its own, name and list. Release 1.2 is the routed database with the empty list.
+# its own, name and list. Release 1.3 is the routed database with the empty list.
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_CASES := tests/cases/eco
-RELEASE_BASE_DIR := $(ECO_DIR)/release_1_2
+RELEASE_BASE_DIR := $(ECO_DIR)/release_1_3
 RELEASE_BASE_GDS := $(RELEASE_BASE_DIR)/final/$(TOP).gds
 BASE_LAYERS = $(PYTHON) scripts/base_layers.py --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	--threads $(THREADS) --reference $(RELEASE_BASE_GDS)
@@ -272,7 +272,7 @@ $(ECO_DIR)/$(1)/final/$(TOP).gds: $(ECO_DIR)/$(1)/final/$(TOP).merged.gds $(ECO_
 		(cat $(ECO_DIR)/$(1)/fill.log; exit 1)
 endef
 
-$(eval $(call eco_variant,release_1_2,eco/release-1.2.json))
+$(eval $(call eco_variant,release_1_3,eco/release-1.3.json))
 $(eval $(call eco_variant,resize,$(ECO_CASES)/resize.json))
 
 .PHONY: eco-checks eco-unchanged eco-unchanged-bad eco-release eco-release-bad eco-base-layers \
@@ -299,10 +299,10 @@ eco-unchanged-bad: $(FLOW_DIR)/13_final.def
 		> $(ECO_DIR)/unchanged-bad/moved.def
 	$(call expect_failure,$(call same_def,$(FLOW_DIR)/13_final.def,$(ECO_DIR)/unchanged-bad/moved.def,$(ECO_DIR)/unchanged-bad))
 
-# The GDS and netlist of release 1.2, built from this tree with the empty list, have the SHA-256 of
+# The GDS and netlist of release 1.3, built from this tree with the empty list, have the SHA-256 of
 # the release record, so the layouts compared below stand on the released base. A resized layout
 # must differ.
-RELEASE_SHA256 := eco/release-1.2.sha256
+RELEASE_SHA256 := eco/release-1.3.sha256
 same_sha256 = cd $(1) && sha256sum --check $(abspath $(RELEASE_SHA256))
 
 eco-release: $(RELEASE_BASE_GDS)

@@ -1,0 +1,4 @@
+{
+  "metal_only": true,
+  "changes": []
+}
