@@ -126,8 +126,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - F-3
      - low
      - The pocket above the keep-out now holds about 490 clk_core registers, where the plan placed no clk_core sink, so the trunk's last leaf reaches them.
-     - The pocket is a hard placement blockage and holds no cell (run 0009).
-     - Insertion and skew script: clk_core insertion 2.006 ns and skew 0.554 ns at the slow corner on sign-off's parasitics (run 0011).
+     - The pocket is a hard placement blockage and holds no cell (run 0009). Release 1.3 opens it again, because its added registers no longer route without it (*Speed grade*, Layout), and the tree's east leaves reach its registers.
+     - Insertion and skew script: clk_core insertion 2.006 ns and skew 0.554 ns at the slow corner on sign-off's parasitics (run 0011); release 1.3 in its run record.
    * - F-4
      - low
      - The floorplan document said Metal5 over the turned FIFOs stays free for signals, but their Metal4 supply stripes take via pads on Metal5 under each TopMetal1 strap, leaving about 45% of the tracks.

@@ -739,7 +739,11 @@ The functional SDC takes the clk_core period from the variable CORE_PERIOD, 11.7
 Layout
 ------
 
-One layout is built with clk_core at 10 ns and signed off at both periods. The outline, macro places, pins, pin order and supply grid are those of release 1.2, and sign-off's [frozen] table and make floorplan-release compare them with the routed DEF of release 1.2 built from its tag. The engine is placed in the order of its data flow along the central channel: its input and early stages beside the sequencer at the channel's west end, the multiplier groups in the middle of the stages that use them, and its late stages and commit register toward the output FIFO, so that no stage-to-stage net crosses the channel. Clock trees, gate clones and spare cells follow the plans of releases 1.0 and 1.2.
+One layout is built with clk_core at 10 ns and signed off at both periods. The outline, macro places, pins, pin order and supply grid are those of release 1.2, and sign-off's [frozen] table and make floorplan-release compare them with the routed DEF of release 1.2 built from the commit of its tag. Clock trees, gate clones and spare cells follow the plans of releases 1.0 and 1.2.
+
+The first synthesis of release 1.3 takes 497,518 um2 of cells, 56.2% of the free area against 53.0% in release 1.2, and with the placer's padding the cells took 94% of the free rows. Global routing then overflowed by about 28,000 at the west end of the channel, where the engine meets the sequencer, the FIFOs and the west pins. The pocket above the keep-out, closed since run 0009, therefore takes cells again, which brings the rows' use to 83% and routes. The engine's stages and multipliers spread along the whole channel and into the pocket, in the order that the placer finds from their nets; no fence holds them, because the layout's region fences take whole rows and close them to every other cell (GPL-9040), and the flat netlist names only the engine's registers.
+
+Three repairs changed for the faster clock. The FIFO SRAM outputs are held to 45 fF in the flow, since sign-off read up to 84 fF on a 64 fF limit; capacitance is repaired on the global routes with a 40% margin and slew with 25%, and hold and capacitance are repaired once more after the hold repair; and the crossings are held to a data path of 0.32 ns in the flow's copy of the constraints, since 0.25 ns left a shift-mode crossing 8 ps from a hold miss.
 
 Fill
 ====
