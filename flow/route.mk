@@ -207,9 +207,10 @@ timing-study: $(FLOW_DIR)/14_eco.odb scripts/timing_study.tcl scripts/timing_stu
 			$(call run_layout,scripts/timing_study.tcl,$(LOGS)/timing_study_$$period.log) || exit 1; \
 	done
 	$(PYTHON) scripts/timing_study.py --at $(STUDY_DIR)/10.0/endpoints.tsv --base $(STUDY_DIR)/11.764/endpoints.tsv \
-		| tee $(STUDY_DIR)/groups.txt
-	$(PYTHON) scripts/wire_by_unit.py $(FINAL_DEF) | tee $(STUDY_DIR)/wire.txt
-	$(PYTHON) scripts/engine_stages.py $(FINAL_DEF) --png $(STUDY_DIR)/engine_stages.png | tee $(STUDY_DIR)/stages.txt
+		> $(STUDY_DIR)/groups.txt
+	$(PYTHON) scripts/wire_by_unit.py $(FINAL_DEF) > $(STUDY_DIR)/wire.txt
+	$(PYTHON) scripts/engine_stages.py $(FINAL_DEF) --png $(STUDY_DIR)/engine_stages.png > $(STUDY_DIR)/stages.txt
+	cat $(STUDY_DIR)/groups.txt $(STUDY_DIR)/wire.txt $(STUDY_DIR)/stages.txt
 
 # each check must refuse a layout that misses its limit, here limits that no layout of this
 # design meets: 50 ps of skew, 5 ns of recovery and removal slack, 60% starting utilization and

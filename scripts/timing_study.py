@@ -58,10 +58,13 @@ def group_of(row):
     return "other"
 
 
-def read_endpoints(path):
+def read_endpoints(path, may_be_empty=False):
     with open(path, newline="") as handle:
+        if not handle.readline().startswith("slack\t"):
+            sys.exit(f"error: {path} has no header line")
+        handle.seek(0)
         rows = list(csv.DictReader(handle, delimiter="\t"))
-    if not rows:
+    if not rows and not may_be_empty:
         sys.exit(f"error: {path} holds no endpoint")
     for row in rows:
         for key in ("slack", "cell", "wire", "arrival"):
@@ -91,7 +94,8 @@ def main():
 
     rows = read_endpoints(args.at)
     worst, failing = worst_by_group(rows)
-    base_worst = worst_by_group(read_endpoints(args.base))[0] if args.base else {}
+    # the base period may leave every endpoint above the listing limit
+    base_worst = worst_by_group(read_endpoints(args.base, may_be_empty=True))[0] if args.base else {}
 
     header = f"{'group':30s} {'base':>8s} {'worst':>8s} {'fails':>6s} {'cell':>7s} {'wire':>7s}  worst path"
     print(header)
