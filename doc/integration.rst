@@ -26,9 +26,10 @@ gowanda_rfc.scan.rst                the same, to be read
 gowanda_rfc_slow.spef               parasitics with maximum RC, for slow_1p08V_125C
 gowanda_rfc_typ.spef                parasitics with nominal RC, for typ_1p20V_25C
 gowanda_rfc_fast.spef               parasitics with minimum RC, for fast_1p32V_m40C
-gowanda_rfc.func.sdc                constraints of the functional mode, as committed
+gowanda_rfc.func.sdc                constraints of the functional mode, as committed, for both grades
 gowanda_rfc.shift.sdc               constraints of scan shift, as committed
-gowanda_rfc.func.resolved.sdc       functional constraints as the timer applied them
+gowanda_rfc.func.resolved.sdc       functional constraints as the timer applied them, clk_core 85 MHz
+gowanda_rfc.func-100.resolved.sdc   the same with clk_core at 100 MHz
 gowanda_rfc.shift.resolved.sdc      scan shift constraints as the timer applied them
 MANIFEST, release.json, release.rst size and SHA-256 of each file above
 =================================== =============================================================
@@ -45,6 +46,13 @@ This is how sign-off takes its corners, so the views carry the signed-off parasi
 also ships min, nom and max rule sets made with an open extractor. On this layout they give
 2.8 times the capacitance of the nominal rules, so they are not used, but their max and min
 sets lie 11.4% above and 11.3% below their own nominal set, which the factors round up.
+
+The block is signed off with clk_core at 85 MHz (11.764 ns) and at 100 MHz (10.000 ns). The
+committed functional constraints take the period from the Tcl or environment variable
+CORE_PERIOD, 11.764 unless it is set, and every bound that counts in core periods follows it. The
+setup uncertainty of clk_core is 0.353 ns at both grades. The resolved files give each grade
+apart. The chip must hold the minimum reset lengths and the input's repeat bound of the grade it
+runs (see the interface specification).
 
 The committed constraints give a reason beside each exception. They read the sign-off
 installation's helper (/opt/signoff/sdc.tcl) for port delays that count from the mean clock
@@ -263,8 +271,8 @@ A change after the release is made on the routed database, so that every cell st
 was signed off. The flow's last layout stage, 14_eco, reads the routed database with its filler
 cells (13_final.odb), applies the committed change list ``eco/changes.json`` and writes the final
 DEF, netlists and parasitics, from which the GDS and the views follow. The list's format is
-given in ``eco/README.rst``. A change is made on release 1.2, which is the routed database with
-the empty list ``eco/release-1.2.json`` and whose final DEF equals the routed one.
+given in ``eco/README.rst``. A change is made on release 1.3, which is the routed database with
+the empty list ``eco/release-1.3.json`` and whose final DEF equals the routed one.
 ``eco/changes.json`` is empty as well. Release 1.1 was the routed database of release 1.0 with
 the list of its change, described in the design plan under *Release 1.1*.
 
@@ -305,13 +313,13 @@ The checks of the stage are run by ``make eco-checks``:
 ============================ ===================================================================
 Target                       Check
 ============================ ===================================================================
-eco-unchanged                with the empty list of release 1.2, the final DEF equals 13_final.def
+eco-unchanged                with the empty list of release 1.3, the final DEF equals 13_final.def
 eco-unchanged-bad            a copy of 13_final.def with one SRAM moved by a site must differ
-eco-release                  the GDS and netlist of release 1.2, built with the empty list, have
-                             the SHA-256 of the release record (``eco/release-1.2.sha256``)
+eco-release                  the GDS and netlist of release 1.3, built with the empty list, have
+                             the SHA-256 of the release record (``eco/release-1.3.sha256``)
 eco-release-bad              those of a resize (tests/cases/eco/resize.json) must not
 eco-base-layers              the change list leaves every layer below Metal1 of the GDS as in
-                             release 1.2
+                             release 1.3
 eco-base-layers-bad          a resize must change them
 eco-metal-only-bad           a metal-only list with a resize must be refused
 eco-names-bad                lists that name a missing instance, pin, net or master must be
@@ -387,3 +395,12 @@ on its outline, macro places, pins, pin order and supply grid (see the design pl
 *Release 1.2*). It is built from the current tree with the empty list ``eco/release-1.2.json``,
 and its GDS and netlist checksums are in ``eco/release-1.2.sha256``. The ID register reads
 0x52464302 as in 1.1, so the release record, not the register, tells the two layouts apart.
+
+Release 1.3 is a new layout of every layer with the function, register map and ports of 1.2,
+signed off at both speed grades of clk_core, on the outline, macro places, pins, pin order and
+supply grid of 1.2 (see the design plan under *Speed grade*). It is built from the current tree
+with the empty list ``eco/release-1.3.json``, and its GDS and netlist checksums are in
+``eco/release-1.3.sha256``. A clean checkout of the commit of tag release-1.2 built the GDS and
+netlist of ``eco/release-1.2.sha256`` again (run 0021). The ID register reads 0x52464302 as in
+1.1 and 1.2: software sees no change, and the engine's longer pipeline shows only in the latency
+and in the input's repeat bound.

@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 85 MHz
+     - core clock, 85 MHz or 100 MHz
    * - clk_fft
      - in
      - 1

@@ -2,7 +2,7 @@
 GOWANDA-RFC design plan
 =======================
 
-GOWANDA-RFC is one of four slices of the RFI canceller in a 16-line bonded VDSL2 vectoring receiver. It serves four lines. For each upstream tone the DMT receive engine delivers one 64-bit word that carries the differential-mode value d and the common-mode sensor value x. The block subtracts the estimate r = w x, where w is a complex weight kept per line and tone, returns e = d - r together with r, and then updates w and the inverse common-mode power P by one-tap complex RLS with forgetting. It is built in IHP SG13G2 as one flat hard macro, gowanda_rfc, with its core at 85 MHz.
+GOWANDA-RFC is one of four slices of the RFI canceller in a 16-line bonded VDSL2 vectoring receiver. It serves four lines. For each upstream tone the DMT receive engine delivers one 64-bit word that carries the differential-mode value d and the common-mode sensor value x. The block subtracts the estimate r = w x, where w is a complex weight kept per line and tone, returns e = d - r together with r, and then updates w and the inverse common-mode power P by one-tap complex RLS with forgetting. It is built in IHP SG13G2 as one flat hard macro, gowanda_rfc, with its core at 85 MHz, and since release 1.3 also at 100 MHz on the same layout (see *Speed grade*).
 
 This document is the specification, together with the companion documents *Update arithmetic* (number formats, schedule and engine depth), *Interface* (ports and registers), *Floorplan* (outline and placement) and *Protocol models* (what the model checker covers).
 
@@ -59,8 +59,8 @@ Clocks
      - Source
      - Gate
    * - clk_core
-     - 85 MHz
-     - 11.764 ns
+     - 85 or 100 MHz
+     - 11.764 or 10.000 ns
      - chip PLL
      - root gate, stoppable
    * - clk_fft
@@ -132,7 +132,7 @@ A reset port must stay low for at least four rising edges of its domain's clock:
    * - Port
      - Minimum low time
    * - rst_core_n
-     - 4 clk_core periods (47.1 ns)
+     - 4 clk_core periods (47.1 ns at 85 MHz, 40.0 ns at 100 MHz)
    * - rst_fft_n
      - 4 clk_fft periods (56.6 ns)
    * - rst_apb_n
