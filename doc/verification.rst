@@ -81,6 +81,29 @@ Open points
 
 The following are known and stay open or are only partly checked.
 
+Locked testbench at depth 17. The testbench is locked and fixes two outcomes for the engine depth
+of releases 1.0 to 1.2. Its window test expects a window access that reaches the sequencer 20
+core cycles or more after the release of issue hold to come after two updates of its line and
+tone, and its conflicts test expects every two-line stream to drain at one word every two core
+cycles. Release 1.3's two-cycle bank read makes the depth 17 and forbids a read of a bank in the
+cycle after a read of that bank, so 2 of the 72 window accesses land after one update, as the
+window priority of the specification gives, and a stream of lines in runs of three drains at 37.2
+per us at 85 MHz, above the fastest input of 35.3. At 100 MHz the bench's workload run (drain
+counts) and symbols run (overflow wait) are set for 85 MHz too. These runs fail on the RTL and on
+both netlists, and coverage and the mutant check, which need every run to pass, measure nothing
+for release 1.3; ``signoff/pending`` lists each with its cause. The sequencer, engine and state
+bank unit benches check the new rules, and the stress runs check every output word at both
+grades.
+
+Schedule model. The input's repeat bound of release 1.3 (9 words at 85 MHz, 8 at 100 MHz) and the
+rates of *Speed grade* come from ``model/issue_schedule.py``, a model of issue slots, bank reads,
+commit writes and the interlock written from the plan; the sequencer unit bench checks the RTL's
+choices against its own exact model, and the two agree on the rates that both give.
+
+Engine placement. The engine's stages do not follow their data flow along the channel: each
+stage's registers spread over 1.4 to 2.1 mm, and the longest net between two stage registers is
+2,223 um on the layout of release 1.3 (listed in ``signoff/pending`` with three attempts).
+
 Clock skew. The clk_core skew is set by the SRAM clock pins, which the tree takes early for
 their input hold (0.25 ns in release 1.2), against the latest engine registers. On the released
 layout it is 0.420 ns on the flow's own parasitics and 0.507 ns on sign-off's (run 0018), within
@@ -92,7 +115,8 @@ layout of the same settings read 0.602 ns and 2.828 ns on sign-off's (run 0017),
 the layout must read ``make clock-tree`` on sign-off's parasitics again.
 
 Hold margin. Release 1.2 reaches +0.050019 ns of hold at the fast corner (run 0018), just at the
-+0.050 ns that it aimed at. The hold repair runs at 0.085 ns: a larger margin added hold buffers
++0.050 ns that it aimed at; release 1.3 reaches less (its run record gives the figure and the
+attempts). The hold repair runs at 0.085 ns: a larger margin added hold buffers
 by the thousand and overflowed the global route, and a smaller one left routed paths short of the
 target.
 
