@@ -38,9 +38,9 @@ Groups at both periods
 No clock gate enable, crossing bound or SRAM input path came within 2.5 ns at either period. The
 worst paths at 10 ns, with the cell and wire delay after the launch pin:
 
-============================================ ======= ====== ===== =====================================================
+============================================ ======= ====== ====== =====================================================
 Path                                          Slack   Cell   Wire  Cause
-============================================ ======= ====== ===== =====================================================
+============================================ ======= ====== ====== =====================================================
 weight[107] to a product of group 2           -1.579  9.899  0.208 operand select and 16 x 16 product in one cycle; the
                                                                    weight bit drives all twelve multipliers through a
                                                                    buf_1 (1.08 ns on 205 fF)
@@ -50,7 +50,7 @@ out_estimate[71] to a product of group 2      -0.840  8.753  0.136 operand selec
 common_mode[22] to a product of group 2       -0.803  9.228  0.221 operand select and product
 group[22] to smooth_diff[24]                  -0.824  9.432  0.097 the group tag decodes the product select of 32 bits
 lambda_shift[3] to recip_in[48]               -0.083  8.348  0.436 350 um from the sequencer to the engine
-============================================ ======= ====== ===== =====================================================
+============================================ ======= ====== ====== =====================================================
 
 The bank read is one cycle in release 1.2. The SRAM clock arrives at 2.202 ns and the capture
 register's at 2.327 ns after the derates, so of the tree's 0.25 ns lead 0.125 ns remain; the
@@ -80,15 +80,15 @@ longer. Sign-off's extraction reads release 1.2 0.46 ns slower than the flow (+0
 Routed wire by net class, in um (``scripts/wire_by_unit.py``):
 
 ============================== =========== =========== =========
-Nets                            Release 1.1 Release 1.2 Change
+Nets                           Release 1.1 Release 1.2 Change
 ============================== =========== =========== =========
-gates and buffers only          1,079,976   1,059,613   -20,363
-engine registers and gates      499,678     640,503     +140,825
-between units                   185,398     190,363     +4,965
-clock tree                      92,015      155,878     +63,863
-SRAM pins                       88,879      123,531     +34,652
-all others                      341,936     367,546     +25,610
-total                           2,287,882   2,537,434   +249,552
+gates and buffers only         1,079,976   1,059,613   -20,363
+engine registers and gates     499,678     640,503     +140,825
+between units                  185,398     190,363     +4,965
+clock tree                     92,015      155,878     +63,863
+SRAM pins                      88,879      123,531     +34,652
+all others                     341,936     367,546     +25,610
+total                          2,287,882   2,537,434   +249,552
 ============================== =========== =========== =========
 
 The engine's nets grew by 28% and the clock tree by 69%. The stage gates are cloned at every

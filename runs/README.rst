@@ -44,4 +44,9 @@ Run                                   State                 Stage reached  WNS (
                                       5319a5f, --release                                                    adjusted capacity only)
 `0020 <0020-speed-grade-study.rst>`_  layout of run 0018,   timing study   -1.579 at  n/a        n/a        n/a                          n/a   625,378
                                       sign-off parasitics                  10 ns
+`0021 <0021-release-1.3.rst>`_        clean clone of        FAIL (gatesim) +2.627     0          +0.035     none (GRT edges over the     0     670,201
+                                      e826362, 85 MHz       and OPEN                                        adjusted capacity only)
+`0021 <0021-release-1.3.rst>`_        the same, 100 MHz     FAIL (power,   +0.863     0          +0.035     none                         0     670,201
+                                                            ir, goals),
+                                                            OPEN
 ===================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
