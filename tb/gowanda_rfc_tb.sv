@@ -14,8 +14,6 @@ module gowanda_rfc_tb;
   // saturated drain for the update rate
   localparam int RATE_DRAINS = 4;
   localparam int RATE_HELD = 488;
-  localparam int RATE_WORDS = 1040;
-  localparam int RATE_BACKLOG_MIN = 40;
 
   // clocks
   logic    clk_core;
@@ -1032,7 +1030,7 @@ module gowanda_rfc_tb;
     capacity = 1000.0 * real'(mult_count) / (16.0 * core_period);
     bound = 85.0 * real'(mult_count) / 16.0;
     $display("rate: %0d drains of %0d engine words, 4 lines in rotation, %0.1f ns each on average", rate_starts.size(),
-             RATE_WORDS, span);
+             rate_words(), span);
     $display("rate: %0.4f per us by least squares, standard error %0.4f per us", rate, error);
     $display("rate: resolution %0.4f per us, one clk_fft period over the span of one drain", resolution);
     $display("rate: capacity %0.4f per us at clk_core %0.3f ns, bound %0.4f per us from 85 MHz and MULT_COUNT %0d",
@@ -1047,14 +1045,38 @@ module gowanda_rfc_tb;
     end
   endtask
 
+  // backlog words cleared per input word at the highest input rate and MULT_COUNT 12
+  function automatic real cleared_per_word(real period);
+    return 12.0 / 16.0 * 2.0 * fft_period / period - 1.0;
+  endfunction
+
+  // The input runs on after the release until the engine has cleared as much of the backlog as at 85 MHz (552 words
+  // at 0.80 each), so about as many words still wait when it stops. At 10 ns it clears 1.12 each and stops at 884.
+  function automatic int rate_words();
+    return RATE_HELD + $rtoi(real'(1040 - RATE_HELD) * cleared_per_word(11.764) / cleared_per_word(core_period) +
+                             0.5);
+  endfunction
+
+  // Below a clk_core period of 10.6 ns the engine outruns tone_out, which sends one word per clk_fft cycle, so the
+  // words that pile up in the output FIFO during the drain are added to the backlog that must remain (88 at 10 ns).
+  function automatic int rate_backlog_min();
+    real excess;
+    excess = 12.0 / 16.0 / core_period - 1.0 / fft_period;
+    if (excess <= 0.0) begin
+      return 40;
+    end
+    return 40 + $rtoi(excess * real'(rate_words() - RATE_HELD) * 2.0 * fft_period);
+  endfunction
+
   // Line-rotating words at the highest input rate pile up behind issue hold, then keep coming while the backlog
   // drains. Issue hold is released RATE_HELD words in, so that the words that arrive before the first commit frees an
-  // entry still fit in the 512 of the input FIFO. The input stops at RATE_WORDS while words still wait, so the engine
-  // never runs dry. About 20 words lie between the input FIFO and tone_out at the peak rate, so RATE_BACKLOG_MIN words
-  // not yet out leave about as many in the FIFO.
+  // entry still fit in the 512 of the input FIFO. The input stops at rate_words() while words still wait, so the engine
+  // never runs dry. About 20 words lie between the input FIFO and tone_out at the peak rate, so rate_backlog_min()
+  // words not yet out leave about as many in the FIFO.
   task automatic saturated_drain(int drain_index);
     longint      previous;
     longint      backlog;
+    longint      words;
     logic [31:0] overflows;
     ctrl_value[CTRL_ISSUE_HOLD] = 1'b1;
     reg_write(REG_CTRL, ctrl_value);
@@ -1062,7 +1084,8 @@ module gowanda_rfc_tb;
     previous = outputs_seen;
     reg_read(REG_OVERFLOW_COUNT, overflows);
     traffic_sent = 0;
-    traffic_limit = RATE_WORDS;
+    words = rate_words();
+    traffic_limit = words;
     traffic_gap_min = 2;
     traffic_gap_max = 2;
     traffic_on = 1'b1;
@@ -1080,18 +1103,18 @@ module gowanda_rfc_tb;
     capture_engine = 1'b1;
     ctrl_value[CTRL_ISSUE_HOLD] = 1'b0;
     reg_write(REG_CTRL, ctrl_value);
-    wait (traffic_sent == RATE_WORDS);
-    backlog = RATE_WORDS - (capture_times.size() - rate_starts[$]);
+    wait (traffic_sent == words);
+    backlog = words - (capture_times.size() - rate_starts[$]);
     drain(40000.0, "saturated drain");
     capture_engine = 1'b0;
     reg_expect(REG_OVERFLOW_COUNT, overflows, 32'hFFFF, "no overflow in the saturated drain");
     $display("drain %0d: input stopped with %0d words not yet out", drain_index, backlog);
-    if (backlog < RATE_BACKLOG_MIN) begin
+    if (backlog < rate_backlog_min()) begin
       fail($sformatf("only %0d words were not yet out when the input stopped, so the engine may have run dry", backlog));
     end
-    if (capture_times.size() - rate_starts[$] != RATE_WORDS) begin
+    if (capture_times.size() - rate_starts[$] != words) begin
       fail($sformatf("%0d engine words in drain %0d, expected %0d", capture_times.size() - rate_starts[$], drain_index,
-                     RATE_WORDS));
+                     words));
     end
   endtask
 
@@ -1710,6 +1733,18 @@ module gowanda_rfc_tb;
     end
   endtask
 
+  // A line and tone issues again 16 core cycles after its previous issue at the earliest (ENGINE_DEPTH 15, later in a
+  // deeper engine), so one line of fewer tones than input words in 16 cycles backs up the input FIFO. The overflow
+  // stream takes the most such tones, 6 at 85 MHz and 5 at 100 MHz.
+  function automatic int overflow_tones(real period);
+    return $rtoi(16.0 * period / (2.0 * fft_period));
+  endfunction
+
+  // least backlog growth per input word
+  function automatic real overflow_growth(real period);
+    return 1.0 - real'(overflow_tones(period)) * 2.0 * fft_period / (16.0 * period);
+  endfunction
+
   // short symbols at the repeat bound and beyond it
   task automatic test_symbols();
     config_t     value;
@@ -1719,6 +1754,8 @@ module gowanda_rfc_tb;
     logic [31:0] bypass_after;
     longint      bypass_words_before;
     longint      limit;
+    longint      overflow_wait;
+    int          tones;
     int          line_counts[3] = '{1, 2, 4};
     bring_up(200.0, "symbols");
 
@@ -1745,13 +1782,14 @@ module gowanda_rfc_tb;
       fail($sformatf("latency %0.1f ns at the repeat bound", board.latency_max));
     end
 
-    // beyond it: one line of 6 tones
-    value.tones_per_symbol = 6;
+    // beyond it: one line of too few tones
+    tones = overflow_tones(core_period);
+    value.tones_per_symbol = tones;
     set_config(value);
     traffic_lines.delete();
     traffic_lines.push_back(3);
     traffic_tones.delete();
-    for (int t = 0; t < 6; t++) begin
+    for (int t = 0; t < tones; t++) begin
       traffic_tones.push_back(t);
       window_write(3, t, random_state());
     end
@@ -1765,12 +1803,14 @@ module gowanda_rfc_tb;
     for (int part = 0; part < 3; part++) begin
       traffic_start(2, 2);
       if (part == 0) begin
-        // the backlog grows by about one word in ten, so the FIFO fills after some 4,700 words
-        wait (irq === 1'b1 || traffic_sent >= 8000);
+        // The backlog grows by at least 9.8% of the input at 85 MHz and 11.5% at 100 MHz, so the FIFO fills within
+        // some 5,200 and 4,400 words. The wait of 8,000 words at 85 MHz is scaled by the growth.
+        overflow_wait = $rtoi(8000.0 * overflow_growth(11.764) / overflow_growth(core_period) + 0.5);
+        wait (irq === 1'b1 || traffic_sent >= overflow_wait);
         if (irq !== 1'b1) begin
           fail($sformatf("irq not raised by input FIFO overflow after %0d words", traffic_sent));
         end
-        $display("symbols: 1 line of 6 tones, overflow after %0d words", traffic_sent);
+        $display("symbols: 1 line of %0d tones, overflow after %0d words", tones, traffic_sent);
       end
       limit = traffic_sent + (part == 0 ? 600 : 1000);
       wait (traffic_sent >= limit);
@@ -1781,7 +1821,8 @@ module gowanda_rfc_tb;
       apb_cycles(20);
       reg_read(REG_OVERFLOW_COUNT, overflow_after);
       reg_read(REG_BYPASS_COUNT, bypass_after);
-      $display("symbols: 1 line of 6 tones, part %0d, %0d took the bypass", part, bypass_seen - bypass_words_before);
+      $display("symbols: 1 line of %0d tones, part %0d, %0d took the bypass", tones, part,
+               bypass_seen - bypass_words_before);
       if (bypass_seen == bypass_words_before) begin
         fail("no word took the bypass beyond the repeat bound");
       end
@@ -1801,7 +1842,7 @@ module gowanda_rfc_tb;
     if (irq !== 1'b0) begin
       fail("irq high after IRQ_STATUS.overflow was cleared");
     end
-    for (int t = 0; t < 6; t++) begin
+    for (int t = 0; t < tones; t++) begin
       window_check(3, t, "state after overflow");
     end
   endtask
