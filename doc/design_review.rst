@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The plan for the revision ties, spare cells, the ECO stage, fill and the scan hand-off was reviewed before its scripts in the same way, as E-1 to E-10, working a change that needs a flop of another domain, a spare flop's effect on the trees, fill beside a clock net at the fast corner, revision changes read through APB and the scan description after a change. The plan of release 1.1 (saturating counters, revision 0x02, made by metal alone) was reviewed before its change list from the requirements, the specification and the change alone, as C-1 to C-5. It worked each counter at 0xFFFE and 0xFFFF with an event on the patched RTL and on the 1.0 netlist with the planned moves, the Gray copy at saturation, the overflow toggle after saturation, each reset while saturated, the other loads of every moved net, and the new wires' length, antenna ratio and slack at both corners from the 1.0 parasitics. The power plan of release 1.2 (clock gates for every engine stage and multiplier group) was reviewed before its RTL in the same way, from the requirements, the specification and the plan's changed sections alone, as P-1 to P-5. It worked a gated stage across a clk_core stop and restart, each domain reset with a gate closed, scan shift through every gated register, the gating checks' setup at the slow corner and hold at the fast corner, a window access and a clear step on an idle engine, the pulse rule at every new gate, the multiplier gate's enable list and the recovery estimate against the breakdown. The plan of release 1.3 (the 100 MHz grade: the bank read in two cycles, engine depth 17, registered multiplier operands) was reviewed before its RTL in the same way, from the requirements, the specification and the changed sections alone, as S-1 to S-4. It worked the deeper pipeline against the interlock with the shortest symbols and all four lines at both grades, a window write and a clear step against an update in flight, a clk_core stop with the longer drain, each domain reset alone and each reset's minimum length at both grades, the latency at 85 MHz, the two-cycle bank read and its hold at both corners, and the pulse rule at 10 ns. The last column names the test or run that covers each finding and its state in this repository.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through a concrete case, accepted, and fixed in the plan. A second round of cases, found by reading the plan and the requirements, follows as R2-1 to R2-5. The floorplan was changed after the first placement, and that change was reviewed in the same way, as F-1 to F-4. The change to groups of four single-stage multipliers, three issues in four cycles at MULT_COUNT 12 and an engine depth of 15 was reviewed before its RTL in the same way, from the requirements and the changed sections alone, as N-1 to N-5. That review worked the schedule, the bank conflicts, the interlock with three operations in flight, window accesses and clear steps, stops and resets with an operation in every stage, and rules R2-1 to R2-5, DR-03, DR-06 and DR-07 through the new timing, and found no fault in the schedule itself. The plan for the revision ties, spare cells, the ECO stage, fill and the scan hand-off was reviewed before its scripts in the same way, as E-1 to E-10, working a change that needs a flop of another domain, a spare flop's effect on the trees, fill beside a clock net at the fast corner, revision changes read through APB and the scan description after a change. The plan of release 1.1 (saturating counters, revision 0x02, made by metal alone) was reviewed before its change list from the requirements, the specification and the change alone, as C-1 to C-5. It worked each counter at 0xFFFE and 0xFFFF with an event on the patched RTL and on the 1.0 netlist with the planned moves, the Gray copy at saturation, the overflow toggle after saturation, each reset while saturated, the other loads of every moved net, and the new wires' length, antenna ratio and slack at both corners from the 1.0 parasitics. The power plan of release 1.2 (clock gates for every engine stage and multiplier group) was reviewed before its RTL in the same way, from the requirements, the specification and the plan's changed sections alone, as P-1 to P-5. It worked a gated stage across a clk_core stop and restart, each domain reset with a gate closed, scan shift through every gated register, the gating checks' setup at the slow corner and hold at the fast corner, a window access and a clear step on an idle engine, the pulse rule at every new gate, the multiplier gate's enable list and the recovery estimate against the breakdown. The plan of release 1.3 (the 100 MHz grade: the bank read in two cycles, engine depth 17, registered multiplier operands) was reviewed before its RTL in the same way, from the requirements, the specification and the changed sections alone, as S-1 to S-4; that plan was withdrawn, and rows S-1 to S-4 belong to it. It worked the deeper pipeline against the interlock with the shortest symbols and all four lines at both grades, a window write and a clear step against an update in flight, a clk_core stop with the longer drain, each domain reset alone and each reset's minimum length at both grades, the latency at 85 MHz, the two-cycle bank read and its hold at both corners, and the pulse rule at 10 ns. The second plan of release 1.3 keeps the function and cycle timing of release 1.2 at both grades and reaches 10 ns by retiming inside the engine's stages and by a planned clock lead of the bank SRAMs over their capture registers. It was reviewed before its RTL by one reviewer from the requirements, the specification and its changed sections alone (the bank read and its lead, the retimed stages, the clock tree), as G-1 to G-7. It worked the skew and insertion arithmetic of the lead against the trees of release 1.2 on sign-off's parasitics, the balance run twice, the register-to-register budget with the kit's setup times, the owner prediction of the operand registers per multiplier and phase through stalls, gating, resets and scan, the one-hot tags, the cycle-12 term and the lambda register against configuration takes, the bank read at both corners and periods, the paths into the SRAMs, and the update rate at 100 MHz. The last column names the test or run that covers each finding and its state in this repository.
 
 .. list-table::
    :header-rows: 1
@@ -262,19 +262,54 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - The state word reaches the capture register in cycle 3, but *State window* still took a window read's word at the end of cycle 2. A tone read of line 0 in cycle 0 and a window read of line 0 in cycle 2 return the tone read's word to WINDOW_RDATA.
      - A window read is done in cycle 3: the sequencer registers the capture register with win_done at the end of cycle 3 and keeps the read in flight until then.
-     - Sequencer unit bench (make unit-seq-12, unit-seq-8): window reads into lines in rotation behind tone reads of the same bank, win_done one cycle later and its data against the bank at its read, with a copy that takes the word in cycle 2 shown to fail; sign-off bench window run.
+     - Withdrawn with the depth-17 plan; its tests are in the history up to ac28669. It was covered by: Sequencer unit bench (make unit-seq-12, unit-seq-8): window reads into lines in rotation behind tone reads of the same bank, win_done one cycle later and its data against the bank at its read, with a copy that takes the word in cycle 2 shown to fail; sign-off bench window run.
    * - S-2
      - medium
      - "At least 8 active line and tone pairs" does not bound the repeat distance, because words may come in any line order. 4 lines of 2 tones with the line order reversed in every other symbol repeat one pair 2 words apart and sustain 22.7 M/s at 85 MHz (26.7 at 100 MHz, 28.4 in release 1.2) against 35.3 M/s arriving, so the input FIFO fills in about 41 us.
      - The bound is stated as a distance: every line and tone recurs at least 9 words after its previous word at 85 MHz and 8 at 100 MHz (*Interlock*, and the interface's table of requests that meet), and the latency bound is stated not to hold for closer repeats. 8 pairs in the same order in every symbol keep it.
-     - make schedule-model: the worst of 2,000 random streams at that distance per grade, with the line order changed from symbol to symbol, must keep up with the fastest input (39.4 and 44.4 M/s); make schedule-model-bad must find a stream with a distance of 2 too slow. Sign-off bench symbols run (8 pairs in a fixed order, no overflow).
+     - Withdrawn with the depth-17 plan; its tests are in the history up to ac28669. It was covered by: make schedule-model: the worst of 2,000 random streams at that distance per grade, with the line order changed from symbol to symbol, must keep up with the fastest input (39.4 and 44.4 M/s); make schedule-model-bad must find a stream with a distance of 2 too slow. Sign-off bench symbols run (8 pairs in a fixed order, no overflow).
    * - S-3
      - medium
      - The read rule was worded by slot. Read literally, it also blocks the phase 0 slot two cycles after a phase 2 read, and a one-line stream then runs at 31.9 M/s at 85 MHz, below the fastest input.
      - The rule is stated by cycle: no read of a bank is presented in the cycle right after a cycle that presented a read of that bank.
-     - Sequencer unit bench: a read at the edge after a read of the same bank fails it, and its exact-choice model takes the rule by cycle (one line 42.5 M/s, 8 pairs 37.8 M/s at MULT_COUNT 12); the assertion read_after_read in rfc_state_bank.
+     - Withdrawn with the depth-17 plan; its tests are in the history up to ac28669. It was covered by: Sequencer unit bench: a read at the edge after a read of the same bank fails it, and its exact-choice model takes the rule by cycle (one line 42.5 M/s, 8 pairs 37.8 M/s at MULT_COUNT 12); the assertion read_after_read in rfc_state_bank.
    * - S-4
      - low
      - Sections that the change left standing kept depth-15 values: a read in phase 2 never stalls (at depth 17 phases 1 and 2 stall, phase 0 never), a window wait of at most 18 cycles (a case of 19 was worked), the output FIFO threshold of 18 free entries in three places, the interlock's 7.48-word derivation, and D = 15 in *Update arithmetic*.
      - Every section now gives the depth-17 values: stalls in phases 1 and 2, the window wait, the threshold of 20, the interlock derivation at both grades, commit_bank_we_next from cycle 16.
-     - Sequencer unit bench (stalls counted by phase, none at MULT_COUNT 8) and engine unit bench (depth 17, every stage and operand gate edge by edge).
+     - Withdrawn with the depth-17 plan; its tests are in the history up to ac28669. It was covered by: Sequencer unit bench (stalls counted by phase, none at MULT_COUNT 8) and engine unit bench (depth 17, every stage and operand gate edge by edge).
+   * - G-1
+     - high
+     - With the SRAM pin 0.35 ns ahead of the register target and the capture registers 0.1 ns after it, the skew is 0.35 ns plus the later of the capture lag and the latest other register tree. The register trees of release 1.2 came out 0.257 ns after the target on sign-off's parasitics, which gives 0.607 ns against the 0.6 ns limit; the plan's own "0.45 plus 0.1 to 0.2" reaches 0.65 ns.
+     - The bank SRAMs alone take the larger lead (bank_clock_lead, 0.35 ns), and the FIFO SRAMs keep the 0.25 ns of release 1.2. Each bank's capture tap hangs on the trunk leaf of its SRAM's tap, so the derates act only below the leaf. The lead and lag are set from the routed layout's skew on sign-off's parasitics. Non-scan capture registers, which would save 0.14 ns of setup, were not taken, since they would leave the state select of cycle 2 out of the chains.
+     - make clock-tree on sign-off's parasitics (skew per domain at most 0.6 ns, naming the earliest and latest pins; make clock-tree-bad must fail); bank read group in make timing-study at 10 ns.
+   * - G-2
+     - high
+     - Insertion: the capture registers at the latest register tree plus 0.1 ns reach 2.67 ns on the trees of release 1.2 (2.93 ns on an earlier layout). Read literally, "balanced to the latest register tree" would also ratchet: once the capture tree is the latest, a second balance moves every root to it and the capture roots 0.1 ns further.
+     - The balance takes its target from the plain register roots only (taps, gates and the ungated buffer), never from the SRAM or capture roots, so a second balance does not move it (flow/clock_balance.tcl). The capture lag stays 0.1 ns, and the insertion delay is held by the same check.
+     - make clock-tree on sign-off's parasitics (insertion at most 2.7 ns per domain); the balance of the global route stage logs the target of both balances.
+   * - G-3
+     - medium
+     - The register-to-register budget of 9.2 ns took 0.25 ns of setup and 0.2 ns between launch and capture. The kit's scan flop needs 0.30 to 0.38 ns, and the derates below the trunk and the spread between register trees take about 0.38 ns, so about 8.9 ns remain.
+     - *Budgets at 10 ns* states 8.9 ns and judges each group against it from the layout's own timing.
+     - make timing-study at 10 ns on the routed layout with sign-off's parasitics, worst paths by group in the run record; sign-off's slack at 10 ns.
+   * - G-4
+     - medium
+     - The update-rate target of 75.0 per us at 100 MHz is the engine's peak, and the workload run counts words at tone_out, which carries at most one word per clk_fft cycle, 70.66 M/s. A rate counted there can never reach 75.0.
+     - No change to the bench's counting, which is the bench owner's. The plan states the port's ceiling. The engine's rate in core cycles is that of release 1.2 (0.75 updates per cycle at MULT_COUNT 12), 75.0 M/s at 10 ns, and the 100 MHz goal stays listed in signoff/pending with the measured figure.
+     - Workload run at 10 ns (FIGURE updates_per_us); the pending row gowanda_rfc-100:goals:bench_updates_per_us.
+   * - G-5
+     - low
+     - The engine changes were not fully specified: the commit's source select decoded in cycle 13 was missing from the list, the new lambda24 signal from the sequencer was missing from the unit connections and from *Update arithmetic*, and the power section's gate list lacked the operand gates.
+     - *Engine*, *Unit connections*, *Update arithmetic* and *Power* updated.
+     - make cycle-compare (every bench run at 85 MHz cycle for cycle against release 1.2, and make cycle-compare-bad on the depth-17 RTL); engine and sequencer unit benches (operand gates edge by edge, engine_lambda at each configuration take).
+   * - G-6
+     - low
+     - The added registers were counted at MULT_COUNT 8. The block is built at MULT_COUNT 12, where they are about 433 flip-flops, and the starting utilization rises above the 53.0% of release 1.2.
+     - The count and the starting utilization of the first synthesis are given at MULT_COUNT 12 (*Layout*). No logic is removed to meet a size.
+     - make utilization and the synthesis area report; the starting-utilization row in signoff/pending.
+   * - G-7
+     - low
+     - Metal2 straps in the grid, where fill cannot reach the kit's density, would break the frozen supply grid that make floorplan-release compares with release 1.2.
+     - Metal2 density is measured on the layout first. Straps are added only if fill cannot reach 35% and 25% in every window, and then the grid change and the comparison's exception are written in *Floorplan*.
+     - make density on the final GDS; make floorplan-release.

@@ -363,12 +363,12 @@ Requests that meet
      - Words that had not committed issue again from the input FIFO in arrival order, and none updates its state twice. No tone word issues until the core has taken the current CONFIG values.
    * - Word arrives with the engine path open and the input FIFO full
      - The word takes the bypass, OVERFLOW_COUNT and BYPASS_COUNT increment unless they hold 0xFFFF, and IRQ_STATUS.overflow is set.
-   * - Output FIFO with 20 or fewer free entries (clk_fft held in reset, or a backlog)
+   * - Output FIFO with 18 or fewer free entries (clk_fft held in reset, or a backlog)
      - No tone word issues, and words wait in the input FIFO. No output FIFO word is overwritten.
    * - Bypass word and FIFO word ready in the same clk_fft cycle
      - The bypass word leaves first.
-   * - Same line and tone more often than the repeat bound: a line and tone that recurs fewer than 9 words after its previous word at 85 MHz, or 8 at 100 MHz, at the fastest input
-     - Words wait in the input FIFO. None is lost, and once it is full, words take the bypass. The latency bound does not hold for these words.
+   * - Same line and tone more often than the repeat bound
+     - Words wait in the input FIFO. None is lost, and once it is full, words take the bypass.
    * - Write of 1 to CTRL.clear while a clear runs
      - No effect, also after the clear has finished until CTRL.clear reads 0. The running clear finishes once.
    * - clk_core domain reset during a state clear

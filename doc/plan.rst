@@ -197,7 +197,7 @@ Engine-path words leave in arrival order, and bypass words leave in arrival orde
 The tone sequencer
 ==================
 
-The sequencer issues operations into the issue slots of a four-cycle frame. Its issue phase counts 0 to 3 on every core cycle and is cleared by the core domain reset. At MULT_COUNT 12 the issue register may hold an operation in phases 0, 1 and 2, at MULT_COUNT 8 in phases 0 and 2 (see *Update arithmetic*, *Schedule*). The operation is chosen in the cycle before a slot and loaded into the issue register at the edge that ends it, and the issue register holds it for exactly one cycle, with the slot's multiplier group. An operation is a tone word, a state-window read, a state-window write or one step of the state clear. Issue registers the bank address and enable at the SRAM pins, so the SRAM reads at the edge that ends the issue cycle, and the state word is in the bank's capture register three cycles after issue (see *Speed grade*). Tone words, whether in range or not, and window reads read the bank, and window writes and clear steps do not. The engine's commit register holds an operation ENGINE_DEPTH (17) cycles after issue and writes the bank at the edge that ends that cycle.
+The sequencer issues operations into the issue slots of a four-cycle frame. Its issue phase counts 0 to 3 on every core cycle and is cleared by the core domain reset. At MULT_COUNT 12 the issue register may hold an operation in phases 0, 1 and 2, at MULT_COUNT 8 in phases 0 and 2 (see *Update arithmetic*, *Schedule*). The operation is chosen in the cycle before a slot and loaded into the issue register at the edge that ends it, and the issue register holds it for exactly one cycle, with the slot's multiplier group. An operation is a tone word, a state-window read, a state-window write or one step of the state clear. Issue registers the bank address and enable at the SRAM pins, so the state word is in the bank's capture register two cycles later. Tone words, whether in range or not, and window reads read the bank, and window writes and clear steps do not. The engine's commit register holds an operation ENGINE_DEPTH (15) cycles after issue and writes the bank at the edge that ends that cycle.
 
 The sequencer takes one word at a time from the input FIFO into its head register. in_pop_ready is high, from the first cycle after the core reset, while the head register is empty or its word issues in the same cycle, so a word that issues is replaced at that edge and the next word can issue in the next slot. The input FIFO's head buffer holds three words, enough to give one word in every cycle. A tone word issues in a slot only when all of these hold:
 
@@ -207,16 +207,16 @@ The sequencer takes one word at a time from the input FIFO into its head registe
 - no window access is waiting to issue,
 - no state clear is requested or in progress,
 - the word's line and tone match no entry of the in-flight table,
-- its bank read meets no commit write and follows no read of its bank in the cycle before (see *Bank conflicts*).
+- its bank read meets no commit write (see *Bank conflicts*).
 
 Within a slot a clear step comes first, then a window access, then a tone word. An operation is in flight from its issue until it has written the bank, and a window read until its word is in the capture register.
 
 Bank conflicts
 --------------
 
-A state bank has one port, so a state read must never meet a commit write in the same bank and cycle. The engine reports, from the registers of its last stage before the commit register, the banks that the commit register will write in the next cycle (commit_bank_we_next). The bank's capture register takes the SRAM output at the second edge after the read (see *Speed grade*), so no read of a bank may be presented at the edge right after a read of the same bank. A tone word or a window read whose line is among the banks written in the next cycle, or whose bank the operation in the issue register reads, does not issue in that slot, and it waits for the next slot, where the rules are checked again. A window write or a clear step reads no bank and never waits on these rules. The commit is never held, and its write may fall on the edge between a read and its capture, because a write leaves the SRAM output as it is.
+A state bank has one port, so a state read must never meet a commit write in the same bank and cycle. The engine reports, from the registers of its last stage before the commit register, the banks that the commit register will write in the next cycle (commit_bank_we_next). A tone word or a window read whose line is among them does not issue in that slot, and it waits for the next slot, where the rule is checked again. A window write or a clear step reads no bank and never waits on this rule. The commit is never held.
 
-At MULT_COUNT 8 the commit register holds its operations in phases 1 and 3, the reads fall in phases 0 and 2, and no two slots are adjacent, so neither rule ever stalls. At MULT_COUNT 12 the commit register holds operations in phases 1, 2 and 3, so a read in phase 1 or 2 can stall on a write, and a read in phase 1 or 2 also stalls when the slot before read its bank. A read in phase 0 never stalls. With every slot filled, the write in a cycle comes from the operation issued thirteen operations before the read, so a stream whose lines rotate through all four (0, 1, 2, 3, 0, ...) never stalls and runs at 63.75 M/s. A stream of one line issues in phases 0 and 2 only, because a read in phase 1 always follows a read of its bank, and runs at 42.5 M/s. Other orders can fall below the rate of one line, because the reads in a run of one line stall on the read rule and on that line's writes: two lines in runs of three (0, 0, 0, 2, 2, 2, ...) run at 37.4 M/s in the schedule model, above the fastest input of 35.3 M/s. The interlock also lowers the rate of a stream with few line-tone pairs, because each pair can issue again only 18 cycles after its last issue. The peak at MULT_COUNT 12 needs at least 14 pairs in flight. At the bound of 8 pairs the interlock allows eight words in 18 cycles, 37.8 M/s, which lines in rotation (4 lines, 2 tones) and two lines of four tones, line by line, both reach, above the fastest input of 35.3 M/s.
+At MULT_COUNT 8 the commit writes fall in phases 1 and 3 and the reads in phases 0 and 2, so the rule never stalls. At MULT_COUNT 12 the writes fall in phases 3, 0 and 1, so a read in phase 0 or 1 can stall, and a read in phase 2 never does. With every slot filled, the write in a cycle comes from the operation issued eleven operations before the read, so a stream whose lines rotate through all four (0, 1, 2, 3, 0, ...) never stalls and runs at 63.75 M/s. A stream of one line stalls in phases 0 and 1 whenever the operation fifteen cycles back wrote, and runs at 42.5 M/s. Other orders lie between the two as far as bank conflicts go, but the interlock lowers the rate of a stream with few line-tone pairs, because each pair can issue again only 16 cycles after its last issue. The peak at MULT_COUNT 12 needs at least 12 pairs in flight. At the bound of 8 pairs the rate is 42.5 M/s with lines in rotation (4 lines, 2 tones) and 39.7 M/s in the worst order found (2 lines, 4 tones, line by line), both above the fastest input of 35.3 M/s.
 
 A stalled word keeps its place. The head word waits, later words stay in the input FIFO behind it, and operations still leave the input FIFO in arrival order. Bypass words may leave ahead of engine-path words, as before, and nothing else changes order.
 
@@ -225,14 +225,12 @@ Interlock
 
 The sequencer keeps a shift register of the line and tone of every operation that enters the engine, that is every tone word, in range or not, every window write and every clear step. An entry is made when the operation is chosen and kept while the operation is in the issue register and in engine cycles 1 to ENGINE_DEPTH - 1, so it leaves the table when its operation is in the commit register. A word, or a window access, whose line and tone match an entry waits until that entry commits. A window read takes no entry, because it writes nothing, but it waits on a match like any other operation. Other words do not pass a waiting word, so words of every line leave the input FIFO in arrival order.
 
-With D = ENGINE_DEPTH = 17 cycles from issue to commit, the next operation on the same line and tone can be chosen while the first is in the commit register and issue in cycle D + 1 = 18, two phases later, 211.8 ns after the previous one at 85 MHz. At MULT_COUNT 8 that cycle is always a slot without a bank stall. At MULT_COUNT 12 the bank rules and the empty phase 3 can add up to three cycles, because a read in phase 0 never stalls, so a single repeat can come 21 cycles after the previous one. At the fastest input (one word every two clk_fft cycles, 28.306 ns) a repeat every 18 x 11.764 / 28.306 = 7.48 words is the interlock's own limit at 85 MHz, and 6.36 words at 100 MHz, and the stalls do not fall on every repeat.
-
-The input is therefore sustained when every line and tone recurs at least 9 words after its previous word at 85 MHz, and at least 8 words at 100 MHz. Words may arrive in any line order, so the number of active pairs alone does not give the distance: 4 lines of 2 tones with the line order reversed in every other symbol repeat one pair 2 words apart and back up the input FIFO. At least 8 line and tone pairs in the same order in every symbol keep the distance at both grades. The schedule model of *Speed grade* checks the distance against random streams (make schedule-model). Closer repeats back up the input FIFO, once it is full words take the bypass and are counted as overflow, and the latency bound of *Latency* does not hold for them.
+With D = ENGINE_DEPTH = 15 cycles from issue to commit, the next operation on the same line and tone can be chosen while the first is in the commit register and issue in cycle D + 1 = 16, the same phase, 188.2 ns after the previous one. Bank conflict stalls add at most two cycles, because a read in phase 2 never stalls, so the next operation issues at most 18 cycles after the previous one. At the fastest input (one word every two clk_fft cycles, 28.306 ns) the same line and tone must therefore recur no more often than every 18 x 11.764 / 28.306 = 7.48 words, so active lines times tones per symbol must be at least 8. Closer repeats back up the input FIFO, and once it is full, words take the bypass and are counted as overflow.
 
 Output FIFO room
 ----------------
 
-out_room_core is a register of the output FIFO on clk_core, cleared by the core domain reset. It is high while more than ENGINE_DEPTH + 3 = 20 of the 256 entries are free, counted from the write pointer and the synchronized commit pointer. The sequencer issues no tone word while it is low. Window accesses and clear steps write nothing into the output FIFO and are not held, and a commit is never held. At most one tone word can issue in each of the ENGINE_DEPTH + 1 cycles from the issue register to the commit register, and the flag's own register and the choice before the slot add two more, so at most 20 tone words can have been issued and not yet written when it falls, and the output FIFO never overflows. The gate is needed because the output FIFO can drain more slowly than the engine fills it, for example while bypass words take every other tone_out cycle, or while the clk_fft domain is held in reset with words waiting in the input FIFO. Tone words then wait in the input FIFO.
+out_room_core is a register of the output FIFO on clk_core, cleared by the core domain reset. It is high while more than ENGINE_DEPTH + 3 = 18 of the 256 entries are free, counted from the write pointer and the synchronized commit pointer. The sequencer issues no tone word while it is low. Window accesses and clear steps write nothing into the output FIFO and are not held, and a commit is never held. At most one tone word can issue in each of the ENGINE_DEPTH + 1 cycles from the issue register to the commit register, and the flag's own register and the choice before the slot add two more, so at most 18 tone words can have been issued and not yet written when it falls, and the output FIFO never overflows. The gate is needed because the output FIFO can drain more slowly than the engine fills it, for example while bypass words take every other tone_out cycle, or while the clk_fft domain is held in reset with words waiting in the input FIFO. Tone words then wait in the input FIFO.
 
 Issue hold
 ----------
@@ -244,7 +242,7 @@ Configuration set
 
 tones_per_symbol, lambda_shift and smooth_shift form the configuration set. The register bank copies them from CONFIG into holding registers and raises cfg_req only when its handshake is idle, with cfg_req low and the synchronized cfg_ack low. It does so when CONFIG has been written since the last copy, or when the core reports through cfg_need that it holds no valid set. The holding registers stay stable until the acknowledge returns, and cfg_req falls when the register bank sees cfg_ack.
 
-A set is waiting in the core while the synchronized cfg_req is high and the core has not acknowledged it. A waiting set is due when a symbol-start word is at the head of the sequencer, or at once when the core holds no valid set or no tone word has issued since the last set was loaded, because no symbol is then under way. While a set is due nothing issues, neither tone words nor window accesses nor clear steps, and the set is loaded into the core once nothing is in flight. The symbol-start word then issues under the new set, so every operation in the engine sees one set. cfg_ack rises when the set is loaded and falls when the core sees cfg_req low. The core passes lambda_shift and smooth_shift to the engine as engine_lambda_shift and engine_smooth_shift and keeps tones_per_symbol for the range check at issue.
+A set is waiting in the core while the synchronized cfg_req is high and the core has not acknowledged it. A waiting set is due when a symbol-start word is at the head of the sequencer, or at once when the core holds no valid set or no tone word has issued since the last set was loaded, because no symbol is then under way. While a set is due nothing issues, neither tone words nor window accesses nor clear steps, and the set is loaded into the core once nothing is in flight. The symbol-start word then issues under the new set, so every operation in the engine sees one set. cfg_ack rises when the set is loaded and falls when the core sees cfg_req low. The core passes lambda24 = 2^24 - 2^(24-n), formed from lambda_shift as it takes the set, and smooth_shift to the engine as engine_lambda and engine_smooth_shift and keeps tones_per_symbol for the range check at issue.
 
 After a core reset the core holds no valid set and raises cfg_need. The register bank then sends the current CONFIG values, the core takes them at once, and no tone word issues until then. An APB reset restores the registers' reset values and marks them for sending, so they cross the same way. A request already sent finishes across an APB reset.
 
@@ -253,7 +251,7 @@ State window
 
 An APB write to WINDOW_CMD starts one state read or state write. Once the previous window handshake has returned, the register bank copies the command, line, tone and write data into retained holding registers and raises win_req. The window responder in rfc_clkrst, on the ungated clk_core, answers every request. When it sees the synchronized request while idle, it answers at once with win_ack and win_err if the clk_core stop controller is not running, the synchronized core_stop_req is high, or the clk_core domain is in reset, and the bank is not touched. Otherwise it raises win_go, which passes the access to the sequencer.
 
-The sequencer gives a waiting window access priority over tone words. While it waits, no tone word issues, even one for another line and tone, so a stream of words for the window's line and tone cannot hold it off, and the wait is at most 21 core cycles after the state clear and the configuration set allow it. The access issues in a slot in which no state clear is requested or in progress, no configuration set is due and its line and tone match no in-flight entry. A read also waits while its bank read would meet a commit write or follow a read of its bank (see *Bank conflicts*). A read is done when its word is in the capture register, in cycle 3 after its issue. At the end of that cycle the sequencer registers the capture register of the read's line together with win_done, and drives both from those registers, because at MULT_COUNT 12 a tone word can read the same bank two cycles after the window read and replace the capture register's word one cycle after win_done is registered. A write passes through the engine and writes the window write data at its commit, and win_done pulses in the cycle after the commit. On win_done the responder drops win_go and raises win_ack without error, and for a read it loads its read-data register, which changes at no other time.
+The sequencer gives a waiting window access priority over tone words. While it waits, no tone word issues, even one for another line and tone, so a stream of words for the window's line and tone cannot hold it off, and the wait is at most 18 core cycles after the state clear and the configuration set allow it. The access issues in a slot in which no state clear is requested or in progress, no configuration set is due and its line and tone match no in-flight entry. A read also waits while its bank read would meet a commit write (see *Bank conflicts*). A read is done when its word is in the capture register, in cycle 2 after its issue. At the end of that cycle the sequencer registers the capture register of the read's line together with win_done, and drives both from those registers, because at MULT_COUNT 12 a tone word can read the same bank in the next slot and replace the capture register's word one cycle later. A write passes through the engine and writes the window write data at its commit, and win_done pulses in the cycle after the commit. On win_done the responder drops win_go and raises win_ack without error, and for a read it loads its read-data register, which changes at no other time.
 
 If the clk_core domain is reset while win_go is high, the responder drops win_go and answers with win_ack and win_err, and a write may or may not have been made, never partly. The responder clears win_ack and win_err when it sees win_req fall. The stop controller does not close the clk_core gate while win_go is high.
 
@@ -299,50 +297,41 @@ With the FIFOs not backed up, the latency from tone_in to tone_out is at most 60
    * - Stage
      - Clock
      - Cycles
-     - ns at 85 MHz
-     - ns at 100 MHz
+     - ns
    * - input register and FIFO write
      - clk_fft
      - 2
-     - 28.3
      - 28.3
    * - write pointer into clk_core
      - clk_core
      - 3
      - 35.3
-     - 30.0
    * - SRAM fetch, head buffer and pop
      - clk_core
      - 4
      - 47.1
-     - 40.0
    * - pop to commit register, at most
      - clk_core
-     - 21
-     - 247.1
-     - 210.0
+     - 19
+     - 223.5
    * - output FIFO write and write pointer
      - clk_core
      - 1
      - 11.8
-     - 10.0
    * - write pointer into clk_fft
      - clk_fft
      - 3
-     - 42.5
      - 42.5
    * - FIFO read and output register
      - clk_fft
      - 3
      - 42.5
-     - 42.5
    * - total
      -
      -
-     - 454.4
-     - 403.2
+     - 430.9
 
-The total, from the exact periods, is 8 clk_fft cycles and 29 clk_core cycles, 454.4 ns at 85 MHz and 403.2 ns at 100 MHz, which leaves 145.6 ns of the 600 ns requirement at the slower grade. The first three rows add up to 110.7 ns at 85 MHz, the largest delay from tone_in to the pop measured in simulation. The output FIFO write pointer moves one core cycle after the commit register is loaded, at the edge that writes the SRAM. Of the 21 core cycles from the pop to the commit register, ENGINE_DEPTH (17) are taken by the engine, one by the head register and at most three by the wait for a slot without a bank stall (stalls in phases 1 and 2 and the empty phase 3). A word that meets no interlock and no stall issues one or two cycles after its pop. The plan's budget allows 28 core cycles here.
+The total, from the exact periods, is 8 clk_fft cycles and 27 clk_core cycles, 430.9 ns, which leaves 169.1 ns of the 600 ns requirement. The first three rows add up to 110.7 ns, the largest delay from tone_in to the pop measured in simulation. The output FIFO write pointer moves one core cycle after the commit register is loaded, at the edge that writes the SRAM. Of the 19 core cycles from the pop to the commit register, ENGINE_DEPTH (15) are taken by the engine, one by the head register and at most three by the wait for a slot without a bank conflict (one cycle at phase 3 and two stalls in phases 0 and 1). A word that meets no interlock and no conflict issues one or two cycles after its pop. The plan's budget allows 28 core cycles here.
 
 Test
 ====
@@ -595,7 +584,7 @@ The clock tree holds the engine gates, their clones and the balance pads, whose 
 Speed grade
 ===========
 
-Release 1.3 adds a 100 MHz grade of clk_core (10.000 ns) to the 85 MHz of the earlier releases. One layout and one GDS are signed off at both, so a chip can run the slice's core at either. clk_fft, clk_apb, the scan clock, the port budgets, the outline and the memories are unchanged. Function, register map and ports are those of release 1.2, and the ID register keeps 0x52464302, because nothing that software reads changes: the deeper pipeline below moves only the latency, which stays inside the bound, and no register or field.
+Release 1.3 adds a 100 MHz grade of clk_core (10.000 ns) to the 85 MHz of the earlier releases. One layout and one GDS are signed off at both, so a chip can run the slice's core at either. clk_fft, clk_apb, the scan clock, the port budgets, the outline and the memories are unchanged. Function, schedule, register map, ports and the ID register (0x52464302) are those of release 1.2: every register at the boundaries of the engine, the sequencer and the banks takes the same value in the same cycle as in release 1.2, at both grades. The faster clock is met by retiming inside the engine's existing stages and by a planned clock lead of the bank SRAMs, and no stage is added.
 
 Timing of release 1.2
 ---------------------
@@ -647,7 +636,7 @@ Release 1.2 lost 0.70 ns of setup against release 1.1 on the same path, a weight
 Budgets at 10 ns
 ----------------
 
-Every register-to-register path of clk_core has 10.000 ns less 0.353 ns of setup uncertainty, about 0.25 ns of setup at the scan flop, and up to 0.2 ns between the launch and capture clocks after the OCV derates on their separate branches, so 9.2 ns of cell and wire delay. The groups are budgeted as follows:
+Every register-to-register path of clk_core has 10.000 ns less 0.353 ns of setup uncertainty, 0.30 to 0.38 ns of setup at the scan flop, and about 0.38 ns between the launch and capture clocks from the OCV derates below the trunk and the spread between register trees, so about 8.9 ns of cell and wire delay. The groups are budgeted as follows:
 
 .. list-table::
    :header-rows: 1
@@ -656,22 +645,28 @@ Every register-to-register path of clk_core has 10.000 ns less 0.353 ns of setup
      - Budget at 10 ns
      - Change
    * - bank SRAM read
-     - two cycles, 19.4 ns of cell and wire
-     - the capture register loads at the second edge after the read (below)
+     - one cycle, with the SRAM clock 0.45 ns ahead of its capture register
+     - capture register at the SRAM output pins with no buffer between, planned clock lead (below)
+   * - paths into the bank SRAMs
+     - 8.9 ns less the 0.35 ns lead and the SRAM's setup of at most 0.65 ns
+     - none
    * - engine multipliers
-     - 9.2 ns, of which 7.5 ns for the product
+     - 8.9 ns, of which 7.5 ns for the product
      - operands registered at each multiplier, so the select and its fanout move into the cycle before
    * - engine product selects
-     - 9.2 ns
+     - 8.9 ns
      - group tags held one-hot in every stage, so a product is taken by an AND-OR of registered selects
-   * - weight, state and output word
-     - 9.2 ns
-     - one more engine cycle between the weight step and the commit register
-   * - sequencer into the engine
-     - 9.2 ns
-     - placement only
+   * - smoothed power difference (cycle 12)
+     - 8.9 ns
+     - the term with S is formed in cycle 11, so cycle 12 adds it to the product sum alone
+   * - weight step, state word and commit (cycle 14)
+     - 8.9 ns
+     - the commit's source select is decoded in cycle 13
+   * - sequencer into the engine (cycle 4)
+     - 8.9 ns
+     - lambda formed at the configuration take, so cycle 4 adds a register to u
    * - FIFO SRAM reads, 6.6 ns and 5.3 ns at the slow corner
-     - 9.2 ns and 12.8 ns
+     - 8.9 ns and 12.5 ns
      - none
    * - crossing bounds
      - 10.000 ns from clk_core, 14.153 ns between clk_fft and clk_apb
@@ -680,70 +675,57 @@ Every register-to-register path of clk_core has 10.000 ns less 0.353 ns of setup
      - as in the limits
      - none
 
-The bank SRAM gives its data 9.0 ns after the clock at the slow corner, 9.45 ns with the late derate. A one-cycle read at 10 ns leaves 10.000 - 9.45 - 0.353 - 0.25 = -0.05 ns before the SRAM clock's lead and the wire to the capture register. The lead is 0.25 ns at the tree, of which the derates leave about 0.12 ns between the SRAM and the capture register, and a larger lead spends the clock's 0.6 ns skew limit. The bank read is therefore a two-cycle path.
+Bank read at 10 ns
+------------------
 
-Bank read in two cycles
------------------------
-
-The issue register presents a bank read in cycle 0 as before, and the SRAM reads at the edge that ends cycle 0. Its data is taken into the capture register at the edge that ends cycle 2, two edges later, and the capture register loads at no other edge. Its load enable is the read enable delayed by two cycles. The SRAM's output must not change at the edge in between:
-
-- No read of a bank is presented in the cycle right after a cycle that presented a read of that bank: a tone word or window read whose line the issue register is reading does not issue at the edge that ends that cycle. A slot two or more cycles later is free, because its read changes A_DOUT only after the capture edge. At MULT_COUNT 8 the slots are two cycles apart and the rule never binds.
-- A commit write may fall on the edge in between. A write drives A_REN low, and the kit's datasheet and model change A_DOUT only on a read or a write-through, so the data stays. Blocking writes there as well would halve the rate of a one-line stream, to 21 M/s at 85 MHz, below the fastest input.
-
-The state word is in the capture register in cycle 3, and a window read is done there, in cycle 3 (see *State window*). The engine takes its operations one cycle after issue, through an input register, so every engine cycle of *Update arithmetic* follows issue by one cycle more than in release 1.2, and the multipliers' ownership by phase is unchanged.
-
-The constraints give the path from each bank SRAM's clock pin to its capture register a setup multiplier of 2 and a hold multiplier of 1, so that its hold is checked at the launch edge, as for a one-cycle path. The bank's unit bench asserts, at every read, that no read of the bank is presented at the next edge and that the capture register changes only at the second edge, and both rules are also assertions in rfc_state_bank.
-
-Engine
-------
-
-ENGINE_DEPTH rises from 15 to 17: one cycle for the input register, and one between the weight step (rnd_h(T) and w') and the packing of the state word, the output word and the bank write enables, which come one cycle later from registered sums. The commit register holds an operation in cycle 17 after issue and writes the bank at the edge that ends it. The banks that the commit register writes in the next cycle (commit_bank_we_next) come from the registers of cycle 16.
-
-Each multiplier takes its two operands from registers of its own, loaded at the end of the cycle before its product from the values that its stage registers take at that edge, with the owner decoded from the stage before. A product is then the operand registers' product alone. The stage tag that names a product's group is carried one-hot through the stages, and the stage that uses a product takes it by an AND-OR of its one-hot tag. These registers are copies of stage registers under other names and serve the timing alone.
-
-Schedule and rates
-~~~~~~~~~~~~~~~~~~
-
-The commit register holds an operation 17 cycles after its issue, so the writes of operations issued in phases 0, 1 and 2 meet the reads presented in phases 1, 2 and 3 (the cycle in which the commit register holds the operation). At MULT_COUNT 12 reads in phases 1 and 2 can stall and a read in phase 0 never does, and at MULT_COUNT 8 no read meets a write. The tone sequencer's rules of *Bank conflicts* stay, with the rule above added. A schedule model of issue slots, bank reads, commit writes and the interlock (model/issue_schedule.py) gives these rates at 85 MHz and MULT_COUNT 12, with the input FIFO never empty:
+The bank read stays a one-cycle path, from the SRAM's clock pin at the edge that ends the issue cycle to the bank's capture register at the next edge, with no multicycle exception. Its parts at the slow corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Stream
-     - Release 1.2, M/s
-     - Release 1.3, M/s
-   * - four lines in rotation
-     - 63.75
-     - 63.75
-   * - one line
-     - 42.5
-     - 42.5
-   * - 8 line and tone pairs, worst of 300 random orders each of 4 lines x 2 tones, 2 x 4 and 1 x 8
-     - 39.7
-     - 37.9
-   * - 9 to 12 pairs, worst of 300 random orders each of 3 x 3, 2 x 5 and 4 x 3
-     - 42.7
-     - 42.5
+   * - Part
+     - ns
+   * - SRAM clock to A_DOUT with under 10 fF of load, 9.02 to 9.05 ns, with the 5% late derate
+     - 9.50
+   * - wire from the pin to the capture register beside it
+     - 0.02
+   * - setup of the capture register (scan flop) at the 0.08 ns slew of A_DOUT
+     - 0.30
+   * - setup uncertainty
+     - 0.353
+   * - total, against the 10.000 ns period
+     - 10.17
 
-Rates at 100 MHz are these times 100 / 85, so four lines in rotation give 75.0 M/s. A stream of lines in rotation never stalls, as in release 1.2. The same line and tone can issue again 18 cycles after its last issue, and the bank rules can add stalls between, so the input's repeat bound is stated as a distance in words (see *Interlock*): every line and tone must recur at least 9 words after its previous word at 85 MHz, and 8 at 100 MHz. The schedule model's worst of 2,000 random streams that keep that distance, with the line order changed from symbol to symbol, sustains 39.4 M/s at 85 MHz and 44.4 M/s at 100 MHz against the fastest input of 35.3 M/s (make schedule-model). At least 8 line and tone pairs in the same order in every symbol keep the distance.
+Release 1.2 lost its margin here in two ways (run 0020): a repair buffer on A_DOUT, which raised the slew at the capture register to 0.89 ns and its setup to 0.54 ns, and a clock lead of only 0.25 ns, of which the derates left 0.125 ns. Release 1.3 therefore places every capture register at its SRAM's output pins, and the flow keeps the A_DOUT nets free of buffers (they are excluded from repair and make place-report counts the cells between each pin and its register, which must be none). The clock is planned as follows. The SRAM clock pin and the bank's capture registers are separate roots of the balance, both fed from the trunk leaf nearest the SRAM's clock pin, so that the two branches have the trunk and the leaf in common. The capture registers are balanced to the latest register tree of clk_core plus capture_clock_lag (0.1 ns), and the SRAM clock pin to that latest tree less bank_clock_lead (0.35 ns), so the SRAM's clock leads its capture registers by 0.45 ns as drawn. The balance takes the latest register tree from the roots of the plain registers and the gates alone, never from an SRAM or capture root, so a second balance on the global routes does not move it. The two branches below the leaf carry about 1 ns each, mostly balance pads, and the 5% derates less the reconvergence credit take about 0.1 ns of the lead, which leaves about 0.3 ns and a slack of about +0.1 ns at 10 ns. At 11.764 ns the same path has about +1.9 ns. The FIFO SRAMs keep the 0.25 ns lead of release 1.2 (macro_clock_lead).
 
-A few outcomes that depend on the depth change. A window access that arrives while a second word for its line and tone waits on the interlock goes first, as before, but the second word now waits two cycles longer, so the access can come after one update where it came after both in release 1.2. A stream whose lines come in runs of three (AAABBB) stalls on the read rule and drains at 37.2 M/s at 85 MHz, below the one word every two cycles of release 1.2 but above the fastest input. Both stay within the specification, which leaves the order of such a window access free within its bounds and requires the fastest input only.
+The lead counts in the clk_core skew as scripts/clock_tree.tcl measures it, from the earliest to the latest arrival over every register clock pin and macro clock pin of the domain. The bank SRAM pins are the earliest sinks and the capture registers are meant to be the latest, with every other register between them, so the skew is 0.45 ns plus whatever the other register trees come out later than the capture registers once routed. In release 1.2 the register trees came out up to 0.26 ns after the balance target on sign-off's parasitics, which would take the skew to about 0.61 ns, so the lead and the lag are set from the skew of the routed layout on sign-off's parasitics and not from the estimate. The insertion delay of the capture registers is the latest register tree plus 0.1 ns, and the latest register tree must therefore stay under 2.6 ns.
 
-The output FIFO gate of *Output FIFO room* follows the depth: out_room_core is high while more than ENGINE_DEPTH + 3 = 20 entries are free. The latency adds two clk_core cycles, 454.4 ns at 85 MHz and 403.2 ns at 100 MHz (27 + 2 core cycles of 10 ns and 8 clk_fft cycles), against 600 ns. The minimum reset lengths in clk_core cycles are unchanged: 4 cycles, 47.1 ns at 85 MHz and 40.0 ns at 100 MHz, and rst_por_n stays at 80 ns, set by clk_apb. A clk_core stop drains the two added cycles like the others, and the stop rules are unchanged. Each gated pulse loses the same time at the gate as before, about 0.14 ns at the slow corner, so the shortest pulse at 10 ns is about 48.6% of the period against 45%.
+The capture registers feed only the state select of cycle 2 and the sequencer's window read register, with under 3 ns of logic, so their 0.1 ns lag costs nothing that binds. The paths into the SRAMs (address and read enable from the issue register, write data, address and enable from the commit register) lose the 0.35 ns lead: with at most 0.5 ns of SRAM setup and about 1.5 ns of wire and logic from the channel, they keep about 7 ns of slack at 10 ns. Their hold gains the same 0.35 ns, so fewer delay cells are needed at the SRAM inputs than in release 1.2. The read's hold at the fast corner is the SRAM's 3.29 ns clock to output less the lead there (about 0.3 ns) and the capture register's hold, near +2.9 ns.
+
+Engine
+------
+
+ENGINE_DEPTH stays 15 and the schedule of *Update arithmetic* is unchanged. Four changes inside the stages shorten the longest paths, and each keeps every register at the engine's boundary in its cycle:
+
+- Each multiplier takes its two operands from registers of its own. They load at the end of the cycle before the product's cycle, with the values that the owning stage's registers take at that edge, and the owner is decoded from the valid bit and tag of the stage before (from issue_valid and issue_group for the products of cycle 1). The product register then takes the operand registers' product alone, and the operand select with its fanout moves into the cycle before, where its inputs are registers or short logic. Each group has a clock gate for its operand registers, open when a stage of the group will own the multipliers in the next cycle, beside the gate of its product registers. The reciprocal's result register of cycle 6 is removed, because its only reader is the operand register of the product P_m R, which takes the interpolation's result directly.
+- The stage tag that names a product's group is decoded one-hot in cycle 1 and carried one-hot through the stages, and the stage that uses a product takes it by an AND-OR of its tag bits.
+- In cycle 12, S' needs |r|^2 - S 2^9 + 2^(m+8). The term 2^(m+8) - S 2^9 is formed from the registers of cycle 11 and held in a register of cycle 12, so cycle 12 adds one register to the sum of two products.
+- The sequencer forms lambda24 = 2^24 - 2^(24-n) at the configuration take, in the register that held n, and cycle 4 adds u24 to it.
+- The commit's choice of the state word (update, window write data or the cleared word) is decoded from the operation of cycle 13 into two registers of cycle 14.
+
+The operand registers, the one-hot tags, the cycle-12 term, the lambda register and the decoded choice are copies or precomputed values of registers that exist, and serve the timing alone. At MULT_COUNT 12, the built configuration, they add about 430 flip-flops. make cycle-compare runs every testbench run at 85 MHz on the RTL of release 1.2 and on the present RTL and requires the same tone_out words in the same clk_fft cycles, the same APB read data in the same clk_apb cycles and the same irq.
 
 Constraints by grade
 --------------------
 
-The functional SDC takes the clk_core period from the variable CORE_PERIOD, 11.764 ns unless set, and the flow and sign-off set it to 10.0 for the 100 MHz grade. Every bound that counts in core periods follows it: the crossings between clk_core and the other clocks, the asynchronous inputs and the stop acknowledges. The setup uncertainty of clk_core stays 0.353 ns at both grades, 3% of 11.764 ns, which is more than 3% of 10 ns. The shift mode has no clk_core period. The hand-off carries the SDC of both grades.
+The functional SDC takes the clk_core period from the variable CORE_PERIOD, 11.764 ns unless set, and the flow and sign-off set it to 10.0 for the 100 MHz grade. Every bound that counts in core periods follows it: the crossings between clk_core and the other clocks, the asynchronous inputs and the stop acknowledges. The setup uncertainty of clk_core stays 0.353 ns at both grades, 3% of 11.764 ns, which is more than 3% of 10 ns. The shift mode has no clk_core period. The hand-off carries the SDC of both grades. The bank read has no exception.
+
+The latency is that of release 1.2 in core cycles, 430.9 ns at 85 MHz and 383.2 ns at 100 MHz, against 600 ns. The minimum reset lengths in clk_core cycles are unchanged: 4 cycles, 47.1 ns at 85 MHz and 40.0 ns at 100 MHz, and rst_por_n stays at 80 ns, set by clk_apb. Each gated pulse loses the same time at the gate as before, about 0.14 ns at the slow corner, so the shortest pulse at 10 ns is about 48.6% of the period against 45%.
 
 Layout
 ------
 
-One layout is built with clk_core at 10 ns and signed off at both periods. The outline, macro places, pins, pin order and supply grid are those of release 1.2, and sign-off's [frozen] table and make floorplan-release compare them with the routed DEF of release 1.2 built from the commit of its tag. Clock trees, gate clones and spare cells follow the plans of releases 1.0 and 1.2.
-
-The first synthesis of release 1.3 takes 497,518 um2 of cells, 56.2% of the free area against 53.0% in release 1.2, and with the placer's padding the cells took 94% of the free rows. Global routing then overflowed by about 28,000 at the west end of the channel, where the engine meets the sequencer, the FIFOs and the west pins. The pocket above the keep-out, closed since run 0009, therefore takes cells again, which brings the rows' use to 83% and routes. The engine's stages and multipliers spread along the whole channel and into the pocket, in the order that the placer finds from their nets; no fence holds them, because the layout's region fences take whole rows and close them to every other cell (GPL-9040), and the flat netlist names only the engine's registers.
-
-Three repairs changed for the faster clock. The FIFO SRAM outputs are held to 45 fF in the flow, since sign-off read up to 84 fF on a 64 fF limit; capacitance is repaired on the global routes with a 40% margin and slew with 25%, and hold and capacitance are repaired once more after the hold repair; and the crossings are held to a data path of 0.32 ns in the flow's copy of the constraints, since 0.25 ns left a shift-mode crossing 8 ps from a hold miss.
+One layout is built with clk_core at 10 ns and signed off at both periods. The outline, macro places, pins, pin order and supply grid are those of release 1.2, and sign-off's [frozen] table and make floorplan-release compare them with the routed DEF of release 1.2 built from the commit of its tag. Clock trees, gate clones and spare cells follow the plans of releases 1.0 and 1.2, with the capture roots above. The hold repair on the detailed routes of the first layout of release 1.3 stays (stage 12_route_hold). Metal2 must reach the kit's density minimum of 35% over the block and 25% in every 800 um window; where fill cannot reach it on the rows, Metal2 straps tied to the rails are planned into the grid before routing (see *Floorplan*).
 
 Fill
 ====
@@ -837,7 +819,7 @@ Signals between units, other than the operation fields of the engine's issue and
      - rfc_engine
      - rfc_sequencer
      - core
-     - banks that the commit register writes in the next cycle, from the registers of engine cycle 16
+     - banks that the commit register writes in the next cycle, from the registers of engine cycle 14
    * - commit_pop
      - rfc_engine
      - rfc_fifo_in
@@ -857,7 +839,7 @@ Signals between units, other than the operation fields of the engine's issue and
      - rfc_fifo_out
      - rfc_sequencer
      - core
-     - register, more than ENGINE_DEPTH + 3 (20) output FIFO entries free
+     - register, more than ENGINE_DEPTH + 3 (18) output FIFO entries free
    * - out_pop_valid, out_pop_data[63:0]
      - rfc_fifo_out
      - rfc_output
@@ -948,11 +930,11 @@ Signals between units, other than the operation fields of the engine's issue and
      - rfc_regs
      - core
      - set taken, and no valid set held (after a core reset)
-   * - engine_lambda_shift[3:0], engine_smooth_shift[2:0]
+   * - engine_lambda[24:0], engine_smooth_shift[2:0]
      - rfc_sequencer
      - rfc_engine
      - core
-     - n and m of the set held by the core, to the engine's cfg_lambda_shift and cfg_smooth_shift
+     - lambda24 and m of the set held by the core, to the engine's cfg_lambda and cfg_smooth_shift
    * - issue_hold
      - rfc_regs
      - rfc_sequencer

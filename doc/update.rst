@@ -101,7 +101,7 @@ Configuration
      - Reset
      - Use
    * - Forgetting shift n
-     - cfg_lambda_shift
+     - cfg_lambda, as lambda24
      - 4
      - 1 to 10
      - 5
@@ -268,8 +268,8 @@ Each multiplier has two operand registers and a product register of its own.
 The operand registers load at the end of cycle c - 1 with the values that the
 stage owning the product takes at that edge, and the product register loads
 their product at the end of cycle c, so an operand pair of cycle c gives its
-product in cycle c + 1. The operand select and its fanout therefore lie in the
-cycle before the multiplication.
+product in cycle c + 1, as a product of cycle c's stage registers. The operand
+select and its fanout lie in the cycle before the multiplication.
 
 Issue follows a frame of four core cycles, counted by the sequencer's issue
 phase (0 to 3), which the core domain reset clears. The phases in which the
@@ -292,19 +292,17 @@ issue register may hold an operation are the issue slots:
      - three operations in four cycles, 63.75 M/s
 
 The issue register passes the slot's group to the engine with the operation
-(issue_group). The engine's input register turns it into a one-hot tag, and
-every pipeline stage carries that tag. Every product of an operation runs on
-the four multipliers of its group, one product on each multiplier in each of
-four cycles whose offsets from issue differ modulo 4. A group's next operation
-issues exactly four cycles after its last, so the operations of one group
-never want a multiplier in the same cycle, and the groups never share a
-multiplier.
+(issue_group). The engine's first stage turns it into a one-hot tag, and
+every pipeline stage carries that tag. Every product of an
+operation runs on the four multipliers of its group, one product on each
+multiplier in each of four cycles whose offsets from issue differ modulo 4.
+A group's next operation issues exactly four cycles after its last, so the
+operations of one group never want a multiplier in the same cycle, and the
+groups never share a multiplier.
 
 Cycles are counted from the issue cycle 0, in which the issue register holds
-the operation and the bank read is presented. The engine's input register
-holds the operation in cycle 1. The SRAM reads at the edge that ends cycle 0,
-and the bank's capture register takes the SRAM output at the edge that ends
-cycle 2, so the state word is in the capture register in cycle 3.
+the operation and the bank read is presented. The state word is in the
+bank's capture register in cycle 2.
 
 .. list-table::
    :header-rows: 1
@@ -313,56 +311,50 @@ cycle 2, so the state word is in the capture register in cycle 3.
      - Products (multiplier of the group)
      - Other work
    * - 1
-     -
-     - input register
-   * - 2
      - x_i x_i (0), x_q x_q (1)
      -
-   * - 3
+   * - 2
      -
      - X, X_m and a; the line select of the state word, with the weight forced
        to zero when not enabled or out of range
-   * - 4
+   * - 3
      - P_m X_m (0)
      - the alignment a - E + 12 of U
-   * - 5
+   * - 4
      -
      - u24 and v = lambda24 + u24
-   * - 6
+   * - 5
      -
      - reciprocal: leading one, k, t16 and the table read
-   * - 7
+   * - 6
      - w_i x_i (0), w_q x_q (1), w_i x_q (2), w_q x_i (3)
      - reciprocal: interpolation, R; s_x and the normalized x
-   * - 8
+   * - 7
      - P_m R (1)
      - r
-   * - 9
+   * - 8
      -
      - P' with rounding and clamp; e, e16 and the 12-bit outputs
-   * - 10
+   * - 9
      - P'_m x_i 2\ :sup:`s_x` (2), -P'_m x_q 2\ :sup:`s_x` (3)
      - the shift h
-   * - 11
+   * - 10
      -
      - k_i and k_q
-   * - 12
+   * - 11
      - r12_i r12_i (2), r12_q r12_q (3)
      -
-   * - 13
+   * - 12
      - k_i e16_i (0), k_q e16_q (1), k_i e16_q (2), k_q e16_i (3)
      - p and the S difference
-   * - 14
+   * - 13
      -
      - T_i, T_q and S'
-   * - 15
+   * - 14
      -
-     - rnd\ :sub:`h`\ (T) and the sums w + rnd\ :sub:`h`\ (T)
-   * - 16
-     -
-     - the saturation of w', the state word, the output word and the bank
+     - rnd\ :sub:`h`\ (T), w', the state word, the output word and the bank
        write enables
-   * - 17
+   * - 15
      -
      - commit register
 
@@ -373,61 +365,59 @@ and 3 modulo 4:
    :header-rows: 1
 
    * - Multiplier
+     - Offset 1 mod 4
      - Offset 2 mod 4
      - Offset 3 mod 4
      - Offset 0 mod 4
-     - Offset 1 mod 4
    * - 0
-     - x_i x_i (2)
-     - w_i x_i (7)
-     - P_m X_m (4)
-     - k_i e16_i (13)
+     - x_i x_i (1)
+     - w_i x_i (6)
+     - P_m X_m (3)
+     - k_i e16_i (12)
    * - 1
-     - x_q x_q (2)
-     - w_q x_q (7)
-     - P_m R (8)
-     - k_q e16_q (13)
+     - x_q x_q (1)
+     - w_q x_q (6)
+     - P_m R (7)
+     - k_q e16_q (12)
    * - 2
-     - P'_m x_i 2\ :sup:`s_x` (10)
-     - w_i x_q (7)
-     - r12_i r12_i (12)
-     - k_i e16_q (13)
+     - P'_m x_i 2\ :sup:`s_x` (9)
+     - w_i x_q (6)
+     - r12_i r12_i (11)
+     - k_i e16_q (12)
    * - 3
-     - -P'_m x_q 2\ :sup:`s_x` (10)
-     - w_q x_i (7)
-     - r12_q r12_q (12)
-     - k_q e16_i (13)
+     - -P'_m x_q 2\ :sup:`s_x` (9)
+     - w_q x_i (6)
+     - r12_q r12_q (11)
+     - k_q e16_i (12)
 
 In any cycle the four stages that own a multiplier's products hold
 operations issued at four different phases, so at most one of them holds an
-operation of that multiplier's group. The operand registers of a group load
-at an edge at which the stage before an owning stage holds an operation of
-the group, and they take the operands of that operation. The stage that uses
-a product takes it from the group named by its own one-hot tag, by an AND-OR
-of the tag and the groups' products.
+operation of that multiplier's group. A multiplier takes the operands of the
+stage that holds an operation of its group, and the stage that uses a product
+takes it from the group named by its own group tag.
 
-The engine depth D (rfc_pkg::ENGINE_DEPTH) is 17: the commit register holds
-the operation in cycle 17 and the bank takes the write at the clock edge
-that ends it, 18 edges after the edge that loaded the issue register. With
-D = 17 the commit register holds the operations issued in phases 0, 1 and 2
-in phases 1, 2 and 3, and each write meets the read of a slot in the same
-phase. At MULT_COUNT 8 the writes fall in phases 1 and 3 and never meet a
-read. At MULT_COUNT 12 a read in phase 1 or 2 can meet the write of an
-operation issued 17 cycles earlier, and the sequencer stalls such a read
-(see *Design plan*, *Bank conflicts*). A read in phase 0 never meets a write.
+The engine depth D (rfc_pkg::ENGINE_DEPTH) is 15: the commit register holds
+the operation in cycle 15 and the bank takes the write at the clock edge
+that ends it. With D = 15 the commit writes of operations issued in phases
+0, 1 and 2 fall in phases 3, 0 and 1. At MULT_COUNT 8 they fall in phases 3
+and 1 and never meet a read. At MULT_COUNT 12 a read in phase 0 or 1 can
+meet the write of an operation issued 15 cycles earlier, and the sequencer
+stalls such a read (see *Design plan*, *Bank conflicts*). A read in phase 2
+never meets a write.
 
 Stage boundaries
 ~~~~~~~~~~~~~~~~
 
-The boundaries follow the budgets of the 100 MHz grade (see *Design plan*,
-*Speed grade*), which leave 9.2 ns of cell and wire delay in a cycle. The
-longest stages are the multiplications alone (cycles 2, 4, 7, 8, 10, 12 and
-13), the operand selects of cycles 3 and 9, which follow the leading-one shift
-of X and the clamp of P', the reciprocal's leading one and table read (cycle
-6), and the weight step (cycle 15). Up to release 1.2 the engine had a depth
-of 15 and was set for 11.764 ns, with the operand select in the cycle of the
-multiplication, and the weight step, its saturation and the packing of the
-state word in one cycle.
+The boundaries above were set from slow-corner stage delays. The longest
+stages are a multiplier with its operand select (cycles 1, 3, 6, 7, 9, 11
+and 12), the reciprocal's leading one and table read (cycle 5), and the
+weight step with its saturation (cycle 14). Each had to fit the core period
+less the margin that the placed and routed runs of the previous pipeline
+showed: 3% setup uncertainty (0.353 ns), 5% OCV on the data and clock paths,
+the scan multiplexer at every capture flop (0.18 ns), clock skew within the
+domain (up to 0.47 ns), and the growth from synthesis to the routed wires.
+The cell-count run record gives the stage delays of the synthesized engine
+and the margin that they leave.
 
 MULT_COUNT
 ~~~~~~~~~~
@@ -441,10 +431,9 @@ conflict pattern would differ from one slot of the frame to the next. Their
 rates (47.8, 53.1 and 58.4 M/s) lie between those of 8 and 12, and the
 required 32.8 M/s is met at 8 already, so they were left out.
 
-A single-port bank takes one access per cycle, and its capture register takes
-a read two edges after it, so above MULT_COUNT 8 the peak rate holds only
-while the line read differs from the line that the commit register writes in
-the same cycle and from the line read in the cycle before:
+A single-port bank takes one access per cycle, so above MULT_COUNT 8 the
+peak rate holds only while the line read differs from the line that the
+commit register writes in the same cycle:
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +442,7 @@ the same cycle and from the line read in the cycle before:
      - MULT_COUNT 8
      - MULT_COUNT 12
    * - Lines in rotation (0, 1, 2, 3, 0, ...), or any order in which a read
-       never meets a write of its line and never follows a read of its line
+       never meets a write of its line
      - 42.5 M/s
      - 63.75 M/s
    * - One line only
@@ -516,13 +505,13 @@ Engine ports
      - the operation and its multiplier group, registered by the sequencer, in issue slots only
    * - bank_rdata[3:0][63:0]
      - in
-     - state bank capture registers, read in cycle 3
+     - state bank capture registers, read in cycle 2
    * - win_wdata[63:0]
      - in
      - window write data, stable from issue to commit
-   * - cfg_lambda_shift[3:0], cfg_smooth_shift[2:0]
+   * - cfg_lambda[24:0], cfg_smooth_shift[2:0]
      - in
-     - n and m
+     - lambda24 = 2\ :sup:`24` - 2\ :sup:`24-n`, formed by the sequencer when it takes the set, and m
    * - commit_valid, commit_op, commit_line[1:0], commit_tone[10:0]
      - out
      - the committing operation
@@ -535,10 +524,10 @@ Engine ports
    * - commit_bank_we_next[3:0]
      - out
      - the banks that the commit register writes in the next cycle, from the
-       registers of cycle 16
+       registers of cycle 14
    * - engine_busy
      - out
-     - an operation is in cycles 1 to 17
+     - an operation is in cycles 1 to 15
 
 Reference vectors
 -----------------
