@@ -108,17 +108,6 @@ dict for {clock ports} $scan_clocks {
     }
 }
 
-# bank reads
-# A bank SRAM's data is taken into its capture register at the second clock edge after the read,
-# since the SRAM's 9.45 ns clock-to-output with the late derate leaves too little of a 10 ns cycle.
-# The capture register's clock gate opens only for that edge, and the sequencer presents no read of
-# the bank at the edge between (rfc_state_bank asserts both, and the unit benches check them). The
-# hold check stays at the launch edge, as for a one-cycle path.
-set bank_srams [get_pins u_bank*.u_sram.u_sram/A_CLK]
-set bank_captures [get_cells u_bank*.read_data*]
-set_multicycle_path -setup 2 -from $bank_srams -to $bank_captures
-set_multicycle_path -hold 1 -from $bank_srams -to $bank_captures
-
 # asynchronous inputs
 # Resets and stop requests reach only synchronizers. Each takes a clock of its own domain so that
 # its paths count as constrained, and each path is bounded by one clk_core period, the shortest of

@@ -122,7 +122,7 @@ module gowanda_rfc #(
   logic [2:0]  cfg_smooth_shift;
   logic        cfg_ack;
   logic        cfg_need;
-  logic [3:0]  core_lambda_shift;
+  logic [24:0] core_lambda;
   logic [2:0]  core_smooth_shift;
 
   // issue hold and state clear
@@ -238,7 +238,7 @@ module gowanda_rfc #(
     .cfg_smooth_shift     (cfg_smooth_shift),
     .cfg_ack              (cfg_ack),
     .cfg_need             (cfg_need),
-    .engine_lambda_shift  (core_lambda_shift),
+    .engine_lambda        (core_lambda),
     .engine_smooth_shift  (core_smooth_shift),
     .issue_hold           (issue_hold),
     .stop_pending_core    (stop_pending_core),
@@ -283,7 +283,7 @@ module gowanda_rfc #(
     .issue_in_range       (issue_in_range),
     .bank_rdata           (bank_rdata),
     .win_wdata            (win_wdata),
-    .cfg_lambda_shift     (core_lambda_shift),
+    .cfg_lambda           (core_lambda),
     .cfg_smooth_shift     (core_smooth_shift),
     .commit_valid         (commit_valid),
     .commit_op            (commit_op),

@@ -16,14 +16,14 @@ module rfc_engine
   input  logic [63:0]       issue_word,
   input  logic              issue_in_range,
 
-  // state bank capture registers, read in cycle 3
+  // state bank capture registers, read in cycle 2
   input  logic [3:0][63:0]  bank_rdata,
 
   // window write data, stable from issue to commit
   input  logic [63:0]       win_wdata,
 
   // configuration
-  input  logic [3:0]        cfg_lambda_shift,
+  input  logic [24:0]       cfg_lambda,
   input  logic [2:0]        cfg_smooth_shift,
 
   // commit register
@@ -76,105 +76,126 @@ module rfc_engine
   // of them reads as one memory with many write clocks
   logic               valid [1:LAST];
   op_t [LAST:1]       op;
-  logic [14:1][GROUPS-1:0] group;
+  logic [13:1][GROUPS-1:0] tag;
   logic [LAST:1][1:0] line;
   logic [LAST:1][10:0] tone;
   logic [LAST:1]      symbol_start;
-  logic [3:1]         in_range;
-  logic [LAST:4]      write_state;
+  logic [2:1]         in_range;
+  logic [LAST:3]      write_state;
 
   // stage clocks, each open only in a cycle in which its stage takes an operation
   logic               stage_enable [1:ENGINE_DEPTH];
   logic               stage_clk [1:ENGINE_DEPTH];
 
   // input values
-  logic [9:1][23:0]   diff_mode;
-  logic [7:1][23:0]   common_mode;
+  logic [8:1][23:0]   diff_mode;
+  logic [6:1][23:0]   common_mode;
 
   // state fields
-  logic [15:4][31:0]  weight;
-  logic [7:4][11:0]   p_frac;
-  logic [9:4][4:0]    p_exp;
-  logic [14:4][13:0]  smooth;
+  logic [LAST:3][31:0] weight;
+  logic [7:3][11:0]   p_frac;
+  logic [8:3][4:0]    p_exp;
+  logic [13:3][13:0]  smooth;
 
   // inverse power path
+  logic [14:0]        power_man;
   logic [3:0]         power_shift;
   logic [5:0]         u_align;
   logic [48:0]        recip_in;
   logic [14:0]        recip;
-  logic [9:7][5:0]    recip_exp;
-  logic [LAST:10][11:0] p_new_frac;
-  logic [LAST:10][4:0] p_new_exp;
+  logic signed [5:0]  recip_table_exp;
+  logic signed [5:0]  recip_exp [7:8];
+  logic [LAST:9][11:0] p_new_frac;
+  logic [LAST:9][4:0] p_new_exp;
 
   // estimate, error and gain path
-  logic [9:8][23:0]   cm_norm;
-  logic [10:8][3:0]   cm_shift;
+  logic [9:7][23:0]   cm_norm;
+  logic [9:7][3:0]    cm_shift;
   logic [31:0]        estimate;
-  logic [12:10][31:0] error16;
-  logic [LAST:10][23:0] out_error;
-  logic [LAST:10][23:0] out_estimate;
-  logic [15:11][5:0]  weight_shift;
-  logic [31:0]        gain;
+  logic [12:9][31:0]  error16;
+  logic [LAST:9][23:0] out_error;
+  logic [LAST:9][23:0] out_estimate;
+  logic [LAST:10][5:0] weight_shift;
+  logic [12:11][31:0] gain;
+  logic [25:0]        smooth_term;
   logic signed [25:0] smooth_diff;
-  logic [LAST:15][13:0] smooth_new;
+  logic [13:0]        smooth_new;
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
-  logic signed [32:0] weight_sum_i;
-  logic signed [32:0] weight_sum_q;
 
   // shared multipliers, four to a group
   logic [GROUPS-1:0][3:0][31:0] mult_p;
 
-  // values that the owning stages take at the edge that loads the operand registers
-  logic [63:0]        state_word;
-  logic [14:0]        power_man;
-  logic [11:0]        p_clamped_frac;
-  logic [4:0]         p_clamped_exp;
-
   // product of one multiplier in the group named by a one-hot stage tag
   function automatic logic [31:0] group_product(input logic [GROUPS-1:0][3:0][31:0] products,
                                                 input logic [GROUPS-1:0] select, input int mult_index);
-    group_product = 32'd0;
+    group_product = '0;
     for (int index = 0; index < GROUPS; index++) begin
       group_product = group_product | (products[index][mult_index] & {32{select[index]}});
     end
   endfunction
 
-  // Each multiplier serves four stages whose cycles differ modulo 4, and a group issues in one
-  // phase of the frame, so at most one of these stages holds an op of the group. The operand
-  // registers load at the end of the cycle before the product cycle, with the owner taken from
-  // the stage before the owning stage.
-  for (genvar group_index = 0; group_index < GROUPS; group_index++) begin : g_group
-    logic [3:0][15:0] select_a;
-    logic [3:0][15:0] select_b;
-    logic             owner_2;
-    logic             owner_4;
-    logic             owner_7;
-    logic             owner_8;
-    logic             owner_10;
-    logic             owner_12;
-    logic             owner_13;
-    logic             operand_enable;
-    logic             product_enable;
-    logic             operand_clk;
-    logic             product_clk;
-
-    assign owner_2 = valid[1] && group[1][group_index];
-    assign owner_4 = valid[3] && group[3][group_index];
-    assign owner_7 = valid[6] && group[6][group_index];
-    assign owner_8 = valid[7] && group[7][group_index];
-    assign owner_10 = valid[9] && group[9][group_index];
-    assign owner_12 = valid[11] && group[11][group_index];
-    assign owner_13 = valid[12] && group[12][group_index];
-    assign operand_enable = owner_2 | owner_4 | owner_7 | owner_8 | owner_10 | owner_12 | owner_13;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        product_enable <= 1'b0;
-      end else begin
-        product_enable <= operand_enable;
-      end
+  // one-hot group tag, group 0 for any number without a group of its own
+  function automatic logic [GROUPS-1:0] group_tag(input logic [1:0] group);
+    group_tag = '0;
+    for (int index = 1; index < GROUPS; index++) begin
+      group_tag[index] = group == 2'(index);
     end
+    group_tag[0] = ~|group_tag;
+  endfunction
+
+  logic [GROUPS-1:0] issue_tag;
+
+  assign issue_tag = group_tag(issue_group);
+
+  // values that the stage registers read by the multipliers take at the next edge
+  logic [23:0] common_mode_next;
+  logic [11:0] p_frac_next_3;
+  logic [14:0] power_man_next;
+  logic [11:0] p_new_frac_next;
+
+  // each multiplier serves four stages whose cycles differ modulo 4, and a group issues in one
+  // phase of the frame, so at most one of these stages holds an op of the group
+  for (genvar group_index = 0; group_index < GROUPS; group_index++) begin : g_group
+    logic [3:0][15:0] mult_a;
+    logic [3:0][15:0] mult_b;
+    logic             owner_1;
+    logic             owner_3;
+    logic             owner_6;
+    logic             owner_7;
+    logic             owner_9;
+    logic             owner_11;
+    logic             owner_12;
+    logic             next_1;
+    logic             next_3;
+    logic             next_6;
+    logic             next_7;
+    logic             next_9;
+    logic             next_11;
+    logic             next_12;
+    logic             operand_enable;
+    logic             operand_clk;
+    logic             mult_enable;
+    logic             mult_clk;
+
+    assign owner_1 = valid[1] && tag[1][group_index];
+    assign owner_3 = valid[3] && tag[3][group_index];
+    assign owner_6 = valid[6] && tag[6][group_index];
+    assign owner_7 = valid[7] && tag[7][group_index];
+    assign owner_9 = valid[9] && tag[9][group_index];
+    assign owner_11 = valid[11] && tag[11][group_index];
+    assign owner_12 = valid[12] && tag[12][group_index];
+    assign mult_enable = owner_1 | owner_3 | owner_6 | owner_7 | owner_9 | owner_11 | owner_12;
+
+    // owners in the next cycle, from the stage before each
+    assign next_1 = issue_valid && issue_tag[group_index];
+    assign next_3 = valid[2] && tag[2][group_index];
+    assign next_6 = valid[5] && tag[5][group_index];
+    assign next_7 = valid[6] && tag[6][group_index];
+    assign next_9 = valid[8] && tag[8][group_index];
+    assign next_11 = valid[10] && tag[10][group_index];
+    assign next_12 = valid[11] && tag[11][group_index];
+    assign operand_enable = next_1 | next_3 | next_6 | next_7 | next_9 | next_11 | next_12;
 
     rfc_clock_gate u_operand_gate (
       .clk(clk),
@@ -183,63 +204,64 @@ module rfc_engine
       .gclk(operand_clk)
     );
 
-    rfc_clock_gate u_product_gate (
+    rfc_clock_gate u_mult_gate (
       .clk(clk),
-      .enable(product_enable),
+      .enable(mult_enable),
       .scan_en(scan_en),
-      .gclk(product_clk)
+      .gclk(mult_clk)
     );
 
-    // operand select, the k e products of cycle 13 when no other stage owns the multiplier
+    // Operand select for the next cycle's owner, from the values that its stage registers take
+    // at this edge; the k e products of cycle 12 when no other stage owns the multiplier.
     always_comb begin
-      if (owner_2) begin
-        select_a[0] = 16'($signed(common_mode[1][11:0]));
-        select_b[0] = 16'($signed(common_mode[1][11:0]));
-      end else if (owner_4) begin
-        select_a[0] = {4'b0001, state_word[STATE_P_FRAC +: P_FRAC_WIDTH]};
-        select_b[0] = {1'b0, power_man};
-      end else if (owner_7) begin
-        select_a[0] = weight[6][15:0];
-        select_b[0] = 16'($signed(common_mode[6][11:0]));
+      if (next_1) begin
+        mult_a[0] = 16'($signed(common_mode_next[11:0]));
+        mult_b[0] = 16'($signed(common_mode_next[11:0]));
+      end else if (next_3) begin
+        mult_a[0] = {4'b0001, p_frac_next_3};
+        mult_b[0] = {1'b0, power_man_next};
+      end else if (next_6) begin
+        mult_a[0] = weight[5][15:0];
+        mult_b[0] = 16'($signed(common_mode[5][11:0]));
       end else begin
-        select_a[0] = gain[15:0];
-        select_b[0] = error16[12][15:0];
+        mult_a[0] = gain[11][15:0];
+        mult_b[0] = error16[11][15:0];
       end
 
-      if (owner_2) begin
-        select_a[1] = 16'($signed(common_mode[1][23:12]));
-        select_b[1] = 16'($signed(common_mode[1][23:12]));
-      end else if (owner_7) begin
-        select_a[1] = weight[6][31:16];
-        select_b[1] = 16'($signed(common_mode[6][23:12]));
-      end else if (owner_8) begin
-        select_a[1] = {4'b0001, p_frac[7]};
-        select_b[1] = {1'b0, recip};
+      if (next_1) begin
+        mult_a[1] = 16'($signed(common_mode_next[23:12]));
+        mult_b[1] = 16'($signed(common_mode_next[23:12]));
+      end else if (next_6) begin
+        mult_a[1] = weight[5][31:16];
+        mult_b[1] = 16'($signed(common_mode[5][23:12]));
+      end else if (next_7) begin
+        mult_a[1] = {4'b0001, p_frac[6]};
+        mult_b[1] = {1'b0, recip};
       end else begin
-        select_a[1] = gain[31:16];
-        select_b[1] = error16[12][31:16];
+        mult_a[1] = gain[11][31:16];
+        mult_b[1] = error16[11][31:16];
       end
 
-      if (owner_7) begin
-        select_a[2] = weight[6][15:0];
-        select_b[2] = 16'($signed(common_mode[6][23:12]));
-        select_a[3] = weight[6][31:16];
-        select_b[3] = 16'($signed(common_mode[6][11:0]));
-      end else if (owner_10) begin
-        select_a[2] = {4'b0001, p_clamped_frac};
-        select_b[2] = 16'($signed(cm_norm[9][11:0]));
-        select_a[3] = {4'b0001, p_clamped_frac};
-        select_b[3] = -16'($signed(cm_norm[9][23:12]));
-      end else if (owner_12) begin
-        select_a[2] = 16'($signed(out_estimate[11][11:0]));
-        select_b[2] = 16'($signed(out_estimate[11][11:0]));
-        select_a[3] = 16'($signed(out_estimate[11][23:12]));
-        select_b[3] = 16'($signed(out_estimate[11][23:12]));
+      if (next_6) begin
+        mult_a[2] = weight[5][15:0];
+        mult_b[2] = 16'($signed(common_mode[5][23:12]));
+        mult_a[3] = weight[5][31:16];
+        mult_b[3] = 16'($signed(common_mode[5][11:0]));
+      end else if (next_9) begin
+        mult_a[2] = {4'b0001, p_new_frac_next};
+        mult_b[2] = 16'($signed(cm_norm[8][11:0]));
+        mult_a[3] = {4'b0001, p_new_frac_next};
+        mult_b[3] = -16'($signed(cm_norm[8][23:12]));
+      end else if (next_11) begin
+        mult_a[2] = 16'($signed(out_estimate[10][11:0]));
+        mult_b[2] = 16'($signed(out_estimate[10][11:0]));
+        mult_a[3] = 16'($signed(out_estimate[10][23:12]));
+        mult_b[3] = 16'($signed(out_estimate[10][23:12]));
       end else begin
-        select_a[2] = gain[15:0];
-        select_b[2] = error16[12][31:16];
-        select_a[3] = gain[31:16];
-        select_b[3] = error16[12][15:0];
+        mult_a[2] = gain[11][15:0];
+        mult_b[2] = error16[11][31:16];
+        mult_a[3] = gain[11][31:16];
+        mult_b[3] = error16[11][15:0];
       end
     end
 
@@ -249,9 +271,9 @@ module rfc_engine
         .B_WIDTH(16)
       ) u_mult (
         .clk_operand(operand_clk),
-        .clk_product(product_clk),
-        .a(select_a[mult_index]),
-        .b(select_b[mult_index]),
+        .clk_product(mult_clk),
+        .a(mult_a[mult_index]),
+        .b(mult_b[mult_index]),
         .product(mult_p[group_index][mult_index])
       );
     end
@@ -287,22 +309,21 @@ module rfc_engine
     );
   end
 
-  // input register
   always_ff @(posedge stage_clk[1]) begin
     op[1] <= issue_op;
-    group[1] <= GROUPS'(1) << issue_group;
+    tag[1] <= issue_tag;
     line[1] <= issue_line;
     tone[1] <= issue_tone;
     symbol_start[1] <= issue_word[IN_SYMBOL_START];
     in_range[1] <= issue_in_range;
     diff_mode[1] <= {issue_word[IN_DM_Q +: 12], issue_word[IN_DM_I +: 12]};
-    common_mode[1] <= {issue_word[IN_CM_Q +: 12], issue_word[IN_CM_I +: 12]};
+    common_mode[1] <= common_mode_next;
   end
 
-  for (genvar stage = 2; stage <= 3; stage++) begin : g_in_range
-    always_ff @(posedge stage_clk[stage]) begin
-      in_range[stage] <= in_range[stage-1];
-    end
+  assign common_mode_next = {issue_word[IN_CM_Q +: 12], issue_word[IN_CM_I +: 12]};
+
+  always_ff @(posedge stage_clk[2]) begin
+    in_range[2] <= in_range[1];
   end
 
   for (genvar stage = 2; stage <= LAST; stage++) begin : g_control
@@ -313,33 +334,34 @@ module rfc_engine
       symbol_start[stage] <= symbol_start[stage-1];
     end
 
-    if (stage <= 14) begin : g_group
+    if (stage <= 13) begin : g_tag
       always_ff @(posedge stage_clk[stage]) begin
-        group[stage] <= group[stage-1];
+        tag[stage] <= tag[stage-1];
       end
     end
 
-    if (stage <= 9) begin : g_diff_mode
+    if (stage <= 8) begin : g_diff_mode
       always_ff @(posedge stage_clk[stage]) begin
         diff_mode[stage] <= diff_mode[stage-1];
       end
     end
 
-    if (stage <= 7) begin : g_common_mode
+    if (stage <= 6) begin : g_common_mode
       always_ff @(posedge stage_clk[stage]) begin
         common_mode[stage] <= common_mode[stage-1];
       end
     end
   end
 
-  // cycle 3: state select, |x|^2 and its 15 leading bits
+  // cycle 2: state select, |x|^2 and its 15 leading bits
+  logic [63:0] state_word;
   logic active;
   logic [23:0] power;
   logic [3:0] power_shift_next;
 
-  assign state_word = bank_rdata[line[3]];
-  assign active = (op[3] == OP_TONE) && in_range[3] && state_word[STATE_ENABLE];
-  assign power = 24'(group_product(mult_p, group[3], 0)) + 24'(group_product(mult_p, group[3], 1));
+  assign state_word = bank_rdata[line[2]];
+  assign active = (op[2] == OP_TONE) && in_range[2] && state_word[STATE_ENABLE];
+  assign power = 24'(group_product(mult_p, tag[2], 0)) + 24'(group_product(mult_p, tag[2], 1));
 
   always_comb begin
     power_shift_next = 4'd0;
@@ -350,26 +372,23 @@ module rfc_engine
     end
   end
 
-  assign power_man = 15'(power >> power_shift_next);
+  assign p_frac_next_3 = state_word[STATE_P_FRAC +: P_FRAC_WIDTH];
+  assign power_man_next = 15'(power >> power_shift_next);
 
-  always_ff @(posedge stage_clk[4]) begin
-    write_state[4] <= active;
-    weight[4] <= active ? state_word[STATE_W_I +: 32] : 32'd0;
-    p_frac[4] <= state_word[STATE_P_FRAC +: P_FRAC_WIDTH];
-    p_exp[4] <= state_word[STATE_P_EXP +: P_EXP_WIDTH];
-    smooth[4] <= state_word[STATE_S +: S_WIDTH];
+  always_ff @(posedge stage_clk[3]) begin
+    write_state[3] <= active;
+    weight[3] <= active ? state_word[STATE_W_I +: 32] : 32'd0;
+    p_frac[3] <= p_frac_next_3;
+    p_exp[3] <= state_word[STATE_P_EXP +: P_EXP_WIDTH];
+    smooth[3] <= state_word[STATE_S +: S_WIDTH];
+    power_man <= power_man_next;
     power_shift <= power_shift_next;
   end
 
-  for (genvar stage = 5; stage <= LAST; stage++) begin : g_state
+  for (genvar stage = 4; stage <= LAST; stage++) begin : g_state
     always_ff @(posedge stage_clk[stage]) begin
       write_state[stage] <= write_state[stage-1];
-    end
-
-    if (stage <= 15) begin : g_weight
-      always_ff @(posedge stage_clk[stage]) begin
-        weight[stage] <= weight[stage-1];
-      end
+      weight[stage] <= weight[stage-1];
     end
 
     if (stage <= 7) begin : g_p_frac
@@ -378,56 +397,56 @@ module rfc_engine
       end
     end
 
-    if (stage <= 9) begin : g_p_exp
+    if (stage <= 8) begin : g_p_exp
       always_ff @(posedge stage_clk[stage]) begin
         p_exp[stage] <= p_exp[stage-1];
       end
     end
 
-    if (stage <= 14) begin : g_smooth
+    if (stage <= 13) begin : g_smooth
       always_ff @(posedge stage_clk[stage]) begin
         smooth[stage] <= smooth[stage-1];
       end
     end
   end
 
-  // cycle 4: alignment of U
-  always_ff @(posedge stage_clk[5]) begin
-    u_align <= 6'(power_shift) - 6'(p_exp[4]) + 6'd31;
+  // cycle 3: alignment of U
+  always_ff @(posedge stage_clk[4]) begin
+    u_align <= 6'(power_shift) - 6'(p_exp[3]) + 6'd31;
   end
 
-  // cycle 5: v = lambda + u in units of 2^-24
+  // cycle 4: v = lambda + u in units of 2^-24
   logic [31:0] u_product;
   logic [67:0] u_wide;
-  logic [24:0] lambda_fixed;
 
-  assign u_product = group_product(mult_p, group[5], 0);
+  assign u_product = group_product(mult_p, tag[4], 0);
   assign u_wide = {36'd0, u_product} << u_align;
-  assign lambda_fixed = 25'h1000000 - (25'h1000000 >> cfg_lambda_shift);
 
-  always_ff @(posedge stage_clk[6]) begin
-    recip_in <= 49'(u_wide >> 19) + 49'(lambda_fixed);
+  always_ff @(posedge stage_clk[5]) begin
+    recip_in <= 49'(u_wide >> 19) + 49'(cfg_lambda);
   end
 
-  // cycles 6 and 7: g = 1 / v
+  // cycles 5 and 6: g = 1 / v, its mantissa read only by the operand registers of P_m R
   rfc_recip u_recip (
-    .clk(stage_clk[7]),
+    .clk(stage_clk[6]),
     .value(recip_in),
     .recip(recip),
-    .exponent(recip_exp[7])
+    .exponent(recip_table_exp)
   );
 
-  for (genvar stage = 8; stage <= 9; stage++) begin : g_recip_exp
-    always_ff @(posedge stage_clk[stage]) begin
-      recip_exp[stage] <= recip_exp[stage-1];
-    end
+  always_ff @(posedge stage_clk[7]) begin
+    recip_exp[7] <= recip_table_exp;
   end
 
-  // cycle 7: x normalized as a block
+  always_ff @(posedge stage_clk[8]) begin
+    recip_exp[8] <= recip_exp[7];
+  end
+
+  // cycle 6: x normalized as a block
   logic [10:0] cm_magnitude;
   logic [3:0] cm_shift_next;
 
-  assign cm_magnitude = (common_mode[7][10:0] ^ {11{common_mode[7][11]}}) | (common_mode[7][22:12] ^ {11{common_mode[7][23]}});
+  assign cm_magnitude = (common_mode[6][10:0] ^ {11{common_mode[6][11]}}) | (common_mode[6][22:12] ^ {11{common_mode[6][23]}});
 
   always_comb begin
     cm_shift_next = 4'd11;
@@ -438,51 +457,49 @@ module rfc_engine
     end
   end
 
-  always_ff @(posedge stage_clk[8]) begin
-    cm_norm[8] <= {common_mode[7][23:12] << cm_shift_next, common_mode[7][11:0] << cm_shift_next};
-    cm_shift[8] <= cm_shift_next;
+  always_ff @(posedge stage_clk[7]) begin
+    cm_norm[7] <= {common_mode[6][23:12] << cm_shift_next, common_mode[6][11:0] << cm_shift_next};
+    cm_shift[7] <= cm_shift_next;
   end
 
-  always_ff @(posedge stage_clk[9]) begin
-    cm_norm[9] <= cm_norm[8];
-    cm_shift[9] <= cm_shift[8];
+  for (genvar stage = 8; stage <= 9; stage++) begin : g_cm_norm
+    always_ff @(posedge stage_clk[stage]) begin
+      cm_norm[stage] <= cm_norm[stage-1];
+      cm_shift[stage] <= cm_shift[stage-1];
+    end
   end
 
-  always_ff @(posedge stage_clk[10]) begin
-    cm_shift[10] <= cm_shift[9];
-  end
-
-  // cycle 8: r = w x
+  // cycle 7: r = w x
   logic signed [28:0] estimate_full_i;
   logic signed [28:0] estimate_full_q;
   logic signed [16:0] estimate_round_i;
   logic signed [16:0] estimate_round_q;
 
-  assign estimate_full_i = 29'(group_product(mult_p, group[8], 0)) - 29'(group_product(mult_p, group[8], 1));
-  assign estimate_full_q = 29'(group_product(mult_p, group[8], 2)) + 29'(group_product(mult_p, group[8], 3));
+  assign estimate_full_i = 29'(group_product(mult_p, tag[7], 0)) - 29'(group_product(mult_p, tag[7], 1));
+  assign estimate_full_q = 29'(group_product(mult_p, tag[7], 2)) + 29'(group_product(mult_p, tag[7], 3));
   assign estimate_round_i = 17'((estimate_full_i + 29'sd2048) >>> 12);
   assign estimate_round_q = 17'((estimate_full_q + 29'sd2048) >>> 12);
 
-  always_ff @(posedge stage_clk[9]) begin
+  always_ff @(posedge stage_clk[8]) begin
     estimate <= {saturate_16(34'(estimate_round_q)), saturate_16(34'(estimate_round_i))};
   end
 
-  // cycle 9: P' = P g, rounded and clamped to [2^-31, 1]
+  // cycle 8: P' = P g, rounded and clamped to [2^-31, 1]
   logic [27:0] p_product;
   logic [13:0] p_rounded;
   logic [6:0] p_exp_sum;
   logic [11:0] p_frac_next;
   logic [6:0] p_exp_next;
 
-  assign p_product = 28'(group_product(mult_p, group[9], 1));
+  assign p_product = 28'(group_product(mult_p, tag[8], 1));
 
   always_comb begin
     if (p_product[26]) begin
       p_rounded = 14'((p_product + 28'd8192) >> 14);
-      p_exp_sum = 7'(p_exp[9]) + 7'($signed(recip_exp[9]));
+      p_exp_sum = 7'(p_exp[8]) + 7'(recip_exp[8]);
     end else begin
       p_rounded = 14'((p_product + 28'd4096) >> 13);
-      p_exp_sum = 7'(p_exp[9]) + 7'($signed(recip_exp[9])) + 7'd1;
+      p_exp_sum = 7'(p_exp[8]) + 7'(recip_exp[8]) + 7'd1;
     end
     if (p_rounded[13]) begin
       p_frac_next = 12'd0;
@@ -491,44 +508,49 @@ module rfc_engine
       p_frac_next = 12'(p_rounded - 14'd4096);
       p_exp_next = p_exp_sum;
     end
+  end
+
+  logic [4:0] p_new_exp_next;
+
+  always_comb begin
     if (p_exp_next[6] || (p_exp_next == 7'd0 && p_frac_next != 12'd0)) begin
-      p_clamped_frac = 12'd0;
-      p_clamped_exp = 5'd0;
+      p_new_frac_next = 12'd0;
+      p_new_exp_next = 5'd0;
     end else if (p_exp_next[5]) begin
-      p_clamped_frac = 12'd0;
-      p_clamped_exp = 5'd31;
+      p_new_frac_next = 12'd0;
+      p_new_exp_next = 5'd31;
     end else begin
-      p_clamped_frac = p_frac_next;
-      p_clamped_exp = p_exp_next[4:0];
+      p_new_frac_next = p_frac_next;
+      p_new_exp_next = p_exp_next[4:0];
     end
   end
 
-  always_ff @(posedge stage_clk[10]) begin
-    p_new_frac[10] <= p_clamped_frac;
-    p_new_exp[10] <= p_clamped_exp;
+  always_ff @(posedge stage_clk[9]) begin
+    p_new_frac[9] <= p_new_frac_next;
+    p_new_exp[9] <= p_new_exp_next;
   end
 
-  for (genvar stage = 11; stage <= LAST; stage++) begin : g_p_new
+  for (genvar stage = 10; stage <= LAST; stage++) begin : g_p_new
     always_ff @(posedge stage_clk[stage]) begin
       p_new_frac[stage] <= p_new_frac[stage-1];
       p_new_exp[stage] <= p_new_exp[stage-1];
     end
   end
 
-  // cycle 9: e = d - r and the 12-bit outputs
+  // cycle 8: e = d - r and the 12-bit outputs
   logic signed [16:0] error_full_i;
   logic signed [16:0] error_full_q;
 
-  assign error_full_i = 17'($signed(diff_mode[9][11:0])) - 17'($signed(estimate[15:0]));
-  assign error_full_q = 17'($signed(diff_mode[9][23:12])) - 17'($signed(estimate[31:16]));
+  assign error_full_i = 17'($signed(diff_mode[8][11:0])) - 17'($signed(estimate[15:0]));
+  assign error_full_q = 17'($signed(diff_mode[8][23:12])) - 17'($signed(estimate[31:16]));
 
-  always_ff @(posedge stage_clk[10]) begin
-    error16[10] <= {saturate_16(34'(error_full_q)), saturate_16(34'(error_full_i))};
-    out_error[10] <= {saturate_12(error_full_q), saturate_12(error_full_i)};
-    out_estimate[10] <= {saturate_12(17'($signed(estimate[31:16]))), saturate_12(17'($signed(estimate[15:0])))};
+  always_ff @(posedge stage_clk[9]) begin
+    error16[9] <= {saturate_16(34'(error_full_q)), saturate_16(34'(error_full_i))};
+    out_error[9] <= {saturate_12(error_full_q), saturate_12(error_full_i)};
+    out_estimate[9] <= {saturate_12(17'($signed(estimate[31:16]))), saturate_12(17'($signed(estimate[15:0])))};
   end
 
-  for (genvar stage = 11; stage <= LAST; stage++) begin : g_out
+  for (genvar stage = 10; stage <= LAST; stage++) begin : g_out
     always_ff @(posedge stage_clk[stage]) begin
       out_error[stage] <= out_error[stage-1];
       out_estimate[stage] <= out_estimate[stage-1];
@@ -541,73 +563,73 @@ module rfc_engine
     end
   end
 
-  // cycle 10: weight update shift less one
-  always_ff @(posedge stage_clk[11]) begin
-    weight_shift[11] <= 6'(p_new_exp[10]) + 6'(cm_shift[10]) - 6'd10;
+  // cycle 9: weight update shift less one
+  always_ff @(posedge stage_clk[10]) begin
+    weight_shift[10] <= 6'(p_new_exp[9]) + 6'(cm_shift[9]) - 6'd10;
   end
 
-  for (genvar stage = 12; stage <= 15; stage++) begin : g_weight_shift
+  for (genvar stage = 11; stage <= LAST; stage++) begin : g_weight_shift
     always_ff @(posedge stage_clk[stage]) begin
       weight_shift[stage] <= weight_shift[stage-1];
     end
   end
 
-  // cycle 11: k = P' conj(x) rounded to 16 bits
+  // cycle 10: k = P' conj(x) rounded to 16 bits
   logic [15:0] gain_round_i;
   logic [15:0] gain_round_q;
 
-  assign gain_round_i = 16'(($signed(group_product(mult_p, group[11], 2)) + 32'sd256) >>> 9);
-  assign gain_round_q = 16'(($signed(group_product(mult_p, group[11], 3)) + 32'sd256) >>> 9);
+  assign gain_round_i = 16'(($signed(group_product(mult_p, tag[10], 2)) + 32'sd256) >>> 9);
+  assign gain_round_q = 16'(($signed(group_product(mult_p, tag[10], 3)) + 32'sd256) >>> 9);
+
+  always_ff @(posedge stage_clk[11]) begin
+    gain[11] <= {gain_round_q, gain_round_i};
+  end
 
   always_ff @(posedge stage_clk[12]) begin
-    gain <= {gain_round_q, gain_round_i};
+    gain[12] <= gain[11];
   end
 
-  // cycle 13: difference for the smoothed power
+  // cycle 11: the rounding term less S, for the difference of cycle 12
+  always_ff @(posedge stage_clk[12]) begin
+    smooth_term <= 26'(1 << (5'(cfg_smooth_shift) + 5'd8)) - 26'({smooth[11], 9'd0});
+  end
+
+  // cycle 12: difference for the smoothed power
   logic [23:0] r_power;
 
-  assign r_power = 24'(group_product(mult_p, group[13], 2)) + 24'(group_product(mult_p, group[13], 3));
+  assign r_power = 24'(group_product(mult_p, tag[12], 2)) + 24'(group_product(mult_p, tag[12], 3));
 
-  always_ff @(posedge stage_clk[14]) begin
-    smooth_diff <= 26'(r_power) - 26'({smooth[13], 9'd0}) + 26'(1 << (5'(cfg_smooth_shift) + 5'd8));
+  always_ff @(posedge stage_clk[13]) begin
+    smooth_diff <= 26'(r_power) + smooth_term;
   end
 
-  // cycle 14: k e sums and S'
+  // cycle 13: k e sums and S'
   logic signed [16:0] smooth_sum;
 
-  assign smooth_sum = 17'(smooth[14]) + 17'(smooth_diff >>> (5'(cfg_smooth_shift) + 5'd9));
+  assign smooth_sum = 17'(smooth[13]) + 17'(smooth_diff >>> (5'(cfg_smooth_shift) + 5'd9));
 
-  always_ff @(posedge stage_clk[15]) begin
-    sum_i <= $signed(group_product(mult_p, group[14], 0)) - $signed(group_product(mult_p, group[14], 1));
-    sum_q <= $signed(group_product(mult_p, group[14], 2)) + $signed(group_product(mult_p, group[14], 3));
-    smooth_new[15] <= (smooth_sum > 17'sd16383) ? 14'h3fff : smooth_sum[13:0];
+  always_ff @(posedge stage_clk[14]) begin
+    sum_i <= $signed(group_product(mult_p, tag[13], 0)) - $signed(group_product(mult_p, tag[13], 1));
+    sum_q <= $signed(group_product(mult_p, tag[13], 2)) + $signed(group_product(mult_p, tag[13], 3));
+    smooth_new <= (smooth_sum > 17'sd16383) ? 14'h3fff : smooth_sum[13:0];
   end
 
-  // cycle 15: rounded weight step
+  // cycle 14: rounded weight step, new state word, output word
   logic signed [32:0] delta_half_i;
   logic signed [32:0] delta_half_q;
   logic signed [31:0] delta_i;
   logic signed [31:0] delta_q;
-
-  assign delta_half_i = 33'(sum_i >>> weight_shift[15]) + 33'sd1;
-  assign delta_half_q = 33'(sum_q >>> weight_shift[15]) + 33'sd1;
-  assign delta_i = 32'(delta_half_i >>> 1);
-  assign delta_q = 32'(delta_half_q >>> 1);
-
-  always_ff @(posedge stage_clk[16]) begin
-    weight_sum_i <= 33'($signed(weight[15][15:0])) + 33'(delta_i);
-    weight_sum_q <= 33'($signed(weight[15][31:16])) + 33'(delta_q);
-    smooth_new[16] <= smooth_new[15];
-  end
-
-  // cycle 16: saturated weight, new state word, output word
   logic [15:0] weight_new_i;
   logic [15:0] weight_new_q;
   logic [63:0] state_new;
   logic [63:0] out_word;
 
-  assign weight_new_i = saturate_16(34'(weight_sum_i));
-  assign weight_new_q = saturate_16(34'(weight_sum_q));
+  assign delta_half_i = 33'(sum_i >>> weight_shift[LAST]) + 33'sd1;
+  assign delta_half_q = 33'(sum_q >>> weight_shift[LAST]) + 33'sd1;
+  assign delta_i = 32'(delta_half_i >>> 1);
+  assign delta_q = 32'(delta_half_q >>> 1);
+  assign weight_new_i = saturate_16(34'($signed(weight[LAST][15:0])) + 34'(delta_i));
+  assign weight_new_q = saturate_16(34'($signed(weight[LAST][31:16])) + 34'(delta_q));
 
   always_comb begin
     state_new = STATE_CLEARED;
@@ -615,7 +637,7 @@ module rfc_engine
     state_new[STATE_W_Q +: WEIGHT_WIDTH] = weight_new_q;
     state_new[STATE_P_FRAC +: P_FRAC_WIDTH] = p_new_frac[LAST];
     state_new[STATE_P_EXP +: P_EXP_WIDTH] = p_new_exp[LAST];
-    state_new[STATE_S +: S_WIDTH] = smooth_new[LAST];
+    state_new[STATE_S +: S_WIDTH] = smooth_new;
     state_new[STATE_ENABLE] = 1'b1;
   end
 
@@ -663,11 +685,20 @@ module rfc_engine
     end
   end
 
+  // source of the state word, decoded a cycle ahead
+  logic source_window;
+  logic source_clear;
+
+  always_ff @(posedge stage_clk[LAST]) begin
+    source_window <= op[LAST-1] == OP_WINDOW_WRITE;
+    source_clear <= op[LAST-1] == OP_CLEAR;
+  end
+
   always_ff @(posedge stage_clk[ENGINE_DEPTH]) begin
     commit_fifo_wdata <= out_word;
-    if (op[LAST] == OP_WINDOW_WRITE) begin
+    if (source_window) begin
       commit_bank_wdata <= win_wdata;
-    end else if (op[LAST] == OP_CLEAR) begin
+    end else if (source_clear) begin
       commit_bank_wdata <= STATE_CLEARED;
     end else begin
       commit_bank_wdata <= state_new;

@@ -48,6 +48,6 @@ package rfc_pkg;
   } op_t;
 
   // cycles from the bank read issue to the commit register, set by the engine schedule
-  localparam int ENGINE_DEPTH = 17;
+  localparam int ENGINE_DEPTH = 15;
 
 endpackage

@@ -18,7 +18,7 @@ module rfc_sequencer
   input  logic [2:0]            cfg_smooth_shift,
   output logic                  cfg_ack,
   output logic                  cfg_need,
-  output logic [3:0]            engine_lambda_shift,
+  output logic [24:0]           engine_lambda,
   output logic [2:0]            engine_smooth_shift,
 
   // issue hold and stop
@@ -202,27 +202,24 @@ module rfc_sequencer
   assign head_conflict = |head_match;
   assign window_conflict = |window_match;
 
-  // A bank read must meet no commit write of its bank, and must not follow a read of its bank at
-  // the next edge, because the capture register takes the SRAM output two edges after the read.
+  // bank reads that would meet next cycle's commit write
   logic head_bank_busy;
   logic window_bank_busy;
 
-  assign head_bank_busy = commit_bank_we_next[head_line] || bank_read_en[head_line];
-  assign window_bank_busy = !win_write && (commit_bank_we_next[win_line] || bank_read_en[win_line]);
+  assign head_bank_busy = commit_bank_we_next[head_line];
+  assign window_bank_busy = !win_write && commit_bank_we_next[win_line];
 
   // window read in flight until the capture register holds its word
   logic       read_stage1;
   logic       read_stage2;
-  logic       read_stage3;
   logic [1:0] read_line1;
   logic [1:0] read_line2;
-  logic [1:0] read_line3;
   logic       issue_window_read;
 
   // anything between issue and the end of its bank access
   logic in_flight;
 
-  assign in_flight = (|pend_valid) || issue_valid || issue_window_read || read_stage1 || read_stage2 || read_stage3 || engine_busy;
+  assign in_flight = (|pend_valid) || issue_valid || issue_window_read || read_stage1 || read_stage2 || engine_busy;
 
   // configuration set
   logic        cfg_valid;
@@ -265,11 +262,11 @@ module rfc_sequencer
   always_ff @(posedge gclk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tones_per_symbol <= '0;
-      engine_lambda_shift <= '0;
+      engine_lambda <= '0;
       engine_smooth_shift <= '0;
     end else if (cfg_take) begin
       tones_per_symbol <= cfg_tones_per_symbol;
-      engine_lambda_shift <= cfg_lambda_shift;
+      engine_lambda <= 25'h1000000 - (25'h1000000 >> cfg_lambda_shift);
       engine_smooth_shift <= cfg_smooth_shift;
     end
   end
@@ -418,17 +415,13 @@ module rfc_sequencer
     if (!core_rst_n) begin
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
-      read_stage3 <= 1'b0;
       read_line1 <= '0;
       read_line2 <= '0;
-      read_line3 <= '0;
     end else begin
       read_stage1 <= issue_window_read;
       read_stage2 <= read_stage1;
-      read_stage3 <= read_stage2;
       read_line1 <= issue_line;
       read_line2 <= read_line1;
-      read_line3 <= read_line2;
     end
   end
 
@@ -436,15 +429,15 @@ module rfc_sequencer
     if (!core_rst_n) begin
       win_done <= 1'b0;
     end else begin
-      win_done <= read_stage3 || (commit_valid && (commit_op == OP_WINDOW_WRITE));
+      win_done <= read_stage2 || (commit_valid && (commit_op == OP_WINDOW_WRITE));
     end
   end
 
   always_ff @(posedge gclk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       win_done_rdata <= '0;
-    end else if (read_stage3) begin
-      win_done_rdata <= bank_rdata[read_line3];
+    end else if (read_stage2) begin
+      win_done_rdata <= bank_rdata[read_line2];
     end
   end
 

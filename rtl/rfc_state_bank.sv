@@ -19,9 +19,6 @@ module rfc_state_bank (
   logic        enable;
   logic [10:0] address;
   logic [63:0] sram_read_data;
-  logic        read_pending;
-  logic        capture_enable;
-  logic        capture_clk;
 
   // the sequencer never issues a read into a bank that the commit register writes in the same
   // cycle, so the write address takes the port whenever its enable is high
@@ -38,28 +35,8 @@ module rfc_state_bank (
     .read_data    (sram_read_data)
   );
 
-  // The SRAM output settles late in the cycle after the read, so the capture register takes it
-  // at the second edge after the read, through a gate that opens only for that edge. The
-  // sequencer presents no read of the bank at the edge in between, and a write there leaves the
-  // output as it is.
+  // capture at the pin edge
   always_ff @(posedge gclk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      read_pending <= 1'b0;
-      capture_enable <= 1'b0;
-    end else begin
-      read_pending <= read_enable;
-      capture_enable <= read_pending;
-    end
-  end
-
-  rfc_clock_gate u_capture_gate (
-    .clk(gclk_core),
-    .enable(capture_enable),
-    .scan_en(scan_en),
-    .gclk(capture_clk)
-  );
-
-  always_ff @(posedge capture_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_data <= '0;
     end else begin
@@ -83,31 +60,6 @@ module rfc_state_bank (
   // have settled, so that it never races the rising edge at which the reset takes effect.
   port_shared : assert property (@(negedge gclk_core) disable iff (!core_rst_n || !reset_seen)
     !(read_enable === 1'b1 && write_enable === 1'b1));
-
-  // Read enables and capture register of the cycles before, sampled at the falling edge. A
-  // reset clears them with the capture register, since it can come and go while the gated clock
-  // is stopped.
-  logic [2:0]  read_history = 3'b000;
-  logic [63:0] capture_before = '0;
-
-  always @(negedge gclk_core or negedge core_rst_n) begin
-    if (core_rst_n === 1'b0) begin
-      read_history <= 3'b000;
-      capture_before <= '0;
-    end else begin
-      read_history <= {read_history[1:0], read_enable === 1'b1};
-      capture_before <= read_data;
-    end
-  end
-
-  // no read at the edge after a read, which would change the SRAM output before the capture
-  read_after_read : assert property (@(negedge gclk_core) disable iff (!core_rst_n || !reset_seen)
-    !(read_enable === 1'b1 && read_history[0]));
-
-  // The capture register changes only at the second edge after a read. Scan shift opens the
-  // capture gate at every edge.
-  capture_edge : assert property (@(negedge gclk_core) disable iff (!core_rst_n || !reset_seen || scan_en !== 1'b0)
-    read_data === capture_before || read_history[2]);
 `endif
 
 endmodule

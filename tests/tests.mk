@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 BENCH_DIR ?= build/signoff/bench
 
-.PHONY: bench mutants model schedule-model schedule-model-bad early ci signoff-function signoff
+.PHONY: bench mutants model early ci signoff-function signoff
 
 # testbench on the RTL, as sign-off runs it
 bench:
@@ -100,15 +100,6 @@ signoff-function:
 model:
 	sh models/run.sh
 
-# the repeat bound of the interface against the issue schedule of release 1.3 at both grades, and a
-# stream whose pairs recur two words apart, which it must find too slow
-schedule-model:
-	$(PYTHON) model/issue_schedule.py --repeat 9 --mhz 85 --orders 2000
-	$(PYTHON) model/issue_schedule.py --repeat 8 --mhz 100 --orders 2000
-
-schedule-model-bad:
-	$(call expect_failure,$(PYTHON) model/issue_schedule.py --repeat 2 --mhz 85 --orders 300)
-
 # constraints and taps on the placed design
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -120,7 +111,7 @@ $(GRADE_100_DESIGN): design.json scripts/design_grade.py
 	$(PYTHON) scripts/design_grade.py --period 10.0 --out $@
 
 # what every landing must pass
-ci: signoff-function ci-place early schedule-model schedule-model-bad
+ci: signoff-function ci-place early
 
 # the whole layout, sign-off at each speed grade, one run at a time on the machine, and the project's
 # own checks, each of which runs even where another fails (-k); make still ends with the failure.
@@ -137,7 +128,7 @@ signoff: final views $(RELEASE_BASE_DEF) $(GRADE_100_DESIGN)
 	done; \
 	$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-85/parasitics scan-shift xcheck clock-tree utilization \
 		mutant-proofs unit eco-unchanged eco-release eco-base-layers eco-equivalence bench-saturation-netlist \
-		density fill-check floorplan-release schedule-model schedule-model-bad || status=1; \
+		density fill-check floorplan-release cycle-compare cycle-compare-bad || status=1; \
 	$(foreach grade,$(SIGNOFF_GRADES),$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-$(grade)/parasitics \
 		CHECK_TAG=-$(grade) CHECK_CORE_PERIOD=$(GRADE_PERIOD_$(grade)) $(GRADE_CHECKS) || status=1;) \
 	exit $$status
@@ -351,6 +342,7 @@ unit-top-smoke-ones:
 unit-engine-gating-bad:
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/engine-gating-bad,tests/unit/engine_tb.sv,engine_8_tb,+seed=$(UNIT_SEED),BENCH PASS,--replace rtl/rfc_clock_gate.sv=tests/cases/clock_gate_always_open.sv))
 	grep -q "^BENCH FAIL.* gate stage_clk\[1\] pulsed" $(UNIT_DIR)/engine-gating-bad/simulation.log
+	grep -q "^BENCH FAIL.* gate g_group\[0\].u_operand_gate pulsed" $(UNIT_DIR)/engine-gating-bad/simulation.log
 
 # FIFO SRAM wrappers whose write port ignores scan_en, so the write in shift mode lands
 unit-sram-bad-256x32 unit-sram-bad-512x32: unit-sram-bad-%:
@@ -361,8 +353,7 @@ unit-sram-bad-256x32 unit-sram-bad-512x32: unit-sram-bad-%:
 	grep -q "^ERROR write in shift: rfc_sram_2p_$* read ffffffff" $(UNIT_DIR)/sram-bad-$*/simulation.log
 
 # a wrong expected word, an engine that hides its bank writes from the sequencer, a read and a
-# write in one cycle at a state bank, where the port assertion must fire, reads of a state bank in
-# two cycles in a row, where the read assertion must fire, a core reset released
+# write in one cycle at a state bank, where the port assertion must fire, a core reset released
 # early, a start from all ones with no state clear after rst_por_n, always open engine gates, and
 # FIFO SRAMs written in scan shift
 unit-bad: unit-engine-gating-bad unit-sram-bad-256x32 unit-sram-bad-512x32
@@ -370,8 +361,6 @@ unit-bad: unit-engine-gating-bad unit-sram-bad-256x32 unit-sram-bad-512x32
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/seq-bad,tests/unit/engine_mock.sv tests/unit/seq_tb.sv,seq_12_tb,+hide_bank_writes,BENCH PASS))
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/state-bank-bad,tests/unit/state_bank_tb.sv,state_bank_tb,+test=collide,TEST PASSED))
 	grep -q "port_shared" $(UNIT_DIR)/state-bank-bad/simulation.log
-	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/state-bank-read-bad,tests/unit/state_bank_tb.sv,state_bank_tb,+test=read_twice,TEST PASSED))
-	grep -q "read_after_read" $(UNIT_DIR)/state-bank-read-bad/simulation.log
 	mkdir -p $(UNIT_DIR)/clkrst-reset-bad
 	patch -s -o - rtl/rfc_clkrst.sv tests/cases/mutants/core_reset_sync_stage2_reset_high.patch \
 		> $(UNIT_DIR)/clkrst-reset-bad/rfc_clkrst.sv
@@ -381,3 +370,53 @@ unit-bad: unit-engine-gating-bad unit-sram-bad-256x32 unit-sram-bad-512x32
 	patch -s -o - rtl/rfc_regs.sv tests/cases/mutants/regs_clear_req_reset_low.patch \
 		> $(UNIT_DIR)/top-smoke-ones-bad/rfc_regs.sv
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/top-smoke-ones-bad,tests/unit/top_smoke_tb.sv,top_smoke_tb,$(SIMULATION_ONES_START) +seed=$(UNIT_SEED),TOP SMOKE PASS,--replace rtl/rfc_regs.sv=$(UNIT_DIR)/top-smoke-ones-bad/rfc_regs.sv))
+
+# the ports cycle by cycle at 85 MHz against the RTL of release 1.2, which retiming inside the
+# pipeline stages must keep: every bench run on both RTLs, traced at the port clocks' edges
+CYCLE_COMPARE_DIR := build/cycle_compare
+CYCLE_COMPARE_BASE := 7edf9a3
+# commit whose RTL takes the place of rtl/, which is compared by default
+CYCLE_COMPARE_NEW ?=
+CYCLE_COMPARE_BAD := ac28669
+CYCLE_COMPARE_ARGS := +period_ns=11.764
+CYCLE_COMPARE_TOPS := gowanda_rfc_tb cycle_trace
+
+.PHONY: cycle-compare cycle-compare-bad
+
+# folder, commit or nothing for rtl/
+cycle_compare_files = rm -rf $(1) && mkdir -p $(1) && \
+	$(if $(2),$(PYTHON) scripts/cycle_compare.py extract --commit $(2) --out $(1)/commit &&) \
+	$(PYTHON) scripts/simulation_inputs.py files --out $(1) --design $(if $(2),$(1)/commit/design.json,design.json) \
+		--bench --source tests/cycle_trace.sv
+
+# reference folder, candidate folder
+# Runs go one at a time, each on the simulator's own threads, and every run is compared even
+# after a difference.
+cycle_compare = $(PYTHON) scripts/cycle_compare.py runs --design design.json > $(2)/runs.txt || exit 1; \
+	status=0; \
+	while IFS='|' read -r name plusargs <&3; do \
+		for side in $(1) $(2); do \
+			mkdir -p $$side/$$name; \
+			timeout $(CHECK_TIMEOUT) $(call simulate_zero_delay,$$side/files.f,$(SIMULATION_MODELS),$(CYCLE_COMPARE_TOPS),1,$$plusargs $(CYCLE_COMPARE_ARGS),$$side/$$name/simulation.log); \
+		done; \
+		$(PYTHON) scripts/cycle_compare.py compare --name $$name $(1)/$$name/simulation.log $(2)/$$name/simulation.log \
+			> $(2)/$$name/compare.txt || status=1; \
+		cat $(2)/$$name/compare.txt; \
+	done 3< $(2)/runs.txt; \
+	exit $$status
+
+cycle-compare:
+	$(call cycle_compare_files,$(CYCLE_COMPARE_DIR)/base,$(CYCLE_COMPARE_BASE))
+	$(call cycle_compare_files,$(CYCLE_COMPARE_DIR)/new,$(CYCLE_COMPARE_NEW))
+	$(call cycle_compare,$(CYCLE_COMPARE_DIR)/base,$(CYCLE_COMPARE_DIR)/new)
+
+# the RTL of release 1.3, whose engine is two stages deeper, so a window command can end a clk_apb
+# cycle later and a word from the engine leaves later
+cycle-compare-bad:
+	$(call cycle_compare_files,$(CYCLE_COMPARE_DIR)/base,$(CYCLE_COMPARE_BASE))
+	$(call cycle_compare_files,$(CYCLE_COMPARE_DIR)/bad,$(CYCLE_COMPARE_BAD))
+	$(call expect_failure,$(call cycle_compare,$(CYCLE_COMPARE_DIR)/base,$(CYCLE_COMPARE_DIR)/bad))
+	grep "^workload-1: clk_apb trace line [0-9]* differs: reference apb [0-9]* write 02c ready 1 pslverr 0, candidate apb [0-9]* write 02c ready 1 pslverr 0$$" \
+		$(CYCLE_COMPARE_DIR)/bad/workload-1/compare.txt
+	grep "^crossing-4: clk_fft trace line 1 differs: reference fft [0-9]* tone_out 1 \([0-9a-f]*\), candidate fft [0-9]* tone_out 1 \1$$" \
+		$(CYCLE_COMPARE_DIR)/bad/crossing-4/compare.txt

@@ -51,7 +51,7 @@ module mutant_miter
     logic             copy``_in_pop_ready; \
     logic             copy``_cfg_ack; \
     logic             copy``_cfg_need; \
-    logic [3:0]       copy``_engine_lambda_shift; \
+    logic [24:0]      copy``_engine_lambda; \
     logic [2:0]       copy``_engine_smooth_shift; \
     logic             copy``_out_room_core; \
     logic             copy``_clear_ack; \
@@ -76,7 +76,7 @@ module mutant_miter
       .in_pop_valid(in_pop_valid), .in_pop_data(in_pop_data), .in_pop_ready(copy``_in_pop_ready), \
       .cfg_req(cfg_req), .cfg_tones_per_symbol(cfg_tones_per_symbol), .cfg_lambda_shift(cfg_lambda_shift), \
       .cfg_smooth_shift(cfg_smooth_shift), .cfg_ack(copy``_cfg_ack), .cfg_need(copy``_cfg_need), \
-      .engine_lambda_shift(copy``_engine_lambda_shift), .engine_smooth_shift(copy``_engine_smooth_shift), \
+      .engine_lambda(copy``_engine_lambda), .engine_smooth_shift(copy``_engine_smooth_shift), \
       .issue_hold(issue_hold), .stop_pending_core(stop_pending_core), .out_room_core(copy``_out_room_core), \
       .clear_req(clear_req), .clear_ack(copy``_clear_ack), \
       .win_go(win_go), .win_write(win_write), .win_line(win_line), .win_tone(win_tone), \
@@ -108,7 +108,7 @@ module mutant_miter
 
   // everything the pair drives, except the room flag between its two units
   `define PAIR_OUTPUTS(copy) \
-    {copy``_in_pop_ready, copy``_cfg_ack, copy``_cfg_need, copy``_engine_lambda_shift, \
+    {copy``_in_pop_ready, copy``_cfg_ack, copy``_cfg_need, copy``_engine_lambda, \
      copy``_engine_smooth_shift, copy``_clear_ack, copy``_win_done, copy``_win_done_rdata, \
      copy``_issue_valid, copy``_issue_op, copy``_issue_group, copy``_issue_line, copy``_issue_tone, \
      copy``_issue_word, copy``_issue_in_range, copy``_bank_read_en, copy``_bank_read_addr, \
@@ -136,15 +136,14 @@ module mutant_miter
     `SAME(sequencer.head_valid) && `SAME(sequencer.head_word) &&
     `SAME(sequencer.pend_valid) && `SAME(sequencer.pend_line) && `SAME(sequencer.pend_tone) &&
     `SAME(sequencer.cfg_valid) && `SAME(sequencer.cfg_ack) && `SAME(sequencer.tone_since_take) &&
-    `SAME(sequencer.tones_per_symbol) && `SAME(sequencer.engine_lambda_shift) &&
+    `SAME(sequencer.tones_per_symbol) && `SAME(sequencer.engine_lambda) &&
     `SAME(sequencer.engine_smooth_shift) && `SAME(sequencer.win_taken) &&
     `SAME(sequencer.clear_running) && `SAME(sequencer.clear_draining) && `SAME(sequencer.clear_ack) &&
     `SAME(sequencer.clear_tone) && `SAME(sequencer.issue_valid) && `SAME(sequencer.issue_window_read) &&
     `SAME(sequencer.issue_op) && `SAME(sequencer.issue_group) && `SAME(sequencer.issue_line) &&
     `SAME(sequencer.issue_tone) && `SAME(sequencer.issue_in_range) && `SAME(sequencer.bank_read_en) &&
     `SAME(sequencer.issue_word) && `SAME(sequencer.read_stage1) && `SAME(sequencer.read_stage2) &&
-    `SAME(sequencer.read_stage3) && `SAME(sequencer.read_line1) && `SAME(sequencer.read_line2) &&
-    `SAME(sequencer.read_line3) && `SAME(sequencer.win_done) &&
+    `SAME(sequencer.read_line1) && `SAME(sequencer.read_line2) && `SAME(sequencer.win_done) &&
     `SAME(sequencer.win_done_rdata) && `SAME(sequencer.seq_idle) &&
     (!design_sequencer.cfg_valid || `SAME(fifo.out_room_core));
 

@@ -1,4 +1,4 @@
-// stands in for rfc_engine in the sequencer test: reads the bank in cycle 3, commits in cycle DEPTH
+// stands in for rfc_engine in the sequencer test: reads the bank in cycle 2, commits in cycle DEPTH
 // A tone in range writes its state word plus one, so a lost or doubled update shows in the bank.
 module engine_mock
   import rfc_pkg::*;
@@ -17,7 +17,7 @@ module engine_mock
   input  logic             issue_in_range,
   input  logic [3:0][63:0] bank_rdata,
   input  logic [63:0]      win_wdata,
-  input  logic [3:0]       cfg_lambda_shift,
+  input  logic [24:0]      cfg_lambda,
   input  logic [2:0]       cfg_smooth_shift,
   output logic             commit_valid,
   output op_t              commit_op,
@@ -39,7 +39,7 @@ module engine_mock
   logic [63:0] stage_word [1:DEPTH];
   logic        stage_range [1:DEPTH];
   logic [63:0] stage_state [1:DEPTH];
-  logic [3:0]  held_lambda;
+  logic [24:0] held_lambda;
   logic [2:0]  held_smooth;
 
   // +hide_bank_writes takes commit_bank_we_next away, to see the sequencer test fail on a bank conflict
@@ -67,7 +67,7 @@ module engine_mock
         stage_range[i] <= stage_range[i-1];
         stage_state[i] <= stage_state[i-1];
       end
-      stage_state[4] <= bank_rdata[stage_line[3]];
+      stage_state[3] <= bank_rdata[stage_line[2]];
     end
   end
 
@@ -120,10 +120,10 @@ module engine_mock
   // the configuration may change only while the engine is empty
   always_ff @(posedge clk) begin
     if (rst_n && (engine_busy || issue_valid)) begin
-      assert (cfg_lambda_shift == held_lambda && cfg_smooth_shift == held_smooth)
+      assert (cfg_lambda == held_lambda && cfg_smooth_shift == held_smooth)
         else $error("configuration changed with an operation in the engine");
     end
-    held_lambda <= cfg_lambda_shift;
+    held_lambda <= cfg_lambda;
     held_smooth <= cfg_smooth_shift;
   end
 

@@ -19,7 +19,8 @@ module engine_tb #(
   logic              issue_in_range = 1'b0;
   logic [3:0][63:0]  bank_rdata = '0;
   logic [63:0]       win_wdata = 64'd0;
-  logic [3:0]        cfg_lambda_shift = 4'd5;
+  logic [3:0]        lambda_shift = 4'd5;
+  logic [24:0]       cfg_lambda;
   logic [2:0]        cfg_smooth_shift = 3'd4;
   logic              commit_valid;
   op_t               commit_op;
@@ -41,6 +42,9 @@ module engine_tb #(
   );
 
   always #5.882 clk = ~clk;
+
+  // lambda24 = 2^24 - 2^(24 - n)
+  assign cfg_lambda = 25'((1 << 24) - (1 << (24 - int'(lambda_shift))));
 
   // vectors
   int          vector_count;
@@ -111,23 +115,21 @@ module engine_tb #(
     end
   end
 
-  // bank capture registers: the vector's state word on the op's line in cycle 3, noise elsewhere
+  // bank capture registers: the vector's state word on the op's line in cycle 2, noise elsewhere
   logic [63:0] read_state = 64'd0;
-  logic [2:1]  read_valid = 2'b00;
-  logic [1:0]  read_line [1:2] = '{2'd0, 2'd0};
-  logic [63:0] read_word [1:2] = '{64'd0, 64'd0};
+  logic        read_valid = 1'b0;
+  logic [1:0]  read_line = 2'd0;
+  logic [63:0] read_word = 64'd0;
 
   always @(posedge clk) begin
-    read_valid <= {read_valid[1], issue_valid && (issue_op == OP_TONE)};
-    read_line[1] <= issue_line;
-    read_line[2] <= read_line[1];
-    read_word[1] <= read_state;
-    read_word[2] <= read_word[1];
+    read_valid <= issue_valid && (issue_op == OP_TONE);
+    read_line <= issue_line;
+    read_word <= read_state;
     for (int index = 0; index < 4; index++) begin
       bank_rdata[index] <= {$urandom, $urandom};
     end
-    if (read_valid[2]) begin
-      bank_rdata[read_line[2]] <= read_word[2];
+    if (read_valid) begin
+      bank_rdata[read_line] <= read_word;
     end
   end
 
@@ -213,7 +215,7 @@ module engine_tb #(
   // clock gates
   localparam int GROUPS = MULT_COUNT / 4;
   localparam int RECORD = 32;
-  localparam int MULT_STAGES [7] = '{2, 4, 7, 8, 10, 12, 13};
+  localparam int MULT_STAGES [7] = '{1, 3, 6, 7, 9, 11, 12};
 
   longint     record_cycle [RECORD] = '{default: -1};
   logic [1:0] record_group [RECORD];
@@ -262,17 +264,17 @@ module engine_tb #(
   end
 
   for (genvar group_index = 0; group_index < GROUPS; group_index++) begin : g_mult_pulses
-    always @(posedge dut.g_group[group_index].operand_clk) begin
+    always @(posedge dut.g_group[group_index].u_operand_gate.gclk) begin
       operand_pulses[group_index]++;
     end
 
-    always @(posedge dut.g_group[group_index].product_clk) begin
+    always @(posedge dut.g_group[group_index].mult_clk) begin
       mult_pulses[group_index]++;
     end
   end
 
-  // Edge n loads stage s for the op issued in cycle n - s. For an op of group g in stage 2, 4, 7,
-  // 8, 10, 12 or 13 in cycle n, it loads the operand registers of group g, and for one there in
+  // Edge n loads stage s for the op issued in cycle n - s. For an op of group g in stage 1, 3, 6,
+  // 7, 9, 11 or 12 in cycle n, it loads the operand registers of group g, and for one there in
   // cycle n - 1 the product registers. Here cycle still reads n - 1.
   always @(posedge clk) begin
     scan_edge = scan_en;
@@ -452,9 +454,9 @@ module engine_tb #(
   endtask
 
   task automatic configure(int n, int m);
-    if (n != int'(cfg_lambda_shift) || m != int'(cfg_smooth_shift)) begin
+    if (n != int'(lambda_shift) || m != int'(cfg_smooth_shift)) begin
       drain();
-      cfg_lambda_shift = 4'(n);
+      lambda_shift = 4'(n);
       cfg_smooth_shift = 3'(m);
       next_cycle();
     end
@@ -526,8 +528,8 @@ module engine_tb #(
     if (!$value$plusargs("corrupt=%d", corrupt)) begin
       corrupt = -1;
     end
-    if (D != 17) begin
-      fail($sformatf("ENGINE_DEPTH is %0d, the schedule gives 17", D));
+    if (D != 15) begin
+      fail($sformatf("ENGINE_DEPTH is %0d, the schedule gives 15", D));
     end
     read_vectors();
 
@@ -566,7 +568,7 @@ module engine_tb #(
     // a reset with operations in flight: none of them commits
     drain();
     for (int index = 0, count = 0; count < 12; index = (index + 1) % vector_count) begin
-      if (vec_n[index] == int'(cfg_lambda_shift) && vec_m[index] == int'(cfg_smooth_shift)) begin
+      if (vec_n[index] == int'(lambda_shift) && vec_m[index] == int'(cfg_smooth_shift)) begin
         tone_op(index);
         count++;
       end
@@ -646,9 +648,9 @@ module engine_tb #(
                  stage_scan[stage]);
     end
     for (int group = 0; group < GROUPS; group++) begin
-      check_gate($sformatf("g_group[%0d].operand_clk", group), operand_pulses[group], operand_expected[group],
+      check_gate($sformatf("g_group[%0d].u_operand_gate", group), operand_pulses[group], operand_expected[group],
                  operand_wrong[group], operand_scan[group]);
-      check_gate($sformatf("g_group[%0d].product_clk", group), mult_pulses[group], mult_expected[group],
+      check_gate($sformatf("g_group[%0d].mult_clk", group), mult_pulses[group], mult_expected[group],
                  mult_wrong[group], mult_scan[group]);
     end
     if (scan_edges != 16) begin

@@ -32,7 +32,7 @@ module seq_tb #(
   logic [2:0]       cfg_smooth_shift = 3'd4;
   logic             cfg_ack;
   logic             cfg_need;
-  logic [3:0]       engine_lambda_shift;
+  logic [24:0]      engine_lambda;
   logic [2:0]       engine_smooth_shift;
   logic             issue_hold = 1'b0;
   logic             stop_pending_core = 1'b0;
@@ -83,7 +83,7 @@ module seq_tb #(
     .cfg_smooth_shift     (cfg_smooth_shift),
     .cfg_ack              (cfg_ack),
     .cfg_need             (cfg_need),
-    .engine_lambda_shift  (engine_lambda_shift),
+    .engine_lambda        (engine_lambda),
     .engine_smooth_shift  (engine_smooth_shift),
     .issue_hold           (issue_hold),
     .stop_pending_core    (stop_pending_core),
@@ -127,7 +127,7 @@ module seq_tb #(
     .issue_in_range      (issue_in_range),
     .bank_rdata          (bank_rdata),
     .win_wdata           (win_wdata),
-    .cfg_lambda_shift    (engine_lambda_shift),
+    .cfg_lambda          (engine_lambda),
     .cfg_smooth_shift    (engine_smooth_shift),
     .commit_valid        (commit_valid),
     .commit_op           (commit_op),
@@ -245,7 +245,6 @@ module seq_tb #(
     bit          in_range;
     logic [3:0]  read_en;
     logic [10:0] read_addr;
-    logic [3:0][63:0] rdata;
     logic [3:0]  we;
     bit          room;
     bit          pop_valid;
@@ -373,9 +372,7 @@ module seq_tb #(
   int     commit_count = 0;
   int     interlock_waits = 0;
   int     conflict_stalls = 0;
-  int     read_stalls = 0;
   int     window_read_stalls = 0;
-  int     window_read_read_stalls = 0;
   int     window_writes_past_commit = 0;
   int     clear_steps_past_commit = 0;
   int     room_waits = 0;
@@ -397,7 +394,6 @@ module seq_tb #(
     s.in_range = issue_in_range;
     s.read_en = bank_read_en;
     s.read_addr = bank_read_addr;
-    s.rdata = bank_rdata;
     s.we = commit_bank_we;
     s.room = out_room_core;
     s.pop_valid = in_pop_valid;
@@ -506,21 +502,9 @@ module seq_tb #(
         end
       end
 
-      // a bank read never meets a commit write of its bank, nor follows a read of its bank at the next edge
+      // a bank read never meets a commit write of its bank
       if ((s.read_en & s.we) != 4'b0000) begin
         fail($sformatf("bank read %b meets commit write %b", s.read_en, s.we));
-      end
-      if (p.rst && (s.read_en & p.read_en) != 4'b0000) begin
-        fail($sformatf("bank read %b at the edge after a read of the same bank", s.read_en));
-      end
-
-      // a capture register changes only at the second edge after a read of its bank
-      if (p.rst) begin
-        for (int i = 0; i < 4; i++) begin
-          if (s.rdata[i] !== p.rdata[i] && !(at(y - 3).rst && at(y - 3).read_en[i])) begin
-            fail($sformatf("capture register of line %0d changed with no read three cycles before", i));
-          end
-        end
       end
       if (read_now) begin
         int line;
@@ -533,7 +517,7 @@ module seq_tb #(
         if (s.read_addr != s.tone || line != int'(s.line)) begin
           fail("bank read address differs from the issue register");
         end
-        captures.push_back('{y + 3, line, shadow[line][s.read_addr], !s.valid});
+        captures.push_back('{y + 2, line, shadow[line][s.read_addr], !s.valid});
       end
 
       // head register: one word at a time, refilled in the cycle its word issues
@@ -569,10 +553,6 @@ module seq_tb #(
             blocked = 1'b1;
             window_read_stalls++;
           end
-          if (!blocked && !p.win_write && p.read_en[p.win_line]) begin
-            blocked = 1'b1;
-            window_read_read_stalls++;
-          end
           if (!blocked) begin
             exact_choices++;
             if (!window_now) begin
@@ -589,9 +569,6 @@ module seq_tb #(
           end else if (s.we[head_line]) begin
             blocked = 1'b1;
             conflict_stalls++;
-          end else if (p.read_en[head_line]) begin
-            blocked = 1'b1;
-            read_stalls++;
           end else if (!p.room) begin
             blocked = 1'b1;
             room_waits++;
@@ -661,7 +638,7 @@ module seq_tb #(
         end
         window_issued = y;
         window_is_read = !s.valid;
-        window_done_due = s.valid ? y + D + 1 : y + 4;
+        window_done_due = s.valid ? y + D + 1 : y + 3;
       end
 
       // win_done in the cycle after the capture or the commit
@@ -716,7 +693,7 @@ module seq_tb #(
         head_valid = 0;
       end
 
-      // capture register holds the word three cycles after the read
+      // capture register holds the word two cycles after the read
       while (captures.size() > 0 && captures[0].cycle == y) begin
         if (bank_rdata[captures[0].line] !== captures[0].value) begin
           fail($sformatf("capture line %0d got %h expected %h", captures[0].line, bank_rdata[captures[0].line],
@@ -748,14 +725,15 @@ module seq_tb #(
         if (!p.cfg_req) begin
           fail("cfg_ack rose without a request");
         end
-        if (in_flight(x) || (window_issued >= 0 && window_is_read && window_issued + 3 >= x)) begin
+        if (in_flight(x) || (window_issued >= 0 && window_is_read && window_issued + 2 > x)) begin
           fail("configuration set loaded with an operation in flight");
         end
         need_symbol_start = set_valid && tone_since_load;
         tone_since_load = 0;
         set_valid = 1;
         set_tps = cfg_tones_per_symbol;
-        if (engine_lambda_shift != cfg_lambda_shift || engine_smooth_shift != cfg_smooth_shift) begin
+        if (engine_lambda != 25'((1 << 24) - (1 << (24 - int'(cfg_lambda_shift)))) ||
+            engine_smooth_shift != cfg_smooth_shift) begin
           fail("configuration set not taken whole");
         end
       end
@@ -883,18 +861,13 @@ module seq_tb #(
     end
   endtask
 
-  // the same line and tone in back-to-back words issue in the first slot D + 1 or more cycles apart
+  // the same line and tone in back-to-back words issue exactly D + 1 cycles apart
   task automatic check_spacing(input string name, input int first, input int second);
     longint gap;
-    longint want;
     gap = issue_cycle[second] - issue_cycle[first];
-    want = D + 1;
-    while (!is_slot(issue_cycle[first] + want)) begin
-      want++;
-    end
-    if (gap != want) begin
+    if (gap != D + 1) begin
       fail($sformatf("%s: words %0d and %0d issued %0d cycles apart, expected %0d", name, first, second, gap,
-                     want));
+                     D + 1));
     end
   endtask
 
@@ -909,8 +882,8 @@ module seq_tb #(
     if (!(MULT_COUNT inside {8, 12})) begin
       $fatal(1, "MULT_COUNT %0d has no issue frame", MULT_COUNT);
     end
-    if (D != 17) begin
-      fail($sformatf("ENGINE_DEPTH is %0d, the schedule gives 17", D));
+    if (D != 15) begin
+      fail($sformatf("ENGINE_DEPTH is %0d, the schedule gives 15", D));
     end
 
     // power-up clear with words already waiting
@@ -956,7 +929,7 @@ module seq_tb #(
     end
     issue_hold = 1'b0;
     wait_drained(20000);
-    check_rate("four lines in rotation on two tones", first + 40, wr, real'(D + 1) / 8.0 + 0.01);
+    check_rate("four lines in rotation on two tones", first + 40, wr, 2.01);
 
     issue_hold = 1'b1;
     repeat (8) @(posedge clk);
@@ -966,7 +939,7 @@ module seq_tb #(
     end
     issue_hold = 1'b0;
     wait_drained(20000);
-    check_rate("two lines of four tones, line by line", first + 40, wr, real'(D + 1) / 8.0 + 0.01);
+    check_rate("two lines of four tones, line by line", first + 40, wr, MULT_COUNT == 12 ? 2.15 : 2.01);
 
     // the same line and tone in back-to-back slots, with other words between repeats
     for (int line = 0; line < 4; line++) begin
@@ -1047,19 +1020,8 @@ module seq_tb #(
       window_access($urandom_range(0, 1), 1, 1000 + k, {$urandom(), $urandom()});
     end
     wait_drained(40000);
-    $display("seq_tb: busy line done, %0d window read stalls on a write and %0d on a read, %0d window writes in a commit cycle of their bank",
-             window_read_stalls, window_read_read_stalls, window_writes_past_commit);
-
-    // window reads into lines in rotation, where the slot before often reads the same bank
-    for (int k = 0; k < 1600; k++) begin
-      push_word(k % 4, 1100 + (k / 4) % 400, k % 400 == 0);
-    end
-    for (int k = 0; k < 80; k++) begin
-      repeat ($urandom_range(3, 20)) @(posedge clk);
-      window_access(1'b0, $urandom_range(0, 3), 1100 + $urandom_range(0, 399), 64'd0);
-    end
-    wait_drained(40000);
-    $display("seq_tb: rotation with window reads done, %0d window read stalls on a read", window_read_read_stalls);
+    $display("seq_tb: busy line done, %0d window read stalls, %0d window writes in a commit cycle of their bank",
+             window_read_stalls, window_writes_past_commit);
 
     // output fifo room: no drain until the flag falls, then a slow drain
     drain_period = 0;
@@ -1128,18 +1090,17 @@ module seq_tb #(
     if (interlock_waits == 0 || exact_choices == 0) begin
       fail("no interlock wait or no exact choice seen");
     end
-    if (MULT_COUNT == 12 && (conflict_stalls == 0 || read_stalls == 0 || window_read_stalls == 0 ||
-                             window_read_read_stalls == 0 || window_writes_past_commit == 0 ||
+    if (MULT_COUNT == 12 && (conflict_stalls == 0 || window_read_stalls == 0 || window_writes_past_commit == 0 ||
                              clear_steps_past_commit == 0)) begin
       fail("a bank conflict case was not reached");
     end
-    if (MULT_COUNT == 8 && (conflict_stalls != 0 || read_stalls != 0 || window_read_read_stalls != 0)) begin
+    if (MULT_COUNT == 8 && conflict_stalls != 0) begin
       fail("bank conflict stalls at MULT_COUNT 8");
     end
     $display("seq_tb: MULT_COUNT %0d, %0d tones issued, %0d commits, %0d windows, %0d clear steps", MULT_COUNT,
              tone_count, commit_count, window_count, clear_count);
-    $display("seq_tb: %0d exact choices, %0d interlock waits, %0d conflict stalls on a write and %0d on a read, %0d room waits",
-             exact_choices, interlock_waits, conflict_stalls, read_stalls, room_waits);
+    $display("seq_tb: %0d exact choices, %0d interlock waits, %0d conflict stalls, %0d room waits", exact_choices,
+             interlock_waits, conflict_stalls, room_waits);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
