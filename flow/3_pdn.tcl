@@ -18,14 +18,6 @@ dict with topmetal1_strap {
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Metal2 straps over the rows, between the TopMetal1 straps and tied to the rails by Via1. They
-# bring Metal2 to the kit's density minimum: routes and fill alone left it at 33.6% on the rows
-# of release 1.3, whose routes leave few gaps as wide as the filler's shapes.
-dict with metal2_strap {
-    add_pdn_stripe -grid core -layer Metal2 -width $width -pitch $pitch -offset $offset
-}
-add_pdn_connect -grid core -layers {Metal1 Metal2}
-
 # SRAMs upright or mirrored: Metal5 straps cross their upright Metal4 supply pins
 define_pdn_grid -name sram -macro -orient {R0 MX MY R180} -cells [join $sram_masters |] -grid_over_boundary
 dict with sram_strap {

@@ -48,12 +48,9 @@ set pin_layer_vertical Metal2
 set obstruction_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 # power grid
-set supply_layers {Metal1 Metal2 Metal5 TopMetal1}
+set supply_layers {Metal1 Metal5 TopMetal1}
 set rail_width 0.44
 set topmetal1_strap {width 6.0 pitch 75.6 offset 13.6}
-# one Metal2 strap every 18.9 um, two in each gap between TopMetal1 straps and clear of their via
-# stacks, 8.5% of the rows' Metal2
-set metal2_strap {width 1.6 pitch 37.8 offset 22.0}
 set sram_strap {width 2.2 pitch 20.16 offset 5.04}
 
 # placement
