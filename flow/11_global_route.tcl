@@ -23,10 +23,13 @@ set balance_parasitics -global_routing
 set balance_corner slow
 set core_roots {}
 set core_macros {}
+set core_captures {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[regexp {^clk_core_tap_[0-9]+$} $name] || $name eq "clk_core_free"} {
         lappend core_roots $name
+    } elseif {[regexp {^clk_core_capture_u_bank[0-9]+$} $name]} {
+        lappend core_captures $name
     } elseif {[string match clk_core_tap_u_* $name] && ![string match *_pad* $name]} {
         lappend core_macros $name
     } elseif {[[$inst getMaster] getName] eq $clock_gate_master && [string match u_engine.* $name]} {
@@ -41,7 +44,7 @@ foreach inst [[block] getInsts] {
         $inst setDoNotTouch 0
     }
 }
-set latency [balance_roots clk_core $core_roots $core_macros 0.0]
+set latency [balance_roots clk_core $core_roots $core_macros 0.0 $core_captures]
 # The SRAM taps of clk_fft keep the balance of the clock tree stage. Padded here, the FIFO rows'
 # taps came out up to 0.7 ns later routed than the global routes showed.
 balance_roots clk_fft [list clk_fft_free u_clkrst.u_fft_gate.u_gate] {} $latency

@@ -26,6 +26,23 @@ if {$revision_count != $revision_bits} {
 # buffers of synthesis go, so that repair buffers by place
 remove_buffers
 
+# Each bank SRAM output drives its capture register alone and stays free of repair buffers: a
+# buffer there raised the slew at the register and its setup by 0.25 ns, which the one-cycle read
+# at 10 ns cannot spare.
+set read_nets 0
+foreach inst [[block] getInsts] {
+    if {![string match u_bank*.u_sram.u_sram [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+            incr read_nets
+        }
+    }
+}
+if {$read_nets != 4 * 64} {
+    error "$read_nets bank SRAM output nets, not 256"
+}
+
 # The root clock gates stand fixed beside their clock pins on the west edge, so that each tree
 # starts at the edge and its enable register is placed near the gate.
 foreach port $root_clock_ports {

@@ -198,15 +198,37 @@ foreach iterm $gate_loads {
             dict unset groups $leaf
         }
     }
-    set order [lsort -integer -decreasing -index 1 [lmap leaf [dict keys $groups] { list $leaf [llength [dict get $groups $leaf]] }]]
+    # A group whose registers spread further than gate_group_span from north to south is split
+    # at its middle register, one clone for each half: the commit stage's gate on the west leaf
+    # held registers beside both the output FIFO and the banks, and its tree came 0.37 ns after
+    # the others.
+    set parts {}
+    dict for {leaf sinks} $groups {
+        set ys [lsort -real [lmap sink $sinks { lindex [iterm_xy $sink] 1 }]]
+        if {[lindex $ys end] - [lindex $ys 0] > $gate_group_span && [llength $sinks] >= 2 * $gate_group_min} {
+            set middle [lindex $ys [expr {[llength $ys] / 2}]]
+            set south {}
+            set north {}
+            foreach sink $sinks {
+                if {[lindex [iterm_xy $sink] 1] < $middle} {
+                    lappend south $sink
+                } else {
+                    lappend north $sink
+                }
+            }
+            lappend parts [list $leaf $leaf [llength $south] $south] [list $leaf ${leaf}n [llength $north] $north]
+        } else {
+            lappend parts [list $leaf $leaf [llength $sinks] $sinks]
+        }
+    }
+    set order [lsort -integer -decreasing -index 2 $parts]
     foreach entry $order {
-        lassign $entry leaf count
-        set sinks [dict get $groups $leaf]
+        lassign $entry leaf label count sinks
         if {$entry eq [lindex $order 0]} {
             set inst $gate
             set net $gated_net
         } else {
-            set inst [odb::dbInst_create [block] $gate_master [$gate getName]_leaf$leaf]
+            set inst [odb::dbInst_create [block] $gate_master [$gate getName]_leaf$label]
             foreach pin {GATE SCE} {
                 [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
@@ -254,15 +276,22 @@ foreach iterm $loads {
     dict lappend leaf_loads $best $iterm
 }
 set core_registers {}
+set capture_loads {}
+set bank_leaf {}
 dict for {i iterms} $leaf_loads {
     set leaf_net [lindex $leaves $i 1]
     set registers {}
     foreach iterm $iterms {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {[regexp {^(u_bank[0-9]+)\.read_data} [[$iterm getInst] getName] -> bank]} {
+            dict lappend capture_loads $bank $iterm
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
             set name clk_core_tap_[string map {. _ / _} [[$iterm getInst] getName]]
             set tap [add_buffer $name $macro_tap_master [iterm_xy $iterm] $leaf_net]
             move_loads [list $iterm] $tap
             puts "macro tap $name: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[regexp {^(u_bank[0-9]+)\.} [[$iterm getInst] getName] -> bank]} {
+                dict set bank_leaf $bank $i
+            }
         } else {
             lappend registers $iterm
         }
@@ -276,6 +305,21 @@ dict for {i iterms} $leaf_loads {
     lappend tree_nets [$tap getName]
     lappend core_registers clk_core_tap_$i
     puts "leaf $i at [format %.1f [lindex $leaves $i 0]]: [llength $registers] registers"
+}
+
+# The capture registers of each bank SRAM hang on a tap of their own from the leaf of the SRAM's
+# tap, so that the balance can clock them capture_clock_lag after the other registers while the
+# SRAM leads by bank_clock_lead: the bank read takes the whole 10 ns cycle. With the leaf in
+# common, the derates act only on the two branches below it.
+set core_captures {}
+dict for {bank iterms} $capture_loads {
+    set xy [centroid $iterms]
+    set name clk_core_capture_$bank
+    set tap [add_buffer $name $tap_master $xy [lindex $leaves [dict get $bank_leaf $bank] 1]]
+    move_loads $iterms $tap
+    lappend tree_nets [$tap getName]
+    lappend core_captures $name
+    puts "capture tap $name: [llength $iterms] registers"
 }
 $gated setSigType CLOCK
 global_connect
@@ -298,7 +342,7 @@ if {[llength $fft_macro_pins]} {
 # macro_clock_lead, which the macros' input hold needs.
 set balance_corner slow
 set core_macros [lsearch -all -inline -glob $clock_cells clk_core_tap_u_*]
-set latency [balance_roots clk_core [concat $core_registers $stage_gates clk_core_free] $core_macros 0.0]
+set latency [balance_roots clk_core [concat $core_registers $stage_gates clk_core_free] $core_macros 0.0 $core_captures]
 
 set fft_gate [[[dict get $gated_nets clk_fft] getFirstOutput] getInst]
 balance_roots clk_fft [list clk_fft_free [$fft_gate getName]] $fft_macros $latency

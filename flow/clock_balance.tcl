@@ -51,19 +51,26 @@ proc tree_latency {root clock} {
     return $latest
 }
 
-proc balance_roots {clock registers macros floor} {
+proc balance_roots {clock registers macros floor {captures {}}} {
     for {set round 0} {$round < $::balance_rounds} {incr round} {
         estimate_parasitics $::balance_parasitics
         set latency {}
-        foreach root [concat $registers $macros] {
+        foreach root [concat $registers $macros $captures] {
             dict set latency $root [tree_latency $root $clock]
         }
         set target [tcl::mathfunc::max $floor {*}[lmap root $registers { dict get $latency $root }]]
         set earliest [tcl::mathfunc::min {*}[lmap root $registers { dict get $latency $root }]]
         puts [format "balance %s round %d: register roots from %.3f to %.3f ns" $clock $round $earliest $target]
         set added 0
-        foreach root [concat $registers $macros] {
-            set aim [expr {$root in $macros ? $target - $::macro_clock_lead : $target}]
+        foreach root [concat $registers $macros $captures] {
+            set aim $target
+            if {$root in $macros && [string match *_u_bank* $root]} {
+                set aim [expr {$target - $::bank_clock_lead}]
+            } elseif {$root in $macros} {
+                set aim [expr {$target - $::macro_clock_lead}]
+            } elseif {$root in $captures} {
+                set aim [expr {$target + $::capture_clock_lag}]
+            }
             set short [expr {$aim - [dict get $latency $root]}]
             if {$short < $::balance_tolerance} continue
             set master [lindex $::pad_masters end]

@@ -8,7 +8,7 @@ REPORT_DIR := $(FLOW_DIR)/reports
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 ECO_CHANGES := eco/changes.json
 
-.PHONY: timing-study cts global_route route route-hold final views views-check views-check-bad antenna-strict antenna-strict-bad signoff-timing signoff-route clock-tree clock-tree-bad \
+.PHONY: bank-read-nets bank-read-nets-bad timing-study cts global_route route route-hold final views views-check views-check-bad antenna-strict antenna-strict-bad signoff-timing signoff-route clock-tree clock-tree-bad \
 	recovery-removal recovery-removal-bad eco-slack eco-slack-bad utilization utilization-bad pulse-width pulse-width-bad eco density density-bad \
 	fill-check fill-check-bad
 
@@ -164,6 +164,15 @@ antenna-strict: $(FINAL_GDS) scripts/antenna_strict.sh
 antenna-strict-bad:
 	$(PYTHON) scripts/antenna_case.py --out $(ANTENNA_DIR)-bad/antenna_case.gds
 	$(call expect_failure,sh scripts/antenna_strict.sh $(ANTENNA_DIR)-bad/antenna_case.gds antenna_case $(ANTENNA_DIR)-bad)
+
+# every bank SRAM output straight into its capture register, and a netlist with one buffered
+bank-read-nets: $(FLOW_DIR)/final/$(TOP).v scripts/bank_read_nets.py
+	$(PYTHON) scripts/bank_read_nets.py $(FLOW_DIR)/final/$(TOP).v
+
+bank-read-nets-bad: $(FLOW_DIR)/final/$(TOP).v scripts/bank_read_nets.py
+	mkdir -p $(FLOW_DIR)/bank-read-nets-bad
+	$(PYTHON) tests/cases/bank_read/insert_buffer.py $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/bank-read-nets-bad/buffered.v
+	$(call expect_failure,$(PYTHON) scripts/bank_read_nets.py $(FLOW_DIR)/bank-read-nets-bad/buffered.v)
 
 # sign-off runs between layouts, each in a folder of its own
 signoff-timing: $(FINAL_DEF)

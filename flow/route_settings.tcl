@@ -21,7 +21,10 @@ set tree_cluster_size 8
 set tree_max_skew 0.2
 set trunk_levels 3
 set macro_clock_lead 0.25
+set bank_clock_lead 0.35
+set capture_clock_lag 0.1
 set gate_group_min 12
+set gate_group_span 300
 set gate_feed_fanout 6
 set balance_rounds 8
 set balance_tolerance 0.1

@@ -15,7 +15,8 @@ GROUPS = [
     ("clock gate enables", "enable into a clock gate cell"),
     ("crossing bounds", "set_max_delay between the clocks and from asynchronous inputs"),
     ("ports", "from an input port or to an output port"),
-    ("engine multipliers", "engine registers into a multiplier's product register"),
+    ("engine multipliers", "operand registers into a multiplier's product register"),
+    ("engine operand selects", "engine registers into a multiplier's operand registers"),
     ("engine stage to stage", "engine register to engine register, multipliers aside"),
     ("sequencer to engine", "issue and configuration registers into the engine"),
     ("engine to sequencer and FIFOs", "commit and stage registers into the sequencer and FIFOs"),
@@ -50,7 +51,11 @@ def group_of(row):
     if is_port(start) or is_port(end):
         return "ports"
     if unit(start) == "u_engine" and unit(end) == "u_engine":
-        return "engine multipliers" if ".u_mult." in end else "engine stage to stage"
+        if ".u_mult.product" in end:
+            return "engine multipliers"
+        if ".u_mult.operand" in end:
+            return "engine operand selects"
+        return "engine stage to stage"
     if unit(start) == "u_sequencer" and unit(end) == "u_engine":
         return "sequencer to engine"
     if unit(start) == "u_engine":

@@ -128,7 +128,7 @@ signoff: final views $(RELEASE_BASE_DEF) $(GRADE_100_DESIGN)
 	done; \
 	$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-85/parasitics scan-shift xcheck clock-tree utilization \
 		mutant-proofs unit eco-unchanged eco-release eco-base-layers eco-equivalence bench-saturation-netlist \
-		density fill-check floorplan-release cycle-compare cycle-compare-bad || status=1; \
+		density fill-check floorplan-release cycle-compare cycle-compare-bad bank-read-nets bank-read-nets-bad || status=1; \
 	$(foreach grade,$(SIGNOFF_GRADES),$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-$(grade)/parasitics \
 		CHECK_TAG=-$(grade) CHECK_CORE_PERIOD=$(GRADE_PERIOD_$(grade)) $(GRADE_CHECKS) || status=1;) \
 	exit $$status
