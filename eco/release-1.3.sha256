@@ -1,2 +1,2 @@
-4c89859aa8afcf33bb3897cd7fde049f0f79b8da969ad02406bb074b608b9d21  gowanda_rfc.gds
-adfd88e335714ef34c1ab987ac94a509fecd720958b175d858ab682d04a2b2a8  gowanda_rfc.v
+95a12053a74fbb6d7add691c653a040bd691d50a931266850c1ba4c1ae2044e0  gowanda_rfc.gds
+c5abd36ac5e2c709fe630d553127f3e0ff2121a003cc1f69adfcd02248b48af8  gowanda_rfc.v
