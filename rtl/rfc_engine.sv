@@ -104,7 +104,10 @@ module rfc_engine
   logic [48:0]        recip_in;
   logic [14:0]        recip;
   logic signed [5:0]  recip_table_exp;
-  logic signed [5:0]  recip_exp [7:8];
+  // two registers rather than an unpacked array, since each is written under its own stage
+  // clock and an array of them reads as one memory with two write clocks
+  logic signed [5:0]  recip_exp_7;
+  logic signed [5:0]  recip_exp_8;
   logic [LAST:9][11:0] p_new_frac;
   logic [LAST:9][4:0] p_new_exp;
 
@@ -435,11 +438,11 @@ module rfc_engine
   );
 
   always_ff @(posedge stage_clk[7]) begin
-    recip_exp[7] <= recip_table_exp;
+    recip_exp_7 <= recip_table_exp;
   end
 
   always_ff @(posedge stage_clk[8]) begin
-    recip_exp[8] <= recip_exp[7];
+    recip_exp_8 <= recip_exp_7;
   end
 
   // cycle 6: x normalized as a block
@@ -496,10 +499,10 @@ module rfc_engine
   always_comb begin
     if (p_product[26]) begin
       p_rounded = 14'((p_product + 28'd8192) >> 14);
-      p_exp_sum = 7'(p_exp[8]) + 7'(recip_exp[8]);
+      p_exp_sum = 7'(p_exp[8]) + 7'(recip_exp_8);
     end else begin
       p_rounded = 14'((p_product + 28'd4096) >> 13);
-      p_exp_sum = 7'(p_exp[8]) + 7'(recip_exp[8]) + 7'd1;
+      p_exp_sum = 7'(p_exp[8]) + 7'(recip_exp_8) + 7'd1;
     end
     if (p_rounded[13]) begin
       p_frac_next = 12'd0;
