@@ -1,2 +1,2 @@
-95a12053a74fbb6d7add691c653a040bd691d50a931266850c1ba4c1ae2044e0  gowanda_rfc.gds
-c5abd36ac5e2c709fe630d553127f3e0ff2121a003cc1f69adfcd02248b48af8  gowanda_rfc.v
+5398377cab8a606c4e8dae4ecdf912415d946afca9bb78c62a38ca53c9a0db9e  gowanda_rfc.gds
+61b6a6190d2c14554c1a2aa40a41ae11cd10e33a385ce07e5107cd695656d1f8  gowanda_rfc.v
