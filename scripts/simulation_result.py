@@ -117,10 +117,10 @@ def expected_gates(judge, args):
     design = judge.find(r"^record design: MULT_COUNT (\d+), ENGINE_DEPTH (\d+)$", "MULT_COUNT of the RTL")
     if design is None:
         return None, None
-    # root gate of clk_core, one gate per engine stage, an operand and a product gate per group of
-    # four multipliers, and the capture gate of each of the four state banks
+    # root gate of clk_core, one gate per engine stage, and an operand and a product gate per group
+    # of four multipliers
     mult_count, depth = int(design.group(1)), int(design.group(2))
-    return {"clk_core": 1 + depth + 2 * (mult_count // 4) + 4, "clk_fft": 1}, None
+    return {"clk_core": 1 + depth + 2 * (mult_count // 4), "clk_fft": 1}, None
 
 
 def clock_gates(judge, args):
