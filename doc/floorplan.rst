@@ -119,10 +119,11 @@ landed there in the first placement made the worst congestion of the die.
 
 The pocket above the keep-out, east of the south row and below the central channel, holds cells
 since release 1.3. Until release 1.2 it was a hard placement blockage, so that no clk_core sink
-lay beyond the east end of the channel (run 0009). The registers that release 1.3 adds for the
-100 MHz grade raise the placer's utilization of the free rows, with its padding, from 89% to 94%,
-and global routing then overflowed at the west end of the channel (about 28,000 over capacity).
-With the pocket open the utilization is 83% and the design routes. The clk_core trunk still ends
+lay beyond the east end of the channel (run 0009). On the first layout of release 1.3 (56.2%
+starting utilization) the placer's utilization of the free rows, with its padding, rose from 89%
+to 94% with the pocket closed, and global routing then overflowed at the west end of the channel
+(about 28,000 over capacity); with the pocket open it was 83% and the design routed. The layout
+of release 1.3 at 54.9% keeps the pocket open, and its detailed placer finds the rows 89.1% used. The clk_core trunk still ends
 at the pocket's west edge, and the pocket's registers hang on the tree's east leaves, which the
 clock tree check measures.
 
@@ -194,3 +195,9 @@ VDD!, VDDARRAY! and VSS! pins on Metal4 and joins TopMetal1. The four FIFOs stan
 their Metal4 pins lie across and join the TopMetal1 straps above them directly. Each such
 via stack leaves a Metal5 pad under the strap, so about 45% of the Metal5 tracks over a turned
 FIFO stay free for signals. The kit needs no tap cells.
+
+Release 1.3 tried Metal2 straps in the core grid, 1.6 um wide every 18.9 um between the TopMetal1
+straps and tied to the rails by Via1, to bring Metal2 to the kit's density minimum. The detailed
+placer takes no site under a Metal2 supply shape, so the straps removed 8.5% of the sites from
+rows that the design fills to 88.8%, and 2,089 cells found no site (commit c25e9ef). The grid
+stays that of release 1.2, and the Metal2 density is open (see the verification notes).

@@ -51,8 +51,8 @@ The block is signed off with clk_core at 85 MHz (11.764 ns) and at 100 MHz (10.0
 committed functional constraints take the period from the Tcl or environment variable
 CORE_PERIOD, 11.764 unless it is set, and every bound that counts in core periods follows it. The
 setup uncertainty of clk_core is 0.353 ns at both grades. The resolved files give each grade
-apart. The chip must hold the minimum reset lengths and the input's repeat bound of the grade it
-runs (see the interface specification).
+apart. The chip must hold the minimum reset lengths of the grade it runs (see the interface
+specification); the input's repeat bound is the same at both grades.
 
 The committed constraints give a reason beside each exception. They read the sign-off
 installation's helper (/opt/signoff/sdc.tcl) for port delays that count from the mean clock
@@ -405,5 +405,6 @@ supply grid of 1.2 (see the design plan under *Speed grade*). It is built from t
 with the empty list ``eco/release-1.3.json``, and its GDS and netlist checksums are in
 ``eco/release-1.3.sha256``. A clean checkout of the commit of tag release-1.2 built the GDS and
 netlist of ``eco/release-1.2.sha256`` again (run 0021). The ID register reads 0x52464302 as in
-1.1 and 1.2: software sees no change, and the engine's longer pipeline shows only in the latency
-and in the input's repeat bound.
+1.1 and 1.2: software sees no change, since every testbench run at 85 MHz gives the words,
+register reads and interrupts of release 1.2 in the same cycles. The chip must hold the minimum
+reset lengths of the grade it runs.

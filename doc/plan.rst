@@ -225,7 +225,7 @@ Interlock
 
 The sequencer keeps a shift register of the line and tone of every operation that enters the engine, that is every tone word, in range or not, every window write and every clear step. An entry is made when the operation is chosen and kept while the operation is in the issue register and in engine cycles 1 to ENGINE_DEPTH - 1, so it leaves the table when its operation is in the commit register. A word, or a window access, whose line and tone match an entry waits until that entry commits. A window read takes no entry, because it writes nothing, but it waits on a match like any other operation. Other words do not pass a waiting word, so words of every line leave the input FIFO in arrival order.
 
-With D = ENGINE_DEPTH = 15 cycles from issue to commit, the next operation on the same line and tone can be chosen while the first is in the commit register and issue in cycle D + 1 = 16, the same phase, 188.2 ns after the previous one. Bank conflict stalls add at most two cycles, because a read in phase 2 never stalls, so the next operation issues at most 18 cycles after the previous one. At the fastest input (one word every two clk_fft cycles, 28.306 ns) the same line and tone must therefore recur no more often than every 18 x 11.764 / 28.306 = 7.48 words, so active lines times tones per symbol must be at least 8. Closer repeats back up the input FIFO, and once it is full, words take the bypass and are counted as overflow.
+With D = ENGINE_DEPTH = 15 cycles from issue to commit, the next operation on the same line and tone can be chosen while the first is in the commit register and issue in cycle D + 1 = 16, the same phase, 188.2 ns after the previous one. Bank conflict stalls add at most two cycles, because a read in phase 2 never stalls, so the next operation issues at most 18 cycles after the previous one. At the fastest input (one word every two clk_fft cycles, 28.306 ns) the same line and tone must therefore recur no more often than every 18 x 11.764 / 28.306 = 7.48 words, so active lines times tones per symbol must be at least 8. At 100 MHz the same 18 cycles take 6.36 words, and the bound of 8 serves both grades. Closer repeats back up the input FIFO, and once it is full, words take the bypass and are counted as overflow.
 
 Output FIFO room
 ----------------
@@ -511,7 +511,7 @@ Clock tree. The registers of one gate are spread over the whole engine, which li
 
 Every root below the trunk (the taps, the gates and their clones, and the buffer of the ungated registers) is padded with delay cells up to the latest register tree, and clk_fft and clk_apb are padded to the same latency. The clock tree stage balances the roots on wires estimated from the placement, and the global route stage balances them once more on the global routes, both with flow/clock_balance.tcl. The second balance is needed because on the routes the gates' trees came out up to 0.3 ns later than the taps' trees, and the clk_core skew was 0.54 ns.
 
-The SRAM taps lead the registers by 0.25 ns (macro_clock_lead, 0.4 ns in release 1.1), so that the skew, which counts the SRAM clock pins, stays under 0.5 ns. The hold that the smaller lead costs at the SRAM inputs is recovered by repairing the paths into the SRAMs with 0.1 ns more hold margin than the others (sram_hold_margin). The flow applies it as a hold uncertainty on the SRAM clock pins, and the delivered constraints are unchanged. In scan shift one clock reaches every register, so the crossings between the domains become timed paths with a hold check. The repair stages hold each crossing to a data path of at least 0.32 ns since release 1.3 (0.25 ns before), which covers the skew between the domains' trees, while the delivered constraints keep no hold check on them. The general hold margin of the repair is 0.085 ns (0.1 ns in release 1.1). With 0.1 ns and the gates, hold repair added over 1,000 buffers, most of them on the direct register-to-register paths between neighbouring stage trees and on scan paths, and the global route overflowed, and with 0.07 ns some paths that the repair had met on the global routes missed by up to 0.11 ns once routed. Slew and capacitance are repaired at the clock tree stage with a margin (route_electrical_margin, 15% until release 1.2 and 25% since), since sign-off's slow corner takes the extracted capacitance times 1.12. Repaired only on the routes instead, the 15% margin buffered 220 nets there and overflowed the global route; release 1.3 repairs them on the routes a second time, after the hold repair (see *Speed grade*). A last hold repair runs on the detailed routes since release 1.3 (stage 12_route_hold): the routes are extracted as sign-off extracts them (the kit's nominal rules, the vias at the process specification's maximum, capacitance times 1.12 at the slow corner and 0.88 at the fast one), every endpoint is repaired to 0.07 ns at the fast corner, and the nets of the added and moved cells are routed again. On release 1.3 it added 511 buffers, 218 of them in front of scan inputs and 233 in front of register data inputs, and took sign-off's hold from +0.035 to +0.075 ns.
+The SRAM taps lead the registers by 0.25 ns (macro_clock_lead, 0.4 ns in release 1.1), so that the skew, which counts the SRAM clock pins, stays under 0.5 ns. Since release 1.3 the bank SRAMs lead by 0.35 ns and their capture registers lag by 0.1 ns, for the one-cycle read at 10 ns (see *Speed grade*). The hold that the smaller lead costs at the SRAM inputs is recovered by repairing the paths into the SRAMs with 0.1 ns more hold margin than the others (sram_hold_margin). The flow applies it as a hold uncertainty on the SRAM clock pins, and the delivered constraints are unchanged. In scan shift one clock reaches every register, so the crossings between the domains become timed paths with a hold check. The repair stages hold each crossing to a data path of at least 0.32 ns since release 1.3 (0.25 ns before), which covers the skew between the domains' trees, while the delivered constraints keep no hold check on them. The general hold margin of the repair is 0.085 ns (0.1 ns in release 1.1). With 0.1 ns and the gates, hold repair added over 1,000 buffers, most of them on the direct register-to-register paths between neighbouring stage trees and on scan paths, and the global route overflowed, and with 0.07 ns some paths that the repair had met on the global routes missed by up to 0.11 ns once routed. Slew and capacitance are repaired at the clock tree stage with a margin (route_electrical_margin, 15% until release 1.2 and 25% since), since sign-off's slow corner takes the extracted capacitance times 1.12. Repaired only on the routes instead, the 15% margin buffered 220 nets there and overflowed the global route; release 1.3 repairs them on the routes a second time, after the hold repair (see *Speed grade*). A last hold repair runs on the detailed routes since release 1.3 (stage 12_route_hold): the routes are extracted as sign-off extracts them (the kit's nominal rules, the vias at the process specification's maximum, capacitance times 1.12 at the slow corner and 0.88 at the fast one), every endpoint is repaired to 0.07 ns at the fast corner, and the nets of the added and moved cells are routed again. On release 1.3 it added 511 buffers, 218 of them in front of scan inputs and 233 in front of register data inputs, and took sign-off's hold from +0.035 to +0.075 ns.
 
 make clock-tree on the flow's final database gives at the slow corner:
 
@@ -700,7 +700,7 @@ Release 1.2 lost its margin here in two ways (run 0020): a repair buffer on A_DO
 
 The lead counts in the clk_core skew as scripts/clock_tree.tcl measures it, from the earliest to the latest arrival over every register clock pin and macro clock pin of the domain. The bank SRAM pins are the earliest sinks and the capture registers are meant to be the latest, with every other register between them, so the skew is 0.45 ns plus whatever the other register trees come out later than the capture registers once routed. In release 1.2 the register trees came out up to 0.26 ns after the balance target on sign-off's parasitics, which would take the skew to about 0.61 ns, so the lead and the lag are set from the skew of the routed layout on sign-off's parasitics and not from the estimate. The insertion delay of the capture registers is the latest register tree plus 0.1 ns, and the latest register tree must therefore stay under 2.6 ns.
 
-The capture registers feed only the state select of cycle 2 and the sequencer's window read register, with under 3 ns of logic, so their 0.1 ns lag costs nothing that binds. The paths into the SRAMs (address and read enable from the issue register, write data, address and enable from the commit register) lose the 0.35 ns lead: with at most 0.5 ns of SRAM setup and about 1.5 ns of wire and logic from the channel, they keep about 7 ns of slack at 10 ns. Their hold gains the same 0.35 ns, so fewer delay cells are needed at the SRAM inputs than in release 1.2. The read's hold at the fast corner is the SRAM's 3.29 ns clock to output less the lead there (about 0.3 ns) and the capture register's hold, near +2.9 ns.
+The capture registers feed only the state select of cycle 2 and the sequencer's window read register, with under 3 ns of logic, so their 0.1 ns lag costs nothing that binds. The paths into the SRAMs (address and read enable from the issue register, write data, address and enable from the commit register) lose the 0.35 ns lead. With at most 0.65 ns of SRAM setup and the wire and logic from the channel they were estimated at several ns of slack at 10 ns, and the layout gives +2.25 ns (A_MEN of u_bank0, with the delay cells of its hold repair). Their hold gains the same 0.35 ns, and reads +0.090 ns at the fast corner on the layout. The read's hold at the fast corner is the SRAM's 3.29 ns clock to output less the lead there and the capture register's hold, +2.93 ns on the layout. On the layout the read's setup at 10 ns is +0.114 ns, with 0.3 ps of wire between each output pin and its register, and +1.878 ns at 11.764 ns.
 
 Engine
 ------
@@ -709,7 +709,7 @@ ENGINE_DEPTH stays 15 and the schedule of *Update arithmetic* is unchanged. Four
 
 - Each multiplier takes its two operands from registers of its own. They load at the end of the cycle before the product's cycle, with the values that the owning stage's registers take at that edge, and the owner is decoded from the valid bit and tag of the stage before (from issue_valid and issue_group for the products of cycle 1). The product register then takes the operand registers' product alone, and the operand select with its fanout moves into the cycle before, where its inputs are registers or short logic. Each group has a clock gate for its operand registers, open when a stage of the group will own the multipliers in the next cycle, beside the gate of its product registers. The reciprocal's result register of cycle 6 is removed, because its only reader is the operand register of the product P_m R, which takes the interpolation's result directly.
 - The stage tag that names a product's group is decoded one-hot in cycle 1 and carried one-hot through the stages, and the stage that uses a product takes it by an AND-OR of its tag bits.
-- In cycle 12, S' needs |r|^2 - S 2^9 + 2^(m+8). The term 2^(m+8) - S 2^9 is formed from the registers of cycle 11 and held in a register of cycle 12, so cycle 12 adds one register to the sum of two products.
+- In cycle 12, S' needs the square of the estimate's magnitude less S 2^9, plus 2^(m+8). The term 2^(m+8) - S 2^9 is formed from the registers of cycle 11 and held in a register of cycle 12, so cycle 12 adds one register to the sum of two products.
 - The sequencer forms lambda24 = 2^24 - 2^(24-n) at the configuration take, in the register that held n, and cycle 4 adds u24 to it.
 - The commit's choice of the state word (update, window write data or the cleared word) is decoded from the operation of cycle 13 into two registers of cycle 14.
 
@@ -725,7 +725,11 @@ The latency is that of release 1.2 in core cycles, 430.9 ns at 85 MHz and 383.2 
 Layout
 ------
 
-One layout is built with clk_core at 10 ns and signed off at both periods. The outline, macro places, pins, pin order and supply grid are those of release 1.2, and sign-off's [frozen] table and make floorplan-release compare them with the routed DEF of release 1.2 built from the commit of its tag. Clock trees, gate clones and spare cells follow the plans of releases 1.0 and 1.2, with the capture roots above. The hold repair on the detailed routes of the first layout of release 1.3 stays (stage 12_route_hold). Metal2 must reach the kit's density minimum of 35% over the block and 25% in every 800 um window; where fill cannot reach it on the rows, Metal2 straps tied to the rails are planned into the grid before routing (see *Floorplan*).
+One layout is built with clk_core at 10 ns and signed off at both periods. The outline, macro places, pins, pin order and supply grid are those of release 1.2, and sign-off's [frozen] table and make floorplan-release compare them with the routed DEF of release 1.2 built from the commit of its tag. Clock trees, gate clones and spare cells follow the plans of releases 1.0 and 1.2, with the capture roots above and one change: a gate's group of registers on a trunk leaf that spreads over more than 300 um from north to south gets a clone for each half. Without it the commit stage's gate on the west leaf clocked registers beside both the output FIFO and the south banks, its tree came out 0.37 ns after all others on the global routes, and the balance took the insertion delay to 2.76 ns. The hold repair on the detailed routes of the first layout of release 1.3 stays (stage 12_route_hold).
+
+The first synthesis takes 485,528 um2 of cells at MULT_COUNT 12, 54.9% of the free area against 53.0% in release 1.2. The pocket above the keep-out holds cells as on the first layout of release 1.3, and the detailed placer finds the free rows 89.1% used.
+
+Metal2 must reach the kit's density minimum of 35% over the block and 25% in every 800 um window. Fill reaches 33.57% and 24.2% in the window at (1525, 0), for the reasons given in the verification notes. Metal2 straps tied to the rails, planned into the grid before placement (1.6 um every 18.9 um between the TopMetal1 straps, 8.5% of the rows), were tried: the detailed placer refuses every site under a Metal2 supply shape, and with the rows 88.8% used 2,089 cells found no site, while the same database without the straps placed. Straps over the rows therefore take their own area out of rows that the design already fills, and the grid stays that of release 1.2. The density stays open, and the GDS must not go to the chip below it: a larger outline, or fewer cells in the rows, is what would settle it.
 
 Fill
 ====

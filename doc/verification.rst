@@ -30,12 +30,14 @@ runs the sign-off command on the result, and then runs the own checks in one cal
 - the four-state reset check of the RTL and the final netlist
 - insertion delay and skew, recovery and removal, clock pulse width and utilization
 - the proofs of the surviving mutants, and the unit benches on the RTL
-- the empty change list against the routed DEF, and the release 1.2 GDS and netlist built with
+- the empty change list against the routed DEF, and the release 1.3 GDS and netlist built with
   the empty list against their record
-- the base layers of the final GDS against release 1.2, and the final netlist against rtl/
+- the base layers of the final GDS against release 1.3, and the final netlist against rtl/
 - the saturation run on the final netlist
 - fill density and the fill rules
-- the macro places, die area and supply grid against release 1.1
+- the macro places, die area and supply grid against release 1.2
+- every testbench run at 85 MHz against the RTL of release 1.2, cycle by cycle
+- every bank SRAM output straight into its capture register in the final netlist
 
 The release run, ``signoff run signoff/gowanda_rfc.toml --release``, is made on the same layout
 with an empty pending list and measures every figure of ``runs/signoff.csv`` again.
@@ -56,13 +58,17 @@ Target                      Content
 ``make mutant-proofs``      proofs that the surviving mutants equal the design (SBY)
 ``make unit``               unit benches of the engine, sequencer, FIFOs, resets, registers and
                             banks, and the smoke bench of the block from all ones
-``make eco-checks``         the ECO stage's checks: release 1.2 rebuilt with the empty list to
-                            its record, base layers against 1.2, refused names, the spare flop
+``make eco-checks``         the ECO stage's checks: release 1.3 rebuilt with the empty list to
+                            its record, base layers against 1.3, refused names, the spare flop
                             reset rule, the final netlist equivalent to rtl/
 ``make eco-slack``          slack of every endpoint that a changed net reaches, at both corners,
                             for a change list (outside ``make signoff`` while the list is empty)
 ``make floorplan-release``  macro places, die area and supply grid against the routed DEF of
-                            release 1.1, built from its tag by ``release-1.1-def``
+                            release 1.2, built from its commit by ``release-1.2-def``
+``make cycle-compare``      every testbench run at 85 MHz on the RTL of release 1.2 and on rtl/,
+                            tone_out, APB reads and irq compared cycle by cycle
+``make bank-read-nets``     each bank SRAM output drives its capture register alone in the final
+                            netlist
 ``make bench-saturation``   the saturation run on the RTL; also ``-netlist`` on the final
                             netlist, and ``-bad``, which must fail on the RTL whose counters wrap
 ``make bench-rate``         the update rate at MULT_COUNT 8 and 12; ``bench-window-mutant-bad``
@@ -81,38 +87,15 @@ Open points
 
 The following are known and stay open or are only partly checked.
 
-Locked testbench at depth 17. The testbench is locked and fixes two outcomes for the engine depth
-of releases 1.0 to 1.2. Its window test expects a window access that reaches the sequencer 20
-core cycles or more after the release of issue hold to come after two updates of its line and
-tone, and its conflicts test expects every two-line stream to drain at one word every two core
-cycles. Release 1.3's two-cycle bank read makes the depth 17 and forbids a read of a bank in the
-cycle after a read of that bank, so 2 of the 72 window accesses land after one update, as the
-window priority of the specification gives, and a stream of lines in runs of three drains at 37.2
-per us at 85 MHz, above the fastest input of 35.3. At 100 MHz the bench's workload run (drain
-counts) and symbols run (overflow wait) are set for 85 MHz too. These runs fail on the RTL and on
-both netlists, and coverage and the mutant check, which need every run to pass, measure nothing
-for release 1.3; ``signoff/pending`` lists each with its cause. The sequencer, engine and state
-bank unit benches check the new rules, and the stress runs check every output word at both
-grades.
+Release 1.2 function at both grades. The RTL of release 1.3 is retimed inside the engine's stages and keeps every register at the boundaries of the engine, the sequencer and the banks in the cycle of release 1.2. ``make cycle-compare`` runs every testbench run at 85 MHz on the RTL of release 1.2 (commit 7edf9a3) and on ``rtl/``, with a trace of tone_out at every clk_fft edge and of every APB transfer and irq at every clk_apb edge, and requires equal traces; ``make cycle-compare-bad`` runs it against the depth-17 RTL of the first layout of release 1.3 (commit ac28669) and must find a difference. Equal traces show the same outcomes in these runs only, and the bench reacts to the design, so a difference shows only its first line. The testbench's counts that held only at 85 MHz follow the period since this release (the saturated drain's stop and backlog, and the symbols run's overflow stream), and every run passes at both grades.
 
-Schedule model. The input's repeat bound of release 1.3 (9 words at 85 MHz, 8 at 100 MHz) and the
-rates of *Speed grade* come from ``model/issue_schedule.py``, a model of issue slots, bank reads,
-commit writes and the interlock written from the plan; the sequencer unit bench checks the RTL's
-choices against its own exact model, and the two agree on the rates that both give.
+Update rate at 100 MHz. The workload run counts the drain's words at tone_out, which carries one word per clk_fft cycle at most, 70.656 M words/s, so at 10 ns it measures 70.656 per us against the grade's goal of 75.0, whatever the layout. The engine makes 0.75 updates per core cycle at MULT_COUNT 12 as in release 1.2, 75.0 M/s at 10 ns, but no run measures it at the commit. The goal stays listed in ``signoff/pending``.
 
 Engine placement. The engine's stages do not follow their data flow along the channel: each
-stage's registers spread over 1.4 to 2.1 mm, and the longest net between two stage registers is
-2,223 um on the layout of release 1.3 (listed in ``signoff/pending`` with three attempts).
+stage's registers spread over 1.5 to 2.0 mm, and the longest net between two stage registers is
+2,112 um on the layout of release 1.3 (listed in ``signoff/pending`` with three attempts).
 
-Clock skew. The clk_core skew is set by the SRAM clock pins, which the tree takes early for
-their input hold (0.25 ns in release 1.2), against the latest engine registers. On the released
-layout it is 0.420 ns on the flow's own parasitics and 0.507 ns on sign-off's (run 0018), within
-the 0.6 ns limit but 7 ps over the 0.500 ns that release 1.2 aimed at, which is listed open in
-``signoff/pending``; the insertion delays are 2.570, 2.404 and 2.205 ns. The clock trees of
-release 1.2 proved sensitive to small changes of the layout: between layouts of the work that led
-to it the clk_core skew on the flow's parasitics ranged from 0.338 to 0.538 ns, and an earlier
-layout of the same settings read 0.602 ns and 2.828 ns on sign-off's (run 0017), so a change to
-the layout must read ``make clock-tree`` on sign-off's parasitics again.
+Clock skew. The clk_core skew is set by the bank SRAM clock pins, which the tree takes early, against the latest registers. Release 1.2 led them by 0.25 ns for their input hold and read 0.507 ns on sign-off's parasitics (run 0018), 7 ps over the 0.500 ns that it aimed at. Release 1.3 leads them by 0.35 ns and lags their capture registers by 0.1 ns for the one-cycle read at 10 ns, and reads 0.523 ns with an insertion delay of 2.379 ns on sign-off's parasitics (run 0023), within the limits of 0.6 and 2.7 ns and over release 1.2's aim of 0.500 ns, which the lead of the faster grade spends. The clock trees proved sensitive to small changes of the layout: release 1.2's ranged from 0.338 to 0.602 ns between layouts, and the first layout of this pass read 2.755 ns of insertion on the global routes before a gate's spread group got a second clone, so a change to the layout must read ``make clock-tree`` on sign-off's parasitics again.
 
 Hold margin. Release 1.2 reaches +0.050019 ns of hold at the fast corner (run 0018), just at the
 +0.050 ns that it aimed at. The hold repair on the global routes runs at 0.085 ns: a larger margin
@@ -137,8 +120,7 @@ since run 0018 the sign-off command sets them aside by its rule for scan-mode ch
 clears fft_stop_ack in STOP_RUN, where it is always low already, because the controller raises it
 only on entering STOP_CLOSED and clears it on leaving. The sign-off command proves it equivalent
 (run 0018), and ``make mutant-proofs`` proves it equal to the design in the clock and reset
-control miter, which holds that relation as part of its state. In run 0018 the mutant check
-caught 29 of 30 drawn mutants (96.7%) and 18 of 20 control mutants (90%).
+control miter, which holds that relation as part of its state. In run 0018 the mutant check caught 29 of 30 drawn mutants (96.7%) and 18 of 20 control mutants (90%), and in run 0023, on the retimed RTL of release 1.3, the same shares with the same three survivors; it set aside three more by its rule for RAM pins and scan mode (16, 101 and 106).
 
 Window order. The window test's strict order checks rest on the crossing delays of the issue
 hold and the window request as the plan gives them. The issue register entry (table entry 0) is
@@ -152,17 +134,7 @@ engine compare points undecided at its 2,400 s budget. Up to run 0017 the rtl ch
 read the engine at all, whose stage arrays, each element written on its own gated clock, its RTL
 reader took for memories with many write clocks; the arrays are packed since.
 
-Metal2 density. Metal2 meets its density minimum of 35% by half a point (35.47%, run 0018) in
-release 1.2, under the 35.5% that the release aimed at, and misses it in release 1.3 (33.64%,
-run 0022, one 800 um window at 24.7%); both are listed open in ``signoff/pending``. The SRAMs hold
-68% of the die at 39.4% of their own Metal2 and take no fill on it, the fill keeps only the kit's
-filler spacing to drawn Metal2, and narrower filler, which would reach the channels of three free
-tracks, breaks the kit's minimum filler width of 1.0 um. In release 1.3 the pocket above the
-keep-out holds cells, and the 0.81 mm2 under standard cells reach 15.1%: routing adjustments gained
-at most 0.1 point, and Metal2 bars at the drawing rules tied to the rails would add 0.37 point at
-most (run 0022). Sign-off's
-density deck is left off, and the integration notes give the reason under *Densities*, together
-with the coupling of fill that sign-off's extraction leaves out.
+Metal2 density. Metal2 meets its density minimum of 35% by half a point (35.47%, run 0018) in release 1.2, under the 35.5% that the release aimed at, and misses it in release 1.3 (33.57% and one 800 um window at (1525, 0) at 24.2% on the layout of run 0023; 33.64% in run 0022); both are listed open in ``signoff/pending``. The SRAMs hold 68% of the die at 39.4% of their own Metal2 and take no fill on it, the fill keeps only the kit's filler spacing to drawn Metal2, and narrower filler breaks the kit's minimum filler width of 1.0 um. Since release 1.3 the pocket above the keep-out holds cells, and the rows under standard cells reach about 15%: routing adjustments gained at most 0.1 point and Metal2 bars at the drawing rules tied to the rails 0.37 point at most (run 0022). Metal2 straps in the supply grid (run 0023) cannot be placed over: the detailed placer takes no site under a Metal2 supply shape, and with the rows 88.8% used 2,089 cells found no site. On the frozen outline the density needs fewer cells in the rows or a larger outline, and the GDS must not go to the chip until it is settled. Sign-off's density deck is left off, and the integration notes give the reason under *Densities*, together with the coupling of fill that sign-off's extraction leaves out.
 
 Equivalence. Sign-off's equivalence check compares the final netlist with a fresh synthesis of
 ``rtl/`` again in release 1.2, and decided every point (run 0018). Release 1.1 compared it with a

@@ -52,4 +52,7 @@ Run                                   State                 Stage reached  WNS (
 `0022 <0022-release-1.3-hold.rst>`_   clean clone of        OPEN           +2.616     0          +0.075     none (GRT edges over the     0     673,950
                                       ac28669, 85 MHz                                                       adjusted capacity only)
 `0022 <0022-release-1.3-hold.rst>`_   the same, 100 MHz     OPEN           +0.852     0          +0.075     none                         0     673,950
+`0023 <0023-release-1.3-second.rst>`_ clean clone of        PASS           +1.878     0          +0.077     none (GRT edges over the     0     656,200
+                                      9523e43, 85 MHz                                                       adjusted capacity only)
+`0023 <0023-release-1.3-second.rst>`_ the same, 100 MHz     OPEN           +0.114     0          +0.077     none                         0     656,200
 ===================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
