@@ -329,13 +329,14 @@ module rfc_regs #(
   end
 
   // configuration crossing
-  // A reset leaves config_dirty set, so the reset values cross after an APB reset.
+  // A reset leaves config_dirty set, so the reset values cross once the APB reset has ended. No set
+  // is loaded during that reset, since config_dirty cannot clear then and the values would cross twice.
   logic config_dirty;
   logic cfg_idle;
   logic cfg_load;
 
   assign cfg_idle = !cfg_req && !cfg_ack_sync;
-  assign cfg_load = cfg_idle && (config_dirty || cfg_need_sync);
+  assign cfg_load = bus_on && cfg_idle && (config_dirty || cfg_need_sync);
 
   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
     if (!apb_rst_n) begin

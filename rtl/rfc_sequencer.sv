@@ -342,7 +342,9 @@ module rfc_sequencer
   assign hold_tones = issue_hold_sync && !stop_pending_core;
   assign clear_blocks = clear_req_sync;
   assign clear_issue = issue_slot && clear_running && !cfg_wait;
-  assign window_issue = issue_slot && win_go && !win_taken && !clear_blocks && !clear_running && !clear_draining && !cfg_wait && !window_conflict && !window_bank_busy;
+  // A window access waits for settled, because until then the synchronized clear and set requests
+  // read low after a reset even where the register bank still holds them high.
+  assign window_issue = issue_slot && settled && win_go && !win_taken && !clear_blocks && !clear_running && !clear_draining && !cfg_wait && !window_conflict && !window_bank_busy;
   assign tone_issue = issue_slot && head_valid && cfg_valid && out_room_core && !hold_tones && !(win_go && !win_taken) && !clear_blocks && !clear_running && !clear_draining && !cfg_wait && !head_conflict && !head_bank_busy;
 
   // issue register
