@@ -39,10 +39,15 @@ def extract(args):
         target.parent.mkdir(parents=True, exist_ok=True)
         target.write_bytes(git_show(args.commit, source))
         files.append(str(target))
+    if args.patch:
+        result = subprocess.run(["patch", "-s", "-p1", "-d", str(out), "-i", str(Path(args.patch).resolve())],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise Unjudged(f"{args.patch} does not apply to {args.commit}: {result.stdout}{result.stderr}".strip())
     design = json.loads(Path(args.design).read_text())
     design["files"] = files
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"{out}: {len(files)} RTL files of {args.commit}")
+    print(f"{out}: {len(files)} RTL files of {args.commit}" + (f" with {args.patch}" if args.patch else ""))
 
 
 def run_name(plusargs):
@@ -121,6 +126,7 @@ def main():
     extracted.add_argument("--commit", required=True)
     extracted.add_argument("--out", required=True)
     extracted.add_argument("--design", default="design.json", help="description whose bench is kept")
+    extracted.add_argument("--patch", help="change applied to the commit's RTL (patch -p1)")
     extracted.set_defaults(run=extract)
 
     listed = commands.add_parser("runs", help="name and plusargs of every bench run, one a line")

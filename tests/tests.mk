@@ -372,9 +372,13 @@ unit-bad: unit-engine-gating-bad unit-sram-bad-256x32 unit-sram-bad-512x32
 	$(call expect_failure,$(call run_unit,$(UNIT_DIR)/top-smoke-ones-bad,tests/unit/top_smoke_tb.sv,top_smoke_tb,$(SIMULATION_ONES_START) +seed=$(UNIT_SEED),TOP SMOKE PASS,--replace rtl/rfc_regs.sv=$(UNIT_DIR)/top-smoke-ones-bad/rfc_regs.sv))
 
 # the ports cycle by cycle at 85 MHz against the RTL of release 1.2, which retiming inside the
-# pipeline stages must keep: every bench run on both RTLs, traced at the port clocks' edges
+# pipeline stages must keep: every bench run on both RTLs, traced at the port clocks' edges. The
+# reference carries the two reset mends of release 1.3 (a window access waits for the sequencer's
+# synchronizers to settle, and no configuration set is loaded during an APB reset), which change
+# the cycles after a reset.
 CYCLE_COMPARE_DIR := build/cycle_compare
 CYCLE_COMPARE_BASE := 7edf9a3
+CYCLE_COMPARE_BASE_PATCH := tests/cases/cycle_compare/release-1.2-reset-mends.patch
 # commit whose RTL takes the place of rtl/, which is compared by default
 CYCLE_COMPARE_NEW ?=
 CYCLE_COMPARE_BAD := ac28669
@@ -383,9 +387,9 @@ CYCLE_COMPARE_TOPS := gowanda_rfc_tb cycle_trace
 
 .PHONY: cycle-compare cycle-compare-bad
 
-# folder, commit or nothing for rtl/
+# folder, commit or nothing for rtl/, patch of the commit's RTL or nothing
 cycle_compare_files = rm -rf $(1) && mkdir -p $(1) && \
-	$(if $(2),$(PYTHON) scripts/cycle_compare.py extract --commit $(2) --out $(1)/commit &&) \
+	$(if $(2),$(PYTHON) scripts/cycle_compare.py extract --commit $(2) $(if $(3),--patch $(3)) --out $(1)/commit &&) \
 	$(PYTHON) scripts/simulation_inputs.py files --out $(1) --design $(if $(2),$(1)/commit/design.json,design.json) \
 		--bench --source tests/cycle_trace.sv
 
@@ -406,9 +410,9 @@ cycle_compare = $(PYTHON) scripts/cycle_compare.py runs --design design.json > $
 	exit $$status
 
 cycle-compare:
-	$(call cycle_compare_files,$(CYCLE_COMPARE_DIR)/base,$(CYCLE_COMPARE_BASE))
+	$(call cycle_compare_files,$(CYCLE_COMPARE_DIR)/mended,$(CYCLE_COMPARE_BASE),$(CYCLE_COMPARE_BASE_PATCH))
 	$(call cycle_compare_files,$(CYCLE_COMPARE_DIR)/new,$(CYCLE_COMPARE_NEW))
-	$(call cycle_compare,$(CYCLE_COMPARE_DIR)/base,$(CYCLE_COMPARE_DIR)/new)
+	$(call cycle_compare,$(CYCLE_COMPARE_DIR)/mended,$(CYCLE_COMPARE_DIR)/new)
 
 # the RTL of release 1.3, whose engine is two stages deeper, so a window command can end a clk_apb
 # cycle later and a word from the engine leaves later
