@@ -79,7 +79,7 @@ joined to VDD inside the block and their VSS! pins to VSS.
 =========== ============== ============== ===================================================
 Pin         Layer          Width          Centre lines (um from the die's west edge)
 =========== ============== ============== ===================================================
-VDD         TopMetal1      6.0 um         71.56 + 75.6 k, k = 0 to 30
+VDD         TopMetal1      6.0 um         71.56 + 75.6 k, k = 0 to 29
 VSS         TopMetal1      6.0 um         33.76 + 75.6 k, k = 0 to 30
 =========== ============== ============== ===================================================
 

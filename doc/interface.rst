@@ -253,7 +253,7 @@ Registers
      - RW
      - 0 force_bypass, 1 issue_hold, 8 clear
      - 0, 0, 1
-     - force_bypass closes the engine path. issue_hold stops tone issue. Writing 1 to clear starts a state clear. clear reads 1 from the request until the core's acknowledge of the finished clear has returned, and a write of 1 while it reads 1 has no effect. Writing 0 to clear has no effect.
+     - force_bypass closes the engine path. issue_hold stops tone issue. Writing 1 to clear starts a state clear. clear reads 1 from the request until the core's acknowledge of the finished clear has fallen again and crossed back, at most four clk_apb cycles after clear_done is set while clk_core runs, and a write of 1 while it reads 1 has no effect. Writing 0 to clear has no effect.
    * - 0x008
      - CONFIG
      - RW
@@ -271,7 +271,7 @@ Registers
      - W1C
      - 0 overflow, 1 clear_done, 2 window_error
      - 0
-     - overflow is set when a word finds the engine path open and the input FIFO full. clear_done is set when the clear request falls after a finished clear. window_error is set when a WINDOW_CMD transfer ends with apb_pslverr. A bit is cleared by writing 1, and an event in the same cycle wins over the clear.
+     - overflow is set when a word finds the engine path open and the input FIFO full. clear_done is set when the clear request falls after a finished clear. window_error is set when a WINDOW_CMD transfer ends with apb_pslverr. A bit is cleared by writing 1, and an event in the same cycle wins over the clear. An event that falls while the clk_apb domain is in reset is not recorded.
    * - 0x014
      - IRQ_ENABLE
      - RW
@@ -283,7 +283,7 @@ Registers
      - RO
      - 15:0
      - 0
-     - Words that took the bypass because the input FIFO was full. Saturates: counts up to 0xFFFF and then holds 0xFFFF until rst_por_n (release 1.0 wrapped to 0). The count is reset only by rst_por_n, and rst_core_n, rst_fft_n and rst_apb_n leave it as it is. Read through a synchronizer, so it may lag the count by four clk_apb cycles, and reads 0 for up to four clk_apb cycles after rst_apb_n ends, until the count has crossed again. IRQ_STATUS.overflow is set by every such word, whether the count has saturated or not.
+     - Words that took the bypass because the input FIFO was full. Saturates: counts up to 0xFFFF and then holds 0xFFFF until rst_por_n (release 1.0 wrapped to 0). The count is reset only by rst_por_n, and rst_core_n, rst_fft_n and rst_apb_n leave it as it is. Read through a synchronizer, so it may lag the count by four clk_apb cycles, and may read 0 for up to four clk_apb cycles after the clk_apb domain reset is released, until the count has crossed again. IRQ_STATUS.overflow is set by every such word, whether the count has saturated or not.
    * - 0x01C
      - BYPASS_COUNT
      - RO
@@ -313,7 +313,7 @@ Registers
      - WO
      - 0 write
      - 
-     - A write starts a state write (bit 0 = 1) or a state read (bit 0 = 0). The transfer ends when the access ends. A write with apb_pstrb[0] low starts nothing and completes at once without error.
+     - A write starts a state write (bit 0 = 1) or a state read (bit 0 = 0). The transfer ends when the access ends. With clk_core running and no state clear, configuration set or stop under way, a read ends within 6 clk_apb and 30 clk_core cycles of the start of its setup cycle, and a write within 6 clk_apb and 46 clk_core cycles. A write with apb_pstrb[0] low starts nothing and completes at once without error.
    * - 0x030
      - WINDOW_RDATA_LO
      - RO
@@ -354,7 +354,7 @@ Requests that meet
    * - Window access during a state clear
      - The access waits until the clear handshake has returned. An access that had already issued when the clear request arrived delays the start of the clear instead.
    * - APB reset while a window access is outstanding
-     - The transfer is abandoned by the reset. The access still ends in the core, its result is discarded without setting window_error, and a new window access waits until the handshake has returned.
+     - The transfer is abandoned by the reset. The access still ends in the core, its result is discarded without setting window_error, and a new window access waits until the handshake has returned. A WINDOW_CMD write that still waits for an earlier handshake is discarded.
    * - APB write to CONFIG while a set is crossing
      - The new values cross after the current handshake has returned, and take effect at the next symbol start after that.
    * - APB reset at a symbol start while a set is crossing

@@ -149,7 +149,7 @@ A word commits in cycle ENGINE_DEPTH of the engine, while the commit register ho
 
 The input FIFO has a write pointer on clk_fft, and a read pointer and a commit pointer on clk_core. A word for the FIFO passes from the input register to a write register, which writes the SRAM at the next edge. The write pointer and its Gray copy move at that same edge, so the pointer never runs ahead of the data. On the read side, words are fetched ahead into a three-entry head buffer whose first entry drives in_pop_data. A fetch is made while the words left in the buffer after this edge's pop, together with the reads in flight, number fewer than three. An SRAM read reaches in_pop_data one cycle after it is made, and the read side delivers one word in every core cycle, above the sequencer's peak issue rate. The read pointer moves with each fetch, and the commit pointer moves at each gclk_core edge at which commit_pop is high. While the clk_core domain is in reset, the read pointer is loaded from the commit pointer at every gclk_core edge, so the sequencer restarts at the oldest word that has not committed and no update is made twice.
 
-The output FIFO has a write pointer on clk_core, and a read pointer and a commit pointer on clk_fft. The read pointer moves when a word is fetched from the SRAM. A fetched word goes from the SRAM read data to the output stage in the cycle after the read, and into a skid register when a bypass word takes that cycle. A new fetch is made unless the skid register will be full and a read is in flight. One skid register is enough, because bypass words come at most every other cycle, so a FIFO word is never held back twice in a row. The commit pointer moves at each gclk_fft edge at which out_commit is high. out_commit is a register of the output stage that is set together with tone_out_valid when the word came from the FIFO, so both clear at the same edge and the pointer moves exactly once for every delivered FIFO word. While the clk_fft domain is in reset the read pointer is loaded from the commit pointer at every gclk_fft edge, so delivery restarts at the first word not delivered and no word is sent twice. The only words that a clk_fft reset discards are those in the input register, the input FIFO write register and the bypass register. None of them has made an update.
+The output FIFO has a write pointer on clk_core, and a read pointer and a commit pointer on clk_fft. The read pointer moves when a word is fetched from the SRAM. A fetched word goes from the SRAM read data to the output stage in the cycle after the read, and into a skid register when a bypass word takes that cycle. A new fetch is made unless the skid register will be full and a read is in flight. One skid register is enough, because bypass words come at most every other cycle, so a FIFO word is never held back twice in a row. The commit pointer moves at each gclk_fft edge at which out_commit is high. out_commit is a register of the output stage that is set together with tone_out_valid when the word came from the FIFO, so both clear at the same edge and the pointer moves exactly once for every delivered FIFO word. While the clk_fft domain is in reset the read pointer is loaded from the commit pointer at every gclk_fft edge, so delivery restarts at the first word not delivered and no word is sent twice. The only words that a clk_fft reset discards are those in the input register, the input FIFO write register, the bypass register, and a bypass word in the output register. None of them has made an update.
 
 Pointers cross as Gray codes through two-stage synchronizers. The read side of a FIFO has a word to fetch when the synchronized write pointer differs from the read pointer. The input FIFO is full on its write side when the write pointer is 512 ahead of the synchronized commit pointer. The word in the write register is not counted, because words arrive at most every other clk_fft cycle and the write register is therefore empty whenever the next word is placed. The output FIFO never fills, because the sequencer keeps room in it (see Output FIFO room). The stop controllers use four empty flags, each of which compares retained registers only, so every flag is valid during a domain reset.
 
@@ -185,7 +185,7 @@ core_accepting is a register on the ungated clk_core, reset to 0 by rst_por_n. T
 
 The quiet report is a register on the ungated clk_fft, reset to 0 by rst_por_n. It is high after two consecutive clk_fft edges at which the synchronized core_accepting is low, path_open is low and the input FIFO write register is empty. The last write pointer update is then at least two clk_fft cycles older than the report, which leaves margin for the delay of the pointer's crossing paths.
 
-The input stage decides for each word while the word is in its input register. The word goes into the input FIFO when path_open is high and the FIFO is not full. Otherwise it takes the bypass register. path_open does not depend on the FIFO being full. A word that found the path open but the FIFO full increments the overflow counter and toggles the overflow toggle, which raises the overflow interrupt. Every word that takes the bypass increments the bypass counter. Both counters are binary, with a Gray copy loaded at the same edge. From release 1.1 both saturate at 0xFFFF, while the toggle follows every overflow. The register bank's synchronized copies of the counters are reset by rst_apb_n, so a read in the first four clk_apb cycles after that reset returns 0. No word is dropped, except those that arrive while the clk_fft domain is in reset.
+The input stage decides for each word while the word is in its input register. The word goes into the input FIFO when path_open is high and the FIFO is not full. Otherwise it takes the bypass register. path_open does not depend on the FIFO being full. A word that found the path open but the FIFO full increments the overflow counter and toggles the overflow toggle, which raises the overflow interrupt. Every word that takes the bypass increments the bypass counter. Both counters are binary, with a Gray copy loaded at the same edge. From release 1.1 both saturate at 0xFFFF, while the toggle follows every overflow. The register bank's synchronized copies of the counters are reset by rst_apb_n, so a read just after that reset can return 0 (see OVERFLOW_COUNT in the interface). No word is dropped, except those that arrive while the clk_fft domain is in reset.
 
 A bypass word leaves with corrected value d, estimate 0, its tone, line and symbol_start copied and corrected flag 0. Engine-path words leave with corrected flag 1, including words whose tone is disabled or out of range.
 
@@ -240,18 +240,18 @@ The issue-hold bit of CTRL stops tone words from issuing. It does not stop windo
 Configuration set
 -----------------
 
-tones_per_symbol, lambda_shift and smooth_shift form the configuration set. The register bank copies them from CONFIG into holding registers and raises cfg_req only when its handshake is idle, with cfg_req low and the synchronized cfg_ack low. It does so when CONFIG has been written since the last copy, or when the core reports through cfg_need that it holds no valid set. The holding registers stay stable until the acknowledge returns, and cfg_req falls when the register bank sees cfg_ack.
+tones_per_symbol, lambda_shift and smooth_shift form the configuration set. The register bank copies them from CONFIG into holding registers and raises cfg_req only when its handshake is idle, with cfg_req low and the synchronized cfg_ack low. It does so when CONFIG has been written since the last copy, or when the core reports through cfg_need that it holds no valid set, and never while the clk_apb domain is in reset or in the first cycle after it. The holding registers stay stable until the acknowledge returns, and cfg_req falls when the register bank sees cfg_ack.
 
 A set is waiting in the core while the synchronized cfg_req is high and the core has not acknowledged it. A waiting set is due when a symbol-start word is at the head of the sequencer, or at once when the core holds no valid set or no tone word has issued since the last set was loaded, because no symbol is then under way. While a set is due nothing issues, neither tone words nor window accesses nor clear steps, and the set is loaded into the core once nothing is in flight. The symbol-start word then issues under the new set, so every operation in the engine sees one set. cfg_ack rises when the set is loaded and falls when the core sees cfg_req low. The core passes lambda24 = 2^24 - 2^(24-n), formed from lambda_shift as it takes the set, and smooth_shift to the engine as engine_lambda and engine_smooth_shift and keeps tones_per_symbol for the range check at issue.
 
-After a core reset the core holds no valid set and raises cfg_need. The register bank then sends the current CONFIG values, the core takes them at once, and no tone word issues until then. An APB reset restores the registers' reset values and marks them for sending, so they cross the same way. A request already sent finishes across an APB reset.
+After a core reset the core holds no valid set and raises cfg_need. The register bank then sends the current CONFIG values, the core takes them at once, and no tone word issues until then. An APB reset restores the registers' reset values and marks them for sending, so they cross once, after the reset has ended. A request already sent finishes across an APB reset.
 
 State window
 ------------
 
 An APB write to WINDOW_CMD starts one state read or state write. Once the previous window handshake has returned, the register bank copies the command, line, tone and write data into retained holding registers and raises win_req. The window responder in rfc_clkrst, on the ungated clk_core, answers every request. When it sees the synchronized request while idle, it answers at once with win_ack and win_err if the clk_core stop controller is not running, the synchronized core_stop_req is high, or the clk_core domain is in reset, and the bank is not touched. Otherwise it raises win_go, which passes the access to the sequencer.
 
-The sequencer gives a waiting window access priority over tone words. While it waits, no tone word issues, even one for another line and tone, so a stream of words for the window's line and tone cannot hold it off, and the wait is at most 18 core cycles after the state clear and the configuration set allow it. The access issues in a slot in which no state clear is requested or in progress, no configuration set is due and its line and tone match no in-flight entry. A read also waits while its bank read would meet a commit write (see *Bank conflicts*). A read is done when its word is in the capture register, in cycle 2 after its issue. At the end of that cycle the sequencer registers the capture register of the read's line together with win_done, and drives both from those registers, because at MULT_COUNT 12 a tone word can read the same bank in the next slot and replace the capture register's word one cycle later. A write passes through the engine and writes the window write data at its commit, and win_done pulses in the cycle after the commit. On win_done the responder drops win_go and raises win_ack without error, and for a read it loads its read-data register, which changes at no other time.
+The sequencer gives a waiting window access priority over tone words. While it waits, no tone word issues, even one for another line and tone, so a stream of words for the window's line and tone cannot hold it off, and the wait is at most 18 core cycles after the state clear and the configuration set allow it. The access issues in a slot in which no state clear is requested or in progress, no configuration set is due and its line and tone match no in-flight entry, and not before the third gclk_core cycle after a core reset, when the synchronized clear and set requests have settled. A read also waits while its bank read would meet a commit write (see *Bank conflicts*). A read is done when its word is in the capture register, in cycle 2 after its issue. At the end of that cycle the sequencer registers the capture register of the read's line together with win_done, and drives both from those registers, because at MULT_COUNT 12 a tone word can read the same bank in the next slot and replace the capture register's word one cycle later. A write passes through the engine and writes the window write data at its commit, and win_done pulses in the cycle after the commit. On win_done the responder drops win_go and raises win_ack without error, and for a read it loads its read-data register, which changes at no other time.
 
 If the clk_core domain is reset while win_go is high, the responder drops win_go and answers with win_ack and win_err, and a write may or may not have been made, never partly. The responder clears win_ack and win_err when it sees win_req fall. The stop controller does not close the clk_core gate while win_go is high.
 
@@ -265,7 +265,7 @@ Tone words and window accesses are blocked from the time the sequencer sees the 
 Clock stop
 ==========
 
-Each stop controller has three states, running, draining and stopped, on the ungated clock of its domain. It moves from running to draining when it sees its synchronized stop request, from draining back to running without an acknowledge if the request falls, and from stopped to running when it sees the request low. On the way into stopped the gate enable goes low and the acknowledge goes high at the same edge, which is the last gated pulse. On the way out the gate enable goes high and the acknowledge falls at the same edge.
+Each stop controller has three states, running, draining and stopped, on the ungated clock of its domain. It moves from running to draining when it sees its synchronized stop request, from draining back to running without an acknowledge if the request falls, and from stopped to running when it sees the request low. On the way into stopped the gate enable goes low and the acknowledge goes high at the same edge, which is the last gated pulse. On the way out the gate enable goes high and the acknowledge falls at the same edge. A request that falls before its acknowledge can still be acknowledged, for one cycle of that clock with the gate closed. With nothing to drain, core_stop_ack rises within 8 clk_core and 4 clk_fft cycles of core_stop_req, and fft_stop_ack within 7 clk_fft cycles of fft_stop_req.
 
 clk_core
 --------
@@ -282,7 +282,7 @@ When the engine path is drained at two consecutive clk_core edges while draining
 clk_fft
 -------
 
-The power manager raises fft_stop_req only after the receive engine has stopped sending. The clk_fft side is drained when the input register, the bypass register and the input FIFO write register are empty, in_empty_fft and out_empty_fft are high, and tone_out_valid is low. When the clk_fft side is drained at three consecutive clk_fft edges while draining, the controller closes the root gate and raises fft_stop_ack. The input commit pointer and the output write pointer move at the same commit edge but reach clk_fft through separate synchronizers, and the third edge covers one cycle of sampling skew between them. When fft_stop_req falls the gate opens and fft_stop_ack falls.
+The power manager raises fft_stop_req only after the receive engine has stopped sending. The clk_fft side is drained when the input register, the bypass register and the input FIFO write register are empty, in_empty_fft and out_empty_fft are high, and tone_out_valid is low. When the clk_fft side is drained at three consecutive clk_fft edges while draining, the controller closes the root gate and raises fft_stop_ack. The input commit pointer and the output write pointer move at the same commit edge but reach clk_fft through separate synchronizers, and the third edge covers one cycle of sampling skew between them. When fft_stop_req falls the gate opens and fft_stop_ack falls. After lowering fft_stop_req, the receive engine sends again from the fourth clk_fft edge after the fall, once fft_stop_ack is low.
 
 Both stop controllers are retained. A domain reset during a stop leaves the gate closed and the acknowledge high, and the gate opens only when the request falls. A stop of one clock while the other is stopped finishes, because the engine-path state and both controllers run on ungated clocks and a stopped clk_fft has already delivered every word.
 
@@ -713,7 +713,7 @@ ENGINE_DEPTH stays 15 and the schedule of *Update arithmetic* is unchanged. Four
 - The sequencer forms lambda24 = 2^24 - 2^(24-n) at the configuration take, in the register that held n, and cycle 4 adds u24 to it.
 - The commit's choice of the state word (update, window write data or the cleared word) is decoded from the operation of cycle 13 into two registers of cycle 14.
 
-The operand registers, the one-hot tags, the cycle-12 term, the lambda register and the decoded choice are copies or precomputed values of registers that exist, and serve the timing alone. At MULT_COUNT 12, the built configuration, they add about 430 flip-flops. make cycle-compare runs every testbench run at 85 MHz on the RTL of release 1.2 and on the present RTL and requires the same tone_out words in the same clk_fft cycles, the same APB read data in the same clk_apb cycles and the same irq.
+The operand registers, the one-hot tags, the cycle-12 term, the lambda register and the decoded choice are copies or precomputed values of registers that exist, and serve the timing alone. At MULT_COUNT 12, the built configuration, they add about 430 flip-flops. make cycle-compare runs every testbench run at 85 MHz on the RTL of release 1.2, with the two reset mends of release 1.3 applied (see *Configuration set* and *State window*), and on the present RTL, and requires the same tone_out words in the same clk_fft cycles, the same APB read data in the same clk_apb cycles and the same irq.
 
 Constraints by grade
 --------------------

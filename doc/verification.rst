@@ -65,8 +65,9 @@ Target                      Content
                             for a change list (outside ``make signoff`` while the list is empty)
 ``make floorplan-release``  macro places, die area and supply grid against the routed DEF of
                             release 1.2, built from its commit by ``release-1.2-def``
-``make cycle-compare``      every testbench run at 85 MHz on the RTL of release 1.2 and on rtl/,
-                            tone_out, APB reads and irq compared cycle by cycle
+``make cycle-compare``      every testbench run at 85 MHz on the RTL of release 1.2 with the
+                            reset mends of release 1.3 and on rtl/, tone_out, APB reads and irq
+                            compared cycle by cycle
 ``make bank-read-nets``     each bank SRAM output drives its capture register alone in the final
                             netlist
 ``make bench-saturation``   the saturation run on the RTL; also ``-netlist`` on the final
@@ -87,7 +88,7 @@ Open points
 
 The following are known and stay open or are only partly checked.
 
-Release 1.2 function at both grades. The RTL of release 1.3 is retimed inside the engine's stages and keeps every register at the boundaries of the engine, the sequencer and the banks in the cycle of release 1.2. ``make cycle-compare`` runs every testbench run at 85 MHz on the RTL of release 1.2 (commit 7edf9a3) and on ``rtl/``, with a trace of tone_out at every clk_fft edge and of every APB transfer and irq at every clk_apb edge, and requires equal traces; ``make cycle-compare-bad`` runs it against the depth-17 RTL of the first layout of release 1.3 (commit ac28669) and must find a difference. Equal traces show the same outcomes in these runs only, and the bench reacts to the design, so a difference shows only its first line. The testbench's counts that held only at 85 MHz follow the period since this release (the saturated drain's stop and backlog, and the symbols run's overflow stream), and every run passes at both grades.
+Release 1.2 function at both grades. The RTL of release 1.3 is retimed inside the engine's stages and keeps every register at the boundaries of the engine, the sequencer and the banks in the cycle of release 1.2. ``make cycle-compare`` runs every testbench run at 85 MHz on the RTL of release 1.2 (commit 7edf9a3) with the two reset mends of release 1.3 applied (``tests/cases/cycle_compare/release-1.2-reset-mends.patch``), and on ``rtl/``, with a trace of tone_out at every clk_fft edge and of every APB transfer and irq at every clk_apb edge, and requires equal traces; ``make cycle-compare-bad`` runs it against the depth-17 RTL of the first layout of release 1.3 (commit ac28669) and must find a difference. Equal traces show the same outcomes in these runs only, and the bench reacts to the design, so a difference shows only its first line. The testbench's counts that held only at 85 MHz follow the period since this release (the saturated drain's stop and backlog, and the symbols run's overflow stream), and every run passes at both grades.
 
 Update rate at 100 MHz. The workload run counts the drain's words at tone_out, which carries one word per clk_fft cycle at most, 70.656 M words/s, so at 10 ns it measures 70.656 per us against the grade's goal of 75.0, whatever the layout. The engine makes 0.75 updates per core cycle at MULT_COUNT 12 as in release 1.2, 75.0 M/s at 10 ns, but no run measures it at the commit. The goal stays listed in ``signoff/pending``.
 
