@@ -60,6 +60,11 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# The routes can run longer than the global routes that the last slew and capacitance repair read:
+# a 670 um engine net ended at 309 fF of 300 in sign-off's extraction. Drivers that the extraction
+# puts near a limit are repaired here, and their nets are routed again with the hold repair's.
+repair_design -slew_margin $post_route_electrical_margin -cap_margin $post_route_electrical_margin
 repair_timing -hold -hold_margin $post_route_hold_margin
 detailed_placement
 check_placement -verbose

@@ -40,6 +40,8 @@ set setup_margin 0.3
 # aims at, and 0.02 ns for what the flow's timing and sign-off's may still differ by
 set post_route_hold_margin 0.07
 set post_route_hold_uncertainty 0.05
+# slew and capacitance on the same extraction, within 10% of each limit
+set post_route_electrical_margin 10
 # via resistances of the process specification (Contact & Via Resistances), which the technology
 # LEF leaves out: sign-off extracts with them
 set via_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
