@@ -8,7 +8,7 @@ REPORT_DIR := $(FLOW_DIR)/reports
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 ECO_CHANGES := eco/changes.json
 
-.PHONY: bank-read-nets bank-read-nets-bad timing-study cts global_route route route-hold final views views-check views-check-bad antenna-strict antenna-strict-bad signoff-timing signoff-route clock-tree clock-tree-bad \
+.PHONY: bank-read-nets bank-read-nets-bad timing-study clock-latency cts global_route route route-hold final views views-check views-check-bad antenna-strict antenna-strict-bad signoff-timing signoff-route clock-tree clock-tree-bad \
 	recovery-removal recovery-removal-bad eco-slack eco-slack-bad utilization utilization-bad pulse-width pulse-width-bad eco density density-bad \
 	fill-check fill-check-bad
 
@@ -184,10 +184,14 @@ signoff-route: $(FINAL_GDS)
 # the specification's targets that sign-off does not measure, on the flow's own extraction or,
 # with CHECK_PARASITICS=build/signoff_route/parasitics, on sign-off's for the same layout
 CHECK_SPEF := $(if $(CHECK_PARASITICS),CHECK_SPEF_SLOW=$(CHECK_PARASITICS)/slow_1p08V_125C.spef \
-	CHECK_SPEF_FAST=$(CHECK_PARASITICS)/fast_1p32V_m40C.spef)
+	CHECK_SPEF_TYP=$(CHECK_PARASITICS)/typ_1p20V_25C.spef CHECK_SPEF_FAST=$(CHECK_PARASITICS)/fast_1p32V_m40C.spef)
 
 clock-tree: $(FLOW_DIR)/14_eco.odb scripts/clock_tree.tcl scripts/load_layout.tcl
 	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/clock_tree.tcl,$(LOGS)/clock_tree.log)
+
+# mean latencies at three corners for the integration notes; sign-off's parasitics only
+clock-latency: $(FLOW_DIR)/14_eco.odb scripts/clock_latency.tcl
+	$(LAYOUT_ENV) $(CHECK_SPEF) $(call run_layout,scripts/clock_latency.tcl,$(LOGS)/clock_latency.log)
 
 # CHECK_CORE_PERIOD and CHECK_TAG time a check at one speed grade and name its report for it
 CHECK_GRADE = $(if $(CHECK_CORE_PERIOD),CORE_PERIOD=$(CHECK_CORE_PERIOD)) CHECK_TAG=$(CHECK_TAG)

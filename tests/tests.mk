@@ -126,7 +126,7 @@ signoff: final views $(RELEASE_BASE_DEF) $(GRADE_100_DESIGN)
 		signoff run $(SIGNOFF_CONFIG) -D grade=$$grade -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 			--out build/signoff/gowanda_rfc-$$grade || status=1; \
 	done; \
-	$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-85/parasitics scan-shift xcheck clock-tree utilization \
+	$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-85/parasitics scan-shift xcheck clock-tree clock-latency utilization \
 		mutant-proofs unit eco-unchanged eco-release eco-base-layers eco-equivalence bench-saturation-netlist \
 		density fill-check floorplan-release cycle-compare cycle-compare-bad bank-read-nets bank-read-nets-bad || status=1; \
 	$(foreach grade,$(SIGNOFF_GRADES),$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-$(grade)/parasitics \
