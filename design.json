@@ -81,8 +81,8 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stress +seed=2",
-      "+test=resets +seed=3",
-      "+test=crossing +seed=4",
+      "+test=resets,window_clear +seed=3,13",
+      "+test=crossing,config_reset +seed=4,14",
       "+test=edges +seed=5",
       "+test=symbols +seed=6",
       "+test=window +seed=7",

@@ -130,6 +130,8 @@ module gowanda_rfc_tb;
   int                traffic_tones[$];
   int                traffic_position;
   int                traffic_data;
+  bit                alternative_on;
+  config_t           alternative_settings;
   longint            traffic_sent;
   longint            traffic_limit;
   logic [63:0]       direct_words[$];
@@ -282,6 +284,11 @@ module gowanda_rfc_tb;
     return value >>> shifts[$urandom_range(6)];
   endfunction
 
+  // common-mode value of 512 or more either way, so that a weight of the same size gives a nonzero estimate
+  function automatic int strong_sample();
+    return $urandom_range(1) ? $urandom_range(2047, 512) : -$urandom_range(2047, 512);
+  endfunction
+
   function automatic logic [63:0] next_traffic_word();
     int          line;
     int          tone;
@@ -302,6 +309,10 @@ module gowanda_rfc_tb;
     if (traffic_data == 1) begin
       cm_i = 0;
       cm_q = 0;
+    end
+    if (traffic_data == 2) begin
+      cm_i = strong_sample();
+      cm_q = strong_sample();
     end
     return tone_word(sample12(), sample12(), cm_i, cm_q, tone, line, start);
   endfunction
@@ -374,6 +385,9 @@ module gowanda_rfc_tb;
       board.add(tone_in_data, $realtime, settings, fft_drop_window || rst_por_n !== 1'b1,
                 bypass_expected || (core_stop_req === 1'b1 && core_stop_ack === 1'b1),
                 engine_expected, latency_timed);
+      if (alternative_on) begin
+        board.allow_alternative(alternative_settings);
+      end
     end
   end
 
@@ -3400,8 +3414,308 @@ module gowanda_rfc_tb;
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
   endtask
 
+  // Window accesses during a state clear, each met by a core reset at its minimum length. The reset falls from six
+  // clk_core periods before the edge at which the WINDOW_CMD write takes effect to 10 ns after it, swept for reads
+  // and for writes, so that the request reaches the core before, during and just after the core's reset.
+  localparam int WINDOW_CLEAR_ATTEMPTS = 32;
+
+  task automatic test_window_clear();
+    logic [63:0] prior;
+    logic [63:0] value;
+    logic [63:0] rdata;
+    logic [63:0] last_read;
+    logic [31:0] data;
+    logic        error;
+    logic        done;
+    bit          write;
+    int          line;
+    int          tone;
+    real         lead;
+    realtime     fall;
+    realtime     finish;
+    int          outcomes[2][2];
+    string       kind;
+    string       note;
+
+    bring_up(200.0, "window_clear");
+    outcomes = '{'{0, 0}, '{0, 0}};
+    for (int i = 0; i < WINDOW_CLEAR_ATTEMPTS; i++) begin
+      write = i % 2;
+      kind = "read";
+      if (write) begin
+        kind = "write";
+      end
+      line = $urandom_range(3);
+      tone = $urandom_range(2047);
+      prior = random_state();
+      do begin
+        value = random_state();
+      end while (value === prior);
+      window_write(line, tone, prior);
+
+      // clear, then the access partway through it
+      reg_write(REG_IRQ_STATUS, 32'h6);
+      ctrl_value[CTRL_CLEAR] = 1'b1;
+      reg_write(REG_CTRL, ctrl_value);
+      ctrl_value[CTRL_CLEAR] = 1'b0;
+      wait_ns(random_real(2000.0, 10000.0));
+      reg_write(REG_WINDOW_ADDR, {14'h0, 2'(line), 5'h0, 11'(tone)});
+      reg_write(REG_WINDOW_WDATA_LO, value[31:0]);
+      reg_write(REG_WINDOW_WDATA_HI, value[63:32]);
+      if (!write) begin
+        reg_read(REG_WINDOW_RDATA_LO, last_read[31:0]);
+        reg_read(REG_WINDOW_RDATA_HI, last_read[63:32]);
+      end
+
+      // the WINDOW_CMD write takes effect at the fifth clk_apb edge from here
+      lead = 6.0 * core_period - (6.0 * core_period + 10.0) * (real'(i / 2) + random_real(0.0, 1.0)) /
+             real'(WINDOW_CLEAR_ATTEMPTS / 2);
+      fork
+        begin
+          apb_cycles(3);
+          #1;
+          apb_access(1'b1, REG_WINDOW_CMD, {31'h0, write}, 4'hF, data, error, done);
+          finish = $realtime;
+        end
+        begin
+          @(posedge clk_apb);
+          #(4.0 * apb_period - lead);
+          fall = $realtime;
+          pulse_reset(CORE, minimum_reset(CORE));
+        end
+      join
+      lead = command_write_edge - fall;
+
+      // An access that ends without error has waited for the clear handshake, which sets clear_done as the request
+      // falls, before the sequencer may issue it.
+      if (!done) begin
+        fail($sformatf("attempt %0d: window %s during a clear, core reset %0.2f ns before its command, never ended",
+                       i, kind, lead));
+      end else begin
+        reg_read(REG_IRQ_STATUS, data);
+        if (!error && data[IRQ_CLEAR_DONE] !== 1'b1) begin
+          fail($sformatf("attempt %0d: window %s of line %0d tone %0d ended without error %0.0f ns after its command, before the state clear had finished (core reset %0.2f ns before the command)",
+                         i, kind, line, tone, finish - command_write_edge, lead));
+        end
+        if (data[IRQ_WINDOW_ERROR] !== error) begin
+          fail($sformatf("IRQ_STATUS.window_error is %0d after a window %s that ended with error %0d",
+                         data[IRQ_WINDOW_ERROR], kind, error));
+        end
+        reg_write(REG_IRQ_STATUS, 32'h4);
+        if (!write) begin
+          reg_read(REG_WINDOW_RDATA_LO, rdata[31:0]);
+          reg_read(REG_WINDOW_RDATA_HI, rdata[63:32]);
+          if (error && rdata !== last_read) begin
+            fail($sformatf("window read that ended with apb_pslverr changed WINDOW_RDATA from %016h to %016h",
+                           last_read, rdata));
+          end else if (!error && rdata !== CLEARED_STATE) begin
+            note = "";
+            if (rdata === prior) begin
+              note = ", the word from before the clear";
+            end
+            fail($sformatf("attempt %0d: window read of line %0d tone %0d during a clear returned %016h%s, expected the cleared word (core reset %0.2f ns before the command)",
+                           i, line, tone, rdata, note, lead));
+          end
+        end
+        outcomes[write][error]++;
+      end
+
+      // a write that ended without error lands after the clear and stays
+      wait_clear_done($sformatf("clear after a window %s with a core reset", kind));
+      if (write && done && !error) begin
+        board.state[line][tone] = value;
+      end
+      window_check(line, tone, $sformatf("window %s during a clear, core reset %0.2f ns before the command, error %0d",
+                                         kind, lead, error));
+      send_word(tone_word(sample12(), sample12(), strong_sample(), strong_sample(), tone, line, 1'b0));
+      drain(5000.0, "word after a window access during a clear");
+    end
+    $display("window_clear: reads %0d without error, %0d with error; writes %0d without error, %0d with error",
+             outcomes[0][0], outcomes[0][1], outcomes[1][0], outcomes[1][1]);
+  endtask
+
+  // CONFIG written and taken, then an APB reset inside a symbol of flowing tone words, in every third case with a
+  // core reset 95 to 130 ns before it. The stream stops inside that symbol, and one symbol 5 us later must take the
+  // reset values and end their crossing.
+  localparam int CONFIG_RESET_ATTEMPTS = 24;
+
+  task automatic test_config_reset();
+    config_t     written;
+    config_t     reset_values;
+    logic [31:0] data;
+    bit          core_first;
+    int          into;
+    int          stop;
+    int          first_word;
+    int          tone;
+    int          chosen[int];
+    realtime     stopped;
+    int          full_written;
+    string       note;
+
+    bring_up(200.0, "config_reset");
+    reset_values = reset_config();
+
+    // 16 enabled tones over four lines, all in range with the reset values only when CONFIG gives fewer tones
+    traffic_lines.delete();
+    traffic_tones.delete();
+    for (int line = 0; line < 4; line++) begin
+      traffic_lines.push_back(line);
+    end
+    while (traffic_tones.size() < 4) begin
+      tone = $urandom_range(2047, 1024);
+      if (!chosen.exists(tone)) begin
+        chosen[tone] = 1;
+        traffic_tones.push_back(tone);
+      end
+    end
+    traffic_data = 2;
+    full_written = 0;
+
+    for (int i = 0; i < CONFIG_RESET_ATTEMPTS; i++) begin
+      core_first = i % 3 == 2;
+      note = "";
+      if (core_first) begin
+        note = ", core reset before it";
+      end
+
+      // weights far from zero, so that a word out of range under one set and in range under the other leaves
+      // differently
+      if (i == 0 || core_first) begin
+        if (i != 0) begin
+          foreach (traffic_tones[t]) begin
+            foreach (traffic_lines[l]) begin
+              window_check(traffic_lines[l], traffic_tones[t], "state before new weights");
+            end
+          end
+        end
+        foreach (traffic_tones[t]) begin
+          foreach (traffic_lines[l]) begin
+            window_write(traffic_lines[l], traffic_tones[t],
+                         state_word(1'b1, strong_sample() * 8, strong_sample() * 8, $urandom_range(4095),
+                                    $urandom_range(12), $urandom_range(16383)));
+          end
+        end
+      end
+
+      written.tones_per_symbol = !core_first && i % 4 == 0 ? 2048 : $urandom_range(1023, 1);
+      do begin
+        written.lambda_shift = $urandom_range(10, 1);
+      end while (written.lambda_shift == reset_values.lambda_shift);
+      do begin
+        written.smooth_shift = $urandom_range(7);
+      end while (written.smooth_shift == reset_values.smooth_shift);
+      set_config(written);
+      engine_expected = !core_first;
+      traffic_start(2, 2);
+      wait_status(STATUS_CONFIG_PENDING, 1'b0, 5000.0, "CONFIG taken at a symbol start");
+
+      // reset inside the next symbol but one, which the stream leaves unfinished
+      into = core_first ? $urandom_range(4, 1) : $urandom_range(7, 4);
+      stop = $urandom_range(15, into + (core_first ? 11 : 7));
+      first_word = (traffic_sent / 16 + 2) * 16;
+      traffic_limit = first_word + stop;
+      wait (traffic_sent == first_word + into);
+      if (core_first) begin
+        board.allow_alternative_all(reset_values);
+        alternative_settings = reset_values;
+        alternative_on = 1'b1;
+        fork
+          pulse_reset(CORE, minimum_reset(CORE));
+        join_none
+        wait_ns(random_real(95.0, 130.0));
+      end
+      pulse_reset(APB, random_real(4.0, 8.0) * apb_period);
+      wait (traffic_sent == traffic_limit);
+      traffic_pause();
+      stopped = $realtime;
+      alternative_on = 1'b0;
+
+      // the reset values wait in the core for the next symbol start
+      if (!core_first) begin
+        reg_read(REG_STATUS, data);
+        if (data[STATUS_CONFIG_PENDING] !== 1'b1) begin
+          fail($sformatf("attempt %0d: config_pending reads 0 after an APB reset %0d words into a symbol, before the next symbol start",
+                         i, into));
+        end
+      end
+      reg_expect(REG_CONFIG, config_register(reset_values), 32'h0F0F_0FFF, "CONFIG after an APB reset");
+      wait_ns(stopped + 5000.0 - $realtime);
+
+      // one symbol under the reset values
+      settings = reset_values;
+      traffic_position = 0;
+      traffic_start(2, 2);
+      traffic_limit = 16;
+      wait (traffic_sent == traffic_limit);
+      drain(5000.0, "symbol after an APB reset");
+      reg_read(REG_STATUS, data);
+      if (data[STATUS_CONFIG_PENDING] !== 1'b0) begin
+        fail($sformatf("attempt %0d: config_pending still reads 1 after the symbol that took the reset values (APB reset %0d words into a symbol cut at %0d words%s)",
+                       i, into, stop, note));
+      end
+      full_written += written.tones_per_symbol == 2048;
+    end
+    engine_expected = 1'b0;
+    traffic_data = 0;
+    foreach (traffic_tones[t]) begin
+      foreach (traffic_lines[l]) begin
+        window_check(traffic_lines[l], traffic_tones[t], "state after APB resets");
+      end
+    end
+    $display("config_reset: %0d APB resets, %0d with a core reset before them, %0d with 2048 tones written",
+             CONFIG_RESET_ATTEMPTS, CONFIG_RESET_ATTEMPTS / 3, full_written);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "stress": test_stress();
+      "resets": test_resets();
+      "crossing": test_crossing();
+      "edges": test_edges();
+      "symbols": test_symbols();
+      "interlock": test_interlock();
+      "conflicts": test_conflicts();
+      "window": test_window();
+      "stops": test_stops();
+      "registers": test_registers();
+      "saturation": test_saturation();
+      "window_clear": test_window_clear();
+      "config_reset": test_config_reset();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
+  function automatic real test_watchdog(string name);
+    case (name)
+      "stress": return 1500000.0;
+      "saturation": return 2600000.0;
+      "window_clear": return 2500000.0;
+      default: return 1000000.0;
+    endcase
+  endfunction
+
+  // comma-separated names or seeds
+  function automatic void split_list(string text, ref string items[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   // main
+  // +test and +seed may list several tests and their seeds, which then run one after another in one run, each from
+  // its own power-on reset.
   initial begin
+    string tests[$];
+    string seeds[$];
+    string text;
+
     $timeformat(-9, 3, " ns", 12);
     errors = 0;
     max_errors = 1;
@@ -3433,6 +3747,7 @@ module gowanda_rfc_tb;
     traffic_data = 0;
     traffic_sent = 0;
     traffic_limit = -1;
+    alternative_on = 1'b0;
     force_word = 1'b0;
     direct_words.delete();
     traffic_lines.delete();
@@ -3448,12 +3763,16 @@ module gowanda_rfc_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", text)) begin
+      text = "workload";
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    split_list(text, tests);
+    if (!$value$plusargs("seed=%s", text)) begin
+      text = "1";
     end
+    split_list(text, seeds);
+    test_name = tests[0];
+    seed = seeds[0].atoi();
     void'($value$plusargs("max_errors=%d", max_errors));
     core_period = 11.764;
     void'($value$plusargs("period_ns=%f", core_period));
@@ -3464,11 +3783,13 @@ module gowanda_rfc_tb;
     fft_phase = random_real(0.0, fft_period);
     apb_phase = random_real(0.0, apb_period);
 
-    case (test_name)
-      "stress": watchdog_ns = 1500000.0;
-      "saturation": watchdog_ns = 2600000.0;
-      default: watchdog_ns = 1000000.0;
-    endcase
+    watchdog_ns = 0.0;
+    foreach (tests[i]) begin
+      watchdog_ns += test_watchdog(tests[i]);
+    end
+    if (seeds.size() != tests.size()) begin
+      fail($sformatf("%0d tests and %0d seeds", tests.size(), seeds.size()));
+    end
 
     begin
       string path;
@@ -3487,33 +3808,35 @@ module gowanda_rfc_tb;
              fft_period, apb_period);
     clocks_ready = 1'b1;
 
-    case (test_name)
-      "workload": test_workload();
-      "stress": test_stress();
-      "resets": test_resets();
-      "crossing": test_crossing();
-      "edges": test_edges();
-      "symbols": test_symbols();
-      "interlock": test_interlock();
-      "conflicts": test_conflicts();
-      "window": test_window();
-      "stops": test_stops();
-      "registers": test_registers();
-      "saturation": test_saturation();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        test_name = tests[i];
+        seed = seeds[i].atoi();
+        void'($urandom(seed));
+        board = new();
+        board.bypass_min_age = 1.5 * fft_period;
+        engine_expected = 1'b0;
+        bypass_expected = 1'b0;
+        latency_timed = 1'b0;
+        traffic_data = 0;
+        $display("test %s seed %0d at %0.1f us", test_name, seed, $realtime / 1000.0);
+      end
+      run_test(test_name);
 
-    drain(40000.0, "end of test");
+      drain(40000.0, "end of test");
 `ifdef RFC_GATED_CLOCK_MONITOR
-    $display("gated clock pulses: clk_core %0d, clk_fft %0d", core_gate_pulses, fft_gate_pulses);
-    if (core_gate_pulses == 0 || fft_gate_pulses == 0) begin
-      fail("gated clock monitor saw no pulse");
-    end
+      if (i == tests.size() - 1) begin
+        $display("gated clock pulses: clk_core %0d, clk_fft %0d", core_gate_pulses, fft_gate_pulses);
+        if (core_gate_pulses == 0 || fft_gate_pulses == 0) begin
+          fail("gated clock monitor saw no pulse");
+        end
+      end
 `endif
-    $display("test %s: %0d words sent, %0d through the engine, %0d bypassed, %0d dropped by fft resets, %0d updates",
-             test_name, board.sent, board.engine_words, board.bypass_words, board.dropped, board.updates);
-    if (board.pending.size() != 0) begin
-      fail($sformatf("%0d words never delivered", board.pending.size()));
+      $display("test %s: %0d words sent, %0d through the engine, %0d bypassed, %0d dropped by fft resets, %0d updates",
+               test_name, board.sent, board.engine_words, board.bypass_words, board.dropped, board.updates);
+      if (board.pending.size() != 0) begin
+        fail($sformatf("%0d words never delivered", board.pending.size()));
+      end
     end
     $display("simulated %0.1f us", $realtime / 1000.0);
     if (errors != 0) begin

@@ -117,6 +117,14 @@ package rfc_tb_scoreboard_pkg;
       pending[$].has_alternative = 1'b1;
     endfunction
 
+    // every word still owed may see either set
+    function void allow_alternative_all(rfc_tb_pkg::config_t alternative);
+      foreach (pending[i]) begin
+        pending[i].alternative = alternative;
+        pending[i].has_alternative = 1'b1;
+      end
+    endfunction
+
     // every word still owed must take the bypass
     function void mark_all_bypass();
       foreach (pending[i]) begin

@@ -422,5 +422,5 @@ cycle-compare-bad:
 	$(call expect_failure,$(call cycle_compare,$(CYCLE_COMPARE_DIR)/base,$(CYCLE_COMPARE_DIR)/bad))
 	grep "^workload-1: clk_apb trace line [0-9]* differs: reference apb [0-9]* write 02c ready 1 pslverr 0, candidate apb [0-9]* write 02c ready 1 pslverr 0$$" \
 		$(CYCLE_COMPARE_DIR)/bad/workload-1/compare.txt
-	grep "^crossing-4: clk_fft trace line 1 differs: reference fft [0-9]* tone_out 1 \([0-9a-f]*\), candidate fft [0-9]* tone_out 1 \1$$" \
-		$(CYCLE_COMPARE_DIR)/bad/crossing-4/compare.txt
+	grep "^crossing_config_reset-4_14: clk_fft trace line 1 differs: reference fft [0-9]* tone_out 1 \([0-9a-f]*\), candidate fft [0-9]* tone_out 1 \1$$" \
+		$(CYCLE_COMPARE_DIR)/bad/crossing_config_reset-4_14/compare.txt
