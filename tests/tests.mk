@@ -70,6 +70,27 @@ bench-window-mutant-bad:
 	$(call expect_failure,$(call run_rate,$(CHECK_DIR)/$@,+test=window +seed=7))
 	grep "^BENCH FAIL: window read of line .* came after [01] of 2 updates" $(CHECK_DIR)/$@/simulation.log
 
+# the two tests of the reset mends on the RTL without each mend: a window access that issues ahead of
+# a restarted state clear, and a configuration set that crosses twice after an APB reset
+.PHONY: bench-window-clear-bad bench-config-reset-bad
+
+bench-window-clear-bad:
+	mkdir -p $(CHECK_DIR)/$@
+	patch -s -o - rtl/rfc_sequencer.sv tests/cases/mutants/sequencer_window_unsettled.patch > $(CHECK_DIR)/$@/rfc_sequencer.sv
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design design.json --bench \
+		--replace rtl/rfc_sequencer.sv=$(CHECK_DIR)/$@/rfc_sequencer.sv
+	$(call expect_failure,$(call run_rate,$(CHECK_DIR)/$@,+test=window_clear +seed=13))
+	grep "^BENCH FAIL: attempt [0-9]*: window \(read\|write\) of line [0-3] tone [0-9]* ended without error .* before the state clear had finished" \
+		$(CHECK_DIR)/$@/simulation.log
+
+bench-config-reset-bad:
+	mkdir -p $(CHECK_DIR)/$@
+	patch -s -o - rtl/rfc_regs.sv tests/cases/mutants/regs_cfg_load_in_reset.patch > $(CHECK_DIR)/$@/rfc_regs.sv
+	$(PYTHON) scripts/simulation_inputs.py files --out $(CHECK_DIR)/$@ --design design.json --bench \
+		--replace rtl/rfc_regs.sv=$(CHECK_DIR)/$@/rfc_regs.sv
+	$(call expect_failure,$(call run_rate,$(CHECK_DIR)/$@,+test=config_reset +seed=14))
+	grep "^BENCH FAIL: attempt [0-9]*: config_pending still reads 1 after the symbol" $(CHECK_DIR)/$@/simulation.log
+
 # counters held at 0xFFFF: the RTL and the final netlist must pass, and the RTL with the saturation
 # of release 1.1 taken out, whose counters wrap, must fail on BYPASS_COUNT
 SATURATION_ARGS := +test=saturation +seed=12
@@ -128,7 +149,8 @@ signoff: final views $(RELEASE_BASE_DEF) $(GRADE_100_DESIGN)
 	done; \
 	$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-85/parasitics scan-shift xcheck clock-tree clock-latency utilization \
 		mutant-proofs unit eco-unchanged eco-release eco-base-layers eco-equivalence bench-saturation-netlist \
-		density fill-check floorplan-release cycle-compare cycle-compare-bad bank-read-nets bank-read-nets-bad || status=1; \
+		density fill-check floorplan-release cycle-compare cycle-compare-bad bank-read-nets bank-read-nets-bad \
+		bench-window-clear-bad bench-config-reset-bad || status=1; \
 	$(foreach grade,$(SIGNOFF_GRADES),$(MAKE) -k CHECK_PARASITICS=build/signoff/gowanda_rfc-$(grade)/parasitics \
 		CHECK_TAG=-$(grade) CHECK_CORE_PERIOD=$(GRADE_PERIOD_$(grade)) $(GRADE_CHECKS) || status=1;) \
 	exit $$status
