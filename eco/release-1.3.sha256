@@ -1,2 +1,2 @@
-5398377cab8a606c4e8dae4ecdf912415d946afca9bb78c62a38ca53c9a0db9e  gowanda_rfc.gds
-61b6a6190d2c14554c1a2aa40a41ae11cd10e33a385ce07e5107cd695656d1f8  gowanda_rfc.v
+5d4525b6ca8ffe2c3237fdb515ea734373fe29653ab2ecfbe0a60d13478dee3d  gowanda_rfc.gds
+4213e5425aa6f85ac924504c82ac585b7c1a3cc77ec820b1851460ccbb8994d9  gowanda_rfc.v
