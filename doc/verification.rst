@@ -29,6 +29,7 @@ runs the sign-off command on the result, and then runs the own checks in one cal
   netlist
 - the four-state reset check of the RTL and the final netlist
 - insertion delay and skew, recovery and removal, clock pulse width and utilization
+- the mean clock latencies at the slow, typical and fast corners
 - the proofs of the surviving mutants, and the unit benches on the RTL
 - the empty change list against the routed DEF, and the release 1.3 GDS and netlist built with
   the empty list against their record
@@ -36,7 +37,8 @@ runs the sign-off command on the result, and then runs the own checks in one cal
 - the saturation run on the final netlist
 - fill density and the fill rules
 - the macro places, die area and supply grid against release 1.2
-- every testbench run at 85 MHz against the RTL of release 1.2, cycle by cycle
+- every testbench run at 85 MHz against the RTL of release 1.2 with the reset mends, cycle by cycle
+- the testbench's two reset tests on the RTL without each mend, which must fail
 - every bank SRAM output straight into its capture register in the final netlist
 
 The release run, ``signoff run signoff/gowanda_rfc.toml --release``, is made on the same layout
@@ -45,39 +47,45 @@ with an empty pending list and measures every figure of ``runs/signoff.csv`` aga
 Check targets
 -------------
 
-=========================== ====================================================================
-Target                      Content
-=========================== ====================================================================
-``make stress-rtl``         stress run with a pulse monitor on every clock gate, including the
-                            layout's clones in ``stress-netlist``
-``make scan-shift``         shift through every scan chain of the final netlist
-``make xcheck``             four-state reset check of the RTL and the final netlist
-``make clock-tree``         insertion delay and skew per domain; also ``recovery-removal``,
-                            ``pulse-width`` and ``utilization``
-``make cell-count``         synthesis of every implemented MULT_COUNT and the size table
-``make mutant-proofs``      proofs that the surviving mutants equal the design (SBY)
-``make unit``               unit benches of the engine, sequencer, FIFOs, resets, registers and
-                            banks, and the smoke bench of the block from all ones
-``make eco-checks``         the ECO stage's checks: release 1.3 rebuilt with the empty list to
-                            its record, base layers against 1.3, refused names, the spare flop
-                            reset rule, the final netlist equivalent to rtl/
-``make eco-slack``          slack of every endpoint that a changed net reaches, at both corners,
-                            for a change list (outside ``make signoff`` while the list is empty)
-``make floorplan-release``  macro places, die area and supply grid against the routed DEF of
-                            release 1.2, built from its commit by ``release-1.2-def``
-``make cycle-compare``      every testbench run at 85 MHz on the RTL of release 1.2 with the
-                            reset mends of release 1.3 and on rtl/, tone_out, APB reads and irq
-                            compared cycle by cycle
-``make bank-read-nets``     each bank SRAM output drives its capture register alone in the final
-                            netlist
-``make bench-saturation``   the saturation run on the RTL; also ``-netlist`` on the final
-                            netlist, and ``-bad``, which must fail on the RTL whose counters wrap
-``make bench-rate``         the update rate at MULT_COUNT 8 and 12; ``bench-window-mutant-bad``
-                            shows the window test catching a blind interlock entry
-``make fill-check``         fill placement rules; also ``density``
-``make antenna-strict``     the kit's antenna deck without diodes joined only through a higher
-                            metal (about 15 minutes, outside ``make signoff``)
-=========================== ====================================================================
+================================= ====================================================================
+Target                            Content
+================================= ====================================================================
+``make stress-rtl``               stress run with a pulse monitor on every clock gate, including the
+                                  layout's clones in ``stress-netlist``
+``make scan-shift``               shift through every scan chain of the final netlist
+``make xcheck``                   four-state reset check of the RTL and the final netlist
+``make clock-tree``               insertion delay and skew per domain; also ``recovery-removal``,
+                                  ``pulse-width`` and ``utilization``
+``make clock-latency``            mean latency of the registers and of each SRAM clock pin at three
+                                  corners, on sign-off's parasitics (a report, with no limit)
+``make cell-count``               synthesis of every implemented MULT_COUNT and the size table
+``make mutant-proofs``            proofs that the surviving mutants equal the design (SBY)
+``make unit``                     unit benches of the engine, sequencer, FIFOs, resets, registers and
+                                  banks, and the smoke bench of the block from all ones
+``make eco-checks``               the ECO stage's checks: release 1.3 rebuilt with the empty list to
+                                  its record, base layers against 1.3, refused names, the spare flop
+                                  reset rule, the final netlist equivalent to rtl/
+``make eco-slack``                slack of every endpoint that a changed net reaches, at both corners,
+                                  for a change list (outside ``make signoff`` while the list is empty)
+``make floorplan-release``        macro places, die area and supply grid against the routed DEF of
+                                  release 1.2, built from its commit by ``release-1.2-def``
+``make cycle-compare``            every testbench run at 85 MHz on the RTL of release 1.2 with the
+                                  reset mends of release 1.3 and on rtl/, tone_out, APB reads and irq
+                                  compared cycle by cycle
+``make bank-read-nets``           each bank SRAM output drives its capture register alone in the final
+                                  netlist
+``make bench-saturation``         the saturation run on the RTL; also ``-netlist`` on the final
+                                  netlist, and ``-bad``, which must fail on the RTL whose counters wrap
+``make bench-rate``               the update rate at MULT_COUNT 8 and 12; ``bench-window-mutant-bad``
+                                  shows the window test catching a blind interlock entry
+``make bench-window-clear-bad``   the window_clear test on the sequencer that issues a window access
+                                  before its request synchronizers have settled; also
+                                  ``bench-config-reset-bad``, config_reset on the register bank that
+                                  loads a set during an APB reset
+``make fill-check``               fill placement rules; also ``density``
+``make antenna-strict``           the kit's antenna deck without diodes joined only through a higher
+                                  metal (about 15 minutes, outside ``make signoff``)
+================================= ====================================================================
 
 The pulse width check holds every register, latch and macro clock pin of the routed layout to
 45% of its period, high and low, with the tree's own delays and 5% OCV on sign-off's parasitics,
