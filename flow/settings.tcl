@@ -90,6 +90,7 @@ set spare_regions {
 }
 set spare_cover 175.0
 set spare_reach 250.0
+set spare_macro_halo 10.0
 
 # scan
 set scan_chains 8

@@ -132,8 +132,23 @@ proc spare_gaps {points places {none 1e12}} {
     }
 }
 
-# Each round moves a site to the middle of the points nearest to it and then onto the nearest
-# point, so that no group lands on a macro. Points nearer a fixed site stay with that one.
+# inside the core and clear of every macro and placement blockage
+proc spare_free {place} {
+    lassign $place x y
+    foreach box $::spare_blocked {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 0
+        }
+    }
+    set core [[block] getCoreArea]
+    return [expr {$x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax]}]
+}
+
+# Each round moves a site to the middle of the points nearest to it, or onto the point nearest
+# that middle where the middle lies on a macro. A group between two bank rows then stands in the
+# channel, not on the capture registers of one row, which left the other row a channel's height
+# away. Points nearer a fixed site stay with that one.
 proc spare_rounds {points fixed_gaps sites rounds} {
     set best ""
     for {set round 0} {$round < $rounds} {incr round} {
@@ -167,7 +182,11 @@ proc spare_rounds {points fixed_gaps sites rounds} {
             set differences [lmap point $group { expr {[lindex $point 0] - [lindex $point 1]} }]
             set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
             set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2.0}]
-            lappend moved [spare_nearest $points [list [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}]]]
+            set middle [list [expr {round(($sum + $difference) / 2)}] [expr {round(($sum - $difference) / 2)}]]
+            if {![spare_free $middle]} {
+                set middle [spare_nearest $points $middle]
+            }
+            lappend moved $middle
         }
         set sites $moved
 
@@ -323,6 +342,19 @@ proc add_spare_group {prefix group clock_net site fanout} {
 # regions in the order of the settings
 proc add_spare_cells {regions group fanout} {
     lassign [spare_region_flops $regions] roots found
+    set halo [expr {round($::spare_macro_halo * [[block] getDbUnitsPerMicron])}]
+    set ::spare_blocked {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend ::spare_blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    foreach blockage [[block] getBlockages] {
+        set box [$blockage getBBox]
+        lappend ::spare_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     set scale [expr {double([[block] getDbUnitsPerMicron])}]
     set placed {}
     set made 0
