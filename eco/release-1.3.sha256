@@ -1,2 +1,2 @@
-5d4525b6ca8ffe2c3237fdb515ea734373fe29653ab2ecfbe0a60d13478dee3d  gowanda_rfc.gds
-4213e5425aa6f85ac924504c82ac585b7c1a3cc77ec820b1851460ccbb8994d9  gowanda_rfc.v
+dbbbb42e205b0fff3c1aebb5f8e80471142fb0fe11d6eb1137c805e13340789e  gowanda_rfc.gds
+8766c86a37602c4989b75e99e9c21df8718b405e68b5496512ebeb0342d39821  gowanda_rfc.v
