@@ -389,7 +389,7 @@ Spare cells allow a metal-only change to the logic after the release. They are p
 
 A group holds two inverters (sg13g2_inv_2), two NAND2 and two NOR2 (drive 2), one MUX2 (sg13g2_mux2_2), one XOR2 (sg13g2_xor2_1), two flip-flops with reset (sg13g2_dfrbp_1), three tie-low cells and one tie-high cell for their inputs, and one antenna diode (sg13g2_antennanp), 15 cells. The 41 groups of releases 1.0 and 1.1 add 615 cells, 2.1% of the synthesized cells, and about 9,500 um2, which the starting utilization of *RTL freeze* does not count. Release 1.2 has 46 groups and 690 cells.
 
-The groups of a region are created after global placement at the centres of as many clusters of the region's cells, and are legalized with the rest. Every cell of a region must lie within 250 um of a group whose flops run on that region's clock, so that a gate taken into use adds a short wire. The ungated clk_core region needs four groups because the window responder's read-data registers stand by the bank rows, far from the rest of rfc_clkrst. In release 1.2 the ungated clk_fft region needs five: its 22 flops lie in five places (the stop controller in the central channel, the reset synchronizers by the west clock pins, the power-on reset synchronizer by the rst_por_n pin on the north edge, path_open, and the quiet report's synchronizer), and one group left the power-on reset synchronizer 727 um away. The clk_apb region of rfc_clkrst needs two, because its reset register (apb_reset_q) stands 348 um from its other flops. Every input is tied, the flops' data inputs low and their reset inputs high, and every output is left open, as is the diode's pin. Tie cells drive at most six inputs each. The gates are marked don't-touch. The spare flops' clock pins are connected by the insertion script to their region's clock net, the output of the root gate for a gated clock and the clock port's net otherwise, and the flops are left free, so that the clock tree builder hangs each one on its tree like any other sink. A metal-only change that uses one then needs no new clock route. The 82 spare flops (92 in release 1.2) add about 1% to the sinks of the gated clk_core tree, 3% to the gated clk_fft and clk_apb trees and up to 9% to the small ungated trees of rfc_clkrst, and they are leaves under the tree's buffers, so the root gates' load does not change. The diode lets a metal-only change protect a long new input wire without adding a cell.
+The groups of a region are created after global placement at the centres of as many clusters of the region's cells, and are legalized with the rest. A centre that falls on a macro or within 10 um of one moves to the nearest flop of its cluster, so a group serving both bank rows stands in the channel between them. Every cell of a region must lie within 250 um of a group whose flops run on that region's clock, so that a gate taken into use adds a short wire. The ungated clk_core region needs four groups because the window responder's read-data registers stand by the bank rows, far from the rest of rfc_clkrst. In release 1.2 the ungated clk_fft region needs five: its 22 flops lie in five places (the stop controller in the central channel, the reset synchronizers by the west clock pins, the power-on reset synchronizer by the rst_por_n pin on the north edge, path_open, and the quiet report's synchronizer), and one group left the power-on reset synchronizer 727 um away. The clk_apb region of rfc_clkrst needs two, because its reset register (apb_reset_q) stands 348 um from its other flops. Every input is tied, the flops' data inputs low and their reset inputs high, and every output is left open, as is the diode's pin. Tie cells drive at most six inputs each. The gates are marked don't-touch. The spare flops' clock pins are connected by the insertion script to their region's clock net, the output of the root gate for a gated clock and the clock port's net otherwise, and the flops are left free, so that the clock tree builder hangs each one on its tree like any other sink. A metal-only change that uses one then needs no new clock route. The 82 spare flops (92 in release 1.2) add about 1% to the sinks of the gated clk_core tree, 3% to the gated clk_fft and clk_apb trees and up to 9% to the small ungated trees of rfc_clkrst, and they are leaves under the tree's buffers, so the root gates' load does not change. The diode lets a metal-only change protect a long new input wire without adding a cell.
 
 The spare flops do not join the scan chains. A chain through a spare flop would have to be rewired by every change that uses it, which would change the chains' order after the release, and a spare flop with tied inputs and an open output gains nothing from scan. A spare flop that a change takes into use is therefore not scanned, and the change's record must say so. Such a change must also move the flop's reset input from its tie to the reset of its domain, so that a domain reset still clears every register of the domain. The recovery and removal check is then run again at both corners. A crossing added by a change takes two flops of the receiving clock from the nearest group with that clock.
 

@@ -69,7 +69,10 @@ foreach clock {clk_core clk_fft clk_apb} {
         if {!$registers} {
             error "clock $clock reaches no register"
         }
-        set sram_mean [expr {$srams ? [format %9.3f [expr {$sram_sum / $srams}]] : [format %9s -]}]
+        set sram_mean [format %9s -]
+        if {$srams} {
+            set sram_mean [format %9.3f [expr {$sram_sum / $srams}]]
+        }
         puts $out [format "%-9s %-6s %9d %9.3f %9d %s" $clock $scene $registers [expr {$register_sum / $registers}] \
             $srams $sram_mean]
     }
