@@ -104,7 +104,8 @@ follows from two figures:
 
 The power figure is a vectorless estimate at typ_1p20V_25C with an input activity of 0.1. The
 block is allowed 3% of static drop on each rail. The chip's own drop in its straps and bumps
-adds to it.
+adds to it. Sign-off's static drop on the layout that is handed over, with the activity of the
+workload run and the feeds above, is 0.092% on VDD and 0.034% on VSS at 85 MHz (run 0024).
 
 Signal pins
 -----------
@@ -126,18 +127,26 @@ clocks in step keeps the scan shift paths between the domains timed as they are 
 Clock       Period (ns)  Mean latency (ns)         Root
                          slow / typ / fast
 =========== ============ ========================= ===========================================
-clk_core    11.764       1.88 / 1.20 / 0.81        root gate beside the pin, trunk along the
+clk_core    11.764, 10.0 2.289 / 1.454 / 0.983     root gate beside the pin, trunk along the
                                                    central channel
-clk_fft     14.153       1.77 / 1.11 / 0.75        root gate beside the pin
-clk_apb     20.0         1.81 / 1.13 / 0.75        tree from the pin
+clk_fft     14.153       2.226 / 1.387 / 0.920     root gate beside the pin
+clk_apb     20.0         2.232 / 1.395 / 0.940     tree from the pin
 =========== ============ ========================= ===========================================
 
 The latencies are the mean arrival at the registers, from the clock pin and through the root
-gate, as sign-off measured them on the routed layout of release 1.1. Release 1.2 pads every tree
-to the gated trees of the engine, so its latencies are higher, and its release record gives
-them. The timing views carry the same delays, so the chip's tree is balanced against them and
-stays within the insertion delay of 2.7 ns that the specification allows the block. The SRAM
-clock pins are clocked about 0.3 ns ahead of the registers to meet the SRAMs' input hold.
+gate, on the layout of release 1.3 that is handed over, with sign-off's parasitics of each corner
+(``make clock-latency`` in run 0024). Every tree is padded to the latest gated tree of the
+engine, so the three means lie within 0.063 ns of each other at the slow corner. The timing
+views carry the same delays, so the chip's tree is balanced against them. The latest register is
+reached at 2.424 ns at the slow corner, within the insertion delay of 2.7 ns that the
+specification allows the block (``make clock-tree``, run 0024).
+
+The SRAM clock pins are taken from the tree ahead of the registers to meet the SRAMs' input
+hold. The balance aims the bank SRAMs 0.35 ns and the FIFO SRAMs' clk_core pins 0.25 ns before
+the latest register tree of clk_core, and the bank capture registers 0.1 ns after it. In run 0024
+the bank SRAMs' clock pins are reached at 1.927 to 1.972 ns and the FIFO SRAMs' clk_core pins at
+2.005 to 2.074 ns at the slow corner, against the clk_core mean of 2.289 ns. On clk_fft the FIFO
+SRAMs' pins are reached at 2.083 to 2.102 ns against the clk_fft mean of 2.226 ns.
 
 Resets and modes
 ----------------
@@ -187,8 +196,8 @@ Keep-out of clock nets and SRAM inputs
 Fill keeps 1.0 um from every wire of a clock net on the wire's own layer and 0.5 um on the
 layers above and below it, Activ and GatPoly keeping 1.0 um from clock wires on Metal1.
 flow/fill_nets.tcl lists these nets from the final DEF: the timer's clock network and every net
-that the tree builder marked as a clock (1,710 nets in release 1.2, 836 in release 1.1). It also
-lists every net on an input pin of an SRAM, which keeps only the drawn spacing of 0.43 um.
+that the tree builder marked as a clock (1,743 nets on the layout of run 0024). It also
+lists every net on an input pin of an SRAM (1,256 nets), which keeps only the drawn spacing of 0.43 um.
 
 Sign-off extracts the routed database, not the GDS, so its parasitics do not include fill. The
 fast-corner hold margin (0.038 ns at release 1.0, run 0013) has to absorb what fill adds to the
@@ -232,31 +241,34 @@ scripts/density.py reads the kit's density values and judges each filled layer o
 in every 800 um window stepped by 400 um, with the last row and column of windows on the die's
 top and right edges, as the kit's density deck places them. ``make density`` runs it on the
 filled GDS, and ``make density-bad`` on the merged GDS without fill, which must fail. The table
-gives the figures of releases 1.0 and 1.1, and the release record those of release 1.2.
+gives the figures of the layout that is handed over (run 0024; the column without fill is
+scripts/density.py on its merged GDS).
 
 =========== ================= ================= ================ ===========================
 Layer       Without fill      With fill         Lowest window    Kit's range (global, local)
 =========== ================= ================= ================ ===========================
-Activ       31.4%             36.6%             34.4%            35-55%, 25-65%
-GatPoly     17.3%             17.4%             -                at least 15%
-Metal1      33.4%             38.0%             34.5%            35-60%, 25-75%
-Metal2      29.6%             35.1%             30.1%            35-60%, 25-75%
-Metal3      33.5%             39.0%             34.7%            35-60%, 25-75%
-Metal4      35.5%             42.3%             37.1%            35-60%, 25-75%
-Metal5      16.0%             50.3%             41.3%            35-60%, 25-75%
-TopMetal1   15.3%             42.5%             -                25-70%
+Activ       32.4%             35.5%             29.6%            35-55%, 25-65%
+GatPoly     17.9%             17.9%             -                at least 15%
+Metal1      34.0%             37.3%             30.3%            35-60%, 25-75%
+Metal2      30.1%             33.6%             24.7%            35-60%, 25-75%
+Metal3      34.1%             37.6%             28.1%            35-60%, 25-75%
+Metal4      36.2%             41.9%             32.4%            35-60%, 25-75%
+Metal5      16.4%             51.7%             40.6%            35-60%, 25-75%
+TopMetal1   15.3%             41.6%             -                25-70%
 TopMetal2   0%                0%                -                the chip's
 =========== ================= ================= ================ ===========================
 
-In releases 1.0 and 1.1 Metal2 met its global minimum by 0.04 point (35.04%). The SRAMs, two
-thirds of the die, hold 39% to 41% Metal2 of their own, and outside them the routing leaves
-little room once the spacing to every wire is kept, so a change that adds Metal2 routing can tip
-it either way. The clock trees of release 1.2 took it under with the old keep-out, which is why
-the keep-out is now narrower (see above).
+Metal2 misses the kit's global minimum on this layout, and its window at (1525, 0) the local
+one, so the GDS must not go to the chip until that is settled (``signoff/pending`` gives the
+attempts). The SRAMs, two thirds of the die, hold about 39% Metal2 of their own. Over the rows,
+which the detailed placer finds 89% used, the routes and the spacing to every wire leave few
+gaps of the filler's 1.0 um minimum width, and the detailed placer takes no site under a Metal2
+supply strap, so straps over the rows cannot be added on this outline. The clock trees' keep-out
+is narrower than in release 1.1 for the same reason (see above).
 
 Metal5 and TopMetal1 are filled over the SRAMs, whose layouts end at Metal4, as the block's own
-straps on those layers are. Without that fill Metal5 reaches only 22.4% and TopMetal1 22.0%,
-under their global minima of 35% and 25%.
+straps on those layers are. Without fill Metal5 reaches only 16.4% and TopMetal1
+15.3%, under their global minima of 35% and 25%.
 
 The kit's density deck on the filled GDS passes every rule but TM2.c, the 25% global minimum of
 TopMetal2, which only the chip's straps and fill can meet. Sign-off therefore runs without the
@@ -368,8 +380,9 @@ Release     Tag           Commit   Sign-off runs  Content
 
 A release is built from a clean checkout of its tag by ``make views``, then signed off by ``make
 signoff`` and by the release run ``signoff run signoff/gowanda_rfc.toml --release --out
-build/signoff_release``. At the default 8 threads ``make views`` takes about ten minutes,
-``make signoff`` about an hour and a quarter and the release run half an hour. The hand-off is
+build/signoff_release``. At the default 8 threads ``make signoff`` took 70 minutes from an
+empty build folder in run 0024, with the layout, both grades and the own checks, and the release
+run of release 1.0 took half an hour (run 0014). The hand-off is
 written to ``build/handoff``, and the records of runs 0014 and 0015 list its files with their
 sizes and SHA-256. The LEF and the constraints of 1.1 equal those of 1.0.
 
@@ -399,12 +412,16 @@ on its outline, macro places, pins, pin order and supply grid (see the design pl
 and its GDS and netlist checksums are in ``eco/release-1.2.sha256``. The ID register reads
 0x52464302 as in 1.1, so the release record, not the register, tells the two layouts apart.
 
-Release 1.3 is a new layout of every layer with the function, register map and ports of 1.2,
-signed off at both speed grades of clk_core, on the outline, macro places, pins, pin order and
-supply grid of 1.2 (see the design plan under *Speed grade*). It is built from the current tree
-with the empty list ``eco/release-1.3.json``, and its GDS and netlist checksums are in
-``eco/release-1.3.sha256``. A clean checkout of the commit of tag release-1.2 built the GDS and
-netlist of ``eco/release-1.2.sha256`` again (run 0021). The ID register reads 0x52464302 as in
-1.1 and 1.2: software sees no change, since every testbench run at 85 MHz gives the words,
-register reads and interrupts of release 1.2 in the same cycles. The chip must hold the minimum
-reset lengths of the grade it runs.
+Release 1.3 is a new layout of every layer with the register map and ports of 1.2, signed off
+at both speed grades of clk_core, on the outline, macro places, pins, pin order and supply grid
+of 1.2 (see the design plan under *Speed grade*). Its function is that of 1.2 with two mends
+after domain resets: a window access issues only once the sequencer's request synchronizers have
+settled after a core reset, so it cannot overtake a restarted state clear, and the register bank
+loads no configuration set during an APB reset, so the reset values cross once. It is built from
+the current tree with the empty list ``eco/release-1.3.json``, and its GDS and netlist checksums
+are in ``eco/release-1.3.sha256``. A clean checkout of the commit of tag release-1.2 built the
+GDS and netlist of ``eco/release-1.2.sha256`` again (run 0021). The ID register reads 0x52464302
+as in 1.1 and 1.2, since the register map and the documented behaviour are unchanged: every
+testbench run at 85 MHz gives the words, register reads and interrupts of release 1.2 with the
+two mends in the same cycles. The chip must hold the minimum reset lengths of the grade it
+runs.

@@ -101,10 +101,11 @@ Release 1.2 function at both grades. The RTL of release 1.3 is retimed inside th
 Update rate at 100 MHz. The workload run counts the drain's words at tone_out, which carries one word per clk_fft cycle at most, 70.656 M words/s, so at 10 ns it measures 70.656 per us against the grade's goal of 75.0, whatever the layout. The engine makes 0.75 updates per core cycle at MULT_COUNT 12 as in release 1.2, 75.0 M/s at 10 ns, but no run measures it at the commit. The goal stays listed in ``signoff/pending``.
 
 Engine placement. The engine's stages do not follow their data flow along the channel: each
-stage's registers spread over 1.5 to 2.0 mm, and the longest net between two stage registers is
-2,112 um on the layout of release 1.3 (listed in ``signoff/pending`` with three attempts).
+stage's registers spread over 0.8 to 2.1 mm, and the longest net between two stage registers is
+2,190 um on the layout of release 1.3 (run 0024, scripts/wire_by_unit.py; listed in
+``signoff/pending`` with three attempts).
 
-Clock skew. The clk_core skew is set by the bank SRAM clock pins, which the tree takes early, against the latest registers. Release 1.2 led them by 0.25 ns for their input hold and read 0.507 ns on sign-off's parasitics (run 0018), 7 ps over the 0.500 ns that it aimed at. Release 1.3 leads them by 0.35 ns and lags their capture registers by 0.1 ns for the one-cycle read at 10 ns, and reads 0.523 ns with an insertion delay of 2.379 ns on sign-off's parasitics (run 0023), within the limits of 0.6 and 2.7 ns and over release 1.2's aim of 0.500 ns, which the lead of the faster grade spends. The clock trees proved sensitive to small changes of the layout: release 1.2's ranged from 0.338 to 0.602 ns between layouts, and the first layout of this pass read 2.755 ns of insertion on the global routes before a gate's spread group got a second clone, so a change to the layout must read ``make clock-tree`` on sign-off's parasitics again.
+Clock skew. The clk_core skew is set by the bank SRAM clock pins, which the tree takes early, against the latest registers. Release 1.2 led them by 0.25 ns for their input hold and read 0.507 ns on sign-off's parasitics (run 0018), 7 ps over the 0.500 ns that it aimed at. Release 1.3 leads them by 0.35 ns and lags their capture registers by 0.1 ns for the one-cycle read at 10 ns, and reads 0.497 ns with an insertion delay of 2.424 ns on sign-off's parasitics (run 0024), within the limits of 0.6 and 2.7 ns and of release 1.2's aim of 0.500 ns; the layout before the reset mends read 0.523 ns (run 0023). The clock trees proved sensitive to small changes of the layout: release 1.2's ranged from 0.338 to 0.602 ns between layouts, and the first layout of this pass read 2.755 ns of insertion on the global routes before a gate's spread group got a second clone, so a change to the layout must read ``make clock-tree`` on sign-off's parasitics again.
 
 Hold margin. Release 1.2 reaches +0.050019 ns of hold at the fast corner (run 0018), just at the
 +0.050 ns that it aimed at. The hold repair on the global routes runs at 0.085 ns: a larger margin
@@ -129,7 +130,7 @@ since run 0018 the sign-off command sets them aside by its rule for scan-mode ch
 clears fft_stop_ack in STOP_RUN, where it is always low already, because the controller raises it
 only on entering STOP_CLOSED and clears it on leaving. The sign-off command proves it equivalent
 (run 0018), and ``make mutant-proofs`` proves it equal to the design in the clock and reset
-control miter, which holds that relation as part of its state. In run 0018 the mutant check caught 29 of 30 drawn mutants (96.7%) and 18 of 20 control mutants (90%), and in run 0023, on the retimed RTL of release 1.3, the same shares with the same three survivors; it set aside three more by its rule for RAM pins and scan mode (16, 101 and 106).
+control miter, which holds that relation as part of its state. In run 0018 the mutant check caught 29 of 30 drawn mutants (96.7%) and 18 of 20 control mutants (90%), and in runs 0023 and 0024, on the retimed RTL of release 1.3 and with its reset mends, the same shares (survivors 13, 91 and 94 in run 0024); it set aside three more by its rule for RAM pins and scan mode (16, 101 and 106).
 
 Window order. The window test's strict order checks rest on the crossing delays of the issue
 hold and the window request as the plan gives them. The issue register entry (table entry 0) is
@@ -143,7 +144,7 @@ engine compare points undecided at its 2,400 s budget. Up to run 0017 the rtl ch
 read the engine at all, whose stage arrays, each element written on its own gated clock, its RTL
 reader took for memories with many write clocks; the arrays are packed since.
 
-Metal2 density. Metal2 meets its density minimum of 35% by half a point (35.47%, run 0018) in release 1.2, under the 35.5% that the release aimed at, and misses it in release 1.3 (33.57% and one 800 um window at (1525, 0) at 24.2% on the layout of run 0023; 33.64% in run 0022); both are listed open in ``signoff/pending``. The SRAMs hold 68% of the die at 39.4% of their own Metal2 and take no fill on it, the fill keeps only the kit's filler spacing to drawn Metal2, and narrower filler breaks the kit's minimum filler width of 1.0 um. Since release 1.3 the pocket above the keep-out holds cells, and the rows under standard cells reach about 15%: routing adjustments gained at most 0.1 point and Metal2 bars at the drawing rules tied to the rails 0.37 point at most (run 0022). Metal2 straps in the supply grid (run 0023) cannot be placed over: the detailed placer takes no site under a Metal2 supply shape, and with the rows 88.8% used 2,089 cells found no site. On the frozen outline the density needs fewer cells in the rows or a larger outline, and the GDS must not go to the chip until it is settled. Sign-off's density deck is left off, and the integration notes give the reason under *Densities*, together with the coupling of fill that sign-off's extraction leaves out.
+Metal2 density. Metal2 meets its density minimum of 35% by half a point (35.47%, run 0018) in release 1.2, under the 35.5% that the release aimed at, and misses it in release 1.3 (33.63% and one 800 um window at (1525, 0) at 24.7% on the layout of run 0024; 33.57% in run 0023 and 33.64% in run 0022); both are listed open in ``signoff/pending``. The SRAMs hold 68% of the die at 39.4% of their own Metal2 and take no fill on it, the fill keeps only the kit's filler spacing to drawn Metal2, and narrower filler breaks the kit's minimum filler width of 1.0 um. Since release 1.3 the pocket above the keep-out holds cells, and the rows under standard cells reach about 15%: routing adjustments gained at most 0.1 point and Metal2 bars at the drawing rules tied to the rails 0.37 point at most (run 0022). Metal2 straps in the supply grid (run 0023) cannot be placed over: the detailed placer takes no site under a Metal2 supply shape, and with the rows 88.8% used 2,089 cells found no site. On the frozen outline the density needs fewer cells in the rows or a larger outline, and the GDS must not go to the chip until it is settled. Sign-off's density deck is left off, and the integration notes give the reason under *Densities*, together with the coupling of fill that sign-off's extraction leaves out.
 
 Equivalence. Sign-off's equivalence check compares the final netlist with a fresh synthesis of
 ``rtl/`` again in release 1.2, and decided every point (run 0018). Release 1.1 compared it with a

@@ -55,4 +55,7 @@ Run                                   State                 Stage reached  WNS (
 `0023 <0023-release-1.3-second.rst>`_ clean clone of        PASS           +1.878     0          +0.077     none (GRT edges over the     0     656,200
                                       9523e43, 85 MHz                                                       adjusted capacity only)
 `0023 <0023-release-1.3-second.rst>`_ the same, 100 MHz     OPEN           +0.114     0          +0.077     none                         0     656,200
+`0024 <0024-reset-mends.rst>`_        clean clone of        PASS           +1.808     0          +0.077     none (GRT edges over the     0     656,346
+                                      f4c405c, 85 MHz                                                       adjusted capacity only)
+`0024 <0024-reset-mends.rst>`_        the same, 100 MHz     OPEN           +0.044     0          +0.077     none                         0     656,346
 ===================================== ===================== ============== ========== ========== ========== ============================ ===== ==============
