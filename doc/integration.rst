@@ -43,9 +43,10 @@ rcx_patterns.rules. The technology LEF gives no via resistance, so every via tak
 of the process specification (20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for
 TopVia2) at every corner. The slow and fast files scale each capacitance by 1.12 and 0.88.
 This is how sign-off takes its corners, so the views carry the signed-off parasitics. The kit
-also ships min, nom and max rule sets made with an open extractor. On this layout they give
-2.8 times the capacitance of the nominal rules, so they are not used, but their max and min
-sets lie 11.4% above and 11.3% below their own nominal set, which the factors round up.
+also ships min, nom and max rule sets made with an open extractor. Measured on the layout before
+release 1.0, they gave 2.8 times the capacitance of the nominal rules, so they are not used, but
+their max and min sets lie 11.4% above and 11.3% below their own nominal set, which the factors
+round up.
 
 The block is signed off with clk_core at 85 MHz (11.764 ns) and at 100 MHz (10.000 ns). The
 committed functional constraints take the period from the Tcl or environment variable
